@@ -1,0 +1,492 @@
+Markeb-IMC plan and specification
+=================================
+
+Markeb-IMC cancels the third-order intermodulation products that the eight
+transmit carriers of an FDD radio unit leave in its four receive branches.
+For each of eight carrier pairs it forms the two third-order terms, moves each
+term to its landing frequency with an NCO, shapes it with a short complex FIR
+filter and adds it into the receive branch that the term lands in. The block
+is one flat level, ``imc``, in ASAP7 at 1.0 GHz, with nine SRAM macros.
+
+This document is the specification. The ports, the ring frames, the register
+map and the outcome of every conflict are in the *Markeb-IMC interface
+specification*. Everything that you need to verify the block from its ports is
+in these two documents.
+
+Terms and names
+---------------
+
+Carrier
+   One of the eight transmit carriers, 0 to 7.
+Pair
+   One of eight configurable carrier pairs, 0 to 7. Pair ``p`` names two
+   carriers, A and B, and an enable.
+Stream
+   Stream ``s`` (0 to 15) is term ``t = s mod 2`` of pair ``p = s / 2``.
+   Term 0 is A squared times conj(B), term 1 is B squared times conj(A).
+Sample index
+   ``n``, a 24-bit count of input frames that wraps modulo 2\ :sup:`24`. All
+   carriers share it, so term ``n`` of a pair uses two samples that entered in
+   the same frame.
+Frame
+   Eight consecutive ``dfe_clk`` cycles, in which the DFE sends one sample of
+   every carrier. Carrier 0 comes in the first cycle of each frame.
+Set
+   The configuration comes in two copies, set 0 and set 1. One is active and
+   the other is the shadow set, which the ring writes. A swap exchanges them.
+``TAPS``
+   Taps per stream, a parameter of the top. It is 4 (see *Size*).
+
+Data path
+---------
+
+Every number below is a two's complement integer. ``round(x, k)`` means
+``(x + 2^(k-1)) >>> k``, an arithmetic shift that rounds half up.
+``sat(x, w)`` clamps ``x`` to the range of a signed ``w``-bit number.
+
+Input samples
+   ``x = a + jb`` with ``a`` and ``b`` the 16-bit ``tx_i`` and ``tx_q``.
+
+Term generator
+   For stream ``s`` at index ``n``, ``x1`` and ``x2`` are the samples of
+   index ``n`` of carriers A and B of pair ``s/2`` (term 0) or of B and A
+   (term 1). With ``x1 = a + jb`` and ``x2 = c + jd``:
+
+   ========  ===========================================  =======
+   value     definition                                    width
+   ========  ===========================================  =======
+   ``sr``    ``round(a*a - b*b, 15)``                     18
+   ``si``    ``round(2*a*b, 15)``                         18
+   ``ur``    ``round(sr*c + si*d, 16)``                   18
+   ``ui``    ``round(si*c - sr*d, 16)``                   18
+   ========  ===========================================  =======
+
+   ``u = ur + j ui`` is x1 squared times conj(x2). None of these values can
+   exceed its width, so there is no saturation.
+
+NCO and mixer
+   The phase of stream ``s`` at index ``n`` is ``phi = (n * word) mod 2^24``,
+   where ``word`` is the stream's 24-bit NCO word in the set that is active
+   for index ``n``. It has no state: it depends only on the index and the
+   word. The table index is ``k = phi[23:14]`` and the table holds
+
+   ``cos_k = rint(2047 * cos(2 pi (2k+1) / 2048))`` and
+   ``sin_k = rint(2047 * sin(2 pi (2k+1) / 2048))``,
+
+   12-bit values, where ``rint`` rounds to the nearest integer. The rotated
+   term is
+
+   ``vr = round(ur*cos_k - ui*sin_k, 11)``,
+   ``vi = round(ur*sin_k + ui*cos_k, 11)``, each 18 bits.
+
+FIR filter
+   Each stream has its own delay line of the last ``TAPS - 1`` rotated terms.
+   Tap ``h_m = hr_m + j hi_m`` (``m = 0`` to ``TAPS - 1``) holds two 11-bit
+   values. With ``v_s[n]`` the rotated term of stream ``s`` at index ``n``:
+
+   ``Pr = sum_m (hr_m * vr_s[n-m] - hi_m * vi_s[n-m])``,
+   ``Pi = sum_m (hr_m * vi_s[n-m] + hi_m * vr_s[n-m])``,
+
+   ``yr = sat(round(Pr, 10), 20)`` and ``yi = sat(round(Pi, 10), 20)``.
+
+   ``v_s[n-m]`` is taken as zero where index ``n-m`` lies before the start of
+   the stream's current run (see *Stream runs*) or where that term was
+   dropped. The taps are those of the set active at index ``n``.
+
+Summing network
+   The sum for branch ``b`` at index ``n`` is the sum of ``y_s[n]`` over every
+   stream ``s`` that is enabled at index ``n``, whose branch field is ``b``,
+   and whose term was not dropped. Sixteen 20-bit values fit in the 24-bit
+   accumulator, so the sum is exact and does not depend on the order in which
+   terms arrive.
+
+Output
+   ``rx_i = sat(round(acc_r, 2), 16)`` and ``rx_q = sat(round(acc_i, 2), 16)``.
+   A branch that no enabled stream lands on leaves as zero.
+
+Stream runs
+   A stream's delay line starts empty (all zero) at the first index of a run.
+   A run starts at the first index after a core reset, after a restart of the
+   core pipeline (see *Resets*), and at the swap index of a swap that changes
+   the pair's enable, carrier A or carrier B. A swap that changes only taps,
+   NCO words or branches does not start a run.
+
+The reference model in ``model/`` computes these values without timing and is
+the testbench's golden data.
+
+Timing of the pipeline
+----------------------
+
+The core pipeline takes one term per ``core_clk`` cycle and never stalls.
+
+=======  ===================================================================
+stage    work
+=======  ===================================================================
+P0       the scheduler picks stream and index, and registers the read
+         addresses and the enables
+P1       input buffer read (both copies) and read of ``u_coef_2`` (NCO word)
+P2       capture of the read data, selection of x1 and x2, NCO multiply starts
+P3-P4    x1 squared, in two cycles
+P5-P6    times conj(x2), in two cycles; NCO phase complete; table look-up
+P7-P8    rotation, in two cycles; the term bus is registered at the inner
+         corner; tap macros ``u_coef_0`` and ``u_coef_1`` are read at P8
+P9       FIR delay line of stream ``s`` read, shifted and written
+P10-P12  ``TAPS`` complex products, adder tree, rounding and saturation
+P13      branch and slot select
+P14      accumulator read-add-write, one cycle
+=======  ===================================================================
+
+A term read from the buffers at P1 is added to its accumulator at P14, 13
+cycles later. The specification's limit is 20 cycles, and an assertion in the
+RTL holds the fixed distance. The read-add-write of P14 is one cycle by
+construction. The delay line is read and written in the same cycle at P9, so
+the scheduler may pick one stream on consecutive cycles.
+
+Scheduling and retirement
+-------------------------
+
+The core keeps a window of at most eight sample indices, held in eight slots
+(slot ``n mod 8``). ``base`` is the oldest index in the window that has not
+retired.
+
+Admission
+   The core sees ``F``, the count of complete input frames, through a Gray
+   coded synchronizer. A buffer word holds samples ``2i`` and ``2i+1``, so
+   index ``n`` is admitted once frame ``n | 1`` is complete, that is, once
+   ``F > n | 1``. Indices are admitted in order and only while
+   ``n < base + 8``. At admission the slot records which set is active, and
+   with it the mask of enabled streams.
+
+Issue
+   Stream ``s`` may issue index ``n`` when ``n`` is admitted, ``s`` is enabled
+   in the slot's set, the slot is not closed and ``s`` has issued every
+   earlier index of the window. Each stream issues its indices in order. Of
+   the ready streams the scheduler picks the one with the oldest index, and
+   among equals the next one after the last pick in round-robin order.
+
+Deadline
+   Index ``n`` is closed once ``F >= n + 12``: no more of its terms issue, and
+   every enabled stream that had not issued it has its term dropped. Terms
+   already in the pipeline are still added, so a closed index retires only
+   after its issued terms have reached P14. A dropped term sets status bit
+   ``DROP`` and counts as zero in the stream's delay line.
+
+Retirement
+   Index ``base`` retires once every enabled stream has added its term, or
+   once it is closed and its issued terms have been added. Retirement writes
+   the four branch outputs of the index to the output SRAMs and frees the
+   slot. Indices retire in order. Retirement never runs ahead of the input,
+   because an index exists only once its input is complete.
+
+At the rated load of 16 streams, two indices of 16 terms each arrive every
+2 x 16.276 ns, so 32 terms fill 983 of every 1,000 core cycles. The window of
+eight indices and the deadline of 12 frames never bind at that load.
+
+Output timing
+-------------
+
+The output reader emits sample ``n`` a fixed ``L = 16`` frames after input
+frame ``n``. With ``E(k, c)`` the ``dfe_clk`` edge at cycle ``c`` of frame
+``k`` (``E(0, 0)`` is the edge that samples the carrier-0 word that starts
+frame 0, and ``E(k, c) = E(0, 0) + 8k + c`` edges), branch ``b`` of sample
+``n`` is launched on ``rx`` at edge ``E(n + 16, 2b + 3)`` with ``rx_valid``
+high. ``rx_valid`` is high on those edges only, so it is high every second
+cycle. Between them the ``rx`` data and branch hold their last value.
+
+Sample ``n`` leaves as zero and sets status bit ``LATE`` when index ``n`` or
+``n | 1`` has not retired by the time the reader needs it. It also leaves as
+zero, without ``LATE``, when it lies before the first index that the core
+handled after its last reset or restart. A word is read only once both of its
+samples have retired.
+
+The latency budget for the worst index (even ``n``, which waits for frame
+``n + 1``):
+
+=========================================  ================
+step                                       time
+=========================================  ================
+frame ``n + 1`` complete                   ``(n + 2) T``
+Gray synchronizer and admission            4 ns
+32 terms issued, oldest index first        32 ns
+P0 to P14 and retirement                   18 ns
+retire pointer to ``dfe_clk``              7 ns
+total                                      ``(n + 5.8) T``
+deadline path: closed at ``(n + 13) T``    ``(n + 14.4) T``
+read for output                            ``(n + 16) T``
+=========================================  ================
+
+``T`` is 16.276 ns, one frame. Between admission and read, the writer is at
+most 17 frames ahead of any index the core reads, and the core at most 18
+indices ahead of the reader, both well inside the 64 samples that each buffer
+holds.
+
+Input framing
+-------------
+
+After ``dfe_rst_n`` rises (see *Resets*) the writer looks for the first word
+with ``tx_valid`` high and ``tx_carrier`` 0. That word starts frame 0. From
+then on frames are eight ``dfe_clk`` cycles long, counted whether ``tx_valid``
+is high or not, so a lost word can never shift one carrier against another.
+A valid word in frame ``k`` is written as sample ``k`` of its carrier, unless
+that carrier has already been written in frame ``k``, in which case it is
+dropped. A frame is a framing error, which sets status bit ``FRAME``, when
+the word in its first cycle is missing or is not carrier 0, or when it does not
+carry each of the eight carriers exactly once. A carrier missing from a frame
+keeps its older buffer contents at that index, and the outputs that use that
+sample are undefined for ``TAPS`` indices. The writer does not realign on its
+own; only a ``dfe_rst_n`` finds frame 0 again.
+
+Resets
+------
+
+Each clock domain has its own active-low reset pin, which drives only that
+domain's reset synchronizer. Every register is a plain flip-flop with a
+synchronous reset. The synchronizer samples the pin with two flip-flops and
+drives the domain's reset and its status flag (the flag tells the other
+domains that this one is not running).
+
+- When the synchronized pin falls, the flag rises and the domain's logic is
+  held in reset from the next edge. The toggles and Gray pointers that the
+  domain sends to others are cleared only ``W`` cycles later, where ``W``
+  covers three cycles of the slowest receiver: 64 for ``core_clk``, 4 for
+  ``dfe_clk`` and 4 for ``ring_clk``.
+- The reset is held for at least ``2W`` cycles. It ends, and the flag falls,
+  on the third edge after the first edge that samples the pin high, or when
+  ``2W`` cycles have passed, whichever is later.
+- While a domain is held in reset every regional clock gate enable in it is
+  forced on, so the reset reaches every gated register.
+
+A receiver ignores a partner's toggles and pointers while the partner's flag
+is up and for three of its own cycles after its own reset. It copies them into
+its last-seen registers in that time, and acts on nothing.
+
+Effect of each reset alone, with the other domains running:
+
+``dfe_rst_n``
+   The writer and the reader stop, ``rx_valid`` stays low, and frame framing
+   is lost. The writer accepts words again from the fourth ``dfe_clk`` edge
+   after the first edge that samples the pin high; frame 0 then begins at the
+   first carrier-0 word it accepts, and the frame index restarts at 0. The
+   core sees the flag, empties its window, marks every stream to start a new
+   run, and restarts at index 0 once the flag falls. The first output is
+   sample 0 at ``E(16, 3)``. Configuration, coefficients and status are kept.
+``core_rst_n``
+   The core's window, pipeline, accumulators and configuration registers are
+   cleared: every pair is disabled, set 0 is active and the status bits are
+   cleared. The coefficient SRAMs keep their contents. A ring request pending
+   at the core reset, and every request that reaches the core while its flag
+   is up, is answered as refused. The reader emits zeros while the core's flag
+   is up. After the reset the core waits for the next complete pair of frames,
+   sets ``base`` to the next even index ``F`` rounded down to even, loads the
+   retire pointer with it, and only then drops its flag, so that the pointer
+   never jumps while the reader watches it. The reader treats every sample
+   before that index as not handled (zero, no ``LATE``).
+``ring_rst_n``
+   The ring node drops the frame it is receiving and the response it is
+   sending. A request that the core has already carried out stays done, and
+   its response is not sent. A request that the core holds behind a swap in
+   progress is dropped without effect. The ring node accepts bytes again from the fourth
+   ``ring_clk`` edge after the first edge that samples the pin high. The core
+   and the data path are not affected.
+
+The edge numbers assume that the pin was low for at least ``2W`` cycles of the
+domain's own clock.
+
+Clock domains and crossings
+---------------------------
+
+============  ============  ============================  =======================
+clock         period        drives                        reset
+============  ============  ============================  =======================
+``core_clk``  1.000 ns      scheduler, data path, core    ``core_rst_n``
+                            side of the ring and SRAMs
+``dfe_clk``   2.0345 ns     writer, reader, SRAM ports     ``dfe_rst_n``
+``ring_clk``  20 ns         ring node, coefficient staging ``ring_rst_n``
+``scan_clk``  10 ns         all three domains in shift     none
+============  ============  ============================  =======================
+
+``dfe_clk`` and ``ring_clk`` are asynchronous to ``core_clk`` and to each
+other. Every crossing uses one of these schemes:
+
+===================================  ====================================
+crossing                             scheme
+===================================  ====================================
+frame count ``F``, dfe to core       24-bit Gray code, two-flop synchronizers
+retire pointer, core to dfe          24-bit Gray code, two-flop synchronizers
+framing and late events, dfe to core toggles, two-flop synchronizers
+ring request and response            toggles, data held and qualified by them
+reset flags, each pair of domains    two-flop synchronizers
+SRAM data                            inside the two-clock macros, ordered by
+                                     the pointers
+===================================  ====================================
+
+A two-clock word is read only after both of its halves are written, and its
+writer does not return to it for 32 words, so no word is read while it is
+written.
+
+Memories
+--------
+
+=========================  =====================  ==========================================
+instances                  macro                  contents and address
+=========================  =====================  ==========================================
+``u_ibuf_a0``, ``u_ibuf_a1``  fakeregfile_128x64  copy A; macro 0 carriers 0-3, macro 1
+``u_ibuf_b0``, ``u_ibuf_b1``                      carriers 4-7; copy B the same. Word
+                                                  ``{x[n|1], x[n & ~1]}``, each
+                                                  ``{i[15:0], q[15:0]}``; address
+                                                  ``{carrier[1:0], n[5:1]}``
+``u_coef_0``               fakeram_32x46          ``{branch[1:0], tap1, tap0}``
+``u_coef_1``               fakeram_32x46          ``{2'b00, tap3, tap2}``
+``u_coef_2``               fakeram_32x46          ``{tap4, word[23:0]}``
+``u_obuf_0``, ``u_obuf_1``   fakeregfile_64x64    branches 0 and 1, 2 and 3; word
+                                                  ``{y[n|1], y[n & ~1]}``, each
+                                                  ``{i[15:0], q[15:0]}``; address
+                                                  ``{branch[0], n[5:1]}``
+=========================  =====================  ==========================================
+
+A tap is 22 bits, ``{hr[10:0], hi[10:0]}``. The coefficient macros are
+addressed ``{set, s}``. Tap 4 exists only at ``TAPS`` = 5. Every input sample
+is written to both copies in the same ``dfe_clk`` cycle, with the write mask
+selecting the half word; copy A is read for x1 and copy B for x2 in the same
+core cycle.
+
+Each macro sits behind a wrapper (``imc_ibuf_ram``, ``imc_coef_ram``,
+``imc_obuf_ram``), and each has a simulation model of the project's own with
+the LEF's pins, because the shipped models are wrong or empty.
+
+Coefficient writes use a cycle in which the scheduler issues nothing. The
+core writes ``u_coef_2`` when that empty slot is at P1 and the tap macros when
+it is at P8. A pending write takes the next cycle, so it completes within 10
+core cycles of reaching the core.
+
+Clock plan
+----------
+
+``scan_mode`` selects ``scan_clk`` into each of the three domains through one
+clock mux a domain (``imc_clock_mux``, an AO22 cell) at the clock pins.
+
+``core_clk`` drives a planned trunk on M6 and M7 with a double-width,
+double-spacing rule. It runs north from the south pin through the inner corner
+into the upper leg, and east and west along the lower leg, to six to eight tap
+points. Each tap feeds a cluster of regional clock gates (``imc_clock_gate``,
+an ICGx1 cell whose test enable is ``scan_en``). The tree builder makes only
+the leaf trees below the gates and below the ungated taps.
+
+==========================  ===========================================  ==========================
+gates                       registers behind them                         enable
+==========================  ===========================================  ==========================
+``fir_state[15:0]``         FIR delay line of one stream                  stream ``s`` at P9
+``stage_term``              pipeline registers P1 to P8 of the term       a term in those stages
+                            generator
+``stage_mix``               pipeline registers of the mixer               a term in those stages
+``stage_fir``               pipeline registers P10 to P13                 a term in those stages
+``stage_sum``               pipeline register of P14 and retirement       a term or a retirement
+``acc[3:0]``                accumulator slots and retire register of one  a term or a retirement
+                            branch                                        for that branch
+``config``                  core configuration registers                  a ring write
+==========================  ===========================================  ==========================
+
+Each enable is registered in the scheduler, one register for each gate, and
+loads from the pick pipeline a cycle ahead. Scheduler state, synchronizers,
+reset logic and the enable registers stay ungated. The SRAMs' clock pins hang
+on their own leaf buffers from ungated taps, because a gated leaf would skip
+the read or write edge of an isolated term or of a coefficient write.
+
+Insertion budget (late arrival at SS with the 5% derate): clock pin and mux
+42 ps, trunk 131 ps, gate 42 ps, leaf tree 110 ps, total 326 ps against the
+specification's 350 ps. The trunk is balanced to 15 ps at the gates' clock
+pins, which leaves room for derate inside the 25 ps window. Every leaf tree is
+built to one latency target, so each domain's skew stays within 80 ps.
+
+The enable path: an enable register on a leaf clock launches about 150 ps
+after its gate's clock arrives, so the path from enable register to gate has
+1000 - 150 - 30 (uncertainty) - 50 (derate) - 30 (gate setup) = about 740 ps.
+
+``dfe_clk`` serves two clusters, the writer and input macros in the upper leg
+and the reader and output macros at the east edge, and is balanced by its own
+tree. ``ring_clk`` stays near the south pins.
+
+Port budgets
+------------
+
+=========================  ==============  =============================
+interface                  outside delay   left inside (SS, after 3% and
+                                           insertion)
+=========================  ==============  =============================
+``tx_*`` (input, dfe)      0.81 ns         about 1.16 ns
+``rx_*`` (output, dfe)     1.02 ns         about 0.95 ns
+``ring_*`` (ring)          9 ns in, 9 out  about 10.4 ns
+=========================  ==============  =============================
+
+Every output is driven by a register, and every input goes first into a
+register. Port delays count from the mean clock arrival at the registers.
+
+Floorplan
+---------
+
+The outline is an L: a bounding box of width ``W`` and height ``H`` with
+``W / H = 3 / 2``, less a notch of ``0.55 W`` by ``0.5 H`` at the northeast
+corner, which holds the receive decimator. The upper leg is the west
+``0.45 W`` of the top half, the lower leg the whole bottom half. The core is
+the L itself, so its area is ``0.725 W H``.
+
+With about 6,000 um\ :sup:`2` of cells after scan and clock tree and
+1,796 um\ :sup:`2` of macros, the starting utilization of 53% asks for an L of
+about 14,700 um\ :sup:`2`, so ``W`` is about 174 um and ``H`` about 116 um.
+The outline is fixed at RTL freeze from the measured area and never grows.
+
+::
+
+    y=H +-----------------+
+        | ibuf a0 a1 b0 b1|      notch (decimator), 0.55 W x 0.5 H
+    tx->| writer  term_gen|      2 um halo along its edges
+        |        [corner] +--------------------------------+
+        | sched coef  mixer     fir          summing obuf  |-> rx
+    y=0 +--------+pins+------------------------------------+
+        x=0     0.45 W                                    x=W
+
+- The four input macros stand in one row along the north edge of the upper
+  leg, in mirrored pairs, so that their pin edges (all pins on M4, one side)
+  face a shared channel of about 10 um.
+- The writer sits between the ``tx`` pins and the macros, and the term
+  generator fills the south of the upper leg at the inner corner, so the term
+  bus crosses the corner once, through a register stage.
+- ``u_coef_2`` stands by the scheduler and mixer south of the corner, the tap
+  macros by the FIR, and the two output macros side by side near the east
+  edge, with the reader and ``rx`` registers between them and the pins.
+- No cell lies within 2 um of the notch edges, and nothing of the block, on
+  any layer, lies in the notch.
+- The region around the inner corner keeps routing room for the trunk and the
+  term bus under a placement density limit. Macros keep a halo for the hold
+  buffers that their pins need.
+- Signals route on M1 to M7. Power uses M1 and M2 rails, M5 (vertical), M6
+  (horizontal) and M7 (vertical) straps, and an M8 and M9 mesh. M7 straps are
+  needed because M6 and M8 are both horizontal.
+
+Power and IR drop
+-----------------
+
+The block is fed from the chip's bumps, 50 um apart for each rail, with one
+over the input macro row. Each feed is the footprint of a 16 um bump pad on
+the M9 straps under it, and these footprints are the sign-off sources. At
+about 45 mW in 0.015 mm\ :sup:`2` (3 W/mm\ :sup:`2`), single-point feeds
+would drop about 5%, so the straps are sized from the first power figure to
+keep each rail at 2.5% or less of the specification's 3%. Each two-clock macro
+counts 2.5 mW and each 32x46 macro 1.2 mW (estimates).
+
+Modes
+-----
+
+``func`` runs ``core_clk``, ``dfe_clk`` and ``ring_clk``. ``shift`` runs
+``scan_clk`` alone, in place of all three, with ``scan_mode`` and ``scan_en``
+high. Each domain has its own scan chains: chains 0 to 7 are ``core_clk``,
+chain 8 is ``dfe_clk`` and chain 9 is ``ring_clk``, so ``K`` is 10. In the
+RTL the scan outputs are tied low; the chains are stitched after placement.
+
+Size
+----
+
+``TAPS`` moves the size most: each tap adds four real multipliers and
+16 x 2 x 18 delay-line flip-flops, about 4,000 cells. The count is measured at
+the first synthesis at ``TAPS`` 3, 4 and 5, and ``TAPS`` is set to the value
+that comes nearest to 50,000 cells. Throughput does not depend on ``TAPS``.
