@@ -1,0 +1,72 @@
+# Synthesis of imc
+
+set root [file normalize [file dirname [info script]]/..]
+set out $::env(SYNTH_OUT)
+set taps [expr {[info exists ::env(TAPS)] ? $::env(TAPS) : 4}]
+set threads [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 4}]
+file mkdir $out
+set_thread_count $threads
+
+# Read the slow corner, kit cells first, macros last
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt $::env(SYNTH_VT) {
+    read_liberty [list \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
+}
+foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram_32x46} {
+    read_liberty $lib_dir/$macro.lib
+}
+
+# Bar what the layout replaces or cannot scan
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*}
+
+# Keep registers as written so that every flop pairs with the RTL
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity -keep_macros
+
+# Read the RTL
+read_rtl -top imc -parameter TAPS=$taps $::env(SYNTH_RTL)
+
+# Read the functional constraints
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Keep the instantiated clock muxes and clock gates, even where an enable is constant
+foreach cell [get_cells -filter {ref_name =~ AO22x2_ASAP7_75t_R || ref_name =~ ICGx1_ASAP7_75t_R || ref_name =~ INVx*_ASAP7_75t_R}] {
+    set_dont_touch $cell
+}
+
+# Build
+set stages [expr {[info exists ::env(SYNTH_STAGES)] ? $::env(SYNTH_STAGES) : ""}]
+if {$stages ne ""} {
+    synthesize -effort medium -stages $stages
+} else {
+    synthesize -effort medium
+}
+
+# Write the netlist and reports
+write_netlist $out/imc.v
+report_results > $out/results.txt
+report_cell_usage -flat > $out/cells.txt
+report_design_area > $out/area.txt
+report_self_check > $out/self_check.txt
+set timing [open $out/timing.txt w]
+puts $timing "clock       endpoints  worst_setup_ps"
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set ends [concat [all_registers -clock $name -data_pins] \
+        [get_ports -quiet -filter "direction == output"]]
+    set worst 1e30
+    set count 0
+    foreach pin [all_registers -clock $name -data_pins] {
+        set slack [get_property $pin slack_max]
+        if {$slack < 1e29} { incr count; if {$slack < $worst} { set worst $slack } }
+    }
+    puts $timing [format "%-10s %9d  %s" $name $count [expr {$count ? [format %.1f $worst] : "none"}]]
+}
+puts $timing [format "%-10s %9s  %.1f" all - [worst_slack -max]]
+close $timing
