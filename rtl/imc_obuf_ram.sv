@@ -1,0 +1,26 @@
+// Wrapper of one fakeregfile_64x64 macro: write port on wclk, read port on rclk.
+module imc_obuf_ram (
+  input  logic        wclk,
+  input  logic        wen,
+  input  logic [5:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] wmask,
+  input  logic        rclk,
+  input  logic        ren,
+  input  logic [5:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  fakeregfile_64x64 u_macro (
+    .rdata_out(rdata),
+    .wdata_in(wdata),
+    .raddr_in(raddr),
+    .waddr_in(waddr),
+    .wmask_in(wmask),
+    .wen_in(wen),
+    .ren_in(ren),
+    .wclk(wclk),
+    .rclk(rclk)
+  );
+
+endmodule
