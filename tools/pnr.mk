@@ -1,0 +1,23 @@
+# Layout tools and the rule that runs one layout stage
+
+PNR ?= laypnr
+PICTURE_TOOL ?= openroad
+
+# Run flow/STAGE.tcl into $(PNR_DIR)/logs/STAGE.log; constraint lines that match nothing fail the stage
+define pnr_run
+	@mkdir -p $(PNR_DIR)/logs $(REPORT_DIR)
+	@echo "layout: $(1)"
+	@PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) SDC=$(SDC) THREADS=$(THREADS) REPORT_DIR=$(REPORT_DIR) \
+		$(PNR) -threads $(THREADS) -no_splash -exit flow/$(1).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 \
+		|| { grep -E "ERROR|Error" $(PNR_DIR)/logs/$(1).log | head -20; tail -5 $(PNR_DIR)/logs/$(1).log; exit 1; }
+	@! grep -E "^\[WARNING STA-[0-9]+\].*(not found|matches nothing|no match)" $(PNR_DIR)/logs/$(1).log \
+		|| { echo "layout: $(1): a constraint names nothing"; exit 1; }
+endef
+
+# Draw the placed DEF
+define picture_run
+	@mkdir -p $(dir $(2))
+	PNR_DIR=$(PNR_DIR) PICTURE=$(2) DEF=$(1) QT_QPA_PLATFORM=offscreen \
+		$(PICTURE_TOOL) -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/logs/picture.log; exit 1; }
+endef
