@@ -1,0 +1,87 @@
+# Markeb-IMC build
+
+THREADS ?= 4
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+PNR_DIR ?= build/pnr
+REPORT_DIR ?= $(PNR_DIR)/reports
+NETLIST ?= build/synth/imc.v
+SDC ?= constraints/func.sdc
+PICTURE ?= $(PNR_DIR)/3_place.png
+
+include $(wildcard tools/*.mk)
+
+.PHONY: floorplan scan_swap pdn place timing picture check_floorplan check_floorplan_test ci clean FORCE
+
+# Write the hash of the named files and values, touching the stamp only when it changes
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+COMMON := flow/common.tcl flow/settings.tcl
+
+# Stages
+floorplan: $(PNR_DIR)/1_floorplan.odb
+scan_swap: $(PNR_DIR)/1_scan_swap.odb
+pdn: $(PNR_DIR)/2_pdn.odb
+place: $(PNR_DIR)/3_place.odb
+timing: $(REPORT_DIR)/summary.rpt
+
+$(PNR_DIR)/floorplan.hash: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) $(SDC) $(COMMON) flow/floorplan.tcl,$(NETLIST) $(SDC))
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.hash
+	$(call pnr_run,floorplan)
+
+$(PNR_DIR)/scan_swap.hash: $(PNR_DIR)/1_floorplan.odb FORCE
+	$(call stamp,$< $(SDC) $(COMMON) flow/scan_swap.tcl)
+$(PNR_DIR)/1_scan_swap.odb: $(PNR_DIR)/scan_swap.hash
+	$(call pnr_run,scan_swap)
+
+$(PNR_DIR)/pdn.hash: $(PNR_DIR)/1_scan_swap.odb FORCE
+	$(call stamp,$< $(SDC) $(COMMON) flow/pdn.tcl)
+$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/pdn.hash
+	$(call pnr_run,pdn)
+
+$(PNR_DIR)/place.hash: $(PNR_DIR)/2_pdn.odb FORCE
+	$(call stamp,$< $(SDC) $(COMMON) flow/place.tcl flow/scan_stitch.tcl flow/pins.cfg)
+$(PNR_DIR)/3_place.odb: $(PNR_DIR)/place.hash
+	$(call pnr_run,place)
+$(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb
+
+$(PNR_DIR)/timing.hash: $(PNR_DIR)/3_place.odb FORCE
+	$(call stamp,$< $(SDC) $(COMMON) flow/timing.tcl)
+$(REPORT_DIR)/summary.rpt: $(PNR_DIR)/timing.hash
+	$(call pnr_run,timing)
+
+picture: $(PICTURE)
+$(PICTURE): $(PNR_DIR)/3_place.def flow/picture.tcl
+	$(call picture_run,$<,$@)
+
+# Floorplan and scan checks on the placed design, and a case that must fail
+check_floorplan: $(PNR_DIR)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/3_place.def --settings flow/settings.tcl \
+		--pins flow/pins.cfg --netlist $(PNR_DIR)/3_place.v --log $(PNR_DIR)/logs/place.log
+
+check_floorplan_test:
+	$(PYTHON) scripts/check_floorplan.py --expect-fail --def tests/cases/floorplan_bad/bad.def \
+		--settings tests/cases/floorplan_bad/settings.tcl --pins flow/pins.cfg \
+		--netlist tests/cases/floorplan_bad/bad.v --log tests/cases/floorplan_bad/place.log
+
+# Continuous integration
+ci:
+	$(MAKE) bench
+	$(SIGNOFF) run signoff/imc.toml --only lock,design,bench --out build/signoff-ci
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/3_place.v EQUIV_SCAN=1
+	$(SIGNOFF) run signoff/imc.toml --early $(PNR_DIR)/3_place.def --out build/signoff-early
+	$(MAKE) check_floorplan
+	$(MAKE) check_floorplan_test
+
+clean:
+	rm -rf $(PNR_DIR)
+
+FORCE:

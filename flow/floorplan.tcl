@@ -1,0 +1,162 @@
+# Floorplan: outline, rows, notch, macros and reserves
+
+source [file dirname [info script]]/common.tcl
+
+read_views
+read_verilog $::env(NETLIST)
+link_design imc
+read_constraints $::env(SDC)
+set block [ord::get_db_block]
+
+# Measure the netlist
+set cell_area 0.0
+set macro_area 0.0
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+  }
+}
+
+# Size the L from the cell area, the expected growth and the macros
+set site_width 0.054
+set row_height 0.270
+set l_area [expr {($cell_area * (1.0 + $cell_growth) + $macro_area) / $target_utilization}]
+set l_share [expr {1.0 - $notch_width_share * $notch_height_share}]
+set height [expr {sqrt($l_area / ($l_share * $aspect_ratio))}]
+set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
+set width [expr {ceil($aspect_ratio * $height / $site_width) * $site_width}]
+set notch_x [expr {round((1.0 - $notch_width_share) * $width / $site_width) * $site_width}]
+set notch_y [expr {$height * (1.0 - $notch_height_share)}]
+set core_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
+puts [format "Netlist: %d cells, %.1f um2 of cells, %.1f um2 of macros" $cell_count $cell_area $macro_area]
+puts [format "Outline: W %.3f um, H %.3f um, notch from x %.3f y %.3f, L core %.1f um2" $width $height $notch_x $notch_y $core_area]
+puts [format "Utilization at start: %.1f%% (cells %.1f%% with %.0f%% growth)" \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] \
+  [expr {100.0 * ($cell_area * (1.0 + $cell_growth) + $macro_area) / $core_area}] [expr {100 * $cell_growth}]]
+
+# Make the L die and the core, which keeps clear of the notch edges on whole rows and sites
+set keep_x [expr {$notch_x - floor(($notch_x - $notch_keepout) / $site_width) * $site_width}]
+set keep_y [expr {$notch_y - floor(($notch_y - $notch_keepout) / $row_height) * $row_height}]
+set keep [expr {max($keep_x, $keep_y)}]
+set core_x [expr {$notch_x - $keep_x}]
+set core_y [expr {$notch_y - $keep_y}]
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height] \
+  -core_area [list 0 0 $width 0 $width $core_y $core_x $core_y $core_x $height 0 $height]
+source $platform_dir/openRoad/make_tracks.tcl
+
+foreach {name value} [list outline_width [dbu $width] outline_height [dbu $height] notch_x [dbu $notch_x] notch_y [dbu $notch_y]] {
+  odb::dbIntProperty_create $block $name $value
+}
+
+# Block the notch on every layer
+set tech [ord::get_db_tech]
+set notch_box [list [dbu $notch_x] [dbu $notch_y] [dbu $width] [dbu $height]]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] in {ROUTING CUT}} {
+    odb::dbObstruction_create $block $layer {*}$notch_box
+  }
+}
+odb::dbBlockage_create $block [dbu $core_x] [dbu $core_y] [dbu $width] [dbu $height]
+
+# Check that no row reaches into the keep-out
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] > [dbu $core_x] && [$box yMax] > [dbu $core_y]} {
+    stop "row [$row getName] reaches into the notch keep-out"
+  }
+}
+
+# Place the input buffers: mirrored pairs along the north edge, pins facing a shared channel
+set ibuf_width 8.36
+set ibuf_height 33.6
+set x [expr {$ibuf_row_west * $width}]
+set y [expr {$height - $ibuf_height}]
+set row_places {}
+foreach {wrapper orient} {u_ibuf_a0 MY u_ibuf_a1 R0 u_ibuf_b0 MY u_ibuf_b1 R0} {
+  lappend row_places $wrapper fakeregfile_128x64 $x $y $orient
+  set x [expr {$x + $ibuf_width + ($orient eq "MY" ? $ibuf_channel : 0.0)}]
+}
+
+# Place the coefficient macros by the scheduler and the FIR
+set coef_height 11.2
+foreach {wrapper place} [list u_coef_2 $coef2_place u_coef_0 $coef0_place u_coef_1 $coef1_place] {
+  lassign $place x_share y_share orient
+  lappend row_places $wrapper fakeram_32x46 [expr {$x_share * $width}] [expr {$y_share * $height}] $orient
+}
+
+# Place the output buffers side by side at the east edge, pins facing west
+set obuf_width 8.36
+set obuf_height 28.0
+set x1 [expr {$width - $obuf_east_margin - $obuf_width}]
+set x0 [expr {$x1 - $obuf_channel - $obuf_width}]
+set y [expr {($notch_y - $obuf_height) / 2.0}]
+lappend row_places u_obuf_0 fakeregfile_64x64 $x0 $y R0 u_obuf_1 fakeregfile_64x64 $x1 $y R0
+
+foreach {wrapper master x y orient} $row_places {
+  set inst [find_macro $wrapper $master]
+  set x [expr {round($x / $site_width) * $site_width}]
+  set y [expr {min(round($y / $row_height) * $row_height, $height - [microns [[$inst getMaster] getHeight]])}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+  puts [format "Macro %-22s %-20s at (%.3f, %.3f) %s" [$inst getName] $master [microns [lindex [$inst getLocation] 0]] \
+    [microns [lindex [$inst getLocation] 1]] [$inst getOrient]]
+}
+if {[llength [macro_instances]] != 9} {
+  stop "expected nine macros, found [llength [macro_instances]]"
+}
+
+# Check the macros: inside the L core, clear of the notch, on grid, no overlaps
+set macros [macro_instances]
+set core_limit [list [dbu $core_x] [dbu $core_y]]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > [dbu $width] || [$box yMax] > [dbu $height]} {
+    stop "macro [$inst getName] leaves the die"
+  }
+  if {[$box xMax] > [lindex $core_limit 0] && [$box yMax] > [lindex $core_limit 1]} {
+    stop "macro [$inst getName] reaches into the notch or its keep-out"
+  }
+  if {[$box xMin] % [dbu 0.001] || [$box yMin] % [dbu 0.001]} {
+    stop "macro [$inst getName] is off the manufacturing grid"
+  }
+  foreach other $macros {
+    set near [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$near xMax] && [$near xMin] < [$box xMax] && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+      stop "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+}
+
+# Keep logic sparse in front of each pin edge, for the hold buffers there
+foreach inst $macros {
+  set box [$inst getBBox]
+  set halo [dbu $macro_pin_halo]
+  if {[$inst getOrient] eq "MY"} {
+    set region [list [$box xMax] [$box yMin] [expr {[$box xMax] + $halo}] [$box yMax]]
+  } else {
+    set region [list [expr {[$box xMin] - $halo}] [$box yMin] [$box xMin] [$box yMax]]
+  }
+  set blockage [odb::dbBlockage_create $block {*}$region]
+  $blockage setMaxDensity $macro_pin_halo_density
+}
+
+# Keep the inner corner open for the clock trunk and the term bus
+lassign $corner_reserve west east south north
+set blockage [odb::dbBlockage_create $block [dbu [expr {$notch_x - $west}]] [dbu [expr {$notch_y - $south}]] \
+  [dbu [expr {$notch_x + $east}]] [dbu $core_y]]
+$blockage setMaxDensity $corner_reserve_density
+set blockage [odb::dbBlockage_create $block [dbu [expr {$notch_x - $west}]] [dbu $core_y] \
+  [dbu $core_x] [dbu [expr {$notch_y + $north}]]]
+$blockage setMaxDensity $corner_reserve_density
+
+# Cut the rows around the macros
+cut_rows -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+
+write_db $build_dir/1_floorplan.odb

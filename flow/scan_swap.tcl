@@ -1,0 +1,74 @@
+# Scan flop swap
+
+source [file dirname [info script]]/common.tcl
+
+load_stage $build_dir/1_floorplan.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set scan_en [[$block findBTerm scan_en] getNet]
+if {$scan_en eq "NULL"} {
+  stop "port scan_en drives no net"
+}
+
+proc find_master {name} {
+  set master [$::db findMaster $name]
+  if {$master eq "NULL"} {
+    stop "no cell $name in the libraries"
+  }
+  return $master
+}
+
+# Swap each plain flop for the scan flop of the same edge and strength
+# Only QN exists on the scan flops, so a flop with Q gets an inverter behind QN.
+set swapped 0
+set inverted 0
+foreach inst [$block getInsts] {
+  set old_master [[$inst getMaster] getName]
+  if {![regexp {^DFF([HL])Q(N?)x(\d)_ASAP7_75t_(R|L|SL)$} $old_master -> edge negated strength vt]} {
+    continue
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN Q} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set nets $pin [$iterm getNet]
+    }
+  }
+  if {![dict exists $nets D] || ![dict exists $nets CLK]} {
+    stop "flop $name has no D or CLK net"
+  }
+  set new [odb::dbInst_create $block [find_master SDF${edge}x${strength}_ASAP7_75t_$vt] ${name}__scan]
+  [$new findITerm D] connect [dict get $nets D]
+  [$new findITerm CLK] connect [dict get $nets CLK]
+  [$new findITerm SE] connect $scan_en
+  if {$negated eq "N"} {
+    if {[dict exists $nets QN]} {
+      [$new findITerm QN] connect [dict get $nets QN]
+    }
+  } elseif {[dict exists $nets Q]} {
+    set inner [odb::dbNet_create $block ${name}__qn]
+    [$new findITerm QN] connect $inner
+    set inverter [odb::dbInst_create $block [find_master INVx2_ASAP7_75t_$vt] ${name}__q_inv]
+    [$inverter findITerm A] connect $inner
+    [$inverter findITerm Y] connect [dict get $nets Q]
+    incr inverted
+  }
+  odb::dbInst_destroy $inst
+  $new rename $name
+  incr swapped
+}
+puts "Scan swap: $swapped flops swapped, $inverted of them with an inverter behind QN"
+
+# Fail if a plain flop is left
+foreach inst [$block getInsts] {
+  if {[regexp {^DFF} [[$inst getMaster] getName]]} {
+    stop "flop [$inst getName] ([[$inst getMaster] getName]) has no scan twin"
+  }
+}
+if {$swapped == 0} {
+  stop "no flop was swapped"
+}
+
+write_db $build_dir/1_scan_swap.odb
