@@ -296,8 +296,8 @@ module imc #(
   logic [2:0]  p9_gap;
   logic [1:0]  p13_branch;
   logic        p14_term;
-  logic        p14_add;
-  logic [2:0]  p14_slot;
+  logic        p13_add;
+  logic [2:0]  p13_slot;
   logic        flush;
   logic        retire_capture;
   logic [2:0]  retire_slot;
@@ -355,8 +355,8 @@ module imc #(
     .p9_gap         (p9_gap),
     .p13_branch     (p13_branch),
     .p14_term       (p14_term),
-    .p14_add        (p14_add),
-    .p14_slot       (p14_slot),
+    .p13_add        (p13_add),
+    .p13_slot       (p13_slot),
     .flush          (flush),
     .retire_capture (retire_capture),
     .retire_slot    (retire_slot),
@@ -479,8 +479,8 @@ module imc #(
     .p13_yr         (p13_yr),
     .p13_yi         (p13_yi),
     .p13_branch     (p13_branch),
-    .p14_add        (p14_add),
-    .p14_slot       (p14_slot),
+    .p13_add        (p13_add),
+    .p13_slot       (p13_slot),
     .flush          (flush),
     .retire_capture (retire_capture),
     .retire_slot    (retire_slot),

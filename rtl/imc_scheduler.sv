@@ -48,8 +48,8 @@ module imc_scheduler (
   input  logic [1:0]  p13_branch,
 
   output logic        p14_term,
-  output logic        p14_add,
-  output logic [2:0]  p14_slot,
+  output logic        p13_add,
+  output logic [2:0]  p13_slot,
   output logic        flush,
   output logic        retire_capture,
   output logic [2:0]  retire_slot,
@@ -79,9 +79,9 @@ module imc_scheduler (
 
   function automatic logic [23:0] gray_to_bin(input logic [23:0] g);
     logic [23:0] b;
-    b[23] = g[23];
-    for (int i = 22; i >= 0; i--) begin
-      b[i] = b[i + 1] ^ g[i];
+    b = g;
+    for (int k = 1; k < 24; k = k * 2) begin
+      b = b ^ (b >> k);
     end
     return b;
   endfunction
@@ -236,110 +236,114 @@ module imc_scheduler (
   logic        pick_allowed;
   logic        commit_pending;
   logic        commit_go;
-  logic [15:0] ready;
+  logic [15:0] level_ready [7];
+  logic [7:0]  offset_is [16];
   logic [15:0] skip;
 
   assign commit_go = commit_pending;
   assign pick_allowed = running && !commit_go;
 
   always_comb begin
+    for (int o = 0; o < 7; o++) begin
+      level_ready[o] = pick_allowed && win_open[o] ? win_enable[o] : 16'h0;
+    end
     for (int s = 0; s < 16; s++) begin
-      ready[s] = pick_allowed && (offset[s] != 3'd7) && win_open[offset[s]] && win_enable[offset[s]][s];
+      for (int o = 0; o < 8; o++) begin
+        offset_is[s][o] = (offset[s] == 3'(o));
+      end
       skip[s] = running && (offset[s] != 3'd7) && win_admitted[offset[s]] && !win_enable[offset[s]][s];
     end
   end
 
-  // Pick the oldest level
-  logic [6:0]  level_any;
-  logic [6:0]  oldest;
-  logic [15:0] candidate;
-
-  always_comb begin
-    for (int o = 0; o < 7; o++) begin
-      level_any[o] = 1'b0;
-      for (int s = 0; s < 16; s++) begin
-        level_any[o] = level_any[o] | (ready[s] && (offset[s] == 3'(o)));
-      end
-    end
-    for (int o = 0; o < 7; o++) begin
-      oldest[o] = level_any[o];
-      for (int k = 0; k < o; k++) begin
-        oldest[o] = oldest[o] & !level_any[k];
-      end
-    end
-    for (int s = 0; s < 16; s++) begin
-      candidate[s] = 1'b0;
-      for (int o = 0; o < 7; o++) begin
-        candidate[s] = candidate[s] | (oldest[o] && (offset[s] == 3'(o)));
-      end
-      candidate[s] = candidate[s] & ready[s];
-    end
-  end
-
-  // Pick round robin after the last pick
+  // Pick the first ready stream in the order: oldest offset first, and
+  // within one offset the streams above the last pick before the others.
+  // Both orders are folded into one priority over 14 groups to keep the
+  // loop through the offsets short.
   logic [15:0] upper_mask;
-  logic [15:0] upper;
-  logic [15:0] pool;
+  logic [15:0] member [14];
+  logic [13:0] group_any;
+  logic [13:0] group_first;
+  logic [15:0] group_low [14];
   logic [15:0] grant;
   logic        picked;
-  logic [3:0]  pick_stream;
-  logic [2:0]  pick_offset;
+  logic [6:0]  oldest;
 
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       upper_mask[s] = (4'(s) > last_pick);
     end
-    upper = candidate & upper_mask;
-    pool = (upper != 16'h0) ? upper : candidate;
-    grant = pool & (~pool + 16'h1);
-    picked = (candidate != 16'h0);
-    pick_stream = '0;
-    for (int s = 0; s < 16; s++) begin
-      if (grant[s]) begin
-        pick_stream = pick_stream | 4'(s);
+    for (int o = 0; o < 7; o++) begin
+      for (int s = 0; s < 16; s++) begin
+        member[2 * o][s] = offset_is[s][o] && level_ready[o][s] && upper_mask[s];
+        member[2 * o + 1][s] = offset_is[s][o] && level_ready[o][s] && !upper_mask[s];
       end
     end
-    pick_offset = '0;
+    for (int g = 0; g < 14; g++) begin
+      group_any[g] = (member[g] != 16'h0);
+      group_low[g] = member[g] & ~(member[g] - 16'h1);
+    end
+    for (int g = 0; g < 14; g++) begin
+      group_first[g] = group_any[g] && ((group_any & ((14'h1 << g) - 14'h1)) == 14'h0);
+    end
+    grant = '0;
+    for (int g = 0; g < 14; g++) begin
+      grant = grant | (group_first[g] ? group_low[g] : 16'h0);
+    end
+    picked = (group_any != 14'h0);
     for (int o = 0; o < 7; o++) begin
-      if (oldest[o]) begin
-        pick_offset = pick_offset | 3'(o);
-      end
+      oldest[o] = group_first[2 * o] || group_first[2 * o + 1];
     end
   end
 
   // Look up the picked term
+  logic [3:0]  pick_stream;
   logic [23:0] pick_index;
   logic        pick_set;
-  logic [5:0]  pick_pair;
   logic [2:0]  pick_x1;
   logic [2:0]  pick_x2;
   logic [2:0]  pick_gap;
+  logic        stream_set [16];
+  logic [5:0]  stream_pair [16];
+  logic [2:0]  stream_gap [16];
 
   always_comb begin
-    pick_index = '0;
+    for (int s = 0; s < 16; s++) begin
+      stream_set[s] = win_set[offset[s]];
+      if (stream_set[s]) begin
+        stream_pair[s] = pair_set1[7 * (s / 2) + 1 +: 6];
+      end else begin
+        stream_pair[s] = pair_set0[7 * (s / 2) + 1 +: 6];
+      end
+      if (pending[s] && (stream_set[s] == active_set)) begin
+        stream_gap[s] = 3'd7;
+      end else begin
+        stream_gap[s] = gap[s];
+      end
+    end
+    pick_stream = '0;
     pick_set = 1'b0;
+    pick_x1 = '0;
+    pick_x2 = '0;
+    pick_gap = '0;
+    for (int s = 0; s < 16; s++) begin
+      if (grant[s]) begin
+        pick_stream = pick_stream | 4'(s);
+        pick_set = pick_set | stream_set[s];
+        pick_gap = pick_gap | stream_gap[s];
+        if (s % 2 == 1) begin
+          pick_x1 = pick_x1 | stream_pair[s][5:3];
+          pick_x2 = pick_x2 | stream_pair[s][2:0];
+        end else begin
+          pick_x1 = pick_x1 | stream_pair[s][2:0];
+          pick_x2 = pick_x2 | stream_pair[s][5:3];
+        end
+      end
+    end
+    pick_index = '0;
     for (int o = 0; o < 7; o++) begin
       if (oldest[o]) begin
         pick_index = pick_index | (base + 24'(o));
-        pick_set = pick_set | win_set[o];
       end
-    end
-    if (pick_set) begin
-      pick_pair = pair_set1[7 * pick_stream[3:1] + 1 +: 6];
-    end else begin
-      pick_pair = pair_set0[7 * pick_stream[3:1] + 1 +: 6];
-    end
-    if (pick_stream[0]) begin
-      pick_x1 = pick_pair[5:3];
-      pick_x2 = pick_pair[2:0];
-    end else begin
-      pick_x1 = pick_pair[2:0];
-      pick_x2 = pick_pair[5:3];
-    end
-    if (pending[pick_stream] && (pick_set == active_set)) begin
-      pick_gap = 3'd7;
-    end else begin
-      pick_gap = gap[pick_stream];
     end
   end
 
@@ -377,20 +381,25 @@ module imc_scheduler (
   assign base_index = base;
   assign admit_index = admit_abs;
 
-  // Update the stream offsets
-  logic [2:0]  moved [16];
+  // Update the stream offsets; both outcomes are formed before the grant
+  logic [2:0]  offset_stay [16];
+  logic [2:0]  offset_step [16];
   logic [2:0]  offset_next [16];
+  logic [15:0] advance;
   logic [15:0] dropped;
 
   always_comb begin
     for (int s = 0; s < 16; s++) begin
-      moved[s] = offset[s] + 3'(grant[s] | skip[s]);
-      dropped[s] = retire_now && (moved[s] == 3'd0);
-      if (retire_now && (moved[s] != 3'd0)) begin
-        offset_next[s] = moved[s] - 3'd1;
+      if (!retire_now) begin
+        offset_stay[s] = offset[s];
+        offset_step[s] = offset[s] + 3'd1;
       end else begin
-        offset_next[s] = moved[s];
+        offset_stay[s] = (offset[s] == 3'd0) ? 3'd0 : offset[s] - 3'd1;
+        offset_step[s] = offset[s];
       end
+      advance[s] = grant[s] || skip[s];
+      offset_next[s] = advance[s] ? offset_step[s] : offset_stay[s];
+      dropped[s] = retire_now && !advance[s] && (offset[s] == 3'd0);
     end
   end
 
@@ -517,8 +526,8 @@ module imc_scheduler (
   assign p9_stream = tok_stream[9];
   assign p9_gap = tok_gap[9];
   assign p14_term = tok_valid[14];
-  assign p14_add = tok_add[14];
-  assign p14_slot = tok_slot[14];
+  assign p13_add = tok_add[13];
+  assign p13_slot = tok_slot[13];
   assign commit_done = tok_commit[8];
 
   // Register the P1 buffer reads and the NCO word read

@@ -9,8 +9,8 @@ module imc_summing (
   input  logic [19:0] p13_yr,
   input  logic [19:0] p13_yi,
   input  logic [1:0]  p13_branch,
-  input  logic        p14_add,
-  input  logic [2:0]  p14_slot,
+  input  logic        p13_add,
+  input  logic [2:0]  p13_slot,
 
   input  logic        flush,
   input  logic        retire_capture,
@@ -58,15 +58,28 @@ module imc_summing (
     .gclk    (acc_gclk)
   );
 
-  // P14 term registers
+  // Select the branch and slot at P13
   logic signed [19:0] p14_yr;
   logic signed [19:0] p14_yi;
-  logic [1:0]         p14_branch;
+  logic [3:0]         p14_hit;
+  logic [7:0]         p14_slot;
+
+  always_ff @(posedge sum_gclk) begin
+    if (rst) begin
+      p14_hit <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        p14_hit[b] <= p13_add && (p13_branch == 2'(b));
+      end
+    end
+  end
 
   always_ff @(posedge sum_gclk) begin
     p14_yr <= p13_yr;
     p14_yi <= p13_yi;
-    p14_branch <= p13_branch;
+    for (int i = 0; i < 8; i++) begin
+      p14_slot[i] <= (p13_slot == 3'(i));
+    end
   end
 
   // Accumulator slots and retire registers, one gate per branch
@@ -75,14 +88,25 @@ module imc_summing (
   for (genvar b = 0; b < 4; b++) begin : g_branch
     logic signed [23:0] acc_r [8];
     logic signed [23:0] acc_i [8];
+    logic signed [23:0] read_r;
+    logic signed [23:0] read_i;
     logic signed [23:0] sum_r;
     logic signed [23:0] sum_i;
-    logic               hit;
     logic [31:0]        retire_value;
 
-    assign hit = p14_add && (p14_branch == 2'(b));
-    assign sum_r = acc_r[p14_slot] + 24'(p14_yr);
-    assign sum_i = acc_i[p14_slot] + 24'(p14_yi);
+    always_comb begin
+      read_r = '0;
+      read_i = '0;
+      for (int i = 0; i < 8; i++) begin
+        if (p14_slot[i]) begin
+          read_r = read_r | acc_r[i];
+          read_i = read_i | acc_i[i];
+        end
+      end
+    end
+
+    assign sum_r = read_r + 24'(p14_yr);
+    assign sum_i = read_i + 24'(p14_yi);
 
     always_ff @(posedge acc_gclk[b]) begin
       if (rst || flush) begin
@@ -95,7 +119,7 @@ module imc_summing (
           if (retire_capture && (retire_slot == 3'(i))) begin
             acc_r[i] <= '0;
             acc_i[i] <= '0;
-          end else if (hit && (p14_slot == 3'(i))) begin
+          end else if (p14_hit[b] && p14_slot[i]) begin
             acc_r[i] <= sum_r;
             acc_i[i] <= sum_i;
           end
