@@ -1,0 +1,54 @@
+{
+  "top": "imc",
+  "files": [
+    "rtl/imc_sync.sv",
+    "rtl/imc_clock_mux.sv",
+    "rtl/imc_clock_gate.sv",
+    "rtl/imc_reset_sync.sv",
+    "rtl/imc_ibuf_ram.sv",
+    "rtl/imc_obuf_ram.sv",
+    "rtl/imc_coef_ram.sv",
+    "rtl/imc_sincos_rom.sv",
+    "rtl/imc_in_writer.sv",
+    "rtl/imc_out_reader.sv",
+    "rtl/imc_ring_node.sv",
+    "rtl/imc_config.sv",
+    "rtl/imc_scheduler.sv",
+    "rtl/imc_term_gen.sv",
+    "rtl/imc_mixer.sv",
+    "rtl/imc_fir.sv",
+    "rtl/imc_summing.sv",
+    "rtl/imc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "dfe_clk", "period_ns": 2.0345, "target_ns": 2.0345},
+    {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0},
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "dfe_rst_n", "active": "low", "sync": false},
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "imc_tb",
+    "files": ["model/imc_model_pkg.sv", "tb/imc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/imc_model_pkg.sv",
+  "macros": [
+    {"name": "fakeregfile_128x64", "model": "macros/fakeregfile_128x64.sv"},
+    {"name": "fakeregfile_64x64", "model": "macros/fakeregfile_64x64.sv"},
+    {"name": "fakeram_32x46", "model": "macros/fakeram_32x46.sv"}
+  ],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "goal": {"figure": "bench_term_rate_msps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
