@@ -586,8 +586,12 @@ module imc_scheduler (
   always_ff @(posedge clk) begin
     if (rst) begin
       retire_phase <= '0;
+      retire_slot <= '0;
     end else begin
       retire_phase <= retire_phase_next;
+      if (retire_now) begin
+        retire_slot <= base[2:0];
+      end
     end
   end
 
@@ -597,7 +601,6 @@ module imc_scheduler (
   assign retire_capture = retire_phase[0];
   assign retire_load0 = retire_phase[1];
   assign retire_load1 = retire_phase[2];
-  assign retire_slot = retired_last[2:0];
   assign retire_index = retired_last[5:0];
 
   // Publish the retire pointer

@@ -83,7 +83,7 @@ module imc_summing (
   end
 
   // Accumulator slots and retire registers, one gate per branch
-  logic [31:0] retired [4];
+  logic [47:0] retired [4];
 
   for (genvar b = 0; b < 4; b++) begin : g_branch
     logic signed [23:0] acc_r [8];
@@ -92,7 +92,7 @@ module imc_summing (
     logic signed [23:0] read_i;
     logic signed [23:0] sum_r;
     logic signed [23:0] sum_i;
-    logic [31:0]        retire_value;
+    logic [47:0]        retire_value;
 
     always_comb begin
       read_r = '0;
@@ -131,7 +131,7 @@ module imc_summing (
       if (rst) begin
         retire_value <= '0;
       end else if (retire_capture) begin
-        retire_value <= {round_sat(acc_r[retire_slot]), round_sat(acc_i[retire_slot])};
+        retire_value <= {acc_r[retire_slot], acc_i[retire_slot]};
       end
     end
 
@@ -157,11 +157,11 @@ module imc_summing (
     write_addr <= {retire_load1, retire_index[5:1]};
     write_upper <= retire_index[0];
     if (retire_load1) begin
-      write_low <= retired[1];
-      write_high <= retired[3];
+      write_low <= {round_sat(retired[1][47:24]), round_sat(retired[1][23:0])};
+      write_high <= {round_sat(retired[3][47:24]), round_sat(retired[3][23:0])};
     end else begin
-      write_low <= retired[0];
-      write_high <= retired[2];
+      write_low <= {round_sat(retired[0][47:24]), round_sat(retired[0][23:0])};
+      write_high <= {round_sat(retired[2][47:24]), round_sat(retired[2][23:0])};
     end
   end
 
