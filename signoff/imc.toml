@@ -1,0 +1,81 @@
+include = "signoff/imc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/imc.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Macros
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_32x46.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_32x46.lib" }
+model = ["macros/fakeram_32x46.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_in_writer.frame_gray*", "u_scheduler.retire_gray*"]
+reason = "24-bit Gray pointers: the frame count into the core and the retire pointer into the reader"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_in_writer.frame_err_tgl*", "u_out_reader.late_tgl*", "u_ring_node.req_tgl*", "u_config.ack_tgl*"]
+reason = "event and handshake toggles: framing and late events into the core, the ring request into the core and its response back"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.flag*", "u_scheduler.busy*", "u_dfe_reset.flag*", "u_ring_reset.flag*"]
+reason = "each domain's not-running flag, seen by the other domains (the core's flag is its reset flag or its restart)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.req_op*", "u_ring_node.req_addr*", "u_ring_node.req_data*", "u_ring_node.stage_*", "u_config.ack_code*", "u_config.ack_data*"]
+reason = "ring request, staged coefficients and response data, held while their toggle is outstanding and read only after the synchronized toggle changes"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "dfe_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "reset pins change at any time; each drives only its own domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_mode", "scan_en"]
+modes = ["func"]
+reason = "test controls, held low in functional operation"
+
+# Power
+# Bump footprints on the M9 straps, 50 um apart for each rail, one over the input macro row
+[power]
+sources.VDD = [["M9", 25.0, 25.0], ["M9", 75.0, 25.0], ["M9", 125.0, 25.0], ["M9", 25.0, 75.0], ["M9", 50.0, 100.0]]
+sources.VSS = [["M9", 50.0, 25.0], ["M9", 100.0, 25.0], ["M9", 150.0, 25.0], ["M9", 50.0, 50.0], ["M9", 25.0, 100.0]]
