@@ -40,12 +40,17 @@ foreach cell [get_cells -filter {ref_name =~ AO22x2_ASAP7_75t_R || ref_name =~ I
     set_dont_touch $cell
 }
 
+# Buffer wide nets here rather than leave them to layout, so that the per-clock timing below means something
+set_layout_estimate -figures {hand_over 0 pin_trees 8}
+set_max_fanout 24 [current_design]
+
 # Build
+set effort [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "high"}]
 set stages [expr {[info exists ::env(SYNTH_STAGES)] ? $::env(SYNTH_STAGES) : ""}]
 if {$stages ne ""} {
-    synthesize -effort medium -stages $stages
+    synthesize -effort $effort -stages $stages
 } else {
-    synthesize -effort medium
+    synthesize -effort $effort
 }
 
 # Write the netlist and reports
@@ -54,12 +59,13 @@ report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
 report_design_area > $out/area.txt
 report_self_check > $out/self_check.txt
+report_estimate -path_count 4 > $out/estimate.txt
+
+# Report the worst setup slack at the registers of each clock (ideal clocks, wires by fan-out)
 set timing [open $out/timing.txt w]
 puts $timing "clock       endpoints  worst_setup_ps"
 foreach clock [all_clocks] {
     set name [get_name $clock]
-    set ends [concat [all_registers -clock $name -data_pins] \
-        [get_ports -quiet -filter "direction == output"]]
     set worst 1e30
     set count 0
     foreach pin [all_registers -clock $name -data_pins] {
@@ -70,3 +76,5 @@ foreach clock [all_clocks] {
 }
 puts $timing [format "%-10s %9s  %.1f" all - [worst_slack -max]]
 close $timing
+report_checks -path_count 20 -format end > $out/worst_paths.txt
+report_checks > $out/worst_path.txt

@@ -5,7 +5,7 @@
 #   SYNTH_REPORT    build/synth/cells.txt      cell count and area, by cell
 #   SYNTH_TIMING    build/synth/timing.txt     worst setup slack per clock
 #   SYNTH_SDC       constraints/func.sdc       constraints that synthesis reads
-#   targets         synth, synth-trials, equiv
+#   targets         synth, synth-trials, equiv, tools-check
 #
 # Tool versions and the step each tool runs are in tools/README.rst.
 
@@ -35,7 +35,14 @@ SS_LIBS := $(foreach vt,$(SYNTH_VT),$(addprefix $(PLATFORM_LIB_DIR)/asap7sc7p5t_
 	AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
 MACRO_LIBS := $(addprefix $(PLATFORM_LIB_DIR)/,fakeregfile_128x64.lib fakeregfile_64x64.lib fakeram_32x46.lib)
 
-.PHONY: synth synth-trials equiv
+.PHONY: synth synth-trials equiv tools-check
+
+# Fail at once where a tool of the flow is missing, and print the versions in use
+tools-check:
+	@for tool in $(GATESYN) $(EQCHECK) laypnr poppy signoff openroad; do \
+		command -v $$tool > /dev/null || { echo "tools-check: $$tool is not installed"; exit 1; }; \
+	done
+	@$(GATESYN) --version; $(EQCHECK) --version; laypnr -version; poppy --version
 
 synth: $(SYNTH_NETLIST)
 
