@@ -1,0 +1,156 @@
+Markeb-IMC design review
+========================
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it. A second reading of the plan added cases
+R2-1 to R2-4. Each row gives the failing case, its severity, the fix now in
+the specification or the reason for none, and the test or run that covers it.
+Bench runs are named by their plusargs (``test=...``).
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - At ``TAPS`` = 5, NCO word, branch, enable and tap 4 need 49 bits in one
+       46-bit coefficient word.
+     - high
+     - Fields fixed macro by macro: ``{branch, tap1, tap0}``,
+       ``{spare, tap3, tap2}``, ``{tap4, word}``. Stream enables live in the
+       pair table in flip-flops.
+     - First synthesis at ``TAPS`` 3, 4 and 5 (run record *Trial synthesis*).
+   * - DR-2
+     - SRAM clock pins on a gated leaf miss the read of an isolated term or a
+       coefficient write, so stale taps are used.
+     - medium
+     - Every SRAM clock pin hangs on its own leaf buffer from an ungated tap.
+       The retire write registers sit behind ``acc`` gates.
+     - ``test=one_pair`` (one pair, light load, coefficient load); the clock
+       tree stage (not built yet) lists each SRAM clock driver.
+   * - DR-3
+     - Clearing a pair's enable at rated load retires an index while its
+       terms are in flight; with no pair enabled retirement laps the output
+       buffer.
+     - medium
+     - Pair table in active and shadow copies switched at the swap index; an
+       index is admitted only when its input is complete, with its set latched
+       then; it retires when every stream of that set has added its term.
+     - ``test=pair_toggle`` (disable and enable by swap in mid-traffic, and a
+       start with no pair enabled).
+   * - DR-4
+     - During a core reset the scheduler issues nothing, every gate stays
+       closed and the reset reaches no gated register.
+     - high
+     - Every gate enable resets to 1, the reset is held at least 128 core
+       cycles, and every register that keeps state is reset.
+     - ``test=reset_core``; gate-level runs from random starts (sign-off
+       gatesim, not run yet).
+   * - DR-5
+     - NCO phase kept as per-stream state drifts after a reset or a dropped
+       term.
+     - high
+     - The phase is ``(n * word) mod 2^24`` from the index that travels with
+       the term, with no state. A dropped term counts as zero in the delay
+       line.
+     - ``test=reset_dfe``, ``test=reset_core``, ``test=deadline``.
+   * - DR-6
+     - A one-sided reset leaves toggles and Gray pointers out of step, so a
+       swap repeats or a pointer jump is sampled wrongly.
+     - high
+     - A domain raises its flag first and clears its toggles and pointers
+       ``W`` cycles later; a receiver ignores its partner while the flag is
+       up and for three cycles after its own reset; a request pending at a
+       core reset is refused.
+     - ``test=reset_core``, ``test=reset_ring``, ``test=reset_dfe``; the
+       crossings check of sign-off (not run yet).
+   * - DR-7
+     - The dfe reset drops the first words and shifts carriers against each
+       other.
+     - high
+     - One frame index for all carriers; the first accepted edge is named
+       (the fourth after the pin is sampled high); framing errors are
+       reported.
+     - ``test=reset_dfe`` (a word on the first accepted edge and one edge
+       before it), ``test=framing``.
+   * - DR-8
+     - The locked size of 100,000 cells lets a netlist of 150,000 pass the
+       size check.
+     - none
+     - No change. ``TAPS`` is set from measured counts to come nearest the
+       planned 50,000, and the README reports the count.
+     - Run record *Trial synthesis*.
+   * - DR-9
+     - Clock mux, trunk, gate and leaf with the 5% derate exceed 350 ps.
+     - high
+     - Budget written as derated arrivals: 42 + 131 + 42 + 110 = 326 ps.
+     - Insertion script after clock tree synthesis (not built yet).
+   * - DR-10
+     - Unequal leaf trees give 85 ps of skew; a trunk balanced to exactly
+       25 ps reads 26.3 ps with derate.
+     - medium
+     - One latency target for every leaf, short leaves padded, trunk balanced
+       to 15 ps, measured with derates.
+     - Skew and trunk window scripts (not built yet).
+   * - DR-11
+     - Single-point feeds 50 um apart drop about 5% at 3 W/mm2; without M7
+       straps M6 and M8 meet only where they overlap.
+     - medium
+     - M7 straps, feeds as 16 um bump footprints on M9 with one over the
+       input macro row, straps sized for 2.5% a rail.
+     - Sign-off's ir check (not run yet).
+
+Cases of the second reading
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - A lost carrier-3 word, or a start in mid-frame after a dfe reset,
+       shifts one carrier by a sample for good while every later frame still
+       carries each carrier once.
+     - high
+     - Carrier 0 comes first in every frame; frame 0 starts at the first
+       carrier-0 word after the reset, and frames are then eight
+       ``dfe_clk`` cycles whether words are valid or not.
+     - ``test=framing`` (lost word, repeated carrier, carrier 0 late),
+       ``test=reset_dfe``.
+   * - R2-2
+     - A pair disabled at index 1000 and enabled on other carriers at 50000
+       keeps its old delay-line contents, which enter the new sums.
+     - high
+     - A stream starts a new run, with an empty delay line, after a core
+       reset, after a dfe restart and at a swap that changes its pair's
+       enable or carriers. The model implements runs from the specification.
+     - ``test=pair_toggle`` (re-enable on other carriers), ``test=reset_dfe``.
+   * - R2-3
+     - After a core reset, samples that were never written look retired and
+       leave as old data.
+     - medium
+     - The core keeps its flag up until its new window base is loaded and
+       stable in the retire pointer; the reader emits zero for every sample
+       before that base.
+     - ``test=reset_core``.
+   * - R2-4
+     - A term in flight when its index reaches the deadline lands in the slot
+       after it has been reused by index ``n + 8``.
+     - high
+     - A closed index issues no more terms but retires only after its issued
+       terms have been added, so its slot is never reused under a term in
+       flight.
+     - ``test=deadline``; an RTL assertion that each term added at P14
+       matches its slot's index.
