@@ -63,12 +63,12 @@ $(PICTURE): $(PNR_DIR)/3_place.def flow/picture.tcl
 # Floorplan and scan checks on the placed design, and a case that must fail
 check_floorplan: $(PNR_DIR)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/3_place.def --settings flow/settings.tcl \
-		--pins flow/pins.cfg --netlist $(PNR_DIR)/3_place.v --log $(PNR_DIR)/logs/place.log
+		--pins flow/pins.cfg --netlist $(PNR_DIR)/3_place.v
 
 check_floorplan_test:
-	$(PYTHON) scripts/check_floorplan.py --expect-fail --def tests/cases/floorplan_bad/bad.def \
+	$(PYTHON) scripts/check_floorplan.py --expect-fail outline,utilization,notch,pins,macros,layers,scan --def tests/cases/floorplan_bad/bad.def \
 		--settings tests/cases/floorplan_bad/settings.tcl --pins flow/pins.cfg \
-		--netlist tests/cases/floorplan_bad/bad.v --log tests/cases/floorplan_bad/place.log
+		--netlist tests/cases/floorplan_bad/bad.v
 
 # Continuous integration
 ci:

@@ -9,7 +9,14 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram_32x46} {
 }
 read_def $::env(DEF)
 
-# Hide the supply grid so that the cells stay visible
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution 0.25 $::env(PICTURE)
+# Draw with wires and grid hidden, so that cells, macros and blockages stay visible
+proc draw {} {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ni {ROUTING CUT}} { continue }
+    gui::set_display_controls "Layers/[$layer getName]" visible false
+  }
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Blockages/Placement" visible true
+  save_image -resolution 0.25 $::env(PICTURE)
+}
+gui::show draw false

@@ -161,9 +161,9 @@ set band [dbu 8.64]
 set chains {}
 set ordered [serpentine $members(core_clk) $band]
 set count [llength $ordered]
-for {set index 0} {$index < $core_chains} {incr index} {
-  set first [expr {$index * $count / $core_chains}]
-  set last [expr {($index + 1) * $count / $core_chains - 1}]
+for {set index 0} {$index < $core_chain_count} {incr index} {
+  set first [expr {$index * $count / $core_chain_count}]
+  set last [expr {($index + 1) * $count / $core_chain_count - 1}]
   lappend chains $index core_clk [lrange $ordered $first $last]
 }
 lappend chains 8 dfe_clk [serpentine $members(dfe_clk) $band]

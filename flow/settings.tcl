@@ -48,6 +48,6 @@ set place_density 0.62
 set place_seed 1
 
 # scan
-set core_chains 8
+set core_chain_count 8
 set max_chain_length 1000
 set scan_en_fanout 24

@@ -8,40 +8,76 @@ file mkdir $report_dir
 estimate_parasitics -placement
 
 # Fail on gaps in the constraints
+# check_setup also lists ends that only a set_max_delay from an unclocked port reaches, so each
+# listed end is timed once more and only those without a finite slack count.
 set checks $report_dir/check_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $checks
 set handle [open $checks]
-set text [string trim [read $handle]]
+set lines [split [read $handle] "\n"]
 close $handle
-if {$text ne ""} {
-  puts $text
+set gaps {}
+set listed 0
+foreach line $lines {
+  set line [string trim $line]
+  if {$line eq "" || [string match "Warning: There are * unconstrained endpoints." $line]} {
+    continue
+  }
+  if {[string match "Warning:*" $line]} {
+    lappend gaps $line
+    continue
+  }
+  incr listed
+  set object [get_pins -quiet $line]
+  if {[llength $object] == 0} {
+    set object [get_ports -quiet $line]
+  }
+  if {[llength $object] == 0} {
+    lappend gaps "cannot find $line"
+    continue
+  }
+  set paths [sta::find_timing_paths -path_delay max -to $object -group_path_count 1]
+  if {[llength $paths] == 0 || abs([get_property [lindex $paths 0] slack]) > 1e9} {
+    lappend gaps "unconstrained $line"
+  }
+}
+puts "Constraint checks: $listed ends listed, [llength $gaps] without a timed path"
+if {[llength $gaps]} {
+  puts [join [lrange $gaps 0 20] "\n"]
   stop "constraint checks found gaps, see $checks"
 }
 
-# Report each clock
+# Report each clock: worst paths into its registers and ports, over every path group
+proc worst_slack {paths} {
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 set summary [open $report_dir/summary.rpt w]
+puts $summary [format "%-9s %10s %12s %8s %10s" clock "WNS (ps)" "TNS (ps)" failing "hold (ps)"]
 foreach clock {core_clk dfe_clk ring_clk} {
   set group [get_clocks -quiet $clock]
   if {[llength $group] == 0} {
     stop "no clock $clock"
   }
-  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -to $group \
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -to $group \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/setup_$clock.rpt
-  report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -to $group \
+  report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -to $group \
     -format full_clock_expanded -digits 1 > $report_dir/hold_$clock.rpt
-  set worst [sta::worst_slack_cmd max]
-  set wns [expr {[llength [get_clocks $clock]] ? [sta::time_sta_ui [sta::format_time [get_property [lindex [sta::find_timing_paths -path_delay max -to $group -group_path_count 1] 0] slack] 3]] : 0}]
+  set setup [worst_slack [sta::find_timing_paths -path_delay max -to $group -group_path_count 1]]
+  set hold [worst_slack [sta::find_timing_paths -path_delay min -to $group -group_path_count 1]]
   set tns 0.0
   set failing 0
   foreach path [sta::find_timing_paths -path_delay max -to $group -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
     set tns [expr {$tns + [get_property $path slack]}]
     incr failing
   }
-  set hold_paths [sta::find_timing_paths -path_delay min -to $group -group_path_count 1]
-  set hold [expr {[llength $hold_paths] ? [get_property [lindex $hold_paths 0] slack] : "none"}]
-  set setup_paths [sta::find_timing_paths -path_delay max -to $group -group_path_count 1]
-  set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : "none"}]
-  puts $summary [format "%-9s WNS %8s ps  TNS %10.1f ps  failing %6d  hold WNS %8s ps" $clock $setup $tns $failing $hold]
+  puts $summary [format "%-9s %10.1f %12.1f %8d %10.1f" $clock $setup $tns $failing $hold]
 }
 close $summary
 puts [exec cat $report_dir/summary.rpt]

@@ -1,0 +1,53 @@
+# Layout settings, by stage
+
+# platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set vt_tags {R L SL}
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+
+# outline
+set target_utilization 0.53
+set cell_growth 0.15
+set aspect_ratio 1.5
+set notch_width_share 0.55
+set notch_height_share 0.5
+set notch_keepout 2.0
+
+# macros: lower-left corner as shares of W and H, and orientation
+set ibuf_channel 10.0
+set ibuf_row_west 0.09
+set coef2_place {0.335 0.378 MY}
+set coef0_place {0.58 0.128 R0}
+set coef1_place {0.58 0.276 R0}
+set obuf_east_margin 14.0
+set obuf_channel 10.0
+set macro_row_halo 1.0
+set macro_pin_halo 5.0
+set macro_pin_halo_density 30
+
+# inner corner reserve: width west and east of the corner, depth south and north, density limit
+set corner_reserve {12.0 14.0 14.0 10.0}
+set corner_reserve_density 40
+
+# routing
+set signal_layers M2-M9
+set clock_layers M4-M7
+set pin_layer_hor M4
+set pin_layer_ver M5
+
+# pins
+set pin_pitch 0.768
+set south_pin_center_share 0.45
+
+# taps
+set tap_distance 25
+
+# placement
+set place_density 0.62
+set place_seed 1
+
+# scan
+set core_chain_count 8
+set max_chain_length 1000
+set scan_en_fanout 24
