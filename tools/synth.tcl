@@ -1,6 +1,5 @@
 # Synthesis of imc
 
-set root [file normalize [file dirname [info script]]/..]
 set out $::env(SYNTH_OUT)
 set taps [expr {[info exists ::env(TAPS)] ? $::env(TAPS) : 4}]
 set threads [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 4}]
@@ -36,9 +35,7 @@ read_rtl -top imc -parameter TAPS=$taps $::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Keep the instantiated clock muxes and clock gates, even where an enable is constant
-foreach cell [get_cells -filter {ref_name =~ AO22x2_ASAP7_75t_R || ref_name =~ ICGx1_ASAP7_75t_R || ref_name =~ INVx*_ASAP7_75t_R}] {
-    set_dont_touch $cell
-}
+set_dont_touch [get_cells {*_clock_mux.u_ao22 *_clock_mux.u_inv *.u_icg}]
 
 # Buffer wide nets here rather than leave them to layout, so that the per-clock timing below means something
 set_layout_estimate -figures {hand_over 0 pin_trees 8}
