@@ -48,7 +48,7 @@
     {"name": "fakeram_32x46", "model": "macros/fakeram_32x46.sv"}
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_term_rate_msps", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
