@@ -67,11 +67,12 @@ synth-trials:
 # Equivalence of a netlist with the RTL.
 # The checker refuses inputs that lie in its working folder or behind a symbolic link, so it runs in the
 # real build folder with its inputs one level below. For a netlist with scan (EQUIV_SCAN=1), scan_en is
-# held at 0 and the scan outputs are taken off both designs.
+# held at 0 and the scan outputs are taken off both designs. Each netlist has a folder of its own, so that
+# the synthesized and the placed netlist can be checked side by side.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_SCAN ?= 0
 EQUIV_WALL ?= 3600
-EQUIV_DIR = $(realpath build)/equiv
+EQUIV_DIR = $(realpath build)/equiv/$(basename $(notdir $(EQUIV_NETLIST)))
 EQUIV_CLOCKS := core_clk, dfe_clk, ring_clk, scan_clk
 
 equiv: $(EQUIV_NETLIST)
