@@ -17,7 +17,7 @@ endef
 # Draw the placed DEF
 define picture_run
 	@mkdir -p $(dir $(2))
-	PNR_DIR=$(PNR_DIR) PICTURE=$(2) DEF=$(1) QT_QPA_PLATFORM=offscreen \
+	PNR_DIR=$(PNR_DIR) PICTURE=$(2) DEF=$(1) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 		$(PICTURE_TOOL) -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/logs/picture.log; exit 1; }
 endef
