@@ -9,6 +9,7 @@ REPORT_DIR ?= $(PNR_DIR)/reports
 NETLIST ?= build/synth/imc.v
 SDC ?= constraints/func.sdc
 PICTURE ?= $(PNR_DIR)/3_place.png
+PICTURE_RESOLUTION ?= 0.25
 
 include $(wildcard tools/*.mk)
 
@@ -75,7 +76,7 @@ ci:
 	$(MAKE) bench
 	$(SIGNOFF) run signoff/imc.toml --only lock,design,bench --out build/signoff-ci
 	$(MAKE) synth
-	$(MAKE) place
+	$(MAKE) timing
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/3_place.v EQUIV_SCAN=1
 	$(SIGNOFF) run signoff/imc.toml --early $(PNR_DIR)/3_place.def --out build/signoff-early
 	$(MAKE) check_floorplan

@@ -17,6 +17,6 @@ proc draw {} {
   }
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Blockages/Placement" visible true
-  save_image -resolution 0.25 $::env(PICTURE)
+  save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE)
 }
 gui::show draw false

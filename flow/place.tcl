@@ -112,6 +112,7 @@ foreach edge {west east south} {
 }
 
 # Place globally, driven by timing
+set_dont_use $dont_use_cells
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # Stitch the scan chains by location
@@ -132,6 +133,11 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+detailed_placement
+
+# Size the high-fanout drivers on the worst paths, then legalize again
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -few_cells
 detailed_placement
 check_placement -verbose
 foreach item $partial {

@@ -44,8 +44,12 @@ set south_pin_center_share 0.45
 set tap_distance 25
 
 # placement
+# Repairs take no weak or delay cells (a delay cell as a fanout buffer set the worst path of run 1),
+# and keep to the RVT and LVT cells that synthesis uses, for leakage.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* HB*_ASAP7* *_ASAP7_75t_SL}
 set place_density 0.62
 set place_seed 1
+set setup_margin 0
 
 # scan
 set core_chain_count 8

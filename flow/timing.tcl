@@ -83,4 +83,9 @@ close $summary
 puts [exec cat $report_dir/summary.rpt]
 
 report_design_area > $report_dir/area.rpt
+
+# Route globally for the congestion map
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/drv.rpt
