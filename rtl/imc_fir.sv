@@ -199,8 +199,8 @@ module imc_fir #(
 
   assign p12_pr = 33'(p12_sum_re_hi) * 33'sd32 + 33'(p12_sum_re_lo);
   assign p12_pi = 33'(p12_sum_im_hi) * 33'sd32 + 33'(p12_sum_im_lo);
-  assign p12_pr_round = p12_pr[32:10];
-  assign p12_pi_round = p12_pi[32:10];
+  assign p12_pr_round = 23'(p12_pr >>> 10);
+  assign p12_pi_round = 23'(p12_pi >>> 10);
 
   always_comb begin
     if (p12_pr_round > 23'sd524287) begin

@@ -71,7 +71,7 @@ module imc_mixer (
   logic [21:0] p5_tap4;
 
   always_ff @(posedge gclk) begin
-    p5_table_index <= p4_phase[23:14];
+    p5_table_index <= 10'(p4_phase >> 14);
     p5_tap4 <= p4_tap4;
   end
 
@@ -187,18 +187,14 @@ module imc_mixer (
   // Sum ur*cos - ui*sin and ur*sin + ui*cos, then round
   logic signed [31:0] p8_v_re;
   logic signed [31:0] p8_v_im;
-  logic signed [31:0] p8_vr_full;
-  logic signed [31:0] p8_vi_full;
 
   assign p8_v_re = (32'(p8_urc_hi) - 32'(p8_uis_hi)) * 32'sd64 + 32'(p8_urc_lo) - 32'(p8_uis_lo);
   assign p8_v_im = (32'(p8_urs_hi) + 32'(p8_uic_hi)) * 32'sd64 + 32'(p8_urs_lo) + 32'(p8_uic_lo);
-  assign p8_vr_full = (p8_v_re + 32'sd1024) >>> 11;
-  assign p8_vi_full = (p8_v_im + 32'sd1024) >>> 11;
 
   // P9: rotated term, registered at the inner corner
   always_ff @(posedge gclk) begin
-    p9_vr <= p8_vr_full[17:0];
-    p9_vi <= p8_vi_full[17:0];
+    p9_vr <= 18'((p8_v_re + 32'sd1024) >>> 11);
+    p9_vi <= 18'((p8_v_im + 32'sd1024) >>> 11);
     p9_tap4 <= p8_tap4;
   end
 

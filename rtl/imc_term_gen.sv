@@ -101,13 +101,9 @@ module imc_term_gen (
   // Sum a*a - b*b and a*b, then round
   logic signed [32:0] p4_sq_re;
   logic signed [32:0] p4_sq_im;
-  logic signed [32:0] p4_sr_full;
-  logic signed [32:0] p4_si_full;
 
   assign p4_sq_re = (33'(p4_aa_hi) - 33'(p4_bb_hi)) * 33'sd256 + 33'(p4_aa_lo) - 33'(p4_bb_lo);
   assign p4_sq_im = 33'(p4_ab_hi) * 33'sd256 + 33'(p4_ab_lo);
-  assign p4_sr_full = (p4_sq_re + 33'sd16384) >>> 15;
-  assign p4_si_full = (p4_sq_im + 33'sd8192) >>> 14;
 
   // P5: s = x1 squared
   logic signed [17:0] p5_sr;
@@ -116,8 +112,8 @@ module imc_term_gen (
   logic signed [15:0] p5_d;
 
   always_ff @(posedge gclk) begin
-    p5_sr <= p4_sr_full[17:0];
-    p5_si <= p4_si_full[17:0];
+    p5_sr <= 18'((p4_sq_re + 33'sd16384) >>> 15);
+    p5_si <= 18'((p4_sq_im + 33'sd8192) >>> 14);
     p5_c <= p4_c;
     p5_d <= p4_d;
   end
@@ -169,18 +165,14 @@ module imc_term_gen (
   // Sum sr*c + si*d and si*c - sr*d, then round
   logic signed [35:0] p6_u_re;
   logic signed [35:0] p6_u_im;
-  logic signed [35:0] p6_ur_full;
-  logic signed [35:0] p6_ui_full;
 
   assign p6_u_re = (36'(p6_src_hi) + 36'(p6_sid_hi)) * 36'sd256 + 36'(p6_src_lo) + 36'(p6_sid_lo);
   assign p6_u_im = (36'(p6_sic_hi) - 36'(p6_srd_hi)) * 36'sd256 + 36'(p6_sic_lo) - 36'(p6_srd_lo);
-  assign p6_ur_full = (p6_u_re + 36'sd32768) >>> 16;
-  assign p6_ui_full = (p6_u_im + 36'sd32768) >>> 16;
 
   // P7: u = s times conj(x2)
   always_ff @(posedge gclk) begin
-    p7_ur <= p6_ur_full[17:0];
-    p7_ui <= p6_ui_full[17:0];
+    p7_ur <= 18'((p6_u_re + 36'sd32768) >>> 16);
+    p7_ui <= 18'((p6_u_im + 36'sd32768) >>> 16);
   end
 
 endmodule
