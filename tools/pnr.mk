@@ -7,7 +7,7 @@ PICTURE_TOOL ?= openroad
 define pnr_run
 	@mkdir -p $(PNR_DIR)/logs $(REPORT_DIR)
 	@echo "layout: $(1)"
-	@PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) SDC=$(SDC) THREADS=$(THREADS) REPORT_DIR=$(REPORT_DIR) \
+	@PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) SDC=$(SDC) THREADS=$(THREADS) REPORT_DIR=$(REPORT_DIR) PNR_SETTINGS=$(PNR_SETTINGS) \
 		$(PNR) -threads $(THREADS) -no_splash -exit flow/$(1).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 \
 		|| { grep -E "ERROR|Error" $(PNR_DIR)/logs/$(1).log | head -20; tail -5 $(PNR_DIR)/logs/$(1).log; exit 1; }
 	@! grep -E "^\[WARNING STA-[0-9]+\].*(not found|matches nothing|no match)" $(PNR_DIR)/logs/$(1).log \
