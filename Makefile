@@ -8,12 +8,13 @@ PNR_DIR ?= build/pnr
 REPORT_DIR ?= $(PNR_DIR)/reports
 NETLIST ?= build/synth/imc.v
 SDC ?= constraints/func.sdc
+PNR_SETTINGS ?=
 PICTURE ?= $(PNR_DIR)/3_place.png
 PICTURE_RESOLUTION ?= 0.25
 
 include $(wildcard tools/*.mk)
 
-.PHONY: floorplan scan_swap pdn place timing picture check_floorplan check_floorplan_test ci clean FORCE
+.PHONY: floorplan scan_swap pdn place timing picture check_floorplan check_floorplan_test flow_fail_test ci clean FORCE
 
 # Write the hash of the named files and values, touching the stamp only when it changes
 define stamp
@@ -32,7 +33,7 @@ place: $(PNR_DIR)/3_place.odb
 timing: $(REPORT_DIR)/summary.rpt
 
 $(PNR_DIR)/floorplan.hash: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(SDC) $(COMMON) flow/floorplan.tcl,$(NETLIST) $(SDC))
+	$(call stamp,$(NETLIST) $(SDC) $(COMMON) flow/floorplan.tcl $(PNR_SETTINGS),$(NETLIST) $(SDC) $(PNR_SETTINGS))
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.hash
 	$(call pnr_run,floorplan)
 
@@ -71,16 +72,35 @@ check_floorplan_test:
 		--settings tests/cases/floorplan_bad/settings.tcl --pins flow/pins.cfg \
 		--netlist tests/cases/floorplan_bad/bad.v
 
+# The floorplan stage must stop on a macro in the notch and on a constraint that names nothing
+FAIL_DIR := build/pnr-fail
+flow_fail_test: $(NETLIST)
+	@mkdir -p $(FAIL_DIR)
+	@! $(MAKE) --no-print-directory floorplan PNR_DIR=$(FAIL_DIR)/macro PNR_SETTINGS=tests/cases/flow_bad/macro_in_notch.tcl \
+		|| { echo "flow_fail_test: a macro in the notch was not caught"; exit 1; }
+	@grep -q "reaches into the notch" $(FAIL_DIR)/macro/logs/floorplan.log
+	@cat $(SDC) tests/cases/flow_bad/unmatched.sdc > $(FAIL_DIR)/unmatched.sdc
+	@! $(MAKE) --no-print-directory floorplan PNR_DIR=$(FAIL_DIR)/sdc SDC=$(FAIL_DIR)/unmatched.sdc \
+		|| { echo "flow_fail_test: a constraint that names nothing was not caught"; exit 1; }
+	@grep -q "STA-0366" $(FAIL_DIR)/sdc/logs/floorplan.log
+	@echo "flow_fail_test: PASS, both bad cases stopped the floorplan"
+
 # Continuous integration
+# Sign-off's early run prints FAIL lines for failed checks; any of them fails the target.
+EARLY_LOG := build/signoff-early.log
 ci:
-	$(MAKE) bench
-	$(SIGNOFF) run signoff/imc.toml --only lock,design,bench --out build/signoff-ci
-	$(MAKE) synth
+	$(MAKE) bench BENCH_THREADS=$(THREADS)
+	$(SIGNOFF) run signoff/imc.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci
+	$(MAKE) synth SYNTH_THREADS=$(THREADS)
 	$(MAKE) timing
-	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/3_place.v EQUIV_SCAN=1
-	$(SIGNOFF) run signoff/imc.toml --early $(PNR_DIR)/3_place.def --out build/signoff-early
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/3_place.v EQUIV_SCAN=1 SYNTH_THREADS=$(THREADS)
+	$(SIGNOFF) run signoff/imc.toml -j $(THREADS) --early $(PNR_DIR)/3_place.def --out build/signoff-early \
+		> $(EARLY_LOG) 2>&1 || { cat $(EARLY_LOG); exit 1; }
+	@cat $(EARLY_LOG)
+	@! grep -qE "^(FAIL|ERROR)" $(EARLY_LOG)
 	$(MAKE) check_floorplan
 	$(MAKE) check_floorplan_test
+	$(MAKE) flow_fail_test
 
 clean:
 	rm -rf $(PNR_DIR)

@@ -2,6 +2,11 @@
 
 source [file dirname [info script]]/settings.tcl
 
+# Take overrides for a test case
+if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+  source $::env(PNR_SETTINGS)
+}
+
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set_thread_count $threads
 set build_dir $::env(PNR_DIR)
@@ -42,7 +47,7 @@ proc read_views {} {
   }
 }
 
-# Read the constraints and fail on any line that names nothing
+# Read the constraints and fail on any line that names nothing or cannot run
 proc read_constraints {sdc} {
   set log [file join $::build_dir sdc_read.log]
   if {[catch {sta::redirect_file_begin $log; read_sdc $sdc} message]} {
@@ -50,6 +55,13 @@ proc read_constraints {sdc} {
     stop "constraints $sdc: $message"
   }
   sta::redirect_file_end
+  set handle [open $log]
+  set problems [lsearch -all -inline -regexp [split [read $handle] "\n"] {WARNING|ERROR|Warning|Error}]
+  close $handle
+  if {[llength $problems]} {
+    puts [join $problems "\n"]
+    stop "constraints $sdc: [llength $problems] lines name nothing or cannot run"
+  }
 }
 
 proc set_wire_values {} {
