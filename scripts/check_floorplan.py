@@ -256,7 +256,9 @@ def main():
         x, y, got = int(place[1]), int(place[2]), ORIENT.get(place[3])
         w, h = (round(v * unit) for v in sizes[got_master])
         box = (x, y, x + w, y + h)
-        good = got_master == master and x % grid == 0 and y % grid == 0 and place[0] in ("FIXED", "FIRM")
+        # Pins sit 0.06 um above a multiple of 0.048 um, so the M4 tracks meet them when y is such a multiple
+        on_track = y % round(0.048 * unit) == 0
+        good = got_master == master and x % grid == 0 and on_track and place[0] in ("FIXED", "FIRM")
         if wrapper.startswith("u_ibuf"):
             good &= got == orient and height - box[3] < 0.1 * unit and box[2] <= notch_x - keep
         elif wrapper == "u_coef_2":
