@@ -7,10 +7,11 @@ package imc_model_pkg;
   localparam int STREAMS = 16;
   localparam int PAIRS = 8;
 
+  // Register layout: bit 0 enable, bits 3:1 carrier A, bits 6:4 carrier B
   typedef struct packed {
-    logic        enable;
-    logic [2:0]  carrier_a;
     logic [2:0]  carrier_b;
+    logic [2:0]  carrier_a;
+    logic        enable;
   } pair_t;
 
   typedef struct {

@@ -190,11 +190,13 @@ module imc_tb;
   endtask
 
   always @(negedge dfe_clk) begin
-    int e = dfe_edge + 1;
+    int e;
+    int c;
+    e = dfe_edge + 1;
     case (source_mode)
       SRC_RUN: begin
         if (e >= origin) begin
-          int c = (e - origin) % 8;
+          c = (e - origin) % 8;
           if (c == 0) build_frame((e - origin) / 8);
           tx_valid <= frame_valid[c];
           tx_carrier <= frame_carrier[c];
@@ -284,9 +286,12 @@ module imc_tb;
   endtask
 
   always @(negedge dfe_clk) begin
-    int e = dfe_edge;
-    bit want_valid = 0;
-    int n = 0, b = 0;
+    int e, n, b;
+    bit want_valid;
+    e = dfe_edge;
+    want_valid = 0;
+    n = 0;
+    b = 0;
     if (dfe_checking) begin
       if (output_active && e >= origin + OUT_DELAY && (e - origin - OUT_DELAY) % 2 == 0) begin
         want_valid = 1;
@@ -908,9 +913,10 @@ module imc_tb;
     // Slow the core clock until terms miss their deadline
     over_start = frames_done();
     skip_lo = over_start - 13;
+    skip_hi = 1 << 30;
     core_period = 1.15;
     note("core clock at 1.15 ns");
-    wait_frames(60);
+    wait_frames(150);
     check_status(0, 1, 0);
 
     // Drop to four pairs, then restore the clock
