@@ -14,7 +14,7 @@ PICTURE_RESOLUTION ?= 0.25
 
 include $(wildcard tools/*.mk)
 
-.PHONY: floorplan scan_swap pdn place timing picture check_floorplan check_floorplan_test flow_fail_test ci clean FORCE
+.PHONY: floorplan scan_swap pdn place timing picture check_floorplan check_floorplan_test flow_fail_test ci ci_layout clean FORCE
 
 # Write the hash of the named files and values, touching the stamp only when it changes
 define stamp
@@ -91,6 +91,9 @@ EARLY_LOG := build/signoff-early.log
 ci:
 	$(MAKE) bench BENCH_THREADS=$(THREADS)
 	$(SIGNOFF) run signoff/imc.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci
+	$(MAKE) ci_layout
+
+ci_layout:
 	$(MAKE) synth SYNTH_THREADS=$(THREADS)
 	$(MAKE) timing
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/3_place.v EQUIV_SCAN=1 SYNTH_THREADS=$(THREADS)
