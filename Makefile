@@ -59,8 +59,10 @@ $(REPORT_DIR)/summary.rpt: $(PNR_DIR)/timing.hash
 	$(call pnr_run,timing)
 
 picture: $(PICTURE)
-$(PICTURE): $(PNR_DIR)/3_place.def flow/picture.tcl
-	$(call picture_run,$<,$@)
+$(PNR_DIR)/picture.hash: $(PNR_DIR)/3_place.def FORCE
+	$(call stamp,$< flow/picture.tcl,$(PICTURE_RESOLUTION))
+$(PICTURE): $(PNR_DIR)/picture.hash
+	$(call picture_run,$(PNR_DIR)/3_place.def,$@)
 
 # Floorplan and scan checks on the placed design, and a case that must fail
 check_floorplan: $(PNR_DIR)/3_place.def

@@ -49,6 +49,24 @@ no overflow. The tightest spot, 95% full, lies in the channel of the
 
 .. image:: place-05.png
 
+Scan and checks
+---------------
+
+The 7,233 flops were swapped for scan flops and stitched into ten chains:
+chains 0 to 7 hold 811 or 812 ``core_clk`` flops each, chain 8 holds 451
+``dfe_clk`` flops and chain 9 holds 290 ``ring_clk`` flops. None ends on a
+first synchronizer stage. ``scan_en`` reaches its 7,258 pins through a tree
+of 523 buffers in 11 levels, with a fanout of 24 at most.
+
+==========================================  ======================================
+check                                       result
+==========================================  ======================================
+equivalence of the stitched netlist         equivalent, with ``scan_en`` held at 0
+sign-off's early run on ``3_place.def``     5 of 5 checks passed (lock, placement,
+                                            exceptions, sdc, constrained)
+floorplan and scan check                    passed
+==========================================  ======================================
+
 Open
 ----
 
