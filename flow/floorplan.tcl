@@ -1,4 +1,4 @@
-# Floorplan: outline, rows, notch, macros and reserves
+# Floorplan
 
 source [file dirname [info script]]/common.tcl
 

@@ -1,4 +1,4 @@
-# Placement: taps, pins, global placement and scan chains
+# Placement
 
 source [file dirname [info script]]/common.tcl
 
