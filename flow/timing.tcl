@@ -58,7 +58,7 @@ proc worst_slack {paths} {
   return $worst
 }
 
-set summary [open $report_dir/summary.rpt w]
+set summary [open $report_dir/summary.new w]
 puts $summary [format "%-9s %10s %12s %8s %10s" clock "WNS (ps)" "TNS (ps)" failing "hold (ps)"]
 foreach clock {core_clk dfe_clk ring_clk} {
   set group [get_clocks -quiet $clock]
@@ -80,7 +80,6 @@ foreach clock {core_clk dfe_clk ring_clk} {
   puts $summary [format "%-9s %10.1f %12.1f %8d %10.1f" $clock $setup $tns $failing $hold]
 }
 close $summary
-puts [exec cat $report_dir/summary.rpt]
 
 report_design_area > $report_dir/area.rpt
 
@@ -89,3 +88,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/drv.rpt
+
+# Publish the summary last, so that a stage that stops early leaves none
+file rename -force $report_dir/summary.new $report_dir/summary.rpt
+puts [exec cat $report_dir/summary.rpt]
