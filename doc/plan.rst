@@ -35,7 +35,7 @@ Set
    The configuration comes in two copies, set 0 and set 1. One is active and
    the other is the shadow set, which the ring writes. A swap exchanges them.
 ``TAPS``
-   Taps per stream, a parameter of the top. It is 4 (see *Size*).
+   Taps per stream, a parameter of the top. It is 5 (see *Size*).
 
 Data path
 ---------
@@ -276,10 +276,10 @@ Effect of each reset alone, with the other domains running:
    cleared. The coefficient SRAMs keep their contents. A ring request pending
    at the core reset, and every request that reaches the core while its flag
    is up, is answered as refused. The reader emits zeros while the core's flag
-   is up. After the reset the core waits for the next complete pair of frames,
-   sets ``base`` to the next even index ``F`` rounded down to even, loads the
-   retire pointer with it, and only then drops its flag, so that the pointer
-   never jumps while the reader watches it. The reader treats every sample
+   is up. After the reset the core takes ``F`` once its synchronizer has
+   settled, sets ``base`` to ``F`` rounded down to even, loads the retire
+   pointer with it, holds it for 64 cycles and only then drops its flag, so
+   that the pointer never jumps while the reader watches it. The reader treats every sample
    before that index as not handled (zero, no ``LATE``).
 ``ring_rst_n``
    The ring node drops the frame it is receiving and the response it is
@@ -487,6 +487,17 @@ Size
 ----
 
 ``TAPS`` moves the size most: each tap adds four real multipliers and
-16 x 2 x 18 delay-line flip-flops, about 4,000 cells. The count is measured at
-the first synthesis at ``TAPS`` 3, 4 and 5, and ``TAPS`` is set to the value
-that comes nearest to 50,000 cells. Throughput does not depend on ``TAPS``.
+16 x 2 x 18 delay-line flip-flops. The count was measured at the first
+synthesis at ``TAPS`` 3, 4 and 5 (run record *Trial synthesis*):
+
+======  =======  ==========  ================
+TAPS    cells    flip-flops  cell area (um2)
+======  =======  ==========  ================
+3       34,305   6,407       6,663
+4       37,782   7,233       7,224
+5       41,679   8,213       7,841
+======  =======  ==========  ================
+
+Each tap adds about 3,700 cells. ``TAPS`` is 5, the value that comes nearest
+to the planned 50,000 cells; the clock tree, scan and timing repair add the
+rest. Throughput does not depend on ``TAPS``.

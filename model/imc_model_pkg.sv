@@ -2,7 +2,7 @@
 
 package imc_model_pkg;
 
-  localparam int TAPS = 4;
+  localparam int TAPS = 5;
   localparam int MAX_TAPS = 5;
   localparam int STREAMS = 16;
   localparam int PAIRS = 8;

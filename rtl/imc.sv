@@ -1,6 +1,6 @@
 // Markeb-IMC top
 module imc #(
-  parameter int TAPS = 4
+  parameter int TAPS = 5
 ) (
   input  logic        core_clk,
   input  logic        dfe_clk,
