@@ -1,7 +1,7 @@
 # Synthesis and equivalence rules
 #
 # Names shared with the layout flow:
-#   SYNTH_NETLIST   build/synth/imc.v          synthesized netlist (TAPS from the make variable, default 4)
+#   SYNTH_NETLIST   build/synth/imc.v          synthesized netlist (TAPS from the make variable, default 5)
 #   SYNTH_REPORT    build/synth/cells.txt      cell count and area, by cell
 #   SYNTH_TIMING    build/synth/timing.txt     worst setup slack per clock
 #   SYNTH_SDC       constraints/func.sdc       constraints that synthesis reads
@@ -16,7 +16,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-TAPS ?= 4
+TAPS ?= 5
 TAPS_TRIALS ?= 3 4 5
 SYNTH_THREADS ?= 4
 SYNTH_VT ?= RVT LVT
