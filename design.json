@@ -25,7 +25,7 @@
     {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
     {"port": "dfe_clk", "period_ns": 2.0345, "target_ns": 2.0345},
     {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
@@ -38,7 +38,9 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_dfe", "+test=reset_ring", "+test=coef",
+                 "+test=enable", "+test=framing", "+test=overload", "+test=random +seed=11",
+                 "+test=random +seed=23"]
   },
   "spec": "doc/plan.rst",
   "model": "model/imc_model_pkg.sv",
