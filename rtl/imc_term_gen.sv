@@ -108,19 +108,26 @@ module imc_term_gen (
   // P5: s = x1 squared
   logic signed [17:0] p5_sr;
   logic signed [17:0] p5_si;
-  logic signed [15:0] p5_c;
-  logic signed [15:0] p5_d;
+  logic signed [15:0] p5_c_sr;
+  logic signed [15:0] p5_c_si;
+  logic signed [15:0] p5_d_sr;
+  logic signed [15:0] p5_d_si;
 
+  // Keep one copy of c and d for each factor of s, which halves their fanout into the products
   always_ff @(posedge gclk) begin
     p5_sr <= 18'((p4_sq_re + 33'sd16384) >>> 15);
     p5_si <= 18'((p4_sq_im + 33'sd8192) >>> 14);
-    p5_c <= p4_c;
-    p5_d <= p4_d;
+    p5_c_sr <= p4_c;
+    p5_c_si <= p4_c;
+    p5_d_sr <= p4_d;
+    p5_d_si <= p4_d;
   end
 
   // Multiply s by the bytes of c and d
-  logic signed [8:0] p5_c_lo;
-  logic signed [8:0] p5_d_lo;
+  logic signed [8:0] p5_c_sr_lo;
+  logic signed [8:0] p5_c_si_lo;
+  logic signed [8:0] p5_d_sr_lo;
+  logic signed [8:0] p5_d_si_lo;
   logic signed [25:0] p5_src_hi;
   logic signed [25:0] p5_src_lo;
   logic signed [25:0] p5_sid_hi;
@@ -130,16 +137,18 @@ module imc_term_gen (
   logic signed [25:0] p5_srd_hi;
   logic signed [25:0] p5_srd_lo;
 
-  assign p5_c_lo = {1'b0, p5_c[7:0]};
-  assign p5_d_lo = {1'b0, p5_d[7:0]};
-  assign p5_src_hi = p5_sr * $signed(p5_c[15:8]);
-  assign p5_src_lo = p5_sr * p5_c_lo;
-  assign p5_sid_hi = p5_si * $signed(p5_d[15:8]);
-  assign p5_sid_lo = p5_si * p5_d_lo;
-  assign p5_sic_hi = p5_si * $signed(p5_c[15:8]);
-  assign p5_sic_lo = p5_si * p5_c_lo;
-  assign p5_srd_hi = p5_sr * $signed(p5_d[15:8]);
-  assign p5_srd_lo = p5_sr * p5_d_lo;
+  assign p5_c_sr_lo = {1'b0, p5_c_sr[7:0]};
+  assign p5_c_si_lo = {1'b0, p5_c_si[7:0]};
+  assign p5_d_sr_lo = {1'b0, p5_d_sr[7:0]};
+  assign p5_d_si_lo = {1'b0, p5_d_si[7:0]};
+  assign p5_src_hi = p5_sr * $signed(p5_c_sr[15:8]);
+  assign p5_src_lo = p5_sr * p5_c_sr_lo;
+  assign p5_sid_hi = p5_si * $signed(p5_d_si[15:8]);
+  assign p5_sid_lo = p5_si * p5_d_si_lo;
+  assign p5_sic_hi = p5_si * $signed(p5_c_si[15:8]);
+  assign p5_sic_lo = p5_si * p5_c_si_lo;
+  assign p5_srd_hi = p5_sr * $signed(p5_d_sr[15:8]);
+  assign p5_srd_lo = p5_sr * p5_d_sr_lo;
 
   // P6: partial products of s times conj(x2)
   logic signed [25:0] p6_src_hi;

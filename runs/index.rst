@@ -19,6 +19,7 @@ run    stage    core_clk WNS /   dfe_clk WNS /    ring_clk  hold      overflow  
 3      place    26.9 / 0         562.9 / 0        595.0     -7.8      not kept    --     8,038
 4      place    28.2 / 0         428.4 / 0        567.2     -8.2      not kept    --     8,031
 5      place    26.3 / 0         469.4 / 0        567.5     -8.4      0           --     8,058
+6      place    26.8 / 0         451.5 / 0        628.5     -6.0      not run     --     8,731
 =====  =======  ===============  ===============  ========  ========  ==========  =====  ============
 
 The area is that of ``report_design_area``, cells and macros together. The records
@@ -26,6 +27,8 @@ of the runs that decided something are:
 
 - `place-01.rst`_: the first placement of the real netlist on the L outline.
 - `place-05.rst`_: setup repair at placement, and the cell set that it may use.
+- `place-06.rst`_: ``TAPS`` = 5, and the operand fanout in the term generator.
 
 .. _place-01.rst: place-01.rst
 .. _place-05.rst: place-05.rst
+.. _place-06.rst: place-06.rst
