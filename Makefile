@@ -13,6 +13,7 @@ PICTURE ?= $(PNR_DIR)/3_place.png
 PICTURE_RESOLUTION ?= 0.25
 
 include $(wildcard tools/*.mk)
+include $(wildcard scripts/*.mk)
 
 .PHONY: floorplan scan_swap pdn place timing picture check_floorplan check_floorplan_test flow_fail_test ci ci_layout clean FORCE
 
