@@ -1,0 +1,94 @@
+# Clock, share and scan checks of the layout
+
+CHECKS_DIR ?= build/checks
+CLOCK_DB ?= $(firstword $(wildcard $(PNR_DIR)/final.odb $(PNR_DIR)/5_route.odb $(PNR_DIR)/4_cts.odb) $(PNR_DIR)/4_cts.odb)
+CLOCK_SPEF ?= $(if $(findstring final.odb,$(CLOCK_DB)),$(wildcard $(PNR_DIR)/final.spef))
+SHARE_NETLIST ?= $(firstword $(wildcard $(PNR_DIR)/final.v $(PNR_DIR)/3_place.v) $(PNR_DIR)/final.v)
+SCAN_NETLIST ?= $(SHARE_NETLIST)
+TRUNK_REPORT ?= $(PNR_DIR)/trunk_report.rst
+CLOCK_OUT = $(CHECKS_DIR)/clocks/$(basename $(notdir $(CLOCK_DB)))
+SCAN_OUT = $(CHECKS_DIR)/scan/$(basename $(notdir $(SCAN_NETLIST)))
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_CELLS := $(CHECKS_DIR)/cells
+SCAN_MACROS := $(wildcard macros/*.sv)
+
+.PHONY: check_clocks check_clocks_bad check_shares check_shares_bad trunk_report check_scan check_scan_bad scan_cells
+
+# Run the clock checks on $(1), writing into $(2)
+define clock_checks
+	@rm -f $(2)/clock_figures.txt
+	@mkdir -p $(2)
+	@CHECK_DB=$(1) CHECK_OUT=$(2) CHECK_SPEF=$(CLOCK_SPEF) PNR_DIR=$(2) SDC=$(SDC) \
+	  $(CHECK_PNR_RUN) scripts/clock_checks.tcl > $(2)/clocks.log 2>&1; status=$$?; \
+	  grep -v -E '$(CHECK_PNR_NOISE)' $(2)/clocks.log; exit $$status
+endef
+
+check_clocks:
+	$(call clock_checks,$(CLOCK_DB),$(CLOCK_OUT))
+
+# One gate behind six extra buffers must fail the gate window
+check_clocks_bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@CHECK_DB=$(CLOCK_DB) BAD_DB=$(CHECKS_DIR)/bad/clocks_bad.odb PNR_DIR=$(CHECKS_DIR)/bad \
+	  $(CHECK_PNR_RUN) scripts/clock_bad.tcl > $(CHECKS_DIR)/bad/clock_bad.log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/bad/clock_bad.log; exit 1; }
+	@grep "^bad case" $(CHECKS_DIR)/bad/clock_bad.log
+	@! $(MAKE) --no-print-directory check_clocks CLOCK_DB=$(CHECKS_DIR)/bad/clocks_bad.odb CLOCK_SPEF= \
+	  || { echo "check_clocks_bad: the delayed gate was not caught"; exit 1; }
+	@grep -q "^FAIL gate arrival window" $(CHECKS_DIR)/clocks/clocks_bad/clocks.log
+	@echo "check_clocks_bad: PASS, the clock checks failed on the delayed gate"
+
+check_shares:
+	$(PYTHON) scripts/share_checks.py --netlist $(SHARE_NETLIST)
+
+# A small netlist with few gated flops and many SLVT cells must fail both shares
+check_shares_bad:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/share_checks.py --netlist tests/cases/shares_bad/bad.v > $(CHECKS_DIR)/shares_bad.log 2>&1; \
+	  status=$$?; cat $(CHECKS_DIR)/shares_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "check_shares_bad: the bad netlist passed"; exit 1; fi
+	@grep -q "^FAIL gated share" $(CHECKS_DIR)/shares_bad.log
+	@grep -q "^FAIL SLVT share" $(CHECKS_DIR)/shares_bad.log
+	@echo "check_shares_bad: PASS, both shares failed on the bad netlist"
+
+# The report is written even where a figure misses; the target then fails
+trunk_report:
+	-$(call clock_checks,$(CLOCK_DB),$(CLOCK_OUT))
+	@test -f $(CLOCK_OUT)/clock_figures.txt || { echo "trunk_report: the clock checks wrote no figures"; exit 1; }
+	$(PYTHON) scripts/share_checks.py --netlist $(CLOCK_OUT)/checked.v \
+	  --clock-figures $(CLOCK_OUT)/clock_figures.txt --trunk-report $(TRUNK_REPORT)
+
+# Run-time copies of the cell models: one per Vt, flip-flop outputs 20 ps late
+scan_cells: $(SCAN_CELLS)/cells.f
+$(SCAN_CELLS)/cells.f:
+	@mkdir -p $(SCAN_CELLS)
+	@for vt in R L SL; do \
+	  for file in $(CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e 's/^\(\s*\)buf (\(QN\?\), /\1buf #0.02 (\2, /' \
+	      $$file > $(SCAN_CELLS)/$${vt}_$$(basename $$file); \
+	  done; \
+	done
+	@ls $(abspath $(SCAN_CELLS))/*_asap7sc7p5t_*.v > $@
+
+# Trace the chains, then shift through them in the simulator
+define scan_run
+	@mkdir -p $(2)
+	@$(PYTHON) scripts/scan_chains.py --netlist $(1) --plusargs $(2)/chains.args; echo $$? > $(2)/trace.status
+	@cd $(2) && $(CHECK_SIM_RUN) -f $(abspath $(SCAN_CELLS)/cells.f) $(abspath tb/imc_scan_tb.sv $(SCAN_MACROS) $(1)) \
+	  --top imc_scan_tb $$(cat chains.args) > sim.log 2>&1; status=$$?; \
+	  grep -E "^(scan|SCAN|PASS|FAIL)" sim.log; tail -n 2 sim.log | grep -v -E "^(scan|SCAN|PASS|FAIL)"; \
+	  if [ $$status -ne 0 ] || [ "$$(cat trace.status)" != 0 ] || [ "$$(grep -c '^SCAN PASS' sim.log)" != 1 ]; then \
+	    echo "scan: FAIL on $(1)"; exit 1; fi; echo "scan: PASS on $(1)"
+endef
+
+check_scan: $(SCAN_CELLS)/cells.f
+	$(call scan_run,$(SCAN_NETLIST),$(SCAN_OUT))
+
+# Two flops of chains 2 and 5 trade scan inputs; the shift must fail
+check_scan_bad: $(SCAN_CELLS)/cells.f
+	@mkdir -p $(CHECKS_DIR)/bad
+	$(PYTHON) scripts/scan_chains.py --netlist $(SCAN_NETLIST) --swap-into $(CHECKS_DIR)/bad/scan_swapped.v
+	@! $(MAKE) --no-print-directory check_scan SCAN_NETLIST=$(CHECKS_DIR)/bad/scan_swapped.v \
+	  || { echo "check_scan_bad: the swapped chains were not caught"; exit 1; }
+	@grep -q "^SCAN FAIL" $(CHECKS_DIR)/scan/scan_swapped/sim.log
+	@echo "check_scan_bad: PASS, the shift failed on the swapped chains"

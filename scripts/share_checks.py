@@ -1,0 +1,426 @@
+#!/usr/bin/env python3
+# Gated and SLVT shares of a netlist
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+GATED_MIN = 0.90
+SLVT_MAX = 0.32
+CLOCK_MUXES = {
+    "u_core_clock_mux.u_ao22": "core_clk",
+    "u_dfe_clock_mux.u_ao22": "dfe_clk",
+    "u_ring_clock_mux.u_ao22": "ring_clk",
+}
+FUNCTIONAL_CLOCKS = ("core_clk", "dfe_clk", "ring_clk")
+MACRO_CLOCK_PINS = ("clk", "wclk", "rclk")
+PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)")
+FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
+GATE = re.compile(r"^ICG")
+BUFFER = re.compile(r"^(BUF|HB)")
+INVERTER = re.compile(r"^INV")
+
+
+def lef_directions(paths):
+    directions = {}
+    macro = pin = None
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    directions[macro] = {}
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin:
+                    directions[macro][pin] = words[1].lower()
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+    return directions
+
+
+def platform_lefs():
+    lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
+    paths = sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef")))
+    paths += [os.path.join(lef_dir, name + ".lef") for name in ("fakeregfile_128x64", "fakeregfile_64x64", "fakeram_32x46")]
+    missing = [path for path in paths if not os.path.exists(path)]
+    if missing or len(paths) < 4:
+        raise SystemExit(f"FAIL cannot read the cell views: missing {missing or 'standard-cell LEFs'}")
+    return paths
+
+
+def net_name(text):
+    text = text.strip()
+    if text.startswith("\\"):
+        return text[1:].split()[0]
+    return re.sub(r"\s+", "", text)
+
+
+def split_top(text, separator):
+    # Split at separators outside escaped names, parentheses and braces
+    parts, depth, start, index = [], 0, 0, 0
+    while index < len(text):
+        char = text[index]
+        if char == "\\":
+            while index < len(text) and not text[index].isspace():
+                index += 1
+            continue
+        if char in "({":
+            depth += 1
+        elif char in ")}":
+            depth -= 1
+        elif char == separator and depth == 0:
+            parts.append(text[start:index])
+            start = index + 1
+        index += 1
+    parts.append(text[start:])
+    return parts
+
+
+class Netlist:
+    def __init__(self, path, directions):
+        self.path = path
+        self.directions = directions
+        self.cells = {}
+        self.inputs = set()
+        self.outputs = set()
+        self.driver = {}
+        self.loads = {}
+        self.aliases = {}
+        with open(path) as handle:
+            text = handle.read()
+        text = re.sub(r"//[^\n]*", "", text)
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        modules = re.findall(r"^\s*module\s+(\S+)", text, flags=re.M)
+        if len(modules) != 1:
+            raise SystemExit(f"FAIL {path}: expected one flat module, found {len(modules)}")
+        self.top = modules[0]
+        body = text[text.index(";") + 1:]
+        for statement in split_top(body, ";"):
+            self.read_statement(statement.strip())
+        if not self.cells:
+            raise SystemExit(f"FAIL {path}: no instances read")
+
+    def read_statement(self, statement):
+        if not statement or statement.startswith("endmodule"):
+            return
+        words = statement.split(None, 1)
+        keyword = words[0]
+        if keyword in ("input", "output", "inout", "wire"):
+            match = re.match(r"\w+\s*(\[(\d+):(\d+)\])?\s*(.*)$", statement, flags=re.S)
+            names = [net_name(name) for name in match.group(4).split(",")]
+            if match.group(1):
+                high, low = int(match.group(2)), int(match.group(3))
+                bits = [f"{name}[{bit}]" for name in names for bit in range(min(high, low), max(high, low) + 1)]
+            else:
+                bits = names
+            if keyword == "input":
+                self.inputs.update(bits)
+            elif keyword == "output":
+                self.outputs.update(bits)
+            return
+        if keyword == "assign":
+            left, right = statement[len("assign"):].split("=", 1)
+            self.aliases[net_name(left)] = net_name(right)
+            return
+        match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, flags=re.S)
+        if not match:
+            raise SystemExit(f"FAIL {self.path}: unparsed statement: {statement[:120]}")
+        master, name, pins_text = match.group(1), net_name(match.group(2)), match.group(3)
+        if master not in self.directions:
+            raise SystemExit(f"FAIL {self.path}: instance {name} of unknown master {master}")
+        pins = {}
+        for connection in split_top(pins_text, ","):
+            connection = connection.strip()
+            if not connection:
+                continue
+            pin_match = re.match(r"\.(\w+)\s*\((.*)\)$", connection, flags=re.S)
+            if not pin_match:
+                raise SystemExit(f"FAIL {self.path}: unparsed connection of {name}: {connection[:80]}")
+            expression = pin_match.group(2).strip()
+            if not expression or expression.startswith("{") or "'" in expression:
+                continue
+            pins[pin_match.group(1)] = net_name(expression)
+        self.cells[name] = (master, pins)
+        for pin, net in pins.items():
+            if self.directions[master].get(pin) == "output":
+                self.driver[net] = (name, pin)
+            else:
+                self.loads.setdefault(net, []).append((name, pin))
+
+    def resolve(self, net):
+        seen = 0
+        while net in self.aliases and net not in self.driver and seen < 8:
+            net = self.aliases[net]
+            seen += 1
+        return net
+
+    def port_behind(self, net):
+        # Port that reaches a net through buffers only
+        for _ in range(16):
+            if net is None:
+                return None
+            net = self.resolve(net)
+            if net in self.inputs:
+                return net
+            if net not in self.driver:
+                return None
+            master, pins = self.cells[self.driver[net][0]]
+            if not BUFFER.match(master):
+                return None
+            net = pins.get("A")
+        return None
+
+    def trace_clock(self, net):
+        # Walk back from a clock pin's net to a clock mux: (domain, gates passed, path of drivers)
+        gates = []
+        path = []
+        for _ in range(64):
+            net = self.resolve(net)
+            if net in self.inputs:
+                return None, gates, path + [f"port {net}"]
+            if net not in self.driver:
+                return None, gates, path + [f"undriven {net}"]
+            name, pin = self.driver[net]
+            master, pins = self.cells[name]
+            path.append(name)
+            if name in CLOCK_MUXES:
+                return CLOCK_MUXES[name], gates, path
+            if master.startswith("AO22") and self.port_behind(pins.get("A1")) in FUNCTIONAL_CLOCKS \
+                    and self.port_behind(pins.get("B1")) == "scan_clk":
+                return self.port_behind(pins["A1"]), gates, path
+            if GATE.match(master):
+                gates.append(name)
+                net = pins.get("CLK")
+            elif BUFFER.match(master) or INVERTER.match(master):
+                net = pins.get("A")
+            else:
+                return None, gates, path + [f"stopped at {master}"]
+            if net is None:
+                return None, gates, path + ["unconnected input"]
+        return None, gates, path + ["too deep"]
+
+
+def load(path):
+    if not os.path.exists(path):
+        raise SystemExit(f"FAIL netlist {path} is missing")
+    print(f"shares: reading {path}", flush=True)
+    netlist = Netlist(path, lef_directions(platform_lefs()))
+    print(f"shares: {len(netlist.cells)} instances in {netlist.top}", flush=True)
+    return netlist
+
+
+def flop_domains(netlist):
+    # Domain and gates of every flip-flop, and the flops that reach no clock mux
+    traced = {}
+    lost = []
+    for name, (master, pins) in netlist.cells.items():
+        if not FLOP.match(master):
+            continue
+        if "CLK" not in pins:
+            lost.append((name, ["no clock net"]))
+            continue
+        domain, gates, path = netlist.trace_clock(pins["CLK"])
+        if domain is None:
+            lost.append((name, path))
+        else:
+            traced[name] = (domain, gates)
+    return traced, lost
+
+
+def gated_share(netlist, traced, lost):
+    core = [name for name, (domain, _) in traced.items() if domain == "core_clk"]
+    gated = [name for name in core if traced[name][1]]
+    by_domain = {}
+    for domain, _ in traced.values():
+        by_domain[domain] = by_domain.get(domain, 0) + 1
+    print("shares: flip-flops by domain: " + ", ".join(f"{d} {n}" for d, n in sorted(by_domain.items())))
+    gate_loads = {}
+    for name in gated:
+        gate = traced[name][1][-1]
+        gate_loads[gate] = gate_loads.get(gate, 0) + 1
+    print(f"shares: {len(gate_loads)} clock gates carry core_clk flip-flops")
+    for gate, count in sorted(gate_loads.items()):
+        print(f"  {gate:45s} {count:6d}")
+    if lost:
+        print(f"shares: {len(lost)} flip-flops reach no clock mux, for example:")
+        for name, path in lost[:5]:
+            print(f"  {name}: {' <- '.join(path)}")
+    if not core:
+        return None, 0, 0
+    return len(gated) / len(core), len(gated), len(core)
+
+
+def slvt_share(netlist):
+    counted = slvt = skipped = 0
+    for master, _ in netlist.cells.values():
+        if master.startswith("fake"):
+            continue
+        if PHYSICAL_ONLY.match(master):
+            skipped += 1
+            continue
+        counted += 1
+        if master.endswith("_ASAP7_75t_SL"):
+            slvt += 1
+    print(f"shares: {counted} standard cells counted, {slvt} SLVT, {skipped} tap, fill and decap cells left out")
+    return (slvt / counted if counted else None), slvt, counted
+
+
+def macro_clock_drivers(netlist, traced):
+    # Driver of each SRAM clock pin, and whether a gate lies between it and its mux
+    rows = []
+    for name, (master, pins) in sorted(netlist.cells.items()):
+        if not master.startswith("fake"):
+            continue
+        for pin in MACRO_CLOCK_PINS:
+            if pin not in pins:
+                continue
+            net = netlist.resolve(pins[pin])
+            driver, driver_master = "-", "-"
+            if net in netlist.driver:
+                driver = netlist.driver[net][0]
+                driver_master = netlist.cells[driver][0]
+            domain, gates, _ = netlist.trace_clock(pins[pin])
+            good = domain is not None and not gates and BUFFER.match(driver_master) is not None
+            rows.append((name, pin, domain or "-", driver, driver_master, ",".join(gates) or "none", good))
+    return rows
+
+
+def verdict(failures, label, value, limit, good, detail):
+    figure = "not measured" if value is None else detail
+    if value is None or not good:
+        failures.append(label)
+        print(f"FAIL {label}: {figure} (limit {limit})")
+    else:
+        print(f"PASS {label}: {figure} (limit {limit})")
+
+
+def read_clock_figures(path):
+    figures = {"gates": []}
+    if not os.path.exists(path):
+        raise SystemExit(f"FAIL clock figures {path} are missing; run the clock checks first")
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "gate":
+                figures["gates"].append(words[1:])
+            else:
+                figures[words[0]] = " ".join(words[1:])
+    for key in ("database", "parasitics", "gate_window", "gate_earliest", "gate_latest"):
+        if key not in figures:
+            raise SystemExit(f"FAIL clock figures {path} have no {key}")
+    if len(figures["gates"]) == 0:
+        raise SystemExit(f"FAIL clock figures {path} list no gates")
+    return figures
+
+
+def table(headings, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(headings, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(h).ljust(w) for h, w in zip(headings, widths)).rstrip(), rule]
+    lines += ["  ".join(str(c).ljust(w) for c, w in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def write_trunk_report(path, netlist, figures, share, gated, core, drivers):
+    window = float(figures["gate_window"])
+    gate_rows = [(name, f"{float(early):.1f}", f"{float(late):.1f}") for name, early, late in
+                 sorted(figures["gates"], key=lambda row: float(row[2]))]
+    sram_rows = [(name, pin, domain, driver, master, gates, "yes" if good else "NO")
+                 for name, pin, domain, driver, master, gates, good in drivers]
+    text = f"""Clock trunk of imc
+==================
+
+The trunk carries ``core_clk`` from its clock mux to the regional clock gates
+and to the ungated taps. The figures below come from the database
+``{figures['database']}`` ({figures['parasitics']}) and the netlist
+``{netlist.path}``, at SS (0.63 V, 100 C) with the derates of the functional
+constraints.
+
+Summary
+-------
+
+{table(("figure", "value", "limit"), [
+        ("gate clock arrivals, late latest less early earliest", f"{window:.1f} ps", "25 ps"),
+        ("core_clk flip-flops behind a clock gate", f"{100 * share:.1f}% ({gated} of {core})", "at least 90%"),
+        ("SRAM clock pins on an ungated leaf buffer", f"{sum(row[6] for row in drivers)} of {len(drivers)}", "all"),
+    ])}
+
+The window is the latest late arrival less the earliest early arrival, with
+the derate on the path that all gates share ({figures.get('gate_common', '-')})
+taken back once. The late-only spread is {float(figures.get('gate_late_spread', 'nan')):.1f} ps.
+
+Gate clock pins
+---------------
+
+Arrivals in ps from the ``core_clk`` port.
+
+{table(("gate", "early", "late"), gate_rows)}
+
+SRAM clock pins
+---------------
+
+{table(("macro", "pin", "clock", "driver", "cell", "gates passed", "ungated buffer"), sram_rows)}
+"""
+    with open(path, "w") as handle:
+        handle.write(text)
+    print(f"shares: trunk report written to {path}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Gated-flop and SLVT shares of a netlist")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--clock-figures", help="figures file of the clock checks, for the trunk report")
+    parser.add_argument("--trunk-report", help="write the trunk report here")
+    args = parser.parse_args()
+
+    netlist = load(args.netlist)
+    failures = []
+
+    # Trace every flip-flop's clock pin to its mux
+    traced, lost = flop_domains(netlist)
+    share, gated, core = gated_share(netlist, traced, lost)
+    if lost:
+        failures.append("clock tracing")
+        print(f"FAIL clock tracing: {len(lost)} flip-flops reach no clock mux (limit none)")
+    verdict(failures, "gated share", share, "at least 90%", share is not None and share >= GATED_MIN,
+            f"{100 * (share or 0):.1f}% of {core} core_clk flip-flops behind a clock gate ({gated})")
+
+    # Count SLVT instances over the standard cells
+    print("shares: SLVT rule: instances of *_ASAP7_75t_SL over all standard-cell instances of the netlist, "
+          "macros, tap, fill and decap cells left out")
+    slvt, slvt_count, counted = slvt_share(netlist)
+    verdict(failures, "SLVT share", slvt, "at most 32%", slvt is not None and slvt <= SLVT_MAX,
+            f"{100 * (slvt or 0):.1f}% ({slvt_count} of {counted} standard cells)")
+
+    # Check the driver of every SRAM clock pin and write the trunk report
+    if args.trunk_report:
+        drivers = macro_clock_drivers(netlist, traced)
+        for name, pin, domain, driver, master, gates, good in drivers:
+            print(f"  {name}/{pin}: {domain}, driven by {driver} ({master}), gates passed: {gates}")
+        bad = [row for row in drivers if not row[6]]
+        verdict(failures, "SRAM clock drivers", len(drivers) or None, "every SRAM clock pin on an ungated buffer",
+                len(drivers) > 0 and not bad, f"{len(drivers) - len(bad)} of {len(drivers)} pins on an ungated buffer")
+        figures = read_clock_figures(args.clock_figures or "")
+        window = float(figures["gate_window"])
+        verdict(failures, "gate arrival window", window, "25 ps", window <= 25.0,
+                f"{window:.1f} ps over {len(figures['gates'])} gates, from {figures['database']}")
+        write_trunk_report(args.trunk_report, netlist, figures, share or 0.0, gated, core, drivers)
+
+    if failures:
+        print(f"shares: FAIL ({', '.join(failures)})")
+        return 1
+    print("shares: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
