@@ -650,4 +650,14 @@ module imc_scheduler (
     end
   end
 
+  // Check that every term reaches its P14 add while its index is still in the
+  // window, so a slot is never retired and reused under a term in flight
+  property term_in_window;
+    @(posedge clk) disable iff (rst)
+      tok_add[14] |-> (tok_slot[14] == $past(pick_index[2:0], 14))
+                      && ((($past(pick_index, 14) - base) & 24'hffffff) < 24'd8);
+  endproperty
+
+  a_term_in_window: assert property (term_in_window);
+
 endmodule
