@@ -134,6 +134,8 @@ alone, even while the core is in reset. The coefficient SRAMs have no reset
 and cannot be read back over the ring.
 
 Bits that a register does not define read as zero and are ignored on write.
+A read of a write-only register (``SWAP``, ``COMMIT``) answers ``0x82`` with
+zero data.
 ``FRAME`` records framing errors, ``DROP`` terms dropped at their deadline,
 ``LATE`` samples that left as zero because they were not retired in time.
 
