@@ -99,6 +99,7 @@ package imc_model_pkg;
     int         run_starts [STREAMS][$];
     logic [31:0] samples [int];
     bit          damaged [int];
+    bit          dropped [longint];
 
     function new();
       foreach (pair_table[set, p]) pair_table[set][p] = '0;
@@ -130,6 +131,7 @@ package imc_model_pkg;
       end
       samples.delete();
       damaged.delete();
+      dropped.delete();
     endfunction
 
     function void set_sample(int index, int carrier, logic [31:0] iq);
@@ -139,6 +141,27 @@ package imc_model_pkg;
 
     function void mark_damaged(int index, int carrier);
       damaged[index * 8 + carrier] = 1;
+    endfunction
+
+    // Terms dropped at their deadline count as zero
+    function void mark_dropped(int stream, int index);
+      dropped[longint'(index) * STREAMS + stream] = 1;
+    endfunction
+
+    function bit is_dropped(int stream, int index);
+      return dropped.exists(longint'(index) * STREAMS + stream);
+    endfunction
+
+    // The one enabled stream that lands on a branch, or -1
+    function int solo_stream(int index, int branch);
+      int ci = config_at(index);
+      int found = -1;
+      for (int s = 0; s < STREAMS; s++) begin
+        if (!timeline[ci].pair[s / 2].enable || int'(timeline[ci].coef[s].branch) != branch) continue;
+        if (found >= 0) return -1;
+        found = s;
+      end
+      return found;
     endfunction
 
     function logic [31:0] sample(int index, int carrier);
@@ -219,7 +242,7 @@ package imc_model_pkg;
       for (int m = 0; m < TAPS; m++) begin
         longint vr, vi, hr, hi;
         bit term_bad;
-        if (index - m < start) continue;
+        if (index - m < start || is_dropped(stream, index - m)) continue;
         rotated(stream, index - m, vr, vi, term_bad);
         bad |= term_bad;
         hr = tap_re(timeline[ci].coef[stream].tap[m]);
@@ -247,7 +270,7 @@ package imc_model_pkg;
         longint yr, yi;
         bit bad;
         int b = int'(timeline[ci].coef[s].branch);
-        if (!timeline[ci].pair[s / 2].enable) continue;
+        if (!timeline[ci].pair[s / 2].enable || is_dropped(s, index)) continue;
         streams++;
         stream_out(s, index, yr, yi, bad);
         acc_r[b] += yr;
@@ -263,8 +286,11 @@ package imc_model_pkg;
     // Forget samples and configurations far behind the checker
     function void prune(int below);
       int keys [$];
+      longint old [$];
       foreach (samples[key]) if (key < (below - 8) * 8) keys.push_back(key);
       foreach (keys[i]) samples.delete(keys[i]);
+      foreach (dropped[key]) if (key < longint'(below - 8) * STREAMS) old.push_back(key);
+      foreach (old[i]) dropped.delete(old[i]);
       while (timeline.size() > 1 && timeline[1].start <= below - 8) void'(timeline.pop_front());
     endfunction
   endclass

@@ -24,13 +24,15 @@ module imc_tb;
   end
 
   // Alternate 2.034 and 2.035 ns so that the mean period is 2.0345 ns
+  real dfe_scale = 1.0;
+
   initial begin
     #0.311;
     forever begin
-      #1.017 dfe_clk = 1;
-      #1.017 dfe_clk = 0;
-      #1.017 dfe_clk = 1;
-      #1.018 dfe_clk = 0;
+      #(1.017 * dfe_scale) dfe_clk = 1;
+      #(1.017 * dfe_scale) dfe_clk = 0;
+      #(1.017 * dfe_scale) dfe_clk = 1;
+      #(1.018 * dfe_scale) dfe_clk = 0;
     end
   end
 
@@ -247,6 +249,43 @@ module imc_tb;
   int samples_nonzero = 0;
   int last_checked = -1;
 
+  // Where one stream alone lands on a branch, a zero output is its dropped term
+  bit infer_drops = 0;
+  int solo_dropped [16];
+  int solo_kept [16];
+  int doubtful [4] = '{-1, -1, -1, -1};
+
+  task automatic infer_branch(int n, int b, logic [15:0] seen_i, logic [15:0] seen_q);
+    logic [15:0] want_i [4], want_q [4];
+    bit exact [4];
+    int streams;
+    int s = model.solo_stream(n, b);
+    if (s < 0) return;
+    model.expect_index(n, want_i, want_q, exact, streams);
+    if (seen_i !== want_i[b] || seen_q !== want_q[b]) begin
+      if (seen_i === 16'd0 && seen_q === 16'd0) begin
+        model.mark_dropped(s, n);
+        solo_dropped[s]++;
+        return;
+      end
+      // Take an earlier zero that was also a valid output as a drop
+      if (doubtful[b] >= 0 && n - doubtful[b] < TAPS) begin
+        model.mark_dropped(s, doubtful[b]);
+        model.expect_index(n, want_i, want_q, exact, streams);
+        solo_kept[s]--;
+        solo_dropped[s]++;
+        doubtful[b] = -1;
+      end
+      if (seen_i !== want_i[b] || seen_q !== want_q[b]) begin
+        fail($sformatf("overload sample %0d branch %0d: rx %0d %0d, model %0d %0d or zero", n, b,
+                       $signed(seen_i), $signed(seen_q), $signed(want_i[b]), $signed(want_q[b])));
+        return;
+      end
+    end
+    if (want_i[b] === 16'd0 && want_q[b] === 16'd0) doubtful[b] = n;
+    solo_kept[s]++;
+  endtask
+
   task automatic check_sample(int n);
     logic [15:0] want_i [4], want_q [4];
     bit exact [4];
@@ -260,6 +299,7 @@ module imc_tb;
       bit ok;
       if (n >= skip_lo && n <= skip_hi) begin
         all_ok = 0;
+        if (infer_drops) infer_branch(n, b, seen_i, seen_q);
         continue;
       end
       if (!exact[b]) begin
@@ -326,6 +366,7 @@ module imc_tb;
   bit request_outstanding = 0;
   bit response_abort_ok = 0;
   int last_request_edge = 0;
+  realtime last_request_time = 0;
   int response_edge = 0;
   int response_count = 0;
   bit response_ready = 0;
@@ -395,6 +436,7 @@ module imc_tb;
     ring_byte(data[15:8]);
     ring_byte(data[7:0]);
     last_request_edge = ring_edge + 1;
+    last_request_time = $realtime;
     response_ready = 0;
     request_outstanding = 1;
     @(negedge ring_clk);
@@ -539,6 +581,15 @@ module imc_tb;
     p.carrier_b = 3'(rnd());
     if (p.carrier_b == p.carrier_a) p.carrier_b = p.carrier_a + 3'd1;
     return p;
+  endfunction
+
+  // Pair p on carriers p and 7 - p, or the reverse, so that every carrier bit takes both values
+  function automatic pair_t carrier_pattern(int p, bit reverse);
+    pair_t value;
+    value.enable = 1'b1;
+    value.carrier_a = reverse ? 3'(7 - p) : 3'(p);
+    value.carrier_b = reverse ? 3'(p) : 3'(7 - p);
+    return value;
   endfunction
 
   // Request a swap and take its index from SWAP_INDEX
@@ -823,12 +874,19 @@ module imc_tb;
     // Stage and commit into the shadow set under full load
     garbage_bytes = 1;
     load_coefs(16'hFFFF);
-    for (int p = 0; p < 8; p++) write_pair(p, model.pair_table[model.active][p]);
+    for (int p = 0; p < 8; p++) write_pair(p, carrier_pattern(p, 0));
     check_pairs();
     swap();
     wait_frames(20);
     load_coefs(16'hA5C3);
     swap();
+    check_pairs();
+    wait_frames(20);
+
+    // Bring set 0 back with every carrier bit inverted
+    for (int p = 0; p < 8; p++) write_pair(p, carrier_pattern(p, 1));
+    swap();
+    if (model.active != 0) fail("set 0 is not active after the fourth swap");
     check_pairs();
     wait_frames(20);
 
@@ -906,8 +964,20 @@ module imc_tb;
 
   task automatic run_overload();
     int over_start, restore;
+    int low, high;
     start_up();
-    configure(8'hFF, 1);
+
+    // Give streams 14 and 15 a branch each, so that their drops show at the output
+    for (int c = 0; c < 8; c++) amplitude_shift[c] = 0;
+    for (int s = 0; s < 16; s++) begin
+      for (int m = 0; m < TAPS; m++) stage_tap(m, random_tap());
+      stage_word(24'(rnd()));
+      stage_branch(s >= 14 ? 2'(s - 12) : 2'(s % 2));
+      commit(s);
+    end
+    for (int p = 0; p < 8; p++) write_pair(p, random_pair(1));
+    swap();
+    infer_drops = 1;
     wait_frames(20);
 
     // Slow the core clock until terms miss their deadline
@@ -928,6 +998,16 @@ module imc_tb;
     swap(0);
     core_period = 1.0;
     restore = frames_done();
+
+    // Round-robin order spreads the drops over the streams
+    note($sformatf("drops: stream 14 %0d of %0d, stream 15 %0d of %0d", solo_dropped[14],
+                   solo_dropped[14] + solo_kept[14], solo_dropped[15], solo_dropped[15] + solo_kept[15]));
+    low = solo_dropped[14] < solo_dropped[15] ? solo_dropped[14] : solo_dropped[15];
+    high = solo_dropped[14] < solo_dropped[15] ? solo_dropped[15] : solo_dropped[14];
+    if (low == 0 || solo_kept[14] < 40 || solo_kept[15] < 40)
+      fail("too few drops or kept terms of streams 14 and 15 in the overload");
+    if (2 * high > 3 * low + 20)
+      fail($sformatf("uneven drops under overload: %0d against %0d", high, low));
     skip_hi = (model.swap_index > restore ? int'(model.swap_index) : restore) + 32;
     note($sformatf("core clock at 1.0 ns, values checked again from sample %0d", skip_hi + 1));
     wait_until_frame(skip_hi + 10);
@@ -935,6 +1015,163 @@ module imc_tb;
     wait_frames(40);
     check_status(0, 0, 0);
     if (last_checked < skip_hi + 30) fail("samples after the overload not checked");
+  endtask
+
+  // Read STATUS and check SWAP_BUSY and the bits given in mask
+  task automatic expect_status(bit busy, logic [23:0] want = 24'd0, logic [23:0] mask = 24'd0, string when = "");
+    logic [23:0] rdata;
+    reg_read(A_STATUS, rdata);
+    if (rdata[3] !== busy) fail($sformatf("SWAP_BUSY %b %s, expected %b", rdata[3], when, busy));
+    if ((rdata & mask) !== (want & mask))
+      fail($sformatf("STATUS %06h %s, expected %06h (mask %06h)", rdata, when, want, mask));
+  endtask
+
+  task automatic read_swap_index(output int index);
+    logic [23:0] rdata;
+    reg_read(A_SWAP_INDEX, rdata);
+    index = int'(rdata);
+  endtask
+
+  // Poll STATUS until SWAP_BUSY falls; it must fall before index limit is read out
+  task automatic wait_not_busy(int limit);
+    logic [23:0] rdata;
+    do reg_read(A_STATUS, rdata); while (rdata[3] === 1'b1 && frames_done() <= limit);
+    if (rdata[3] !== 1'b0) fail($sformatf("SWAP_BUSY still high at frame %0d", frames_done()));
+  endtask
+
+  task automatic run_held();
+    logic [7:0] code;
+    logic [23:0] rdata;
+    int index, second, tries, start;
+    pair_t value;
+    realtime pin_low, earliest;
+
+    // Slow the core and sample clocks so that a swap stays busy for many ring cycles;
+    // the core is overloaded, so sample values are not checked until the clocks return
+    skip_lo = (dfe_edge - origin - OUT_DELAY) / 8 + 1;
+    skip_hi = 1 << 30;
+    core_period = 32.0;
+    dfe_scale = 16.0;
+    note("core clock at 32 ns, sample clock at 1/16");
+    load_coefs(16'hFFFF, 1);
+    for (int p = 0; p < 8; p++) write_pair(p, random_pair(1));
+    swap(0);
+    for (int p = 0; p < 8; p++) write_pair(p, random_pair(1));
+    wait_frames(40);
+    expect_read(A_STATUS, 24'h000002, 24'h000002);
+
+    // A pair write waits behind the swap; a STATUS write does not
+    note("pair write held behind a swap");
+    reg_write(A_SWAP, 24'(rnd()));
+    expect_status(1, 24'h000002, 24'h000002, "after the swap");
+    reg_write(A_STATUS, 24'h000007);
+    value = random_pair(1);
+    reg_write(A_PAIR_SHADOW + 8'd3, {17'(rnd()), value});
+    expect_status(0, 24'h000002, 24'h000002, "after the held pair write");
+    read_swap_index(index);
+    model.swap(index);
+    model.write_pair_shadow(3, value);
+    check_pairs();
+
+    // A commit waits behind the swap
+    note("commit held behind a swap");
+    for (int m = 0; m < TAPS; m++) stage_tap(m, random_tap());
+    stage_word(24'(rnd()));
+    stage_branch(2'(rnd()));
+    reg_write(A_SWAP, 24'(rnd()));
+    expect_status(1, 24'd0, 24'd0, "after the swap");
+    reg_write(A_COMMIT, 24'd9);
+    expect_status(0, 24'd0, 24'd0, "after the held commit");
+    read_swap_index(index);
+    model.swap(index);
+    model.commit(9, staged);
+
+    // A second swap waits for the first
+    note("swap held behind a swap");
+    reg_write(A_SWAP, 24'(rnd()));
+    read_swap_index(index);
+    model.swap(index);
+    reg_write(A_SWAP, 24'(rnd()));
+    expect_status(1, 24'd0, 24'd0, "after the held swap");
+    read_swap_index(second);
+    if (second <= index) fail($sformatf("held swap took effect at %0d, first swap at %0d", second, index));
+    model.swap(second);
+    wait_not_busy(second + 18);
+    check_pairs();
+
+    // A ring reset drops a held write
+    note("held write dropped at a ring reset");
+    reg_write(A_SWAP, 24'(rnd()));
+    read_swap_index(index);
+    model.swap(index);
+    value = model.pair_table[!model.active][6];
+    value.carrier_a = value.carrier_a + 3'd1;
+    ring_byte(OP_WRITE);
+    ring_byte(A_PAIR_SHADOW + 8'd6);
+    ring_byte(8'h00);
+    ring_byte(8'h00);
+    ring_byte({1'b0, value});
+    @(negedge ring_clk);
+    ring_in_valid <= 0;
+    repeat (6) @(negedge ring_clk);
+    ring_rst_n <= 0;
+    repeat (10) @(negedge ring_clk);
+    ring_rst_n <= 1;
+    clear_staged();
+    repeat (6) @(negedge ring_clk);
+    check_pairs();
+    wait_not_busy(index + 18);
+    check_pairs();
+
+    // A core reset refuses a held write; the core answers again only after 2W + 64 cycles
+    note("held write refused at a core reset");
+    reg_write(A_SWAP, 24'(rnd()));
+    read_swap_index(index);
+    model.swap(index);
+    fork
+      begin
+        ring_request(OP_WRITE, A_PAIR_SHADOW + 8'd1, 24'h000011, code, rdata);
+        if (code !== R_REFUSED) fail($sformatf("held write at the core reset: code %02h, expected C0", code));
+      end
+      begin
+        while (ring_in_valid !== 1'b1) @(negedge ring_clk);
+        repeat (10) @(negedge ring_clk);
+        @(negedge core_clk);
+        start = (dfe_edge - origin - OUT_DELAY) / 8 + 3;
+        model.core_reset(start);
+        skip_hi = start;
+        core_rst_n <= 0;
+        pin_low = $realtime;
+        repeat (3) @(negedge core_clk);
+        core_rst_n <= 1;
+      end
+    join
+    earliest = pin_low + (2 * 64 + 64) * core_period;
+    tries = 0;
+    do begin
+      ring_request(OP_READ, A_STATUS, 24'd0, code, rdata);
+      tries++;
+      if (code === R_READ && last_request_time < earliest)
+        fail($sformatf("core answered a request %0.0f ns after its reset pin fell", last_request_time - pin_low));
+      else if (code !== R_READ && code !== R_REFUSED) fail($sformatf("read after the core reset: code %02h", code));
+    end while (code !== R_READ && tries < 60);
+    if (code !== R_READ) fail("core still refuses requests after its reset");
+    note($sformatf("core answered %0.0f ns after its reset pin fell", last_request_time - pin_low));
+    expect_status(0, 24'd0, 24'hFFFFFF, "after the core reset");
+    check_pairs();
+
+    // Back to nominal clocks; bring both sets in with traffic
+    core_period = 1.0;
+    dfe_scale = 1.0;
+    wait_frames(4);
+    for (int p = 0; p < 8; p++) write_pair(p, carrier_pattern(p, 1));
+    swap();
+    wait_frames(20);
+    for (int p = 0; p < 8; p++) write_pair(p, carrier_pattern(p, 0));
+    swap();
+    wait_frames(30);
+    check_status(0, 0, 0);
+    if (last_checked < int'(model.swap_index) + 10) fail("samples after the held writes not checked");
   endtask
 
   task automatic run_random();
@@ -997,7 +1234,10 @@ module imc_tb;
     note($sformatf("test %s, seed %0d, core period %0.3f ns", test, seed, core_period));
     case (test)
       "workload":    run_workload();
-      "reset_core":  run_reset_core();
+      "reset_core":  begin
+        run_reset_core();
+        run_held();
+      end
       "reset_dfe":   run_reset_dfe();
       "reset_ring":  run_reset_ring();
       "coef":        run_coef();
