@@ -2,6 +2,7 @@
 
 PNR ?= laypnr
 PICTURE_TOOL ?= openroad
+GDS_TOOL ?= klayout
 
 # Run flow/STAGE.tcl into $(PNR_DIR)/logs/STAGE.log; constraint lines that match nothing fail the stage
 define pnr_run
@@ -20,4 +21,20 @@ define picture_run
 	PNR_DIR=$(PNR_DIR) PICTURE=$(2) DEF=$(1) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 		$(PICTURE_TOOL) -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/logs/picture.log; exit 1; }
+endef
+
+# Draw the routed DEF with its wires
+define route_picture_run
+	@mkdir -p $(dir $(2))
+	PNR_DIR=$(PNR_DIR) PICTURE=$(2) DEF=$(1) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+		$(PICTURE_TOOL) -threads $(THREADS) -no_splash -exit flow/picture_route.tcl > $(PNR_DIR)/logs/final_picture.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/logs/final_picture.log; exit 1; }
+endef
+
+# Merge the cells' GDS into the final DEF
+define gds_run
+	@mkdir -p $(PNR_DIR)/logs
+	@echo "layout: gds"
+	@DEF=$(1) GDS=$(2) $(GDS_TOOL) -zz -r flow/gds.py > $(PNR_DIR)/logs/gds.log 2>&1 \
+		|| { grep -E "ERROR|Error" $(PNR_DIR)/logs/gds.log | head -20; tail -5 $(PNR_DIR)/logs/gds.log; rm -f $(2); exit 1; }
 endef
