@@ -10,12 +10,13 @@ NETLIST ?= build/synth/imc.v
 SDC ?= constraints/func.sdc
 PNR_SETTINGS ?=
 PICTURE ?= $(PNR_DIR)/3_place.png
+ROUTE_PICTURE ?= $(PNR_DIR)/final.png
 PICTURE_RESOLUTION ?= 0.25
 
 include $(wildcard tools/*.mk)
 include $(wildcard scripts/*.mk)
 
-.PHONY: floorplan scan_swap pdn place timing picture check_floorplan check_floorplan_test flow_fail_test ci ci_layout clean FORCE
+.PHONY: floorplan scan_swap pdn place timing cts route eco finish gds final_picture picture check_floorplan check_floorplan_test flow_fail_test ci ci_layout clean FORCE
 
 # Write the hash of the named files and values, touching the stamp only when it changes
 define stamp
@@ -58,6 +59,48 @@ $(PNR_DIR)/timing.hash: $(PNR_DIR)/3_place.odb FORCE
 	$(call stamp,$< $(SDC) $(COMMON) flow/timing.tcl)
 $(REPORT_DIR)/summary.rpt: $(PNR_DIR)/timing.hash
 	$(call pnr_run,timing)
+
+# Clock tree, routing, the routed repair, fill and GDS
+cts: $(PNR_DIR)/4_cts.odb
+route: $(PNR_DIR)/5_route.odb
+eco: $(PNR_DIR)/5_eco.odb
+finish: $(PNR_DIR)/final.odb
+gds: $(PNR_DIR)/final.gds
+
+CLOCK_FLOW := flow/corners.tcl flow/clock_report.tcl
+
+$(PNR_DIR)/cts.hash: $(PNR_DIR)/3_place.odb FORCE
+	$(call stamp,$< $(SDC) $(COMMON) $(CLOCK_FLOW) flow/cts.tcl)
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/cts.hash
+	$(call pnr_run,cts)
+$(PNR_DIR)/4_cts.def: $(PNR_DIR)/4_cts.odb
+
+$(PNR_DIR)/route.hash: $(PNR_DIR)/4_cts.odb FORCE
+	$(call stamp,$< $(SDC) $(COMMON) $(CLOCK_FLOW) flow/route.tcl)
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/route.hash
+	$(call pnr_run,route)
+
+$(PNR_DIR)/eco.hash: $(PNR_DIR)/5_route.odb FORCE
+	$(call stamp,$< $(SDC) $(COMMON) $(CLOCK_FLOW) flow/eco.tcl)
+$(PNR_DIR)/5_eco.odb: $(PNR_DIR)/eco.hash
+	$(call pnr_run,eco)
+
+$(PNR_DIR)/finish.hash: $(PNR_DIR)/5_eco.odb FORCE
+	$(call stamp,$< $(SDC) $(COMMON) $(CLOCK_FLOW) flow/finish.tcl)
+$(PNR_DIR)/final.odb: $(PNR_DIR)/finish.hash
+	$(call pnr_run,finish)
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb
+
+$(PNR_DIR)/gds.hash: $(PNR_DIR)/final.def FORCE
+	$(call stamp,$< flow/gds.py)
+$(PNR_DIR)/final.gds: $(PNR_DIR)/gds.hash
+	$(call gds_run,$(PNR_DIR)/final.def,$@)
+
+final_picture: $(ROUTE_PICTURE)
+$(PNR_DIR)/final_picture.hash: $(PNR_DIR)/final.def FORCE
+	$(call stamp,$< flow/picture_route.tcl,$(PICTURE_RESOLUTION))
+$(ROUTE_PICTURE): $(PNR_DIR)/final_picture.hash
+	$(call route_picture_run,$(PNR_DIR)/final.def,$@)
 
 picture: $(PICTURE)
 $(PNR_DIR)/picture.hash: $(PNR_DIR)/3_place.def FORCE

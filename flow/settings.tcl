@@ -55,3 +55,46 @@ set setup_margin 0
 set core_chain_count 8
 set max_chain_length 1000
 set scan_en_fanout 24
+
+# clock tree
+# Trunk points as shares of W and H: the root by the core_clk pin, three spines, and the taps under each
+set trunk_root {0.452 0.04}
+set trunk_spines {
+  north {0.452 0.32} {corner upper}
+  west  {0.243 0.12} {west fir}
+  east  {0.674 0.12} {middle east_mid east}
+}
+set trunk_taps {
+  west     {0.108 0.283}
+  fir      {0.297 0.202}
+  upper    {0.216 0.663}
+  corner   {0.431 0.404}
+  middle   {0.593 0.283}
+  east_mid {0.712 0.202}
+  east     {0.890 0.243}
+}
+set trunk_layers M6-M7
+set trunk_window 15.0
+
+# Clock cells are LVT, which is about a quarter faster than RVT at SS and keeps the insertion delay in budget
+set trunk_cell BUFx16f_ASAP7_75t_L
+set tap_sizes {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f}
+set leaf_driver_cell BUFx12f_ASAP7_75t_L
+set macro_clock_cell BUFx4f_ASAP7_75t_L
+set pad_cell BUFx4f_ASAP7_75t_L
+set clock_mux_cell AO22x2_ASAP7_75t_L
+set gate_master ICGx1_ASAP7_75t_R
+set leaf_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set leaf_max_slew 60.0
+set pad_delay 35.0
+set hold_margin 10.0
+
+# routing
+# Signals keep off M1, which holds the cell pins and rails, so that the router can reach every pin
+set route_layers M2-M7
+set route_layer_adjustment 0.25
+set rc_rules $platform_dir/rcx_patterns.rules
+
+# fill
+# Only plain fillers go in after routing: decap cells carry M1 shapes that can break spacing to the wires
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

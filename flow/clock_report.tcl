@@ -1,0 +1,82 @@
+# Clock and timing reports
+
+# Slack lines of report_checks -format end: worst, total of the misses, and their count
+proc end_slacks {args} {
+  with_output_to_variable text {report_checks {*}$args -format end -group_path_count 100000 -endpoint_path_count 1 -digits 3}
+  set worst ""
+  set total 0.0
+  set failing 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*\S+(?:\s+\(\S+\))?\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s*(?:\(VIOLATED\)|\(MET\))?\s*$} $line -> required arrival slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+    }
+  }
+  return [list $worst $total $failing]
+}
+
+# Setup and hold of each clock at each corner
+proc report_timing_corners {dir tag} {
+  set handle [open $dir/${tag}_timing.rpt w]
+  puts $handle [format "%-9s %-6s %10s %12s %8s %10s %8s" clock corner "WNS (ps)" "TNS (ps)" failing "hold (ps)" "failing"]
+  foreach clock {core_clk dfe_clk ring_clk} {
+    foreach corner {ss ff} {
+      lassign [end_slacks -path_delay max -scenes $corner -to [get_clocks $clock]] setup tns failing
+      lassign [end_slacks -path_delay min -scenes $corner -to [get_clocks $clock]] hold hold_tns hold_failing
+      if {$setup eq "" || $hold eq ""} {
+        close $handle
+        stop "no timed path into $clock at $corner"
+      }
+      puts $handle [format "%-9s %-6s %10.1f %12.1f %8d %10.1f %8d" $clock $corner $setup $tns $failing $hold $hold_failing]
+    }
+    report_checks -path_delay max -scenes ss -to [get_clocks $clock] -group_path_count 5 -endpoint_path_count 1 \
+      -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $dir/${tag}_setup_$clock.rpt
+    report_checks -path_delay min -scenes ff -to [get_clocks $clock] -group_path_count 5 -endpoint_path_count 1 \
+      -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $dir/${tag}_hold_$clock.rpt
+  }
+  close $handle
+  puts [exec cat $dir/${tag}_timing.rpt]
+}
+
+# Insertion delay, skew and the window at the gates, from the late arrivals at the slow corner
+proc report_clocks_built {dir tag} {
+  set handle [open $dir/${tag}_clocks.rpt w]
+  puts $handle [format "%-9s %-10s %6s %10s %10s %10s" clock sinks count "min (ps)" "max (ps)" "skew (ps)"]
+  foreach clock {core_clk dfe_clk ring_clk} {
+    set registers {}
+    set macros {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      set time [get_property $pin arrival_max_rise]
+      if {[get_property [get_property $pin instance] is_macro]} {
+        lappend macros $time
+      } elseif {![string match ICG* [get_property [get_property $pin instance] ref_name]]} {
+        lappend registers $time
+      }
+    }
+    foreach {kind times} [list registers $registers macros $macros] {
+      if {![llength $times]} {
+        continue
+      }
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      puts $handle [format "%-9s %-10s %6d %10.1f %10.1f %10.1f" $clock $kind [llength $times] $low $high [expr {$high - $low}]]
+    }
+  }
+  set times {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::gate_master} {
+      lappend times [get_property [get_pins [list "[$inst getName]/CLK"]] arrival_max_rise]
+    }
+  }
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  puts $handle [format "%-9s %-10s %6d %10.1f %10.1f %10.1f" core_clk gates [llength $times] $low $high [expr {$high - $low}]]
+  close $handle
+  report_clock_latency -digits 1 >> $dir/${tag}_clocks.rpt
+  puts [exec cat $dir/${tag}_clocks.rpt]
+}

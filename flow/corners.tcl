@@ -1,0 +1,43 @@
+# Slow and fast corners
+
+proc read_corner_views {} {
+  global platform_dir vt_tags
+  define_corners ss ff
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_tags {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram_32x46} {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+  foreach {corner tag} {ss SS ff FF} {
+    foreach vt $vt_tags {
+      set name [string map {SL SLVT L LVT R RVT} $vt]
+      foreach group {AO INVBUF OA SIMPLE} {
+        set lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${name}_${tag}_nldm_*.lib.gz]
+        read_liberty -corner $corner [lindex [lsort $lib] 0]
+      }
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${name}_${tag}_nldm_220123.lib
+    }
+    # The macros have one typical view, which serves both corners under the SDC's 10% derate
+    foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram_32x46} {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+    }
+  }
+}
+
+proc load_corners {odb} {
+  read_corner_views
+  read_db $odb
+  read_constraints $::env(SDC)
+  set_wire_values
+}
+
+# Read the constraints again once the tree stands, so that port delays follow its mean arrival
+# Time the design once first: the fast RVT library's XOR and XNOR arcs draw warnings then, which are no fault of the SDC
+proc reread_constraints {} {
+  with_output_to_variable ignored {report_worst_slack -max}
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  read_constraints $::env(SDC)
+}

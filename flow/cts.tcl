@@ -1,0 +1,428 @@
+# Clock trunk, gates and leaf trees
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clock_report.tcl
+
+load_corners $build_dir/3_place.odb
+set block [ord::get_db_block]
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+lassign [outline] width height
+
+proc driven_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+
+proc point {shares} {
+  lassign $shares x y
+  return [list [expr {$x * $::width}] [expr {$y * $::height}]]
+}
+
+proc inserted {buffer} {
+  return [[ord::get_db_block] findInst [get_full_name $buffer]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  return [list [microns $x] [microns $y]]
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Drive one macro clock pin from its own buffer beside the pin
+proc macro_buffer {iterm} {
+  set name [string map {. _ \\ {} [ {} ] {}} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+  return [inserted [insert_buffer -buffer_cell $::macro_clock_cell -load_pins [sta_pin $iterm] \
+    -location [pin_center $iterm] -buffer_name clk_macro_$name -net_name clk_macro_$name]]
+}
+
+proc nearest_tap {place} {
+  set best ""
+  foreach {tap shares} $::trunk_taps {
+    set gap [distance $place [point $shares]]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $tap
+      set best_gap $gap
+    }
+  }
+  return $best
+}
+
+# Find the clock roots behind the scan muxes
+foreach domain {core dfe ring} {
+  set mux [$block findInst u_${domain}_clock_mux.u_ao22]
+  if {$mux eq "NULL"} {
+    stop "no clock mux u_${domain}_clock_mux.u_ao22"
+  }
+  set root($domain) [driven_net $mux]
+  puts "Clock root of $domain: [$root($domain) getName], [llength [$root($domain) getITerms]] pins"
+}
+
+# Sort the core clock loads into gates, macro clock pins and registers
+set gates {}
+set core_macro_pins {}
+set core_registers {}
+foreach iterm [$root(core) getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master getName] eq $gate_master} {
+    lappend gates $inst
+  } elseif {[$master isBlock]} {
+    lappend core_macro_pins $iterm
+  } else {
+    lappend core_registers $iterm
+  }
+}
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $gate_master} {
+    incr gate_count
+  }
+}
+if {[llength $gates] != 25 || $gate_count != 25} {
+  stop "expected 25 clock gates on core_clk, found [llength $gates] of $gate_count"
+}
+puts "core_clk: [llength $gates] gates, [llength $core_macro_pins] macro clock pins, [llength $core_registers] ungated registers"
+
+# Give each gate the tap nearest the middle of its registers
+foreach tap [dict keys $trunk_taps] {
+  set tap_gates($tap) {}
+  set tap_registers($tap) {}
+  set tap_macro_pins($tap) {}
+}
+foreach gate $gates {
+  set count 0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [[driven_net $gate] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [location [$iterm getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  set tap [nearest_tap [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]]
+  lappend tap_gates($tap) $gate
+  puts [format "Gate %-32s %5d registers around (%.1f, %.1f): tap %s" [$gate getName] $count \
+    [expr {$sum_x / $count}] [expr {$sum_y / $count}] $tap]
+}
+foreach iterm $core_registers {
+  lappend tap_registers([nearest_tap [location [$iterm getInst]]]) $iterm
+}
+foreach iterm $core_macro_pins {
+  lappend tap_macro_pins([nearest_tap [pin_center $iterm]]) $iterm
+}
+
+# Build each tap: its driver, the ungated leaf driver and one buffer for each macro clock pin
+set tap_buffers {}
+set leaf_nets {}
+set macro_buffers {}
+foreach {tap shares} $trunk_taps {
+  set place [point $shares]
+  set loads {}
+  foreach gate $tap_gates($tap) {
+    lappend loads [sta_pin [$gate findITerm CLK]]
+  }
+  foreach iterm $tap_registers($tap) {
+    lappend loads [sta_pin $iterm]
+  }
+  foreach iterm $tap_macro_pins($tap) {
+    lappend loads [sta_pin $iterm]
+  }
+  if {![llength $loads]} {
+    stop "tap $tap has no loads"
+  }
+  set buffer [inserted [insert_buffer -buffer_cell $trunk_cell -load_pins $loads -location $place \
+    -buffer_name clk_tap_$tap -net_name clk_tap_$tap]]
+  dict set tap_buffers $tap $buffer
+  if {[llength $tap_registers($tap)]} {
+    set pins [lmap iterm $tap_registers($tap) { sta_pin $iterm }]
+    set leaf [inserted [insert_buffer -buffer_cell $leaf_driver_cell -load_pins $pins \
+      -location [list [expr {[lindex $place 0] + 2.0}] [lindex $place 1]] -buffer_name clk_leaf_$tap -net_name clk_leaf_$tap]]
+    lappend leaf_nets [driven_net $leaf]
+  }
+  foreach iterm $tap_macro_pins($tap) {
+    lappend macro_buffers [macro_buffer $iterm]
+  }
+  puts [format "Tap %-8s at (%.1f, %.1f): %d gates, %d ungated registers, %d macro clock pins" $tap {*}$place \
+    [llength $tap_gates($tap)] [llength $tap_registers($tap)] [llength $tap_macro_pins($tap)]]
+}
+
+# Cluster the gates at their tap, four to a row
+foreach {tap shares} $trunk_taps {
+  lassign [point $shares] x y
+  set index 0
+  foreach gate $tap_gates($tap) {
+    set gate_x [expr {$x - 1.5 - 1.4 * ($index % 4)}]
+    set gate_y [expr {$y + 0.27 * ($index / 4)}]
+    $gate setLocation [dbu $gate_x] [dbu $gate_y]
+    $gate setPlacementStatus PLACED
+    incr index
+  }
+}
+
+# Drive the taps from the spines, and the spines from the root
+set trunk_buffers {}
+foreach {spine shares taps} $trunk_spines {
+  set pins [lmap tap $taps { sta_pin [[dict get $tap_buffers $tap] findITerm A] }]
+  lappend trunk_buffers [inserted [insert_buffer -buffer_cell $trunk_cell -load_pins $pins -location [point $shares] \
+    -buffer_name clk_trunk_$spine -net_name clk_trunk_$spine]]
+}
+set trunk_root_buffer [inserted [insert_buffer -buffer_cell $trunk_cell -net [$root(core) getName] -location [point $trunk_root] \
+  -buffer_name clk_trunk_root -net_name clk_trunk_root]]
+lappend trunk_buffers $trunk_root_buffer
+
+# Take the LVT clock muxes
+foreach domain {core dfe ring} {
+  replace_cell [get_cells u_${domain}_clock_mux.u_ao22] $clock_mux_cell
+}
+
+# Give each dfe_clk macro clock pin its own buffer beside it
+set dfe_macro_pins {}
+foreach iterm [$root(dfe) getITerms] {
+  if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+    lappend dfe_macro_pins $iterm
+  }
+}
+foreach iterm $dfe_macro_pins {
+  lappend macro_buffers [macro_buffer $iterm]
+}
+puts "Macro clock buffers: [llength $macro_buffers]"
+
+# Lift the density limits for legalization, which would read them as hard blockages
+set partial {}
+foreach blockage [$block getBlockages] {
+  set density [$blockage getMaxDensity]
+  if {$density > 0 && $density < 100} {
+    set box [$blockage getBBox]
+    lappend partial [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $density]
+    odb::dbBlockage_destroy $blockage
+  }
+}
+detailed_placement
+
+# Balance the trunk at the gates: a pad buffer ahead of a tap that is a pad's delay early, a smaller driver for less
+set_propagated_clock [all_clocks]
+proc tap_arrivals {} {
+  set arrivals {}
+  foreach {tap buffer} $::tap_buffers {
+    foreach gate $::tap_gates($tap) {
+      dict lappend arrivals $tap [get_property [sta_pin [$gate findITerm CLK]] arrival_max_rise]
+    }
+    if {![dict exists $arrivals $tap]} {
+      foreach iterm [[driven_net $buffer] getITerms] {
+        if {[$iterm isInputSignal]} {
+          dict lappend arrivals $tap [get_property [sta_pin $iterm] arrival_max_rise]
+        }
+      }
+    }
+  }
+  return $arrivals
+}
+set size_step {}
+foreach tap [dict keys $tap_buffers] {
+  dict set size_step $tap 0
+}
+for {set round 1} {$round <= 10} {incr round} {
+  estimate_parasitics -placement
+  set arrivals [tap_arrivals]
+  set latest 0.0
+  set earliest 1e9
+  dict for {tap times} $arrivals {
+    set latest [expr {max($latest, [tcl::mathfunc::max {*}$times])}]
+    set earliest [expr {min($earliest, [tcl::mathfunc::min {*}$times])}]
+  }
+  puts [format "Trunk round %d: gate arrivals %.1f to %.1f ps, window %.1f ps" $round $earliest $latest [expr {$latest - $earliest}]]
+  if {$latest - $earliest <= $trunk_window - 5.0} {
+    break
+  }
+  set changed 0
+  dict for {tap times} $arrivals {
+    set gap [expr {$latest - [tcl::mathfunc::max {*}$times]}]
+    set buffer [dict get $tap_buffers $tap]
+    set step [dict get $size_step $tap]
+    if {$gap > 0.8 * $pad_delay} {
+      insert_buffer -buffer_cell $pad_cell -load_pins [sta_pin [$buffer findITerm A]] -location [location $buffer] \
+        -buffer_name clk_trunk_pad -net_name clk_trunk_pad
+      incr changed
+    } elseif {$gap > 4.0 && $step < [llength $tap_sizes] - 1} {
+      incr step
+      dict set size_step $tap $step
+      replace_cell [get_cells [list [$buffer getName]]] [lindex $tap_sizes $step]_ASAP7_75t_L
+      incr changed
+    }
+  }
+  if {!$changed} {
+    break
+  }
+  detailed_placement
+}
+dict for {tap buffer} $tap_buffers {
+  puts "Tap $tap driver: [[$buffer getMaster] getName]"
+}
+dict for {tap times} [tap_arrivals] {
+  puts [format "Tap %-8s gate arrivals %.1f to %.1f ps" $tap [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+
+# Route the trunk on the upper layers with double width and spacing
+create_ndr -name clk_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+proc trunk_walk {net} {
+  set nets [list [$net getName]]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {$inst in [dict values $::tap_buffers]} {
+      lappend nets [[driven_net $inst] getName]
+    } else {
+      lappend nets {*}[trunk_walk [driven_net $inst]]
+    }
+  }
+  return $nets
+}
+set trunk_nets [trunk_walk $root(core)]
+foreach net $trunk_nets {
+  assign_ndr -ndr clk_trunk -net $net
+}
+puts "Trunk nets with the double rule: [llength $trunk_nets]"
+
+# Build the leaf trees below the gates and the ungated taps, and the dfe_clk and ring_clk trees
+set tree_nets {}
+foreach gate $gates {
+  lappend tree_nets [[driven_net $gate] getName]
+}
+foreach net $leaf_nets {
+  lappend tree_nets [$net getName]
+}
+lappend tree_nets [$root(dfe) getName] [$root(ring) getName]
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $leaf_buffers -apply_ndr none -max_slew $leaf_max_slew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Pad the leaves that arrive early, so that every leaf of core_clk meets one target
+proc leaf_latency {net} {
+  set late 0.0
+  foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+      }
+      set next [driven_net $inst]
+      if {[$master isSequential] || $next eq "NULL"} {
+        set late [expr {max($late, [get_property [sta_pin $iterm] arrival_max_rise])}]
+      } else {
+        set late [expr {max($late, [leaf_latency [$next getName]])}]
+      }
+    }
+  }
+  return $late
+}
+set core_leaves [lrange $tree_nets 0 end-2]
+for {set round 1} {$round <= 6} {incr round} {
+  set latest 0.0
+  foreach net $core_leaves {
+    set leaf_late($net) [leaf_latency $net]
+    set latest [expr {max($latest, $leaf_late($net))}]
+  }
+  set padded 0
+  foreach net $core_leaves {
+    if {$latest - $leaf_late($net) > 0.8 * $pad_delay} {
+      set driver [[[ord::get_db_block] findNet $net] getFirstOutput]
+      insert_buffer -buffer_cell $pad_cell -net $net -location [location [$driver getInst]] \
+        -buffer_name clk_pad -net_name clk_pad
+      incr padded
+    }
+  }
+  puts [format "Leaf round %d: latest leaf %.1f ps, %d leaves padded" $round $latest $padded]
+  if {!$padded} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Pad each macro clock pin up to the mean register arrival of its clock
+proc register_arrivals {clock} {
+  set times {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {![get_property [get_property $pin instance] is_macro]} {
+      lappend times [get_property $pin arrival_max_rise]
+    }
+  }
+  return $times
+}
+foreach clock {core_clk dfe_clk} {
+  set times [register_arrivals $clock]
+  set mean($clock) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+foreach buffer $macro_buffers {
+  set iterm ""
+  foreach candidate [[driven_net $buffer] getITerms] {
+    if {[$candidate isInputSignal]} {
+      set iterm $candidate
+    }
+  }
+  set pin [sta_pin $iterm]
+  set clock [get_name [lindex [get_property $pin clocks] 0]]
+  set count 0
+  while {[get_property $pin arrival_max_rise] < $mean($clock) - 0.8 * $pad_delay && $count < 8} {
+    insert_buffer -buffer_cell $pad_cell -load_pins $pin -location [location $buffer] -buffer_name clk_pad -net_name clk_pad
+    estimate_parasitics -placement
+    incr count
+  }
+  puts [format "Macro clock pin %s (%s): %.1f ps after %d pad buffers, mean register arrival %.1f ps" \
+    [get_full_name $pin] $clock [get_property $pin arrival_max_rise] $count $mean($clock)]
+}
+detailed_placement
+
+# Time against the tree: port budgets follow its mean arrival
+reread_constraints
+estimate_parasitics -placement
+report_clocks_built $report_dir cts_before_repair
+
+# Repair setup at the slow corner and hold at the fast one
+repair_design
+# Keep to the failing paths and keep every buffer, so that the scan_en tree stays whole
+repair_timing -setup -setup_margin $setup_margin -few_cells -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+foreach item $partial {
+  set blockage [odb::dbBlockage_create $block {*}[lrange $item 0 3]]
+  $blockage setMaxDensity [lindex $item 4]
+}
+global_connect
+
+write_db $build_dir/4_cts.odb
+write_def $build_dir/4_cts.def
+
+estimate_parasitics -placement
+report_clocks_built $report_dir cts
+report_timing_corners $report_dir cts

@@ -1,0 +1,41 @@
+# Timing repair on the routed design
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clock_report.tcl
+
+load_corners $build_dir/5_route.odb
+reread_constraints
+set report_dir $::env(REPORT_DIR)
+set_dont_use $dont_use_cells
+set_routing_layers -signal $route_layers -clock $trunk_layers
+set_global_routing_layer_adjustment M2-M7 $route_layer_adjustment
+
+# Time the extracted wires
+extract_parasitics -ext_model_file $rc_rules -for_timing
+report_timing_corners $report_dir eco_before
+
+# Repair setup and hold, then route the changed nets again
+# Unchanged cells are locked, so that only new and resized cells move.
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -few_cells -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_connect
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+
+write_db $build_dir/5_eco.odb

@@ -1,0 +1,35 @@
+# Fill and final database
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clock_report.tcl
+
+load_corners $build_dir/5_eco.odb
+reread_constraints
+set report_dir $::env(REPORT_DIR)
+set block [ord::get_db_block]
+
+# Drop the density limits, whose work ends with placement and which would read as hard blockages now
+foreach blockage [$block getBlockages] {
+  set density [$blockage getMaxDensity]
+  if {$density > 0 && $density < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# Fill every gap in the rows; the taps stay
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $build_dir/final.v
+
+# Time the extracted wires and count the router's markers
+extract_parasitics -ext_model_file $rc_rules -for_timing
+report_timing_corners $report_dir final
+report_clocks_built $report_dir final
+report_design_area > $report_dir/final_area.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_drv.rpt
+detailed_route -check_only -output_drc $report_dir/final_drc.rpt -verbose 1
