@@ -51,11 +51,19 @@ proc report_clocks_built {dir tag} {
     set registers {}
     set macros {}
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-      set time [get_property $pin arrival_max_rise]
-      if {[get_property [get_property $pin instance] is_macro]} {
-        lappend macros $time
-      } elseif {![string match ICG* [get_property [get_property $pin instance] ref_name]]} {
-        lappend registers $time
+      set cell [get_property $pin instance]
+      if {![get_property $cell is_macro] && ![string match ICG* [get_property $cell ref_name]]} {
+        lappend registers [get_property $pin arrival_max_rise]
+      }
+    }
+    foreach inst [macro_instances] {
+      foreach iterm [$inst getITerms] {
+        if {[string match *clk [[$iterm getMTerm] getName]]} {
+          set pin [get_pins [list "[$inst getName]/[[$iterm getMTerm] getName]"]]
+          if {[get_name [lindex [get_property $pin clocks] 0]] eq $clock} {
+            lappend macros [get_property $pin arrival_max_rise]
+          }
+        }
       }
     }
     foreach {kind times} [list registers $registers macros $macros] {

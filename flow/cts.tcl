@@ -288,8 +288,23 @@ dict for {tap times} [tap_arrivals] {
 }
 
 
+# List the trunk and the gate clusters
+set handle [open $report_dir/cts_trunk.rpt w]
+puts $handle [format "%-28s %-22s %8s %8s  %s" buffer cell "x (um)" "y (um)" drives]
+foreach buffer [concat $trunk_buffers [dict values $tap_buffers]] {
+  set loads {}
+  foreach iterm [[driven_net $buffer] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [[$iterm getInst] getName]
+    }
+  }
+  lassign [location $buffer] x y
+  puts $handle [format "%-28s %-22s %8.2f %8.2f  %s" [$buffer getName] [[$buffer getMaster] getName] $x $y [join $loads " "]]
+}
+close $handle
+
 # Route the trunk on the upper layers with double width and spacing
-create_ndr -name clk_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+create_ndr -name clk_trunk -width $trunk_ndr_width -spacing $trunk_ndr_spacing
 proc trunk_walk {net} {
   set nets [list [$net getName]]
   foreach iterm [$net getITerms] {

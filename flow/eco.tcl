@@ -9,7 +9,9 @@ reread_constraints
 set report_dir $::env(REPORT_DIR)
 set_dont_use $dont_use_cells
 set_routing_layers -signal $route_layers -clock $trunk_layers
-set_global_routing_layer_adjustment M2-M7 $route_layer_adjustment
+foreach {layers share} $route_layer_adjustment {
+  set_global_routing_layer_adjustment $layers $share
+}
 
 # Time the extracted wires
 extract_parasitics -ext_model_file $rc_rules -for_timing

@@ -11,7 +11,9 @@ set block [ord::get_db_block]
 
 # Route globally and stop on any overflow
 set_routing_layers -signal $route_layers -clock $trunk_layers
-set_global_routing_layer_adjustment M2-M7 $route_layer_adjustment
+foreach {layers share} $route_layer_adjustment {
+  set_global_routing_layer_adjustment $layers $share
+}
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
 estimate_parasitics -global_routing

@@ -75,6 +75,10 @@ set trunk_taps {
 }
 set trunk_layers M6-M7
 set trunk_window 15.0
+# The trunk's rule is the first legal width at or above double on M6 and M7 (their width table has 0.032 and 0.16),
+# and the spacing that the table asks of that width, which is over double
+set trunk_ndr_width {M6:M7 0.16}
+set trunk_ndr_spacing {M6:M7 0.072}
 
 # Clock cells are LVT, which is about a quarter faster than RVT at SS and keeps the insertion delay in budget
 set trunk_cell BUFx16f_ASAP7_75t_L
@@ -92,7 +96,7 @@ set hold_margin 10.0
 # routing
 # Signals keep off M1, which holds the cell pins and rails, so that the router can reach every pin
 set route_layers M2-M7
-set route_layer_adjustment 0.25
+set route_layer_adjustment {M2-M5 0.25 M6-M7 0.15}
 set rc_rules $platform_dir/rcx_patterns.rules
 
 # fill
