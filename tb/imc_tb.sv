@@ -944,6 +944,35 @@ module imc_tb;
     swap();
     wait_frames(30);
     check_status(0, 0, 0);
+
+    // Let the core fall about nine frames behind, inside the deadline, and disable
+    // four pairs while the window is full; no term may be dropped or issued twice
+    for (int p = 0; p < 8; p++) begin
+      pair_t value = model.pair_table[model.active][p];
+      value.enable = p % 2 == 0;
+      write_pair(p, value);
+    end
+    fill_shadow(shadow_streams());
+    backlog_swap(6);
+    wait_frames(40);
+    check_status(0, 0, 0);
+  endtask
+
+  // Slow the core for the given frames, then swap and restore it as soon as the swap is answered
+  task automatic backlog_swap(int frames);
+    logic [23:0] index;
+    int sent;
+    core_period = 1.5;
+    wait_frames(frames);
+    swap_floor = frames_done() - 24;
+    swap_pending = 1;
+    reg_write(A_SWAP, 24'(rnd()));
+    sent = frames_done();
+    core_period = 1.0;
+    reg_read(A_SWAP_INDEX, index);
+    model.swap(int'(index));
+    swap_pending = 0;
+    note($sformatf("swap from index %0d with the core behind, frame %0d at the response", index, sent));
   endtask
 
   task automatic run_framing();
