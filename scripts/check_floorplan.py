@@ -291,7 +291,9 @@ def main():
     for name, (cell, pins) in instances.items():
         for pin, net in pins.items():
             if pin in OUTPUT_PINS:
-                drivers[net] = name
+                # Split a macro's bus connection into its bit nets
+                for bit in net.strip("{}").split(","):
+                    drivers[bit.strip()] = name
     memo = {}
 
     def clocks_of(net, depth=0):
