@@ -745,8 +745,12 @@ module imc_tb;
     check_frame_count();
     check_pairs();
     dfe_restart(20);
+
+    // Restart again while the core still holds after the last restart
+    wait_dfe(10);
+    dfe_restart(12);
     wait_frames(30);
-    if (last_checked < 10) fail("no output after the second sample clock reset");
+    if (last_checked < 10) fail("no output after the third sample clock reset");
   endtask
 
   task automatic run_reset_core();
@@ -1156,7 +1160,7 @@ module imc_tb;
     ring_byte({1'b0, value});
     @(negedge ring_clk);
     ring_in_valid <= 0;
-    repeat (6) @(negedge ring_clk);
+    repeat (20) @(negedge ring_clk);
     ring_rst_n <= 0;
     repeat (10) @(negedge ring_clk);
     ring_rst_n <= 1;
@@ -1178,7 +1182,7 @@ module imc_tb;
       end
       begin
         while (ring_in_valid !== 1'b1) @(negedge ring_clk);
-        repeat (10) @(negedge ring_clk);
+        repeat (24) @(negedge ring_clk);
         @(negedge core_clk);
         start = (dfe_edge - origin - OUT_DELAY) / 8 + 3;
         model.core_reset(start);
