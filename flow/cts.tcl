@@ -12,6 +12,9 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 lassign [outline] width height
 
+# Buffer the data ports, so that no port meets logic directly
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+
 proc driven_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -383,19 +386,36 @@ for {set round 1} {$round <= 6} {incr round} {
   estimate_parasitics -placement
 }
 
-# Pad each macro clock pin up to the mean register arrival of its clock
-proc register_arrivals {clock} {
+# Bring the dfe_clk and ring_clk trees up to the core_clk mean
+# scan_clk drives all three trees in shift mode, where paths between the domains are timed, so their
+# roots are padded until the three means lie within a pad's delay of each other.
+proc mean_arrival {clock} {
   set times {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    if {![get_property [get_property $pin instance] is_macro]} {
+    set cell [get_property $pin instance]
+    if {![get_property $cell is_macro] && ![string match ICG* [get_property $cell ref_name]]} {
       lappend times [get_property $pin arrival_max_rise]
     }
   }
-  return $times
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
+foreach {domain clock} {dfe dfe_clk ring ring_clk} {
+  set mux [$block findInst u_${domain}_clock_mux.u_ao22]
+  set count 0
+  while {[mean_arrival core_clk] - [mean_arrival $clock] > 0.8 * $pad_delay && $count < 10} {
+    insert_buffer -buffer_cell $pad_cell -net [[driven_net $mux] getName] -location [location $mux] \
+      -buffer_name clk_pad -net_name clk_pad
+    detailed_placement
+    estimate_parasitics -placement
+    incr count
+  }
+  puts [format "%s: mean register arrival %.1f ps after %d pad buffers at its root, core_clk %.1f ps" $clock \
+    [mean_arrival $clock] $count [mean_arrival core_clk]]
+}
+
+# Pad each macro clock pin up to the mean register arrival of its clock
 foreach clock {core_clk dfe_clk} {
-  set times [register_arrivals $clock]
-  set mean($clock) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set mean($clock) [mean_arrival $clock]
 }
 foreach buffer $macro_buffers {
   set iterm ""

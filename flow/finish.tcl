@@ -22,6 +22,13 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# Check that scan_en still fans out through its buffer tree
+set scan_en_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
+puts "Scan enable: $scan_en_loads loads on the port net"
+if {$scan_en_loads > $scan_en_fanout} {
+  stop "scan_en drives $scan_en_loads loads directly"
+}
+
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $build_dir/final.v

@@ -91,6 +91,7 @@ set gate_master ICGx1_ASAP7_75t_R
 set leaf_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set leaf_max_slew 60.0
 set pad_delay 35.0
+set port_buffer_cell BUFx4f_ASAP7_75t_R
 set hold_margin 10.0
 
 # routing
@@ -98,6 +99,9 @@ set hold_margin 10.0
 set route_layers M2-M7
 set route_layer_adjustment {M2-M5 0.25 M6-M7 0.15}
 set rc_rules $platform_dir/rcx_patterns.rules
+# The routed repair mends only the ends that miss hold: padding every near miss put hundreds of buffers
+# into the input macros' pin channel, and the router could not close there
+set eco_hold_margin 2.0
 
 # fill
 # Only plain fillers go in after routing: decap cells carry M1 shapes that can break spacing to the wires
