@@ -1,10 +1,15 @@
 include = "signoff/imc.limits.toml"
 design = "design.json"
 
+# The build folders; a run on a saved copy of a build names its own with -D
+[vars]
+synth_dir = "build/synth"
+pnr_dir = "build/pnr"
+
 [files]
-synth = "build/synth/imc.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+synth = "$synth_dir/imc.v"
+def = "$pnr_dir/final.def"
+gds = "$pnr_dir/final.gds"
 
 # Modes
 [[mode]]
