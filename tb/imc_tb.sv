@@ -1170,6 +1170,26 @@ module imc_tb;
     wait_not_busy(index + 18);
     check_pairs();
 
+    // A sample clock reset raises the core's flag, which refuses a held write
+    note("held write refused at a sample clock reset");
+    reg_write(A_SWAP, 24'(rnd()));
+    read_swap_index(index);
+    model.swap(index);
+    fork
+      begin
+        ring_request(OP_WRITE, A_PAIR_SHADOW + 8'd2, 24'h000025, code, rdata);
+        if (code !== R_REFUSED) fail($sformatf("held write at the sample clock reset: code %02h, expected C0", code));
+      end
+      begin
+        while (ring_in_valid !== 1'b1) @(negedge ring_clk);
+        repeat (24) @(negedge ring_clk);
+        skip_lo = 0;
+        dfe_restart(12);
+      end
+    join
+    wait_frames(40);
+    check_pairs();
+
     // A core reset refuses a held write; the core answers again only after 2W + 64 cycles
     note("held write refused at a core reset");
     reg_write(A_SWAP, 24'(rnd()));
