@@ -180,9 +180,11 @@ module imc_scheduler (
     end
   end
 
-  // The reset flag and busy are both registers, and busy is already high
-  // when the reset flag falls, so the OR does not glitch.
-  assign core_flag = reset_flag | busy;
+  // Register the flag, so that the other domains synchronize one flop and
+  // never the OR of two
+  always_ff @(posedge clk) begin
+    core_flag <= reset_flag | busy;
+  end
   assign restarting = (state == DFE);
   assign flush = (state == DFE);
 

@@ -59,8 +59,8 @@ reason = "event and handshake toggles: framing and late events into the core, th
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.flag*", "u_scheduler.busy*", "u_dfe_reset.flag*", "u_ring_reset.flag*"]
-reason = "each domain's not-running flag, seen by the other domains (the core's flag is its reset flag or its restart)"
+from = ["u_scheduler.core_flag*", "u_dfe_reset.flag*", "u_ring_reset.flag*"]
+reason = "each domain's not-running flag, seen by the other domains (the core's flag registers its reset flag or its restart)"
 
 [[crossing]]
 scheme = "qualified"
