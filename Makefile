@@ -63,7 +63,7 @@ $(REPORT_DIR)/summary.rpt: $(PNR_DIR)/timing.hash
 # Clock tree, routing, the routed repair, fill and GDS
 cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_route.odb
-eco: $(PNR_DIR)/5_eco.odb
+eco: $(PNR_DIR)/5_shift.odb
 finish: $(PNR_DIR)/final.odb
 gds: $(PNR_DIR)/final.gds
 
@@ -85,7 +85,12 @@ $(PNR_DIR)/eco.hash: $(PNR_DIR)/5_route.odb FORCE
 $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/eco.hash
 	$(call pnr_run,eco)
 
-$(PNR_DIR)/finish.hash: $(PNR_DIR)/5_eco.odb FORCE
+$(PNR_DIR)/eco_shift.hash: $(PNR_DIR)/5_eco.odb FORCE
+	$(call stamp,$< $(SDC) constraints/shift.sdc $(COMMON) $(CLOCK_FLOW) flow/eco_shift.tcl)
+$(PNR_DIR)/5_shift.odb: $(PNR_DIR)/eco_shift.hash
+	$(call pnr_run,eco_shift)
+
+$(PNR_DIR)/finish.hash: $(PNR_DIR)/5_shift.odb FORCE
 	$(call stamp,$< $(SDC) $(COMMON) $(CLOCK_FLOW) flow/finish.tcl)
 $(PNR_DIR)/final.odb: $(PNR_DIR)/finish.hash
 	$(call pnr_run,finish)

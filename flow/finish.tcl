@@ -4,7 +4,7 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/clock_report.tcl
 
-load_corners $build_dir/5_eco.odb
+load_corners $build_dir/5_shift.odb
 reread_constraints
 set report_dir $::env(REPORT_DIR)
 set block [ord::get_db_block]

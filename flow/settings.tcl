@@ -102,6 +102,7 @@ set rc_rules $platform_dir/rcx_patterns.rules
 # The routed repair mends only the ends that miss hold: padding every near miss put hundreds of buffers
 # into the input macros' pin channel, and the router could not close there
 set eco_hold_margin 2.0
+set shift_sdc constraints/shift.sdc
 
 # fill
 # Only plain fillers go in after routing: decap cells carry M1 shapes that can break spacing to the wires

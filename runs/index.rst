@@ -29,6 +29,37 @@ of the runs that decided something are:
 - `place-05.rst`_: setup repair at placement, and the cell set that it may use.
 - `place-06.rst`_: ``TAPS`` = 5, and the operand fanout in the term generator.
 
+- `cts-07.rst`_: the clock trunk, the leaf trees and the insertion delay.
+- `route-10.rst`_: the trunk rule, shift-mode hold between the domains and the
+  routed repair.
+
 .. _place-01.rst: place-01.rst
 .. _place-05.rst: place-05.rst
 .. _place-06.rst: place-06.rst
+.. _cts-07.rst: cts-07.rst
+.. _route-10.rst: route-10.rst
+
+Clock tree and routing runs
+---------------------------
+
+These runs start from the placed database of run 6 or its successor on the
+same RTL, and go through the clock tree, routing, the routed repair, fill and
+GDS. Timing is with propagated clocks on the flow's own extraction (on
+placement estimates for runs that stopped at the clock tree). WNS is the
+worst setup slack at SS over every path into the clock, hold the worst hold
+slack of the three clocks at FF. Insertion is the latest ``core_clk``
+register arrival at SS with the 5% derate, and skew the spread of those
+arrivals. DRC counts the router's markers on the final database.
+
+=====  =========  ========  =======  ========  ========  ==========  =======  ==========  =====  ==========
+run    stage      core_clk  dfe_clk  ring_clk  hold FF   insertion   skew     overflow    DRC    area (um2)
+                  WNS (ps)  WNS      WNS (ps)  (ps)      (ps)        (ps)
+                            (ps)
+=====  =========  ========  =======  ========  ========  ==========  =======  ==========  =====  ==========
+7      cts        not run   not run  not run   not run   447.6       40.9     --          --     --
+8      cts        not run   not run  not run   not run   not built   --       --          --     --
+9      gds        12.3      507.0    645.9     10.0      298.5       42.8     1           3      8,981
+10     gds        12.1      508.3    648.7     10.0      304.9       34.1     0           3      8,984
+11     gds        10.0      494.2    628.2     10.2      298.7       41.9     0           72     8,963
+12     gds        10.0      494.4    628.2     2.4       298.7       41.9     0           3      8,963
+=====  =========  ========  =======  ========  ========  ==========  =======  ==========  =====  ==========

@@ -1,0 +1,50 @@
+# Hold repair in shift mode on the routed design
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clock_report.tcl
+
+# Time the routed design under the shift constraints alone
+# In shift mode scan_clk drives all three trees, so paths between the domains, which the functional
+# constraints bound only by their length, and the reset inputs have hold checks here.
+read_corner_views
+read_db $build_dir/5_eco.odb
+with_output_to_variable ignored {report_worst_slack -max}
+set ::clock_tree_built 1
+read_constraints $shift_sdc
+set_wire_values
+set_propagated_clock [all_clocks]
+set report_dir $::env(REPORT_DIR)
+set_dont_use $dont_use_cells
+set_routing_layers -signal $route_layers -clock $trunk_layers
+foreach {layers share} $route_layer_adjustment {
+  set_global_routing_layer_adjustment $layers $share
+}
+extract_parasitics -ext_model_file $rc_rules -for_timing
+report_timing_corners $report_dir shift_before scan_clk
+
+# Mend the ends that miss hold, then route the changed nets again
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_connect
+global_route -end_incremental -congestion_report_file $report_dir/shift_congestion.rpt
+detailed_route -output_drc $report_dir/shift_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+
+write_db $build_dir/5_shift.odb
+
+extract_parasitics -ext_model_file $rc_rules -for_timing
+report_timing_corners $report_dir shift scan_clk

@@ -1,0 +1,114 @@
+Runs 10 to 12: routing, shift-mode hold and the routed repair
+=============================================================
+
+Run 9 was the first pass from the placed database to GDS. The clock stage
+repairs setup at SS and hold at FF on placement estimates, global routing
+must end without overflow, and the routed repair (the ECO stage) times the
+extracted wires and mends what is left. Timing figures are from the flow's
+own extraction with the platform's rules, SS and FF together in one session.
+
+Run 10: the trunk rule and global overflow
+------------------------------------------
+
+In run 9 the router drew none of the double-width trunk rule::
+
+    [WARNING DRT-9973] Wires of wide rules on M6 M7 keep the least width and are written as taper ...
+    [INFO DRT-9922] 446 um of the wire of nets with a non-default rule are written as TAPER.
+
+The M6 and M7 width table allows 0.032 and 0.16 um only, so 0.064 um cannot
+be drawn. Run 10 gives the trunk 0.16 um wires with the 0.072 um spacing that
+the table asks of that width, and 5 um stay tapered at the pins. Run 9 also
+ended global routing with one M6 edge over capacity, in the input macros' pin
+channel. M6 and M7 carry the supply straps, which global routing already
+counts as blocked, so run 10 reserves 15% of them instead of 25%, and the
+global route ends with no overflow. The tightest spot is still that channel
+(108% of what detailed routing can fill, on 0.9% of the die), and detailed
+routing closes there.
+
+Sign-off's slack check on run 10 then failed in shift mode, where
+``scan_clk`` drives all three trees::
+
+    fail hold/shift/SS: -0.10684 ns (at least 0), u_ring_node.stage_word[2]$_DFFE_PP_/QN
+         to u_coef_2.u_macro/wd_in[2]; 267 of 17528 endpoints miss, by 15.38 ns in all
+    fail output_hold/shift/FF: -0.012081 ns (at least 0), u_ring_node.ring_out_data[7]$_DFFE_PP_/QN
+         to ring_out_data[7]; 10 of 54 endpoints miss
+    fail port_buffers: 12 ports meet logic with no buffer or pad between: core_rst_n, dfe_rst_n, ...
+
+The ``ring_clk`` tree arrived at 127 ps and ``dfe_clk`` at 190 ps, against
+about 290 ps in the core, so paths between the domains, which the functional
+SDC bounds only by ``set_max_delay``, missed hold in shift mode.
+
+Run 11: trees balanced across domains
+-------------------------------------
+
+The clock stage now pads the roots of the ``dfe_clk`` and ``ring_clk`` trees
+until their mean register arrival lies within a pad's delay of the core's
+(4 and 8 LVT ``BUFx4f``), and every data port gets a ``BUFx4f``. The routed
+repair, still at a hold margin of 10 ps, then padded 150 ends that met hold
+narrowly with 885 buffers. Most went into the pin channel of ``u_ibuf_a1``,
+and the router stopped with 72 markers there (22 shorts and 26 spacing
+faults on M4 against the macro's supply pins).
+
+Run 12: the routed repair mends missed ends only
+------------------------------------------------
+
+Only 4 ends missed hold after routing (-8.6 ps at worst, from ``scan_in`` ports
+and one FIR register). The routed repair now mends the ends that miss, with
+2 ps kept in hand, and adds 10 buffers. The router keeps 3 markers.
+
+======================================  =========  =========  =========
+figure                                  run 10     run 11     run 12
+======================================  =========  =========  =========
+global overflow (tracks)                0          0          0
+router markers after the routed repair  3          72         3
+hold buffers of the routed repair       1,000      885        10
+``core_clk`` WNS at SS (ps)             12.1       10.0       10.0
+worst hold at FF (ps)                   10.0       10.2       2.4
+``ring_clk`` earliest register (ps)     124.4      251.3      251.3
+area (um2)                              8,984      8,963      8,963
+======================================  =========  =========  =========
+
+Result
+------
+
+Run 12 on extracted wires:
+
+=========  ======  ========  ========  =========
+clock      corner  WNS (ps)  TNS (ps)  hold (ps)
+=========  ======  ========  ========  =========
+core_clk   SS      10.0      0         6.9
+core_clk   FF      394.4     0         2.4
+dfe_clk    SS      494.4     0         32.7
+dfe_clk    FF      739.9     0         3.0
+ring_clk   SS      628.2     0         31.6
+ring_clk   FF      808.5     0         7.0
+=========  ======  ========  ========  =========
+
+Clock arrivals at SS, late, with the 5% derate:
+
+===========  ==============  =========  =========  =========
+clock        sinks           min (ps)   max (ps)   skew (ps)
+===========  ==============  =========  =========  =========
+core_clk     7,511 registers 256.8      298.7      41.9
+core_clk     9 SRAM pins     256.8      275.0      18.2
+dfe_clk      453 registers   245.6      266.0      20.5
+dfe_clk      6 SRAM pins     263.6      269.5      5.9
+ring_clk     290 registers   251.3      255.8      4.4
+core_clk     25 gates        141.3      156.3      15.1
+===========  ==============  =========  =========  =========
+
+The global route uses 22% of the M2 to M7 capacity. The cells take 8,963 um2
+with the macros, 39% of the core, and 29% of the cells are LVT.
+
+.. image:: route-12.png
+
+Open
+----
+
+- The 3 router markers are M1 to M3 spacing between ``u_ibuf_a1`` and
+  ``u_ibuf_b0``, whose outlines stand 0.010 um apart (x = 43.406 and
+  43.416 um). The floorplan rounds each macro's x to the site grid on its
+  own, and the macro width is no multiple of the site, so the pair must
+  either abut exactly or stand at least one site apart.
+- The hold repair at the clock stage still pads about 740 ends with a 10 ps
+  margin on placement estimates.
