@@ -47,7 +47,8 @@ same RTL, and go through the clock tree, routing, the routed repair, fill and
 GDS. Timing is with propagated clocks on the flow's own extraction (on
 placement estimates for runs that stopped at the clock tree). WNS is the
 worst setup slack at SS over every path into the clock, hold the worst hold
-slack of the three clocks at FF. Insertion is the latest ``core_clk``
+slack at FF of the three clocks, and from run 13 of ``scan_clk`` in shift
+mode too. Insertion is the latest ``core_clk``
 register arrival at SS with the 5% derate, and skew the spread of those
 arrivals. DRC counts the router's markers on the final database.
 
@@ -62,4 +63,5 @@ run    stage      core_clk  dfe_clk  ring_clk  hold FF   insertion   skew     ov
 10     gds        12.1      508.3    648.7     10.0      304.9       34.1     0           3      8,984
 11     gds        10.0      494.2    628.2     10.2      298.7       41.9     0           72     8,963
 12     gds        10.0      494.4    628.2     2.4       298.7       41.9     0           3      8,963
+13     gds        10.0      494.5    628.1     2.1       298.7       41.9     0           3      8,924
 =====  =========  ========  =======  ========  ========  ==========  =======  ==========  =====  ==========

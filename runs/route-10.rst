@@ -1,4 +1,4 @@
-Runs 10 to 12: routing, shift-mode hold and the routed repair
+Runs 10 to 13: routing, shift-mode hold and the routed repair
 =============================================================
 
 Run 9 was the first pass from the placed database to GDS. The clock stage
@@ -56,32 +56,56 @@ Only 4 ends missed hold after routing (-8.6 ps at worst, from ``scan_in`` ports
 and one FIR register). The routed repair now mends the ends that miss, with
 2 ps kept in hand, and adds 10 buffers. The router keeps 3 markers.
 
-======================================  =========  =========  =========
-figure                                  run 10     run 11     run 12
-======================================  =========  =========  =========
-global overflow (tracks)                0          0          0
-router markers after the routed repair  3          72         3
-hold buffers of the routed repair       1,000      885        10
-``core_clk`` WNS at SS (ps)             12.1       10.0       10.0
-worst hold at FF (ps)                   10.0       10.2       2.4
-``ring_clk`` earliest register (ps)     124.4      251.3      251.3
-area (um2)                              8,984      8,963      8,963
-======================================  =========  =========  =========
+Sign-off on run 12 passed the electrical check, but shift mode still missed
+hold at 139 ends, now by little::
+
+    fail hold/shift/SS: -0.029427 ns (at least 0), core_rst_n to u_core_reset.s1$_DFF_P_/D; 2 of 17528 endpoints miss
+    fail hold/shift/FF: -0.024353 ns (at least 0), u_ring_node.stage_taps[43]$_DFFE_PP_/QN
+         to u_coef_0.u_macro/wd_in[43]; 138 of 17528 endpoints miss, by 2.61 ns in all
+
+These paths have no hold check in functional mode (the crossing and reset
+exceptions), so no functional repair sees them.
+
+Run 13: hold repair in shift mode
+---------------------------------
+
+A stage after the routed repair reads the routed design with the shift
+constraints alone, extracts, and mends the ends that miss hold. Its own
+timing agreed with sign-off before the repair (-28.8 ps at SS, 139 ends at
+FF), and it added 282 buffers.
+
+======================================  =========  =========  =========  =========
+figure                                  run 10     run 11     run 12     run 13
+======================================  =========  =========  =========  =========
+global overflow (tracks)                0          0          0          0
+router markers after the routed repair  3          72         3          3
+hold buffers of the routed repair       1,000      885        10         10 + 282
+``core_clk`` WNS at SS (ps)             12.1       10.0       10.0       10.0
+worst functional hold at FF (ps)        10.0       10.2       2.4        2.4
+worst shift-mode hold (ps)              -106.8     not run    -29.4      2.1
+``ring_clk`` earliest register (ps)     124.4      251.3      251.3      251.4
+area (um2)                              8,984      8,963      8,963      8,924
+======================================  =========  =========  =========  =========
+
+The shift-mode hold of runs 10 and 12 is sign-off's, that of run 13 the
+flow's own.
 
 Result
 ------
 
-Run 12 on extracted wires:
+Run 13 on extracted wires:
 
 =========  ======  ========  ========  =========
 clock      corner  WNS (ps)  TNS (ps)  hold (ps)
 =========  ======  ========  ========  =========
-core_clk   SS      10.0      0         6.9
+core_clk   SS      10.0      0         6.8
 core_clk   FF      394.4     0         2.4
-dfe_clk    SS      494.4     0         32.7
-dfe_clk    FF      739.9     0         3.0
-ring_clk   SS      628.2     0         31.6
-ring_clk   FF      808.5     0         7.0
+dfe_clk    SS      494.5     0         32.7
+dfe_clk    FF      740.0     0         3.0
+ring_clk   SS      628.1     0         31.6
+ring_clk   FF      808.6     0         7.0
+scan_clk   SS      5,355.7   0         2.8
+scan_clk   FF      5,524.9   0         2.1
 =========  ======  ========  ========  =========
 
 Clock arrivals at SS, late, with the 5% derate:
@@ -91,16 +115,17 @@ clock        sinks           min (ps)   max (ps)   skew (ps)
 ===========  ==============  =========  =========  =========
 core_clk     7,511 registers 256.8      298.7      41.9
 core_clk     9 SRAM pins     256.8      275.0      18.2
-dfe_clk      453 registers   245.6      266.0      20.5
+dfe_clk      453 registers   245.5      266.0      20.5
 dfe_clk      6 SRAM pins     263.6      269.5      5.9
-ring_clk     290 registers   251.3      255.8      4.4
-core_clk     25 gates        141.3      156.3      15.1
+ring_clk     290 registers   251.4      255.8      4.4
+core_clk     25 gates        141.3      156.3      15.0
 ===========  ==============  =========  =========  =========
 
-The global route uses 22% of the M2 to M7 capacity. The cells take 8,963 um2
-with the macros, 39% of the core, and 29% of the cells are LVT.
+The global route uses 22% of the M2 to M7 capacity. The cells take 8,924 um2
+with the macros, 39% of the core. Of the 44,699 cells (without taps and fill)
+30% are LVT, and none is SLVT.
 
-.. image:: route-12.png
+.. image:: route-13.png
 
 Open
 ----
