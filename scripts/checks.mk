@@ -92,3 +92,8 @@ check_scan_bad: $(SCAN_CELLS)/cells.f
 	  || { echo "check_scan_bad: the swapped chains were not caught"; exit 1; }
 	@grep -q "^SCAN FAIL" $(CHECKS_DIR)/scan/scan_swapped/sim.log
 	@echo "check_scan_bad: PASS, the shift failed on the swapped chains"
+
+# Bump feed points of the IR-drop analysis, from the routed DEF
+.PHONY: power_sources
+power_sources: $(PNR_DIR)/final.def
+	$(PYTHON) scripts/power_sources.py $< --output signoff/power_sources.toml

@@ -1,4 +1,4 @@
-include = "signoff/imc.limits.toml"
+include = ["signoff/imc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # The build folders; a run on a saved copy of a build names its own with -D
@@ -79,8 +79,4 @@ from = ["scan_mode", "scan_en"]
 modes = ["func"]
 reason = "test controls, held low in functional operation"
 
-# Power
-# Bump footprints on the M9 straps, 50 um apart for each rail, one over the input macro row
-[power]
-sources.VDD = [["M9", 25.0, 25.0], ["M9", 75.0, 25.0], ["M9", 125.0, 25.0], ["M9", 25.0, 75.0], ["M9", 50.0, 100.0]]
-sources.VSS = [["M9", 50.0, 25.0], ["M9", 100.0, 25.0], ["M9", 150.0, 25.0], ["M9", 50.0, 50.0], ["M9", 25.0, 100.0]]
+# Power: the bump feed points are in signoff/power_sources.toml, generated from the routed DEF
