@@ -174,12 +174,6 @@ module imc_ring_node (
       ocnt <= '0;
       ring_out_data <= '0;
       ring_out_valid <= 1'b0;
-      req_op <= '0;
-      req_addr <= '0;
-      req_data <= '0;
-      stage_taps <= '0;
-      stage_word <= '0;
-      stage_branch <= '0;
     end else begin
       case (state)
         S_RX: begin
@@ -200,21 +194,7 @@ module imc_ring_node (
           end
         end
         S_DEC: begin
-          if (op_ok && local_reg && is_write) begin
-            case (local_idx)
-              3'd0: stage_taps[21:0] <= f_data[21:0];
-              3'd1: stage_taps[43:22] <= f_data[21:0];
-              3'd2: stage_taps[65:44] <= f_data[21:0];
-              3'd3: stage_taps[87:66] <= f_data[21:0];
-              3'd4: stage_taps[109:88] <= f_data[21:0];
-              3'd5: stage_word <= f_data;
-              default: stage_branch <= f_data[1:0];
-            endcase
-          end
           if (!respond) begin
-            req_op <= f_op[1:0];
-            req_addr <= f_addr;
-            req_data <= f_data;
             state <= S_WAIT;
           end
         end
@@ -242,11 +222,36 @@ module imc_ring_node (
   end
 
   // Seen by the core: cleared by clear, held during rst.
+  // The request and the staged coefficients keep their values through the
+  // first W cycles of a ring reset, so that a commit the core is writing
+  // still reads stable data.
   always_ff @(posedge clk) begin
     if (clear) begin
       req_tgl <= 1'b0;
-    end else if (!rst && (state == S_DEC) && !respond) begin
-      req_tgl <= ~req_tgl;
+      req_op <= '0;
+      req_addr <= '0;
+      req_data <= '0;
+      stage_taps <= '0;
+      stage_word <= '0;
+      stage_branch <= '0;
+    end else if (!rst && (state == S_DEC)) begin
+      if (op_ok && local_reg && is_write) begin
+        case (local_idx)
+          3'd0: stage_taps[21:0] <= f_data[21:0];
+          3'd1: stage_taps[43:22] <= f_data[21:0];
+          3'd2: stage_taps[65:44] <= f_data[21:0];
+          3'd3: stage_taps[87:66] <= f_data[21:0];
+          3'd4: stage_taps[109:88] <= f_data[21:0];
+          3'd5: stage_word <= f_data;
+          default: stage_branch <= f_data[1:0];
+        endcase
+      end
+      if (!respond) begin
+        req_tgl <= ~req_tgl;
+        req_op <= f_op[1:0];
+        req_addr <= f_addr;
+        req_data <= f_data;
+      end
     end
   end
 
