@@ -141,7 +141,7 @@ flow_fail_test: $(NETLIST)
 EARLY_LOG := build/signoff-early.log
 ci:
 	$(MAKE) bench BENCH_THREADS=$(THREADS)
-	$(SIGNOFF) run signoff/imc.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-ci
+	$(SIGNOFF) run signoff/imc.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	$(MAKE) ci_layout
 
 ci_layout:
