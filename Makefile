@@ -67,7 +67,7 @@ eco: $(PNR_DIR)/5_shift.odb
 finish: $(PNR_DIR)/final.odb
 gds: $(PNR_DIR)/final.gds
 
-CLOCK_FLOW := flow/corners.tcl flow/clock_report.tcl
+CLOCK_FLOW := flow/corners.tcl flow/clock_report.tcl flow/routing.tcl
 
 $(PNR_DIR)/cts.hash: $(PNR_DIR)/3_place.odb FORCE
 	$(call stamp,$< $(SDC) $(COMMON) $(CLOCK_FLOW) flow/cts.tcl)

@@ -306,7 +306,7 @@ foreach buffer [concat $trunk_buffers [dict values $tap_buffers]] {
 }
 close $handle
 
-# Route the trunk on the upper layers with double width and spacing
+# Give the trunk nets their wide rule; set_routing_layers keeps them on M6 and M7
 create_ndr -name clk_trunk -width $trunk_ndr_width -spacing $trunk_ndr_spacing
 proc trunk_walk {net} {
   set nets [list [$net getName]]

@@ -3,6 +3,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/clock_report.tcl
+source [file dirname [info script]]/routing.tcl
 
 load_corners $build_dir/5_route.odb
 reread_constraints
@@ -38,6 +39,6 @@ foreach inst $locked {
 }
 global_connect
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+route_detail $report_dir/eco_drc.rpt
 
 write_db $build_dir/5_eco.odb

@@ -3,6 +3,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/clock_report.tcl
+source [file dirname [info script]]/routing.tcl
 
 # Time the routed design under the shift constraints alone
 # In shift mode scan_clk drives all three trees, so paths between the domains, which the functional
@@ -42,7 +43,7 @@ foreach inst $locked {
 }
 global_connect
 global_route -end_incremental -congestion_report_file $report_dir/shift_congestion.rpt
-detailed_route -output_drc $report_dir/shift_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+route_detail $report_dir/shift_drc.rpt
 
 write_db $build_dir/5_shift.odb
 

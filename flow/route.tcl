@@ -3,6 +3,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/clock_report.tcl
+source [file dirname [info script]]/routing.tcl
 
 load_corners $build_dir/4_cts.odb
 reread_constraints
@@ -21,13 +22,6 @@ report_timing_corners $report_dir route_global
 
 # Route in detail
 set_thread_count $threads
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
-set markers 0
-if {[file exists $report_dir/route_drc.rpt]} {
-  set handle [open $report_dir/route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $handle]]
-  close $handle
-}
-puts "Router violations: $markers"
+route_detail $report_dir/route_drc.rpt
 
 write_db $build_dir/5_route.odb

@@ -101,8 +101,9 @@ set route_layer_adjustment {M2-M5 0.25 M6-M7 0.15}
 set rc_rules $platform_dir/rcx_patterns.rules
 # The routed repair mends only the ends that miss hold: padding every near miss put hundreds of buffers
 # into the input macros' pin channel, and the router could not close there
-set eco_hold_margin 2.0
+set eco_hold_margin 5.0
 set shift_sdc constraints/shift.sdc
+set route_retry_markers 20
 
 # fill
 # Only plain fillers go in after routing: decap cells carry M1 shapes that can break spacing to the wires
