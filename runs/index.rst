@@ -64,4 +64,5 @@ run    stage      core_clk  dfe_clk  ring_clk  hold FF   insertion   skew     ov
 11     gds        10.0      494.2    628.2     10.2      298.7       41.9     0           72     8,963
 12     gds        10.0      494.4    628.2     2.4       298.7       41.9     0           3      8,963
 13     gds        10.0      494.5    628.1     2.1       298.7       41.9     0           3      8,924
+14     gds        10.0      494.5    628.1     5.4       298.7       41.9     0           3      8,928
 =====  =========  ========  =======  ========  ========  ==========  =======  ==========  =====  ==========

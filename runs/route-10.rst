@@ -1,4 +1,4 @@
-Runs 10 to 13: routing, shift-mode hold and the routed repair
+Runs 10 to 14: routing, shift-mode hold and the routed repair
 =============================================================
 
 Run 9 was the first pass from the placed database to GDS. The clock stage
@@ -90,22 +90,38 @@ area (um2)                              8,984      8,963      8,963      8,924
 The shift-mode hold of runs 10 and 12 is sign-off's, that of run 13 the
 flow's own.
 
+Run 14: a margin for the routed repairs
+---------------------------------------
+
+Sign-off passed run 13 with 0.1 ps of hold to spare in shift mode at FF, so
+the routed repairs now aim the ends that miss at 5 ps. In run 14 the
+functional repair added 19 buffers, and its incremental route ended with
+7,025 markers::
+
+    [WARNING DRT-9911] 16 pins are walled in by obstructions, supply wires or fixed wires: ...
+    [WARNING DRT-9910] 7025 violations are left after 3 rounds; this layout does not close.
+
+A second pass of the router from that result closed it to the same 3 markers
+as the first route, so every detailed route of the flow now takes a second
+pass when more than 20 markers are left. Worst hold at FF rose to 5.4 ps
+(functional) and 5.4 ps (shift), with setup unchanged.
+
 Result
 ------
 
-Run 13 on extracted wires:
+Run 14 on extracted wires:
 
 =========  ======  ========  ========  =========
 clock      corner  WNS (ps)  TNS (ps)  hold (ps)
 =========  ======  ========  ========  =========
-core_clk   SS      10.0      0         6.8
-core_clk   FF      394.4     0         2.4
+core_clk   SS      10.0      0         10.3
+core_clk   FF      394.4     0         5.4
 dfe_clk    SS      494.5     0         32.7
-dfe_clk    FF      740.0     0         3.0
+dfe_clk    FF      740.0     0         6.1
 ring_clk   SS      628.1     0         31.6
 ring_clk   FF      808.6     0         7.0
-scan_clk   SS      5,355.7   0         2.8
-scan_clk   FF      5,524.9   0         2.1
+scan_clk   SS      5,355.7   0         6.1
+scan_clk   FF      5,524.9   0         5.4
 =========  ======  ========  ========  =========
 
 Clock arrivals at SS, late, with the 5% derate:
@@ -117,15 +133,15 @@ core_clk     7,511 registers 256.8      298.7      41.9
 core_clk     9 SRAM pins     256.8      275.0      18.2
 dfe_clk      453 registers   245.5      266.0      20.5
 dfe_clk      6 SRAM pins     263.6      269.5      5.9
-ring_clk     290 registers   251.4      255.8      4.4
-core_clk     25 gates        141.3      156.3      15.0
+ring_clk     290 registers   251.3      255.7      4.4
+core_clk     25 gates        141.3      156.3      15.1
 ===========  ==============  =========  =========  =========
 
-The global route uses 22% of the M2 to M7 capacity. The cells take 8,924 um2
-with the macros, 39% of the core. Of the 44,699 cells (without taps and fill)
+The global route uses 22% of the M2 to M7 capacity. The cells take 8,928 um2
+with the macros, 39% of the core. Of the 44,737 cells (without taps and fill)
 30% are LVT, and none is SLVT.
 
-.. image:: route-13.png
+.. image:: route-14.png
 
 Open
 ----
@@ -137,3 +153,7 @@ Open
   either abut exactly or stand at least one site apart.
 - The hold repair at the clock stage still pads about 740 ends with a 10 ps
   margin on placement estimates.
+- Runs 11 to 14 start from the last placement that the floorplan could
+  make. On the current netlist (42,358 cells from synthesis) the floorplan
+  stops, because the same rounding puts ``u_ibuf_b0`` 0.044 um into
+  ``u_ibuf_a1`` (MPL-0041), so no clock tree or route exists for it yet.
