@@ -141,6 +141,21 @@ The global route uses 22% of the M2 to M7 capacity. The cells take 8,928 um2
 with the macros, 39% of the core. Of the 44,737 cells (without taps and fill)
 30% are LVT, and none is SLVT.
 
+Sign-off's own extraction and timing on the final DEF of run 14:
+
+===========================================  ====================================
+check                                        result
+===========================================  ====================================
+slack (func and shift, SS, TT and FF)        every timing item met; setup +18.0 ps,
+                                             hold +2.3 ps
+clocks                                       16 of 16 passed
+electrical                                   13 of 13 passed
+placement, grid, macros, routing             4, 7, 15 and 6 items, all passed
+===========================================  ====================================
+
+The slack check still reports one failure of its own configuration: a
+pending row for ``slack`` under which nothing fails any more.
+
 .. image:: route-14.png
 
 Open
