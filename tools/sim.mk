@@ -3,7 +3,7 @@
 BENCH_DIR      ?= build/bench
 BENCH_THREADS  ?= 3
 BENCH_PERIOD   ?= 1.0
-VERILATOR      ?= verilator
+VERILATOR      ?= $(POPPY) verilate
 POPPY          ?= poppy
 
 BENCH_TOP      := imc_tb
