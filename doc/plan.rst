@@ -430,10 +430,22 @@ corner, which holds the receive decimator. The upper leg is the west
 ``0.45 W`` of the top half, the lower leg the whole bottom half. The core is
 the L itself, so its area is ``0.725 W H``.
 
-With about 6,000 um\ :sup:`2` of cells after scan and clock tree and
-1,796 um\ :sup:`2` of macros, the starting utilization of 53% asks for an L of
-about 14,700 um\ :sup:`2`, so ``W`` is about 174 um and ``H`` about 116 um.
-The outline is fixed at RTL freeze from the measured area and never grows.
+The plan estimated about 6,000 um\ :sup:`2` of cells after scan and clock
+tree. The outline was fixed at RTL freeze from the measured area: 6,167
+um\ :sup:`2` of synthesized cells, 15% more for scan, clock tree and repair,
+and 1,796 um\ :sup:`2` of macros, at the starting utilization of 53%:
+
+====================  =========================
+figure                value
+====================  =========================
+``W``                 186.354 um
+``H``                 124.200 um
+bounding box          23,145 um\ :sup:`2`
+notch from            (83.862, 62.100) um
+L-shaped core         16,780 um\ :sup:`2`
+====================  =========================
+
+The outline never grows.
 
 ::
 
@@ -501,3 +513,9 @@ TAPS    cells    flip-flops  cell area (um2)
 Each tap adds about 3,700 cells. ``TAPS`` is 5, the value that comes nearest
 to the planned 50,000 cells; the clock tree, scan and timing repair add the
 rest. Throughput does not depend on ``TAPS``.
+
+RTL freeze
+----------
+
+The RTL is frozen with the outline above. From then on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.

@@ -31,6 +31,13 @@ set l_share [expr {1.0 - $notch_width_share * $notch_height_share}]
 set height [expr {sqrt($l_area / ($l_share * $aspect_ratio))}]
 set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
 set width [expr {ceil($aspect_ratio * $height / $site_width) * $site_width}]
+puts [format "Outline from the netlist: W %.3f um, H %.3f um" $width $height]
+
+# Keep the outline fixed at RTL freeze, whatever the netlist measures now
+if {[info exists frozen_outline]} {
+  lassign $frozen_outline width height
+  puts [format "Outline fixed at RTL freeze: W %.3f um, H %.3f um" $width $height]
+}
 set notch_x [expr {round((1.0 - $notch_width_share) * $width / $site_width) * $site_width}]
 set notch_y [expr {$height * (1.0 - $notch_height_share)}]
 set core_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
@@ -76,12 +83,15 @@ foreach row [$block getRows] {
 # Place the input buffers: mirrored pairs along the north edge, pins facing a shared channel
 set ibuf_width 8.36
 set ibuf_height 33.6
-set x [expr {$ibuf_row_west * $width}]
+# The macro width is no whole number of sites, so each next place rounds up
+# to the site grid; the back-to-back pair keeps a gap clear of the spacing
+# rules of the two macros' blockages
+set x [expr {round($ibuf_row_west * $width / $site_width) * $site_width}]
 set y [expr {$height - $ibuf_height}]
 set row_places {}
 foreach {wrapper orient} {u_ibuf_a0 MY u_ibuf_a1 R0 u_ibuf_b0 MY u_ibuf_b1 R0} {
   lappend row_places $wrapper fakeregfile_128x64 $x $y $orient
-  set x [expr {$x + $ibuf_width + ($orient eq "MY" ? $ibuf_channel : 0.0)}]
+  set x [expr {ceil(($x + $ibuf_width + ($orient eq "MY" ? $ibuf_channel : $ibuf_back_gap)) / $site_width - 1e-6) * $site_width}]
 }
 
 # Place the coefficient macros by the scheduler and the FIR

@@ -13,9 +13,12 @@ set aspect_ratio 1.5
 set notch_width_share 0.55
 set notch_height_share 0.5
 set notch_keepout 2.0
+# W and H fixed at RTL freeze from the measured area at 53%; the outline never grows
+set frozen_outline {186.354 124.200}
 
 # macros: lower-left corner as shares of W and H, and orientation
 set ibuf_channel 10.0
+set ibuf_back_gap 0.3
 set ibuf_row_west 0.09
 set coef2_place {0.335 0.378 MY}
 set coef0_place {0.58 0.128 R0}
