@@ -36,7 +36,7 @@ if {$spef ne "" && [file exists $spef]} {
   set parasitics "parasitics from $spef"
 } elseif {$routed > 0} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
   set parasitics "parasitics extracted from the routed wires of $routed nets"
 } else {
   estimate_parasitics -placement
