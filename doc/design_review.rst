@@ -33,8 +33,9 @@ Findings of the first review
      - medium
      - Every SRAM clock pin hangs on its own leaf buffer from an ungated tap.
        The retire write registers sit behind ``acc`` gates.
-     - ``test=one_pair`` (one pair, light load, coefficient load); the clock
-       tree stage (not built yet) lists each SRAM clock driver.
+     - ``test=coef`` (one pair at light load after a coefficient load); the
+       trunk report (``make trunk_report``) lists the driver of each SRAM
+       clock pin.
    * - DR-3
      - Clearing a pair's enable at rated load retires an index while its
        terms are in flight; with no pair enabled retirement laps the output
@@ -43,16 +44,17 @@ Findings of the first review
      - Pair table in active and shadow copies switched at the swap index; an
        index is admitted only when its input is complete, with its set latched
        then; it retires when every stream of that set has added its term.
-     - ``test=pair_toggle`` (disable and enable by swap in mid-traffic, and a
-       start with no pair enabled).
+     - ``test=enable`` (disable and enable by swap in mid-traffic, four pairs
+       disabled with the window full); every run starts with no pair
+       enabled for about 1,800 samples.
    * - DR-4
      - During a core reset the scheduler issues nothing, every gate stays
        closed and the reset reaches no gated register.
      - high
      - Every gate enable resets to 1, the reset is held at least 128 core
        cycles, and every register that keeps state is reset.
-     - ``test=reset_core``; gate-level runs from random starts (sign-off
-       gatesim, not run yet).
+     - ``test=reset_core``; sign-off's gatesim check, from random starts and
+       from all ones.
    * - DR-5
      - NCO phase kept as per-stream state drifts after a reset or a dropped
        term.
@@ -60,7 +62,7 @@ Findings of the first review
      - The phase is ``(n * word) mod 2^24`` from the index that travels with
        the term, with no state. A dropped term counts as zero in the delay
        line.
-     - ``test=reset_dfe``, ``test=reset_core``, ``test=deadline``.
+     - ``test=reset_dfe``, ``test=reset_core``, ``test=overload``.
    * - DR-6
      - A one-sided reset leaves toggles and Gray pointers out of step, so a
        swap repeats or a pointer jump is sampled wrongly.
@@ -69,8 +71,8 @@ Findings of the first review
        ``W`` cycles later; a receiver ignores its partner while the flag is
        up and for three cycles after its own reset; a request pending at a
        core reset is refused.
-     - ``test=reset_core``, ``test=reset_ring``, ``test=reset_dfe``; the
-       crossings check of sign-off (not run yet).
+     - ``test=reset_core``, ``test=reset_ring``, ``test=reset_dfe``; sign-off's
+       crossings check.
    * - DR-7
      - The dfe reset drops the first words and shifts carriers against each
        other.
@@ -91,21 +93,22 @@ Findings of the first review
      - Clock mux, trunk, gate and leaf with the 5% derate exceed 350 ps.
      - high
      - Budget written as derated arrivals: 42 + 131 + 42 + 110 = 326 ps.
-     - Insertion script after clock tree synthesis (not built yet).
+     - ``make check_clocks`` on the routed database.
    * - DR-10
      - Unequal leaf trees give 85 ps of skew; a trunk balanced to exactly
        25 ps reads 26.3 ps with derate.
      - medium
      - One latency target for every leaf, short leaves padded, trunk balanced
        to 15 ps, measured with derates.
-     - Skew and trunk window scripts (not built yet).
+     - ``make check_clocks`` (skew per domain, window at the gates).
    * - DR-11
      - Single-point feeds 50 um apart drop about 5% at 3 W/mm2; without M7
        straps M6 and M8 meet only where they overlap.
      - medium
      - M7 straps, feeds as 16 um bump footprints on M9 with one over the
        input macro row, straps sized for 2.5% a rail.
-     - Sign-off's ir check (not run yet).
+     - Sign-off's ir check, fed from the bump footprints of
+       ``signoff/power_sources.toml``.
 
 Cases of the second reading
 ---------------------------
@@ -136,7 +139,8 @@ Cases of the second reading
      - A stream starts a new run, with an empty delay line, after a core
        reset, after a dfe restart and at a swap that changes its pair's
        enable or carriers. The model implements runs from the specification.
-     - ``test=pair_toggle`` (re-enable on other carriers), ``test=reset_dfe``.
+     - ``test=enable`` (a pair disabled and enabled again starts with an
+       empty delay line in the model), ``test=reset_dfe``.
    * - R2-3
      - After a core reset, samples that were never written look retired and
        leave as old data.
@@ -152,5 +156,6 @@ Cases of the second reading
      - A closed index issues no more terms but retires only after its issued
        terms have been added, so its slot is never reused under a term in
        flight.
-     - ``test=deadline``; an RTL assertion that each term added at P14
-       matches its slot's index.
+     - ``test=overload``, ``test=enable`` (the core nine frames behind); the
+       RTL assertion ``a_term_in_window``, seen to fail when retirement does
+       not wait for terms in flight.
