@@ -38,3 +38,16 @@ define gds_run
 	@DEF=$(1) GDS=$(2) $(GDS_TOOL) -zz -r flow/gds.py > $(PNR_DIR)/logs/gds.log 2>&1 \
 		|| { grep -E "ERROR|Error" $(PNR_DIR)/logs/gds.log | head -20; tail -5 $(PNR_DIR)/logs/gds.log; rm -f $(2); exit 1; }
 endef
+
+# Write one corner's hand-off views from a routed database: $(1) corner, $(2) database, $(3) folder,
+# $(4) 1 to extract and write the SPEF, $(5) 1 to write the abstract
+define views_run
+	@mkdir -p $(3)/logs
+	@echo "views: $(1) from $(2)"
+	@PNR_DIR=$(3) VIEW_DB=$(2) VIEW_CORNER=$(1) VIEW_SPEF_WRITE=$(4) VIEW_LEF_WRITE=$(5) SDC=$(VIEWS_SDC) THREADS=$(THREADS) \
+		$(PNR) -threads $(THREADS) -no_splash -exit flow/views.tcl > $(3)/logs/views_$(1).log 2>&1 \
+		|| { grep -E "ERROR|Error" $(3)/logs/views_$(1).log | head -20; tail -5 $(3)/logs/views_$(1).log; exit 1; }
+	@! grep -E "^\[WARNING STA-[0-9]+\].*(not found|matches nothing|no match)" $(3)/logs/views_$(1).log \
+		|| { echo "views: $(1): a constraint names nothing"; exit 1; }
+	@grep "^views: " $(3)/logs/views_$(1).log
+endef
