@@ -16,7 +16,8 @@ PICTURE_RESOLUTION ?= 0.25
 include $(wildcard tools/*.mk)
 include $(wildcard scripts/*.mk)
 
-.PHONY: floorplan scan_swap pdn place timing cts route eco finish gds final_picture picture check_floorplan check_floorplan_test flow_fail_test ci ci_layout clean FORCE
+.PHONY: floorplan scan_swap pdn place timing cts route eco finish gds final_picture picture views check_floorplan check_floorplan_test \
+	check_floorplan_final flow_fail_test signoff signoff_run ci ci_layout clean FORCE
 
 # Write the hash of the named files and values, touching the stamp only when it changes
 define stamp
@@ -113,6 +114,50 @@ $(PNR_DIR)/picture.hash: $(PNR_DIR)/3_place.def FORCE
 $(PICTURE): $(PNR_DIR)/picture.hash
 	$(call picture_run,$(PNR_DIR)/3_place.def,$@)
 
+# Hand-off views of the routed block
+VIEWS_DIR ?= build/views
+VIEWS_DB ?= $(PNR_DIR)/final.odb
+VIEWS_SDC := $(VIEWS_DIR)/func_no_driver.sdc
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,imc.lef imc_SS.lib imc_TT.lib imc_FF.lib imc.spef imc.v imc.gds func.sdc shift.sdc)
+VIEW_FLOW := $(COMMON) flow/views.tcl
+
+views: $(VIEW_FILES)
+	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --def $(PNR_DIR)/final.def --gds $(PNR_DIR)/final.gds \
+		--netlist $(PNR_DIR)/final.v
+
+# The timing models leave out the input driver: write_timing_model would count its delay into every arc
+$(VIEWS_SDC): constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+	@! grep -n 'set_driving_cell' $@ || { echo "views: $@ still sets a driving cell"; rm -f $@; exit 1; }
+
+# Extract and write the slow model and the abstract in the first session, then one session for each other corner
+$(VIEWS_DIR)/imc_SS.lib $(VIEWS_DIR)/imc.spef $(VIEWS_DIR)/imc_abstract.lef &: $(VIEWS_DB) $(VIEWS_SDC) $(VIEW_FLOW)
+	$(call views_run,SS,$(VIEWS_DB),$(VIEWS_DIR),1,1)
+
+$(VIEWS_DIR)/imc_TT.lib: $(VIEWS_DB) $(VIEWS_DIR)/imc.spef $(VIEWS_SDC) $(VIEW_FLOW)
+	$(call views_run,TT,$(VIEWS_DB),$(VIEWS_DIR),0,0)
+
+$(VIEWS_DIR)/imc_FF.lib: $(VIEWS_DB) $(VIEWS_DIR)/imc.spef $(VIEWS_SDC) $(VIEW_FLOW)
+	$(call views_run,FF,$(VIEWS_DB),$(VIEWS_DIR),0,0)
+
+$(VIEWS_DIR)/imc.lef: $(VIEWS_DIR)/imc_abstract.lef $(PNR_DIR)/final.def scripts/open_notch.py
+	$(PYTHON) scripts/open_notch.py --def $(PNR_DIR)/final.def $< $@
+
+# Copy the netlist, GDS and constraints
+define view_copy
+	@mkdir -p $(@D)
+	cp $< $@
+	@echo "views: wrote $@ ($$(stat -c %s $@) bytes)"
+endef
+
+$(VIEWS_DIR)/imc.v: $(PNR_DIR)/final.v
+	$(view_copy)
+$(VIEWS_DIR)/imc.gds: $(PNR_DIR)/final.gds
+	$(view_copy)
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+	$(view_copy)
+
 # Floorplan and scan checks on the placed design, and a case that must fail
 check_floorplan: $(PNR_DIR)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/3_place.def --settings flow/settings.tcl \
@@ -122,6 +167,17 @@ check_floorplan_test:
 	$(PYTHON) scripts/check_floorplan.py --expect-fail outline,utilization,notch,pins,macros,layers,scan --def tests/cases/floorplan_bad/bad.def \
 		--settings tests/cases/floorplan_bad/settings.tcl --pins flow/pins.cfg \
 		--netlist tests/cases/floorplan_bad/bad.v
+
+# The final DEF has no density limit at the inner corner: the finish stage drops it once placement is done.
+# Any other failure, or no verdict, fails the target.
+check_floorplan_final: $(PNR_DIR)/final.def
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/final.def --settings flow/settings.tcl \
+		--pins flow/pins.cfg --netlist $(PNR_DIR)/final.v > $(CHECKS_DIR)/floorplan_final.log 2>&1; \
+		status=$$?; cat $(CHECKS_DIR)/floorplan_final.log; verdict="$$(tail -n 1 $(CHECKS_DIR)/floorplan_final.log)"; \
+		if [ $$status -eq 0 ] || [ "$$verdict" = "check_floorplan: FAIL (1 checks: ['corner'])" ]; then \
+		  echo "check_floorplan_final: PASS, the inner corner's density limit is left out on the final DEF"; \
+		else echo "check_floorplan_final: FAIL"; exit 1; fi
 
 # The floorplan stage must stop on a macro in the notch and on a constraint that names nothing
 FAIL_DIR := build/pnr-fail
@@ -155,6 +211,48 @@ ci_layout:
 	$(MAKE) check_floorplan
 	$(MAKE) check_floorplan_test
 	$(MAKE) flow_fail_test
+
+# Whole sign-off: every result from synthesis to GDS, the views, the sign-off command and the project's own checks.
+# Each step is name:target:step-it-needs; a step whose input step failed is not run and counts as failed.
+STEP_DIR ?= build/signoff-steps
+SIGNOFF_OUT ?= build/signoff/imc
+SIGNOFF_STEPS := synth:synth: layout:gds:synth views:views:layout signoff:signoff_run:layout \
+	check_clocks:check_clocks:layout check_shares:check_shares:layout trunk_report:trunk_report:layout \
+	check_scan:check_scan:layout check_floorplan:check_floorplan:layout \
+	check_floorplan_final:check_floorplan_final:layout bench_xcheck:bench-xcheck:
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+signoff:
+	@if [ -n "$(DRY_RUN)" ]; then \
+	  for entry in $(SIGNOFF_STEPS); do \
+	    rest=$${entry#*:}; echo "signoff: step $${entry%%:*} (make $${rest%%:*})"; \
+	    $(MAKE) --no-print-directory $${rest%%:*} THREADS=$(THREADS) SYNTH_THREADS=$(THREADS) || exit 1; \
+	  done; exit 0; \
+	fi; \
+	rm -rf $(STEP_DIR); mkdir -p $(STEP_DIR); touch $(STEP_DIR)/passed; failed=0; \
+	for entry in $(SIGNOFF_STEPS); do \
+	  step=$${entry%%:*}; rest=$${entry#*:}; target=$${rest%%:*}; need=$${rest#*:}; \
+	  log=$(STEP_DIR)/$$step.log; \
+	  if [ -n "$$need" ] && ! grep -qx "$$need" $(STEP_DIR)/passed; then \
+	    echo "not run: step $$need failed" > $$log; result="FAIL (not run, $$need failed)"; \
+	  else \
+	    echo "signoff: step $$step (make $$target) started $$(date +%H:%M:%S)"; \
+	    if $(MAKE) --no-print-directory $$target THREADS=$(THREADS) SYNTH_THREADS=$(THREADS) > $$log 2>&1; \
+	    then result=PASS; echo $$step >> $(STEP_DIR)/passed; else result=FAIL; fi; \
+	  fi; \
+	  [ "$$result" = PASS ] || failed=$$((failed + 1)); \
+	  printf "%-22s %s  %s\n" $$step "$$result" $$log | tee -a $(STEP_DIR)/summary.txt; \
+	done; \
+	echo "signoff: summary"; cat $(STEP_DIR)/summary.txt; \
+	if [ $$failed -ne 0 ]; then echo "signoff: $$failed step(s) failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+# Only a SIGNOFF PASS verdict passes; OPEN and PARTIAL exit 0 but leave something unsigned
+signoff_run:
+	$(SIGNOFF) run signoff/imc.toml -j $(THREADS) --out $(SIGNOFF_OUT); status=$$?; \
+		verdict="$$(grep -h -m 1 -o '"verdict": *"[A-Z]*"' $(SIGNOFF_OUT)/report.json 2>/dev/null)"; \
+		echo "signoff_run: exit $$status, $${verdict:-no report.json in $(SIGNOFF_OUT)}"; \
+		[ $$status -eq 0 ] && echo "$$verdict" | grep -q '"PASS"'
 
 clean:
 	rm -rf $(PNR_DIR)
