@@ -249,6 +249,7 @@ signoff:
 
 # Only a SIGNOFF PASS verdict passes; OPEN and PARTIAL exit 0 but leave something unsigned
 signoff_run:
+	@rm -f $(SIGNOFF_OUT)/report.json
 	$(SIGNOFF) run signoff/imc.toml -j $(THREADS) --out $(SIGNOFF_OUT); status=$$?; \
 		verdict="$$(grep -h -m 1 -o '"verdict": *"[A-Z]*"' $(SIGNOFF_OUT)/report.json 2>/dev/null)"; \
 		echo "signoff_run: exit $$status, $${verdict:-no report.json in $(SIGNOFF_OUT)}"; \
