@@ -79,13 +79,26 @@ grid; the two drops add.
 Views
 -----
 
-``make`` builds every view from the committed files under ``build/``; none
-is committed. The constraints for each mode are ``constraints/func.sdc`` and
-``constraints/shift.sdc``; the pin order is ``flow/pins.cfg``. The routed
-database, DEF, netlist and GDS come from the layout stages, and the trunk
-report (``make trunk_report``) gives the gate arrival window, the gated-flop
-share and the driver of each SRAM clock pin. The block's LEF, Liberty views
-and SPEF are not built yet.
+``make views`` builds the hand-off views from the routed database into
+``build/views/``; none is committed.
+
+=================================  ==================================================
+view                               content
+=================================  ==================================================
+``imc.lef``                        abstract, full bounding box with the notch free
+                                   of obstructions on every layer
+``imc_SS.lib`` and ``_TT``, ``_FF``  timing models of the functional mode, one per
+                                   corner, with extracted parasitics
+``imc.spef``                       parasitics of the routed block
+``imc.v``, ``imc.gds``             final netlist and GDS
+``func.sdc``, ``shift.sdc``        constraints of each mode
+=================================  ==================================================
+
+The LEF cannot declare the L shape, because the technology has no overlap
+layer, so place the decimator in the notch as this page describes. The
+timing models do not cover shift mode. The pin order is ``flow/pins.cfg``,
+and the trunk report (``make trunk_report``) gives the gate arrival window,
+the gated-flop share and the driver of each SRAM clock pin.
 
 Scan
 ----
