@@ -31,6 +31,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -few_cells -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+
+# Mend slew and load on the wires of the hold buffers, then any hold that moves
+# A hold buffer of the clock stage drove 32 mask pins of an output macro with
+# 345 ps of slew, over the library's 320 ps.
+repair_design
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 detailed_placement
 foreach inst $locked {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
