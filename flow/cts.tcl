@@ -139,39 +139,47 @@ foreach iterm $core_macro_pins {
   lappend tap_macro_pins([nearest_tap [pin_center $iterm]]) $iterm
 }
 
-# Build each tap: its driver, the ungated leaf driver and one buffer for each macro clock pin
+# Build each tap: its drivers, the ungated leaf driver and one buffer for each macro clock pin
+# A tap with more than $tap_gate_limit gates shares them evenly among several drivers at the tap. One
+# driver for the 16 FIR state gates was the slowest stage of the trunk, and its early and late
+# delays drew apart by more than the gate window could take.
 set tap_buffers {}
 set leaf_nets {}
 set macro_buffers {}
 foreach {tap shares} $trunk_taps {
-  set place [point $shares]
-  set loads {}
-  foreach gate $tap_gates($tap) {
-    lappend loads [sta_pin [$gate findITerm CLK]]
+  lassign [point $shares] x y
+  set count [llength $tap_gates($tap)]
+  set parts [expr {max(1, ($count + $tap_gate_limit - 1) / $tap_gate_limit)}]
+  set size [expr {($count + $parts - 1) / $parts}]
+  set tap_parts($tap) {}
+  for {set part 0} {$part < $parts} {incr part} {
+    set name [expr {$part ? "${tap}_[expr {$part + 1}]" : $tap}]
+    set part_gates($name) [lrange $tap_gates($tap) [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    set loads [lmap gate $part_gates($name) { sta_pin [$gate findITerm CLK] }]
+    if {!$part} {
+      foreach iterm [concat $tap_registers($tap) $tap_macro_pins($tap)] {
+        lappend loads [sta_pin $iterm]
+      }
+    }
+    if {![llength $loads]} {
+      stop "tap $tap has no loads"
+    }
+    set buffer [inserted [insert_buffer -buffer_cell $trunk_cell -load_pins $loads \
+      -location [list $x [expr {$y + 0.27 * ($part * $size / 4)}]] -buffer_name clk_tap_$name -net_name clk_tap_$name]]
+    dict set tap_buffers $name $buffer
+    lappend tap_parts($tap) $name
   }
-  foreach iterm $tap_registers($tap) {
-    lappend loads [sta_pin $iterm]
-  }
-  foreach iterm $tap_macro_pins($tap) {
-    lappend loads [sta_pin $iterm]
-  }
-  if {![llength $loads]} {
-    stop "tap $tap has no loads"
-  }
-  set buffer [inserted [insert_buffer -buffer_cell $trunk_cell -load_pins $loads -location $place \
-    -buffer_name clk_tap_$tap -net_name clk_tap_$tap]]
-  dict set tap_buffers $tap $buffer
   if {[llength $tap_registers($tap)]} {
     set pins [lmap iterm $tap_registers($tap) { sta_pin $iterm }]
     set leaf [inserted [insert_buffer -buffer_cell $leaf_driver_cell -load_pins $pins \
-      -location [list [expr {[lindex $place 0] + 2.0}] [lindex $place 1]] -buffer_name clk_leaf_$tap -net_name clk_leaf_$tap]]
+      -location [list [expr {$x + 2.0}] $y] -buffer_name clk_leaf_$tap -net_name clk_leaf_$tap]]
     lappend leaf_nets [driven_net $leaf]
   }
   foreach iterm $tap_macro_pins($tap) {
     lappend macro_buffers [macro_buffer $iterm]
   }
-  puts [format "Tap %-8s at (%.1f, %.1f): %d gates, %d ungated registers, %d macro clock pins" $tap {*}$place \
-    [llength $tap_gates($tap)] [llength $tap_registers($tap)] [llength $tap_macro_pins($tap)]]
+  puts [format "Tap %-8s at (%.1f, %.1f): %d gates on %d drivers, %d ungated registers, %d macro clock pins" $tap $x $y \
+    $count $parts [llength $tap_registers($tap)] [llength $tap_macro_pins($tap)]]
 }
 
 # Cluster the gates at their tap, four to a row
@@ -190,7 +198,12 @@ foreach {tap shares} $trunk_taps {
 # Drive the taps from the spines, and the spines from the root
 set trunk_buffers {}
 foreach {spine shares taps} $trunk_spines {
-  set pins [lmap tap $taps { sta_pin [[dict get $tap_buffers $tap] findITerm A] }]
+  set pins {}
+  foreach tap $taps {
+    foreach name $tap_parts($tap) {
+      lappend pins [sta_pin [[dict get $tap_buffers $name] findITerm A]]
+    }
+  }
   lappend trunk_buffers [inserted [insert_buffer -buffer_cell $trunk_cell -load_pins $pins -location [point $shares] \
     -buffer_name clk_trunk_$spine -net_name clk_trunk_$spine]]
 }
@@ -227,12 +240,12 @@ foreach blockage [$block getBlockages] {
 }
 detailed_placement
 
-# Balance the trunk at the gates: a pad buffer ahead of a tap that is a pad's delay early, a smaller driver for less
+# Pad the taps that arrive a pad's delay or more ahead of the latest tap
 set_propagated_clock [all_clocks]
 proc tap_arrivals {} {
   set arrivals {}
   foreach {tap buffer} $::tap_buffers {
-    foreach gate $::tap_gates($tap) {
+    foreach gate $::part_gates($tap) {
       dict lappend arrivals $tap [get_property [sta_pin [$gate findITerm CLK]] arrival_max_rise]
     }
     if {![dict exists $arrivals $tap]} {
@@ -245,66 +258,28 @@ proc tap_arrivals {} {
   }
   return $arrivals
 }
-set size_step {}
-foreach tap [dict keys $tap_buffers] {
-  dict set size_step $tap 0
-}
-for {set round 1} {$round <= 10} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   estimate_parasitics -placement
   set arrivals [tap_arrivals]
   set latest 0.0
-  set earliest 1e9
   dict for {tap times} $arrivals {
     set latest [expr {max($latest, [tcl::mathfunc::max {*}$times])}]
-    set earliest [expr {min($earliest, [tcl::mathfunc::min {*}$times])}]
   }
-  puts [format "Trunk round %d: gate arrivals %.1f to %.1f ps, window %.1f ps" $round $earliest $latest [expr {$latest - $earliest}]]
-  if {$latest - $earliest <= $trunk_window - 5.0} {
-    break
-  }
-  set changed 0
+  set padded 0
   dict for {tap times} $arrivals {
-    set gap [expr {$latest - [tcl::mathfunc::max {*}$times]}]
-    set buffer [dict get $tap_buffers $tap]
-    set step [dict get $size_step $tap]
-    if {$gap > 0.8 * $pad_delay} {
+    if {$latest - [tcl::mathfunc::max {*}$times] > 0.8 * $pad_delay} {
+      set buffer [dict get $tap_buffers $tap]
       insert_buffer -buffer_cell $pad_cell -load_pins [sta_pin [$buffer findITerm A]] -location [location $buffer] \
         -buffer_name clk_trunk_pad -net_name clk_trunk_pad
-      incr changed
-    } elseif {$gap > 4.0 && $step < [llength $tap_sizes] - 1} {
-      incr step
-      dict set size_step $tap $step
-      replace_cell [get_cells [list [$buffer getName]]] [lindex $tap_sizes $step]_ASAP7_75t_L
-      incr changed
+      incr padded
     }
   }
-  if {!$changed} {
+  puts [format "Trunk pad round %d: latest tap %.1f ps, %d taps padded" $round $latest $padded]
+  if {!$padded} {
     break
   }
   detailed_placement
 }
-dict for {tap buffer} $tap_buffers {
-  puts "Tap $tap driver: [[$buffer getMaster] getName]"
-}
-dict for {tap times} [tap_arrivals] {
-  puts [format "Tap %-8s gate arrivals %.1f to %.1f ps" $tap [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-}
-
-
-# List the trunk and the gate clusters
-set handle [open $report_dir/cts_trunk.rpt w]
-puts $handle [format "%-28s %-22s %8s %8s  %s" buffer cell "x (um)" "y (um)" drives]
-foreach buffer [concat $trunk_buffers [dict values $tap_buffers]] {
-  set loads {}
-  foreach iterm [[driven_net $buffer] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [[$iterm getInst] getName]
-    }
-  }
-  lassign [location $buffer] x y
-  puts $handle [format "%-28s %-22s %8.2f %8.2f  %s" [$buffer getName] [[$buffer getMaster] getName] $x $y [join $loads " "]]
-}
-close $handle
 
 # Give the trunk nets their wide rule; set_routing_layers keeps them on M6 and M7
 create_ndr -name clk_trunk -width $trunk_ndr_width -spacing $trunk_ndr_spacing
@@ -328,6 +303,178 @@ foreach net $trunk_nets {
   assign_ndr -ndr clk_trunk -net $net
 }
 puts "Trunk nets with the double rule: [llength $trunk_nets]"
+
+# Route the trunk globally, so that the sizing below sees the wide wires on M6 and M7
+# Placement estimates of the trunk were up to 15 ps off the routed arrivals, and in different
+# directions for long and short branches. The global route came within about 3 ps.
+set_routing_layers -signal $route_layers -clock $trunk_layers
+foreach {layers share} $route_layer_adjustment {
+  set_global_routing_layer_adjustment $layers $share
+}
+global_route
+
+# Size the trunk drivers on the gate window as the clock checks measure it
+# The window is the latest late arrival less the earliest early arrival at SS, with the derate of the
+# root taken back once. The early arrivals come from the ss scene alone, because the pin properties
+# take the earliest over both corners.
+proc ss_arrival {pin min_max} {
+  set vertex [lindex [sta::Pin_vertices $pin] 0]
+  set found ""
+  set paths [$vertex path_iterator rise $min_max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [$path tag] 1] ne "ss"} {
+      continue
+    }
+    set time [expr {[$path arrival] * 1e12}]
+    if {$found eq "" || ($min_max eq "max" && $time > $found) || ($min_max eq "min" && $time < $found)} {
+      set found $time
+    }
+  }
+  $paths finish
+  if {$found eq ""} {
+    stop "no ss arrival at [get_full_name $pin]"
+  }
+  return $found
+}
+
+# Measure the window, its late-only spread, a score and the gates that set the score
+# The window can be no narrower than the largest early-to-late gap of one gate, less the root's
+# credit, and reaches that when the middles of every gate's early and late arrivals coincide. The
+# score is the spread of those middles, taken smoothly over the gates within a picosecond of either
+# end, so that a step on one of several tied taps still counts.
+proc gate_window {} {
+  estimate_parasitics -global_routing
+  set late {}
+  set early {}
+  set middle {}
+  foreach gate $::gates {
+    set pin [sta_pin [$gate findITerm CLK]]
+    set high [ss_arrival $pin max]
+    set low [ss_arrival $pin min]
+    dict set late $gate $high
+    dict set early $gate $low
+    dict set middle $gate [expr {($high + $low) / 2}]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $late]]
+  set earliest [tcl::mathfunc::min {*}[dict values $early]]
+  set root [sta_pin [$::trunk_root_buffer findITerm Y]]
+  set credit [expr {[ss_arrival $root max] - [ss_arrival $root min]}]
+  set top [tcl::mathfunc::max {*}[dict values $middle]]
+  set bottom [tcl::mathfunc::min {*}[dict values $middle]]
+  set top_sum 0.0
+  set bottom_sum 0.0
+  set ends {}
+  dict for {gate value} $middle {
+    set top_sum [expr {$top_sum + exp($value - $top)}]
+    set bottom_sum [expr {$bottom_sum + exp($bottom - $value)}]
+    if {$top - $value < 1.0 || $value - $bottom < 1.0} {
+      lappend ends $gate
+    }
+  }
+  set window [expr {$latest - $earliest - $credit}]
+  set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $late]]}]
+  return [list $window $spread [expr {$top - $bottom + log($top_sum) + log($bottom_sum)}] $ends]
+}
+
+# Drivers between the root and a gate, nearest the gate first
+proc trunk_drivers {gate} {
+  set drivers {}
+  set net [[$gate findITerm CLK] getNet]
+  while {1} {
+    set driver [[$net getFirstOutput] getInst]
+    if {$driver eq $::trunk_root_buffer} {
+      return $drivers
+    }
+    lappend drivers $driver
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc trunk_size {inst} {
+  return [lsearch $::trunk_sizes [string map {_ASAP7_75t_L {}} [[$inst getMaster] getName]]]
+}
+
+proc set_trunk_size {inst size} {
+  replace_cell [get_cells [list [$inst getName]]] [lindex $::trunk_sizes $size]_ASAP7_75t_L
+}
+
+proc trunk_slew {} {
+  set worst 0.0
+  foreach gate $::gates {
+    set worst [expr {max($worst, [get_property [sta_pin [$gate findITerm CLK]] slew_max_rise])}]
+  }
+  return $worst
+}
+
+lassign [gate_window] window spread score ends
+puts [format "Trunk sizing start: gate window %.1f ps, late spread %.1f ps" $window $spread]
+for {set round 1} {$round <= 20 && $window > $trunk_window} {incr round} {
+  set drivers {}
+  foreach gate $ends {
+    foreach driver [trunk_drivers $gate] {
+      if {$driver ni $drivers && [trunk_size $driver] >= 0} {
+        lappend drivers $driver
+      }
+    }
+  }
+
+  # Try every size on each driver, and keep the one that lowers the score most
+  set best_score [expr {$score - 0.2}]
+  set best ""
+  foreach driver $drivers {
+    set size [trunk_size $driver]
+    for {set next 0} {$next < [llength $trunk_sizes]} {incr next} {
+      if {$next == $size} {
+        continue
+      }
+      set_trunk_size $driver $next
+      set trial [lindex [gate_window] 2]
+      if {$trial < $best_score && [trunk_slew] <= $leaf_max_slew} {
+        set best_score $trial
+        set best [list $driver $next]
+      }
+    }
+    set_trunk_size $driver $size
+  }
+  if {$best eq ""} {
+    puts [format "Trunk round %d: no size narrows the window of %.1f ps" $round $window]
+    break
+  }
+  lassign $best driver size
+  set from [[$driver getMaster] getName]
+  set_trunk_size $driver $size
+  lassign [gate_window] window spread score ends
+  puts [format "Trunk round %d: %s from %s to %s, gate window %.1f ps, late spread %.1f ps" $round \
+    [$driver getName] $from [[$driver getMaster] getName] $window $spread]
+}
+lassign [gate_window] window spread
+puts [format "Trunk balanced: gate window %.1f ps, late spread %.1f ps" $window $spread]
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+detailed_placement
+estimate_parasitics -placement
+dict for {tap buffer} $tap_buffers {
+  puts "Tap $tap driver: [[$buffer getMaster] getName]"
+}
+dict for {tap times} [tap_arrivals] {
+  puts [format "Tap %-8s gate arrivals %.1f to %.1f ps" $tap [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+
+# List the trunk and the gate clusters
+set handle [open $report_dir/cts_trunk.rpt w]
+puts $handle [format "%-28s %-22s %8s %8s  %s" buffer cell "x (um)" "y (um)" drives]
+foreach buffer [concat $trunk_buffers [dict values $tap_buffers]] {
+  set loads {}
+  foreach iterm [[driven_net $buffer] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [[$iterm getInst] getName]
+    }
+  }
+  lassign [location $buffer] x y
+  puts $handle [format "%-28s %-22s %8.2f %8.2f  %s" [$buffer getName] [[$buffer getMaster] getName] $x $y [join $loads " "]]
+}
+close $handle
 
 # Build the leaf trees below the gates and the ungated taps, and the dfe_clk and ring_clk trees
 set tree_nets {}

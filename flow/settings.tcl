@@ -77,7 +77,9 @@ set trunk_taps {
   east     {0.890 0.243}
 }
 set trunk_layers M6-M7
-set trunk_window 15.0
+set tap_gate_limit 8
+# Gate window that the trunk sizing stops at, measured as the clock checks do (late less early, with derates)
+set trunk_window 10.0
 # The trunk's rule is the first legal width at or above double on M6 and M7 (their width table has 0.032 and 0.16),
 # and the spacing that the table asks of that width, which is over double
 set trunk_ndr_width {M6:M7 0.16}
@@ -85,7 +87,7 @@ set trunk_ndr_spacing {M6:M7 0.072}
 
 # Clock cells are LVT, which is about a quarter faster than RVT at SS and keeps the insertion delay in budget
 set trunk_cell BUFx16f_ASAP7_75t_L
-set tap_sizes {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f}
+set trunk_sizes {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
 set leaf_driver_cell BUFx12f_ASAP7_75t_L
 set macro_clock_cell BUFx4f_ASAP7_75t_L
 set pad_cell BUFx4f_ASAP7_75t_L

@@ -32,12 +32,15 @@ of the runs that decided something are:
 - `cts-07.rst`_: the clock trunk, the leaf trees and the insertion delay.
 - `route-10.rst`_: the trunk rule, shift-mode hold between the domains and the
   routed repair.
+- `cts-15.rst`_: the gate window on the strict measure, and trunk sizing on the
+  global route.
 
 .. _place-01.rst: place-01.rst
 .. _place-05.rst: place-05.rst
 .. _place-06.rst: place-06.rst
 .. _cts-07.rst: cts-07.rst
 .. _route-10.rst: route-10.rst
+.. _cts-15.rst: cts-15.rst
 
 Clock tree and routing runs
 ---------------------------
@@ -65,4 +68,5 @@ run    stage      core_clk  dfe_clk  ring_clk  hold FF   insertion   skew     ov
 12     gds        10.0      494.4    628.2     2.4       298.7       41.9     0           3      8,963
 13     gds        10.0      494.5    628.1     2.1       298.7       41.9     0           3      8,924
 14     gds        10.0      494.5    628.1     5.4       298.7       41.9     0           3      8,928
+15     gds        14.5      533.3    587.9     5.0       300.2       28.5     9           0      9,072
 =====  =========  ========  =======  ========  ========  ==========  =======  ==========  =====  ==========
