@@ -118,7 +118,7 @@ latest, and the latest late arrival is at ``u_gate_sum`` and
 ``u_gate_acc[3]`` (149.3 ps). Every TNS is 0 at SS and FF in both modes, and
 the gated share stays 91.2%.
 
-The clock stage takes about 4 minutes instead of 1, most of it in the
+The clock stage takes about 5 minutes instead of 1, most of it in the
 sizing trials. The global route of the whole design in the clock stage takes
 about 3 s.
 
