@@ -1275,6 +1275,11 @@ module imc_tb;
     expect_code(OP_WRITE, A_PAIR_ACTIVE + 8'd3, 24'h000001, R_ERROR);
     expect_code(OP_READ, 8'h06, 24'd0, R_ERROR);
     expect_code(OP_WRITE, 8'h87, 24'd0, R_ERROR);
+
+    // Check that an address above the staging registers reaches no core register
+    // that shares its low seven bits
+    expect_code(OP_WRITE, 8'h90, 24'h00007F, R_ERROR);
+    expect_read(A_PAIR_SHADOW, 24'(model.pair_table[!model.active][0]));
     expect_code(8'h03, A_ID, 24'd0, R_ERROR);
     ring_request(OP_READ, A_SWAP, 24'd0, code, rdata);
     if (!(code === R_ERROR || (code === R_READ && rdata === 24'd0)))
