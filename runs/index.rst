@@ -34,6 +34,8 @@ of the runs that decided something are:
   routed repair.
 - `cts-15.rst`_: the gate window on the strict measure, and trunk sizing on the
   global route.
+- `pdn-16.rst`_: the macros' own M5 and M7 straps and the denser M8-M9 mesh,
+  for the static drop at the input macro row.
 
 .. _place-01.rst: place-01.rst
 .. _place-05.rst: place-05.rst
@@ -41,6 +43,7 @@ of the runs that decided something are:
 .. _cts-07.rst: cts-07.rst
 .. _route-10.rst: route-10.rst
 .. _cts-15.rst: cts-15.rst
+.. _pdn-16.rst: pdn-16.rst
 
 Clock tree and routing runs
 ---------------------------
@@ -69,4 +72,5 @@ run    stage      core_clk  dfe_clk  ring_clk  hold FF   insertion   skew     ov
 13     gds        10.0      494.5    628.1     2.1       298.7       41.9     0           3      8,924
 14     gds        10.0      494.5    628.1     5.4       298.7       41.9     0           3      8,928
 15     gds        14.5      533.3    587.9     5.0       300.2       28.5     9           0      9,072
+16     gds        13.2      533.9    586.7     5.7       302.5       37.6     5           0      9,063
 =====  =========  ========  =======  ========  ========  ==========  =======  ==========  =====  ==========
