@@ -36,6 +36,10 @@ def feed_points(straps, centre):
     """Points on the straps that lie under a pad centred at centre"""
     cx, cy = centre
     points = []
+
+    # Count a pad only where its centre lies over the block, not over the notch
+    if not any(abs(x - cx) <= PAD / 2 and low <= cy <= high for x, low, high in straps):
+        return points
     for x, low, high in straps:
         if abs(x - cx) > PAD / 2:
             continue
