@@ -57,6 +57,10 @@ The new grid meets the drop limit on both rails, inside the block's 2.5%:
 moved the ``dfe_clk`` arrival in shift mode, and one reset input now misses
 hold by 2.7 ps at FF; the routed shift-mode repair aims at 5 ps on the
 flow's extraction and did not see it. Placement, grid, macros, routing,
-electrical, corners, parasitics, power and IR passed. The clocks check had
-not finished when this record was written, and DRC was not run on this
-database. Both stay in ``signoff/pending``.
+electrical, corners, parasitics, clocks, power and IR passed (10 of 11), with
+setup slack +25.1 ps and 59.5 mW::
+
+    SIGNOFF FAIL imc (not signed off): 10 passed; failed: slack
+
+DRC was run on this database on its own; its result, and the hold miss, are
+in ``signoff/pending``.
