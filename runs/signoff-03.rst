@@ -62,5 +62,6 @@ setup slack +25.1 ps and 59.5 mW::
 
     SIGNOFF FAIL imc (not signed off): 10 passed; failed: slack
 
-DRC was run on this database on its own; its result, and the hold miss, are
-in ``signoff/pending``.
+A DRC run of its own on this database had not finished when this record was
+written, so the DRC row of ``signoff/pending`` stands for this grid too, with
+the hold miss.
