@@ -74,3 +74,14 @@ run    stage      core_clk  dfe_clk  ring_clk  hold FF   insertion   skew     ov
 15     gds        14.5      533.3    587.9     5.0       300.2       28.5     9           0      9,072
 16     gds        13.2      533.9    586.7     5.7       302.5       37.6     5           0      9,063
 =====  =========  ========  =======  ========  ========  ==========  =======  ==========  =====  ==========
+
+Whole sign-off runs
+-------------------
+
+- `signoff-02.rst`_: runs 1 and 2, the crossing of the core flag, shift-mode
+  hold, slew and the first IR feeds.
+- `signoff-03.rst`_: whole run 3 (26 checks passed, IR and one DRC marker
+  failed) and partial run 4 on the final grid.
+
+.. _signoff-02.rst: signoff-02.rst
+.. _signoff-03.rst: signoff-03.rst
