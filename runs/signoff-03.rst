@@ -62,6 +62,6 @@ setup slack +25.1 ps and 59.5 mW::
 
     SIGNOFF FAIL imc (not signed off): 10 passed; failed: slack
 
-A DRC run of its own on this database had not finished when this record was
-written, so the DRC row of ``signoff/pending`` stands for this grid too, with
-the hold miss.
+A DRC run of its own on this database found the same single marker as run 3
+(``rule/V0.M1.AUX.3`` at (141.02, 16.34)), so the DRC row of
+``signoff/pending`` stands for this grid too, with the hold miss.
