@@ -75,3 +75,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_term_rate_msps"
 min = 983.04
+
+# Outline fixed at RTL freeze (W 186.354 um, H 124.200 um bounding box); it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 23145.2
