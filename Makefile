@@ -62,11 +62,12 @@ $(REPORT_DIR)/summary.rpt: $(PNR_DIR)/timing.hash
 	$(call pnr_run,timing)
 
 # Clock tree, routing, the routed repair, fill and GDS
+FINAL_TIMING := $(REPORT_DIR)/final_func_timing.rpt $(REPORT_DIR)/final_shift_timing.rpt
 cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_route.odb
 eco: $(PNR_DIR)/5_shift.odb
-finish: $(PNR_DIR)/final.odb
-gds: $(PNR_DIR)/final.gds
+finish: $(PNR_DIR)/final.odb $(FINAL_TIMING)
+gds: $(PNR_DIR)/final.gds $(FINAL_TIMING)
 
 CLOCK_FLOW := flow/corners.tcl flow/clock_report.tcl flow/routing.tcl
 
@@ -80,14 +81,20 @@ $(PNR_DIR)/route.hash: $(PNR_DIR)/4_cts.odb FORCE
 	$(call stamp,$< $(SDC) $(COMMON) $(CLOCK_FLOW) flow/route.tcl)
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/route.hash
 	$(call pnr_run,route)
+$(PNR_DIR)/5_route.def: $(PNR_DIR)/5_route.odb
 
-$(PNR_DIR)/eco.hash: $(PNR_DIR)/5_route.odb FORCE
-	$(call stamp,$< $(SDC) $(COMMON) $(CLOCK_FLOW) flow/eco.tcl)
+# Routed timing reads the parasitics that OpenROAD extracts from each routed DEF
+$(PNR_DIR)/%.spef: $(PNR_DIR)/%.def flow/extract.tcl flow/settings.tcl
+	$(call extract_run,$<,$@)
+
+$(PNR_DIR)/eco.hash: $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.spef FORCE
+	$(call stamp,$(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.spef $(SDC) $(COMMON) $(CLOCK_FLOW) flow/eco.tcl)
 $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/eco.hash
 	$(call pnr_run,eco)
+$(PNR_DIR)/5_eco.def: $(PNR_DIR)/5_eco.odb
 
-$(PNR_DIR)/eco_shift.hash: $(PNR_DIR)/5_eco.odb FORCE
-	$(call stamp,$< $(SDC) constraints/shift.sdc $(COMMON) $(CLOCK_FLOW) flow/eco_shift.tcl)
+$(PNR_DIR)/eco_shift.hash: $(PNR_DIR)/5_eco.odb $(PNR_DIR)/5_eco.spef FORCE
+	$(call stamp,$(PNR_DIR)/5_eco.odb $(PNR_DIR)/5_eco.spef $(SDC) constraints/shift.sdc $(COMMON) $(CLOCK_FLOW) flow/eco_shift.tcl)
 $(PNR_DIR)/5_shift.odb: $(PNR_DIR)/eco_shift.hash
 	$(call pnr_run,eco_shift)
 
@@ -96,6 +103,15 @@ $(PNR_DIR)/finish.hash: $(PNR_DIR)/5_shift.odb FORCE
 $(PNR_DIR)/final.odb: $(PNR_DIR)/finish.hash
 	$(call pnr_run,finish)
 $(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb
+
+# Final timing in both modes on the final SPEF
+$(PNR_DIR)/report.hash: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef FORCE
+	$(call stamp,$(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(SDC) constraints/shift.sdc $(COMMON) $(CLOCK_FLOW) \
+		flow/report.tcl flow/report_shift.tcl)
+$(REPORT_DIR)/final_func_timing.rpt: $(PNR_DIR)/report.hash
+	$(call pnr_run,report)
+$(REPORT_DIR)/final_shift_timing.rpt: $(PNR_DIR)/report.hash
+	$(call pnr_run,report_shift)
 
 $(PNR_DIR)/gds.hash: $(PNR_DIR)/final.def FORCE
 	$(call stamp,$< flow/gds.py)

@@ -25,7 +25,7 @@ proc report_timing_corners {dir tag {clocks {core_clk dfe_clk ring_clk}}} {
   set handle [open $dir/${tag}_timing.rpt w]
   puts $handle [format "%-9s %-6s %10s %12s %8s %10s %8s" clock corner "WNS (ps)" "TNS (ps)" failing "hold (ps)" "failing"]
   foreach clock $clocks {
-    foreach corner {ss ff} {
+    foreach corner {ss tt ff} {
       lassign [end_slacks -path_delay max -scenes $corner -to [get_clocks $clock]] setup tns failing
       lassign [end_slacks -path_delay min -scenes $corner -to [get_clocks $clock]] hold hold_tns hold_failing
       if {$setup eq "" || $hold eq ""} {

@@ -1,8 +1,8 @@
-# Slow and fast corners
+# Slow, typical and fast corners
 
 proc read_corner_views {} {
   global platform_dir vt_tags
-  define_corners ss ff
+  define_corners ss tt ff
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach vt $vt_tags {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -10,7 +10,7 @@ proc read_corner_views {} {
   foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram_32x46} {
     read_lef $platform_dir/lef/$macro.lef
   }
-  foreach {corner tag} {ss SS ff FF} {
+  foreach {corner tag} {ss SS tt TT ff FF} {
     foreach vt $vt_tags {
       set name [string map {SL SLVT L LVT R RVT} $vt]
       foreach group {AO INVBUF OA SIMPLE} {
@@ -19,7 +19,7 @@ proc read_corner_views {} {
       }
       read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${name}_${tag}_nldm_220123.lib
     }
-    # The macros have one typical view, which serves both corners under the SDC's 10% derate
+    # The macros have one typical view, which serves every corner under the SDC's 10% derate
     foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram_32x46} {
       read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
     }

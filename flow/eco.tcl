@@ -5,7 +5,13 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/routing.tcl
 
-load_corners $build_dir/5_route.odb
+# Read the routed wires as sign-off extracts them, ahead of the constraints, whose port budgets follow the
+# mean clock arrival at the time they are read
+read_corner_views
+read_db $build_dir/5_route.odb
+read_spef $build_dir/5_route.spef
+read_constraints $::env(SDC)
+set_wire_values
 reread_constraints
 set report_dir $::env(REPORT_DIR)
 set_dont_use $dont_use_cells
@@ -14,8 +20,6 @@ foreach {layers share} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layers $share
 }
 
-# Time the extracted wires
-extract_parasitics -ext_model_file $rc_rules -for_timing
 report_timing_corners $report_dir eco_before
 
 # Repair setup and hold, then route the changed nets again
@@ -48,3 +52,4 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 route_detail $report_dir/eco_drc.rpt
 
 write_db $build_dir/5_eco.odb
+write_def $build_dir/5_eco.def

@@ -10,6 +10,7 @@ source [file dirname [info script]]/routing.tcl
 # constraints bound only by their length, and the reset inputs have hold checks here.
 read_corner_views
 read_db $build_dir/5_eco.odb
+read_spef $build_dir/5_eco.spef
 with_output_to_variable ignored {report_worst_slack -max}
 set ::clock_tree_built 1
 read_constraints $shift_sdc
@@ -21,7 +22,6 @@ set_routing_layers -signal $route_layers -clock $trunk_layers
 foreach {layers share} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layers $share
 }
-extract_parasitics -ext_model_file $rc_rules -for_timing
 report_timing_corners $report_dir shift_before scan_clk
 
 # Mend the ends that miss hold, then route the changed nets again
@@ -46,6 +46,3 @@ global_route -end_incremental -congestion_report_file $report_dir/shift_congesti
 route_detail $report_dir/shift_drc.rpt
 
 write_db $build_dir/5_shift.odb
-
-extract_parasitics -ext_model_file $rc_rules -for_timing
-report_timing_corners $report_dir shift scan_clk

@@ -33,10 +33,5 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $build_dir/final.v
 
-# Time the extracted wires and count the router's markers
-extract_parasitics -ext_model_file $rc_rules -for_timing
-report_timing_corners $report_dir final
-report_clocks_built $report_dir final
-report_design_area > $report_dir/final_area.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_drv.rpt
+# Count the router's markers
 detailed_route -check_only -output_drc $report_dir/final_drc.rpt -verbose 1

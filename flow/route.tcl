@@ -25,3 +25,4 @@ set_thread_count $threads
 route_detail $report_dir/route_drc.rpt
 
 write_db $build_dir/5_route.odb
+write_def $build_dir/5_route.def

@@ -6,7 +6,9 @@
 proc route_detail {report} {
   set markers 0
   foreach pass {1 2} {
-    detailed_route -output_drc $report -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+    # Keep signal wires off M1: an M1 jog across a cell's pin stub widened the metal around the cell's V0
+    # beyond the via (V0.M1.AUX.3), and V1 reaches every pin from M2
+    detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
     set markers 0
     if {[file exists $report]} {
       set handle [open $report]

@@ -1,0 +1,39 @@
+# Timing of the final layout
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clock_report.tcl
+
+if {![info exists report_mode]} {
+  set report_mode func
+}
+set report_dir $::env(REPORT_DIR)
+
+# Read the wires as sign-off extracts them, ahead of the constraints, whose port budgets follow the
+# mean clock arrival at the time they are read
+read_corner_views
+read_db $build_dir/final.odb
+read_spef $build_dir/final.spef
+with_output_to_variable ignored {report_worst_slack -max}
+set ::clock_tree_built 1
+if {$report_mode eq "shift"} {
+  read_constraints $shift_sdc
+  set clocks scan_clk
+} else {
+  read_constraints $::env(SDC)
+  set clocks {core_clk dfe_clk ring_clk}
+}
+set_propagated_clock [all_clocks]
+
+# Slack by clock and corner, and every hold end for the comparison with sign-off
+report_timing_corners $report_dir final_$report_mode $clocks
+foreach corner {ss tt ff} {
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 100000 -endpoint_path_count 1 \
+    -digits 4 > $report_dir/final_${report_mode}_hold_ends_$corner.rpt
+}
+
+if {$report_mode eq "func"} {
+  report_clocks_built $report_dir final
+  report_design_area > $report_dir/final_area.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_drv.rpt
+}
