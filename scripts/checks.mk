@@ -97,3 +97,18 @@ check_scan_bad: $(SCAN_CELLS)/cells.f
 .PHONY: power_sources
 power_sources: $(PNR_DIR)/final.def
 	$(PYTHON) scripts/power_sources.py $< --output signoff/power_sources.toml
+
+# Router M1 over the cells' contact cuts, and a one-cell case with the M1 jog that must fail
+.PHONY: check_pin_cuts check_pin_cuts_bad
+check_pin_cuts: $(PNR_DIR)/final.def
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/pin_cut_cover.py --def $(PNR_DIR)/final.def > $(CHECKS_DIR)/pin_cuts.log 2>&1; \
+	  status=$$?; grep -v "^Warning: DEF UNITS" $(CHECKS_DIR)/pin_cuts.log; exit $$status
+
+check_pin_cuts_bad:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/pin_cut_cover.py --def tests/cases/pin_cuts_bad/bad.def > $(CHECKS_DIR)/pin_cuts_bad.log 2>&1; \
+	  status=$$?; grep -v "^Warning: DEF UNITS" $(CHECKS_DIR)/pin_cuts_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "check_pin_cuts_bad: the M1 jog passed"; exit 1; fi
+	@grep -q "^pin_cut_cover: FAIL 1 cuts" $(CHECKS_DIR)/pin_cuts_bad.log
+	@echo "check_pin_cuts_bad: PASS, the check failed on the M1 jog across the pin stub"
