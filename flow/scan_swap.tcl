@@ -71,4 +71,24 @@ if {$swapped == 0} {
   stop "no flop was swapped"
 }
 
+# Measure the starting utilization on the L core
+# Taps are not in yet: placement adds them, and the figure leaves them out.
+set cell_area 0.0
+set macro_area 0.0
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+  }
+}
+lassign [outline] width height
+set core_area [expr {$width * $height - ($width - [block_value notch_x]) * ($height - [block_value notch_y])}]
+puts [format "Start: %d cells, %.1f um2 of cells, %.1f um2 of macros, L core %.1f um2, utilization %.2f%%" \
+  $cell_count $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
 write_db $build_dir/1_scan_swap.odb
