@@ -172,7 +172,7 @@ check_floorplan_test:
 # Any other failure, or no verdict, fails the target.
 check_floorplan_final: $(PNR_DIR)/final.def
 	@mkdir -p $(CHECKS_DIR)
-	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/final.def --settings flow/settings.tcl \
+	$(PYTHON) scripts/check_floorplan.py --stage final --def $(PNR_DIR)/final.def --settings flow/settings.tcl \
 		--pins flow/pins.cfg --netlist $(PNR_DIR)/final.v > $(CHECKS_DIR)/floorplan_final.log 2>&1; \
 		status=$$?; cat $(CHECKS_DIR)/floorplan_final.log; verdict="$$(tail -n 1 $(CHECKS_DIR)/floorplan_final.log)"; \
 		if [ $$status -eq 0 ] || [ "$$verdict" = "check_floorplan: FAIL (1 checks: ['corner'])" ]; then \

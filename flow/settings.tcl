@@ -15,6 +15,12 @@ set notch_height_share 0.5
 set notch_keepout 2.0
 # W and H fixed at RTL freeze from the measured area at 53%; the outline never grows
 set frozen_outline {186.354 124.200}
+# Starting utilization recorded from layout run 16: 6,768.0 um2 of cells after the scan swap (no taps)
+# and 1,796.0 um2 of macros over the 16,780.4 um2 L core of the frozen outline
+set start_utilization 0.5104
+set utilization_window 0.02
+# The clock tree and the routed repair add about 1.3 points after placement
+set final_growth 0.02
 
 # macros: lower-left corner as shares of W and H, and orientation
 set ibuf_channel 10.0

@@ -126,6 +126,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--pins", required=True)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--stage", choices=("placed", "final"), default="placed")
     parser.add_argument("--expect-fail", default="", help="comma-separated checks that must fail")
     args = parser.parse_args()
     check = Check()
@@ -168,10 +169,14 @@ def main():
         elif not master.startswith(("TAPCELL", "FILLER", "DECAP")):
             cell_area += area
     utilization = (cell_area + macro_area) / l_area
-    target = float(settings["target_utilization"])
-    print(f"  cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, utilization {100 * utilization:.1f}%")
-    check.expect("utilization", target - 0.10 <= utilization <= target + 0.07,
-                 f"{100 * utilization:.1f}% lies within 10 points under and 7 over the {100 * target:.0f}% start")
+    start = float(settings["start_utilization"])
+    under = float(settings["utilization_window"])
+    over = under + (float(settings["final_growth"]) if args.stage == "final" else 0.0)
+    print(f"  cells {cell_area:.1f} um2 without taps and fill, macros {macro_area:.1f} um2, "
+          f"utilization {100 * utilization:.2f}%")
+    check.expect("utilization", start - under <= utilization <= start + over,
+                 f"{100 * utilization:.2f}% is {100 * (utilization - start):+.2f} points from the recorded start of "
+                 f"{100 * start:.2f}%, allowed {-100 * under:.0f} to {100 * over:+.0f}")
 
     # notch
     print("Notch")

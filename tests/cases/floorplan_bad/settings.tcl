@@ -13,6 +13,9 @@ set aspect_ratio 1.5
 set notch_width_share 0.55
 set notch_height_share 0.5
 set notch_keepout 2.0
+set start_utilization 0.5104
+set utilization_window 0.02
+set final_growth 0.02
 
 # macros: lower-left corner as shares of W and H, and orientation
 set ibuf_channel 10.0
