@@ -127,7 +127,7 @@ def main():
     parser.add_argument("--pins", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--stage", choices=("placed", "final"), default="placed")
-    parser.add_argument("--expect-fail", default="", help="comma-separated checks that must fail")
+    parser.add_argument("--expect-fail", default="", help="comma-separated checks that must fail, and no others")
     args = parser.parse_args()
     check = Check()
     settings = read_settings(args.settings)
@@ -382,10 +382,15 @@ def main():
 
     if args.expect_fail:
         wanted = set(args.expect_fail.split(","))
-        missed = wanted - set(check.failures)
-        print(f"check_floorplan: failures {sorted(set(check.failures))}, expected {sorted(wanted)}")
-        if missed:
-            print(f"check_floorplan: FAIL, the bad case was not caught on {sorted(missed)}")
+        found = set(check.failures)
+        print(f"check_floorplan: failures {sorted(found)}, expected {sorted(wanted)}")
+        if found != wanted:
+            reasons = []
+            if wanted - found:
+                reasons.append(f"was not caught on {sorted(wanted - found)}")
+            if found - wanted:
+                reasons.append(f"also failed on {sorted(found - wanted)}")
+            print(f"check_floorplan: FAIL, the bad case {' and '.join(reasons)}")
             return 1
         print("check_floorplan: PASS, the bad case was caught")
         return 0
