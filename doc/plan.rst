@@ -431,9 +431,10 @@ corner, which holds the receive decimator. The upper leg is the west
 the L itself, so its area is ``0.725 W H``.
 
 The plan estimated about 6,000 um\ :sup:`2` of cells after scan and clock
-tree. The outline was fixed at RTL freeze from the measured area: 6,167
-um\ :sup:`2` of synthesized cells, 15% more for scan, clock tree and repair,
-and 1,796 um\ :sup:`2` of macros, at the starting utilization of 53%:
+tree. The outline was fixed at RTL freeze from the synthesized netlist: 6,167
+um\ :sup:`2` of standard cells, grown by 15% for scan, clock tree and repair,
+and 1,796 um\ :sup:`2` for the nine macros, at the specification's starting
+utilization of 53%:
 
 ====================  =========================
 figure                value
@@ -445,7 +446,8 @@ notch from            (83.862, 62.100) um
 L-shaped core         16,780 um\ :sup:`2`
 ====================  =========================
 
-The outline never grows.
+The outline never grows. Its 53% is a projection that includes the 15%
+growth. The synthesized netlist alone fills 47.5% of the L core.
 
 ::
 
@@ -474,6 +476,48 @@ The outline never grows.
 - Signals route on M1 to M7. Power uses M1 and M2 rails, M5 (vertical), M6
   (horizontal) and M7 (vertical) straps, and an M8 and M9 mesh. M7 straps are
   needed because M6 and M8 are both horizontal.
+
+Utilization
+~~~~~~~~~~~
+
+The starting utilization is measured on the netlist that enters placement,
+after the scan swap, and on the L core of the frozen outline
+(16,780.4 um\ :sup:`2`, which includes the 2 um keep-out along the notch).
+The used area is the LEF area of the standard cells and of the nine macros,
+which lie wholly inside the core. Taps, which placement inserts, and fill are
+left out, and the macro halos count as free core. The scan swap stage prints
+this figure. The placed and final figures are measured the same way on their
+DEF files.
+
+Measured on layout run 16:
+
+=================================  ===========  ============  ===========
+netlist                            cells (um2)  macros (um2)  utilization
+=================================  ===========  ============  ===========
+synthesized                        6,166.9      1,796.0       47.5%
+after the scan swap (start)        6,768.0      1,796.0       51.0%
+placed                             6,946.7      1,796.0       52.1%
+final                              7,171.5      1,796.0       53.4%
+=================================  ===========  ============  ===========
+
+The starting utilization is 51.0%, 2.0 points under the specification's 53%.
+The scan flops add 9.7% to the synthesized cell area, and placement, the clock
+tree and the routed repair 6.5% more, 16.3% in all against the 15% that the
+outline allowed. With the 3,269 taps (95.3 um\ :sup:`2`) the placed figure is
+52.7% and the final one 54.0%, and with the fill as well the final one is
+94.6%. Note that the router's placement report divides by the bounding box and
+reads 38.2%.
+
+The floorplan check (``make check_floorplan``) holds the placed design within
+2 points of a recorded starting utilization of 51.04%. On the final database
+it allows up to 4 points over, because the clock tree and the routed repair
+add about 1.3 points. A wrong outline or lost cells move the placed figure out
+of this window. The same placement on an outline 4% wider and taller would
+read 48.2%. The figure is recorded, with its source, in the layout settings
+rather than measured in the run under check, so that a netlist or an outline
+that goes wrong in one run cannot move the figure it is held to. When the
+netlist that enters placement changes on purpose, you must measure the figure
+again and record it.
 
 Power and IR drop
 -----------------
@@ -510,9 +554,27 @@ TAPS    cells    flip-flops  cell area (um2)
 5       41,679   8,213       7,841
 ======  =======  ==========  ================
 
-Each tap adds about 3,700 cells. ``TAPS`` is 5, the value that comes nearest
-to the planned 50,000 cells; the clock tree, scan and timing repair add the
-rest. Throughput does not depend on ``TAPS``.
+Each tap adds about 3,700 cells. ``TAPS`` is 5. Throughput does not depend on
+``TAPS``.
+
+The plan first aimed at about 50,000 cells. The design measures fewer, and its
+planned size is now what it measures. It is neither padded nor cut to reach a
+count. Cells are the standard-cell instances of each netlist, without the nine
+macros, the taps and the fill (layout run 16):
+
+=====================  =======  =============================================
+netlist                cells    added
+=====================  =======  =============================================
+synthesized            42,349
+after the scan swap    42,349   none, each flip-flop is swapped one for one
+placed                 44,304   1,955, nearly all scan enable and repair
+                                buffers
+final                  46,456   1,468 hold, 567 clock tree, 112 port and
+                                5 slew buffers
+=====================  =======  =============================================
+
+Synthesis reports 42,358 cells because it counts the macros. The final layout
+also holds 3,269 taps and 240,951 fill cells.
 
 RTL freeze
 ----------
