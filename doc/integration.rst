@@ -11,12 +11,11 @@ Outline
 -------
 
 The outline is a 3:2 bounding box of width ``W`` and height ``H`` with a notch
-of ``0.55 W`` by ``0.5 H`` at the northeast corner. The floorplan stage
-computes ``W`` and ``H`` from the synthesized netlist at the starting
-utilization of 53% and prints them; the figures for the current netlist are in
-the README. The block puts nothing in the notch on any layer, and no cell
-within 2 um of its edges, so the decimator may use the notch up to its edges
-on every layer.
+of ``0.55 W`` by ``0.5 H`` at the northeast corner. ``W`` and ``H`` were fixed
+at RTL freeze at 186.354 um and 124.200 um, and the outline never grows. The
+notch begins at (83.862, 62.100) um. The block puts nothing in the notch on
+any layer, and no cell within 2 um of its edges, so the decimator may use the
+notch up to its edges on every layer.
 
 Pins
 ----
