@@ -126,7 +126,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--pins", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--expect-fail", default="", help="comma-separated checks that must fail")
+    parser.add_argument("--stage", choices=("placed", "final"), default="placed")
+    parser.add_argument("--expect-fail", default="", help="comma-separated checks that must fail, and no others")
     args = parser.parse_args()
     check = Check()
     settings = read_settings(args.settings)
@@ -168,10 +169,14 @@ def main():
         elif not master.startswith(("TAPCELL", "FILLER", "DECAP")):
             cell_area += area
     utilization = (cell_area + macro_area) / l_area
-    target = float(settings["target_utilization"])
-    print(f"  cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, utilization {100 * utilization:.1f}%")
-    check.expect("utilization", target - 0.10 <= utilization <= target + 0.07,
-                 f"{100 * utilization:.1f}% lies within 10 points under and 7 over the {100 * target:.0f}% start")
+    start = float(settings["start_utilization"])
+    under = float(settings["utilization_window"])
+    over = under + (float(settings["final_growth"]) if args.stage == "final" else 0.0)
+    print(f"  cells {cell_area:.1f} um2 without taps and fill, macros {macro_area:.1f} um2, "
+          f"utilization {100 * utilization:.2f}%")
+    check.expect("utilization", start - under <= utilization <= start + over,
+                 f"{100 * utilization:.2f}% is {100 * (utilization - start):+.2f} points from the recorded start of "
+                 f"{100 * start:.2f}%, allowed {-100 * under:.0f} to {100 * over:+.0f}")
 
     # notch
     print("Notch")
@@ -377,10 +382,15 @@ def main():
 
     if args.expect_fail:
         wanted = set(args.expect_fail.split(","))
-        missed = wanted - set(check.failures)
-        print(f"check_floorplan: failures {sorted(set(check.failures))}, expected {sorted(wanted)}")
-        if missed:
-            print(f"check_floorplan: FAIL, the bad case was not caught on {sorted(missed)}")
+        found = set(check.failures)
+        print(f"check_floorplan: failures {sorted(found)}, expected {sorted(wanted)}")
+        if found != wanted:
+            reasons = []
+            if wanted - found:
+                reasons.append(f"was not caught on {sorted(wanted - found)}")
+            if found - wanted:
+                reasons.append(f"also failed on {sorted(found - wanted)}")
+            print(f"check_floorplan: FAIL, the bad case {' and '.join(reasons)}")
             return 1
         print("check_floorplan: PASS, the bad case was caught")
         return 0
