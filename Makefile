@@ -232,6 +232,8 @@ ci_layout:
 	$(MAKE) check_floorplan
 	$(MAKE) check_floorplan_test
 	$(MAKE) flow_fail_test
+	$(MAKE) check_pin_cuts_bad
+	$(MAKE) correlate_hold_bad
 
 # Whole sign-off: every result from synthesis to GDS, the views, the sign-off command and the project's own checks.
 # Each step is name:target:step-it-needs; a step whose input step failed is not run and counts as failed.
@@ -240,7 +242,8 @@ SIGNOFF_OUT ?= build/signoff/imc
 SIGNOFF_STEPS := synth:synth: layout:gds:synth views:views:layout signoff:signoff_run:layout \
 	check_clocks:check_clocks:layout check_shares:check_shares:layout trunk_report:trunk_report:layout \
 	check_scan:check_scan:layout check_floorplan:check_floorplan:layout \
-	check_floorplan_final:check_floorplan_final:layout bench_xcheck:bench-xcheck:
+	check_floorplan_final:check_floorplan_final:layout check_pin_cuts:check_pin_cuts:layout \
+	correlate_hold:correlate_hold:layout bench_xcheck:bench-xcheck:
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 signoff:

@@ -112,3 +112,22 @@ check_pin_cuts_bad:
 	  if [ $$status -eq 0 ]; then echo "check_pin_cuts_bad: the M1 jog passed"; exit 1; fi
 	@grep -q "^pin_cut_cover: FAIL 1 cuts" $(CHECKS_DIR)/pin_cuts_bad.log
 	@echo "check_pin_cuts_bad: PASS, the check failed on the M1 jog across the pin stub"
+
+# Hold at each end as the flow's final report and sign-off's timing see it, in both modes at TT and FF
+SIGNOFF_TIMING ?= build/signoff/imc/timing
+.PHONY: correlate_hold correlate_hold_bad
+correlate_hold:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; for mode in func shift; do for corner in tt ff; do \
+	  upper=$$(echo $$corner | tr a-z A-Z); \
+	  $(PYTHON) scripts/correlate_hold.py --label "$$mode $$upper" \
+	    --flow $(REPORT_DIR)/final_$${mode}_hold_ends_$$corner.rpt --signoff $(SIGNOFF_TIMING)/$$mode/$$upper/sta.tsv \
+	    || failed=$$((failed + 1)); \
+	done; done; \
+	if [ $$failed -ne 0 ]; then echo "correlate_hold: FAIL in $$failed mode and corner pairs"; exit 1; fi
+
+correlate_hold_bad:
+	@! $(PYTHON) scripts/correlate_hold.py --label bad --flow tests/cases/correlate_bad/flow_hold_ends.rpt \
+	  --signoff tests/cases/correlate_bad/signoff_sta.tsv \
+	  || { echo "correlate_hold_bad: a 3.3 ps gap passed"; exit 1; }
+	@echo "correlate_hold_bad: PASS, the 3.3 ps gap on dfe_rst_n failed the comparison"
