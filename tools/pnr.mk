@@ -2,6 +2,7 @@
 
 PNR ?= laypnr
 PICTURE_TOOL ?= openroad
+SPEF_TOOL ?= openroad
 GDS_TOOL ?= klayout
 
 # Run flow/STAGE.tcl into $(PNR_DIR)/logs/STAGE.log; constraint lines that match nothing fail the stage
@@ -39,15 +40,42 @@ define gds_run
 		|| { grep -E "ERROR|Error" $(PNR_DIR)/logs/gds.log | head -20; tail -5 $(PNR_DIR)/logs/gds.log; rm -f $(2); exit 1; }
 endef
 
-# Write one corner's hand-off views from a routed database: $(1) corner, $(2) database, $(3) folder,
-# $(4) 1 to extract and write the SPEF, $(5) 1 to write the abstract
+# Write the timing model of one mode and corner from a routed database, in a session with only that corner's views:
+# $(1) mode, $(2) corner, $(3) database, $(4) SPEF, $(5) SDC, $(6) folder, $(7) 1 to write the abstract too
 define views_run
-	@mkdir -p $(3)/logs
-	@echo "views: $(1) from $(2)"
-	@PNR_DIR=$(3) VIEW_DB=$(2) VIEW_CORNER=$(1) VIEW_SPEF_WRITE=$(4) VIEW_LEF_WRITE=$(5) SDC=$(VIEWS_SDC) THREADS=$(THREADS) \
-		$(PNR) -threads $(THREADS) -no_splash -exit flow/views.tcl > $(3)/logs/views_$(1).log 2>&1 \
-		|| { grep -E "ERROR|Error" $(3)/logs/views_$(1).log | head -20; tail -5 $(3)/logs/views_$(1).log; exit 1; }
-	@! grep -E "^\[WARNING STA-[0-9]+\].*(not found|matches nothing|no match)" $(3)/logs/views_$(1).log \
-		|| { echo "views: $(1): a constraint names nothing"; exit 1; }
-	@grep "^views: " $(3)/logs/views_$(1).log
+	@mkdir -p $(6)/logs/$(1)_$(2)
+	@echo "views: $(1) mode at $(2) from $(3)"
+	@PNR_DIR=$(6)/logs/$(1)_$(2) VIEW_OUT=$(6) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_DB=$(3) VIEW_SPEF=$(4) SDC=$(5) \
+		VIEW_LEF_WRITE=$(7) THREADS=$(THREADS) \
+		$(PNR) -threads $(THREADS) -no_splash -exit flow/views.tcl > $(6)/logs/views_$(1)_$(2).log 2>&1 \
+		|| { grep -E "ERROR|Error" $(6)/logs/views_$(1)_$(2).log | head -20; tail -5 $(6)/logs/views_$(1)_$(2).log; exit 1; }
+	@! grep -E "^\[WARNING STA-[0-9]+\].*(not found|matches nothing|no match)" $(6)/logs/views_$(1)_$(2).log \
+		|| { echo "views: $(1) $(2): a constraint names nothing"; exit 1; }
+	@grep "^views: " $(6)/logs/views_$(1)_$(2).log
+endef
+
+# Time every port of the routed block at one corner into a table: $(1) mode, $(2) corner, $(3) database, $(4) SPEF,
+# $(5) SDC, $(6) table
+define ports_run
+	@mkdir -p $(dir $(6))logs/$(1)_$(2)
+	@echo "ports: $(1) mode at $(2) from $(3)"
+	@PNR_DIR=$(dir $(6))logs/$(1)_$(2) PORT_MODE=$(1) PORT_CORNER=$(2) PORT_DB=$(3) PORT_SPEF=$(4) SDC=$(5) PORT_TABLE=$(6) \
+		THREADS=$(THREADS) $(PNR) -threads $(THREADS) -no_splash -exit scripts/port_timing.tcl > $(dir $(6))logs/ports_$(1)_$(2).log 2>&1 \
+		|| { grep -E "ERROR|Error" $(dir $(6))logs/ports_$(1)_$(2).log | head -20; tail -5 $(dir $(6))logs/ports_$(1)_$(2).log; rm -f $(6); exit 1; }
+	@! grep -E "^\[WARNING STA-[0-9]+\].*(not found|matches nothing|no match)" $(dir $(6))logs/ports_$(1)_$(2).log \
+		|| { echo "ports: $(1) $(2): a constraint names nothing"; rm -f $(6); exit 1; }
+	@grep "^ports: " $(dir $(6))logs/ports_$(1)_$(2).log
+endef
+
+# Extract the routed DEF into one SPEF with OpenROAD's extractor, which sign-off uses too: $(1) DEF, $(2) SPEF
+# The router's own extraction reads 11% more net capacitance (47.9 against 43.0 pF on layout run 16), which put the
+# models' hold and clock-to-output arcs 4 to 18 ps off sign-off's timing.
+define spef_run
+	@mkdir -p $(dir $(2))logs
+	@echo "views: parasitics of $(1)"
+	@DEF=$(1) SPEF=$(2) THREADS=$(THREADS) $(SPEF_TOOL) -threads $(THREADS) -no_splash -exit flow/extract.tcl \
+		> $(dir $(2))logs/extract.log 2>&1 \
+		|| { grep -E "ERROR|Error" $(dir $(2))logs/extract.log | head -20; tail -5 $(dir $(2))logs/extract.log; rm -f $(2); exit 1; }
+	@grep -q "^extract: wrote" $(dir $(2))logs/extract.log || { tail -5 $(dir $(2))logs/extract.log; rm -f $(2); exit 1; }
+	@grep -E "RCX-0045|^extract: " $(dir $(2))logs/extract.log
 endef
