@@ -28,6 +28,11 @@ endef
 
 COMMON := flow/common.tcl flow/settings.tcl
 
+# A layout folder outside build/ is a finished run: make reads its results and never rebuilds or writes there.
+# Give PNR_READ_ONLY=1 for a saved copy of a run inside build/.
+PNR_READ_ONLY ?= $(if $(filter $(abspath build)/%,$(abspath $(PNR_DIR))),,1)
+
+ifeq ($(PNR_READ_ONLY),)
 # Stages
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan_swap: $(PNR_DIR)/1_scan_swap.odb
@@ -113,6 +118,7 @@ $(PNR_DIR)/picture.hash: $(PNR_DIR)/3_place.def FORCE
 	$(call stamp,$< flow/picture.tcl,$(PICTURE_RESOLUTION))
 $(PICTURE): $(PNR_DIR)/picture.hash
 	$(call picture_run,$(PNR_DIR)/3_place.def,$@)
+endif
 
 # Hand-off views of the routed block
 VIEWS_DIR ?= build/views
@@ -256,6 +262,7 @@ signoff_run:
 		[ $$status -eq 0 ] && echo "$$verdict" | grep -q '"PASS"'
 
 clean:
+	@if [ -n "$(PNR_READ_ONLY)" ]; then echo "clean: $(PNR_DIR) lies outside build/ and is left alone"; exit 1; fi
 	rm -rf $(PNR_DIR)
 
 FORCE:
