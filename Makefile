@@ -123,34 +123,53 @@ endif
 # Hand-off views of the routed block
 VIEWS_DIR ?= build/views
 VIEWS_DB ?= $(PNR_DIR)/final.odb
-VIEWS_SDC := $(VIEWS_DIR)/func_no_driver.sdc
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/,imc.lef imc_SS.lib imc_TT.lib imc_FF.lib imc.spef imc.v imc.gds func.sdc shift.sdc)
-VIEW_FLOW := $(COMMON) flow/views.tcl
+VIEW_MODES := func shift
+VIEW_CORNERS := SS TT FF
+VIEW_PAIRS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEW_LIBS := $(foreach pair,$(VIEW_PAIRS),$(VIEWS_DIR)/imc_$(pair).lib)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,imc.lef imc.spef imc.v imc.gds imc.odb imc_outline.json func.sdc shift.sdc) $(VIEW_LIBS)
+VIEW_FLOW := $(COMMON) flow/one_corner.tcl flow/views.tcl
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+VIEW_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_32x46,$(PLATFORM_LEF)/$(macro).lef)
+CHECK_VIEWS = $(PYTHON) scripts/check_views.py --def $(PNR_DIR)/final.def --gds $(PNR_DIR)/final.gds --netlist $(PNR_DIR)/final.v \
+	--platform $(FLOW_HOME)/platforms/asap7
 
 views: $(VIEW_FILES)
-	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --def $(PNR_DIR)/final.def --gds $(PNR_DIR)/final.gds \
-		--netlist $(PNR_DIR)/final.v
+	$(CHECK_VIEWS) --views $(VIEWS_DIR)
 
 # The timing models leave out the input driver: write_timing_model would count its delay into every arc
-$(VIEWS_SDC): constraints/func.sdc
+$(VIEWS_DIR)/%_no_driver.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 	@! grep -n 'set_driving_cell' $@ || { echo "views: $@ still sets a driving cell"; rm -f $@; exit 1; }
 
-# Extract and write the slow model and the abstract in the first session, then one session for each other corner
-$(VIEWS_DIR)/imc_SS.lib $(VIEWS_DIR)/imc.spef $(VIEWS_DIR)/imc_abstract.lef &: $(VIEWS_DB) $(VIEWS_SDC) $(VIEW_FLOW)
-	$(call views_run,SS,$(VIEWS_DB),$(VIEWS_DIR),1,1)
+# One SPEF from sign-off's extractor serves every corner's models
+$(VIEWS_DIR)/imc.spef: $(PNR_DIR)/final.def flow/extract.tcl flow/settings.tcl
+	$(call spef_run,$<,$@)
 
-$(VIEWS_DIR)/imc_TT.lib: $(VIEWS_DB) $(VIEWS_DIR)/imc.spef $(VIEWS_SDC) $(VIEW_FLOW)
-	$(call views_run,TT,$(VIEWS_DB),$(VIEWS_DIR),0,0)
+# One session for each mode and corner; the functional one at SS writes the abstract too.
+# The path-delay budgets then go into the model's setup arcs.
+define view_rules
+$(VIEWS_DIR)/imc_$(1)_$(2).raw.lib $(VIEWS_DIR)/imc_$(1)_$(2).budgets $(if $(3),$(VIEWS_DIR)/imc_abstract.lef) &: \
+		$(VIEWS_DB) $(VIEWS_DIR)/imc.spef $(VIEWS_DIR)/$(1)_no_driver.sdc $(VIEW_FLOW)
+	$$(call views_run,$(1),$(2),$(VIEWS_DB),$(VIEWS_DIR)/imc.spef,$(VIEWS_DIR)/$(1)_no_driver.sdc,$(VIEWS_DIR),$(if $(3),1,0))
 
-$(VIEWS_DIR)/imc_FF.lib: $(VIEWS_DB) $(VIEWS_DIR)/imc.spef $(VIEWS_SDC) $(VIEW_FLOW)
-	$(call views_run,FF,$(VIEWS_DB),$(VIEWS_DIR),0,0)
+$(VIEWS_DIR)/imc_$(1)_$(2).lib: $(VIEWS_DIR)/imc_$(1)_$(2).raw.lib $(VIEWS_DIR)/imc_$(1)_$(2).budgets scripts/budget_arcs.py scripts/liberty.py
+	$(PYTHON) scripts/budget_arcs.py --budgets $(VIEWS_DIR)/imc_$(1)_$(2).budgets $$< $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	$(eval $(call view_rules,$(mode),$(corner),$(filter func_SS,$(mode)_$(corner))))))
 
 $(VIEWS_DIR)/imc.lef: $(VIEWS_DIR)/imc_abstract.lef $(PNR_DIR)/final.def scripts/open_notch.py
 	$(PYTHON) scripts/open_notch.py --def $(PNR_DIR)/final.def $< $@
 
-# Copy the netlist, GDS and constraints
+# The L shape, which the abstract cannot carry
+$(VIEWS_DIR)/imc_outline.json: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds scripts/outline_view.py
+	$(PYTHON) scripts/outline_view.py --def $(PNR_DIR)/final.def --gds $(PNR_DIR)/final.gds \
+		--layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(addprefix --lef ,$(VIEW_LEFS)) --output $@
+
+# Copy the netlist, GDS, routed database and constraints
 define view_copy
 	@mkdir -p $(@D)
 	cp $< $@
@@ -161,7 +180,11 @@ $(VIEWS_DIR)/imc.v: $(PNR_DIR)/final.v
 	$(view_copy)
 $(VIEWS_DIR)/imc.gds: $(PNR_DIR)/final.gds
 	$(view_copy)
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+$(VIEWS_DIR)/imc.odb: $(VIEWS_DB)
+	$(view_copy)
+$(VIEWS_DIR)/func.sdc: constraints/func.sdc
+	$(view_copy)
+$(VIEWS_DIR)/shift.sdc: constraints/shift.sdc
 	$(view_copy)
 
 # Floorplan and scan checks on the placed design, and a case that must fail

@@ -1,59 +1,56 @@
-# Hand-off views of one corner
+# Hand-off timing model of one mode and corner
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/one_corner.tcl
 
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
-set database $::env(VIEW_DB)
-set views_dir $build_dir
-set spef $views_dir/imc.spef
+set views_dir $::env(VIEW_OUT)
 
-# Read the technology, the cells of this corner only, and the macros' typical view
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt $vt_tags {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram_32x46} {
-  read_lef $platform_dir/lef/$macro.lef
-}
-foreach vt $vt_tags {
-  set name [string map {SL SLVT L LVT R RVT} $vt]
-  foreach group {AO INVBUF OA SIMPLE} {
-    set lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${name}_${corner}_nldm_*.lib.gz]
-    read_liberty [lindex [lsort $lib] 0]
-  }
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${name}_${corner}_nldm_220123.lib
-}
-foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram_32x46} {
-  read_liberty $platform_dir/lib/NLDM/$macro.lib
-}
-
-read_db $database
-set_wire_values
-
-# Extract the routed wires once, in the first session; the other corners read the same SPEF
-# ASAP7 has one set of extraction rules, so the wires are the same at every corner.
-if {$::env(VIEW_SPEF_WRITE)} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rc_rules
-  write_spef $spef
-  puts "views: wrote $spef"
-}
-read_spef $spef
-
-# Read the constraints with the tree built, so that the port budgets follow the registers' mean arrival
-# Time the design once first: the fast RVT library's XOR and XNOR arcs draw warnings then, which are no fault of the SDC.
-with_output_to_variable ignored {report_worst_slack -max}
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-set_propagated_clock [all_clocks]
-
+# Load the block with the SPEF that every corner shares
+load_one_corner $corner $::env(VIEW_DB) $::env(VIEW_SPEF) $::env(SDC)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Write the timing model
-set lib_file $views_dir/imc_${corner}.lib
-write_timing_model -library_name imc_${corner} -cell_name imc $lib_file
+set lib_file $views_dir/imc_${mode}_${corner}.raw.lib
+write_timing_model -library_name imc_${mode}_${corner} -cell_name imc $lib_file
 puts "views: wrote $lib_file"
+
+# Measure the budget of each input whose paths are path delays, at the data slews of the model's tables
+# The model writer subtracts the capture clock's latency from every setup arc, also where set_max_delay
+# -ignore_clock_latency leaves it out (the resets and scan_en in functional mode), which made those arcs
+# about 215 ps too loose. The make rule writes these budgets into the model's arcs.
+# The clock's slew does not enter such a budget, since no clock latency counts.
+set budget_file $views_dir/imc_${mode}_${corner}.budgets
+set budget_slews {0 5 10 20 40 80 160 320}
+set budgets {}
+set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
+foreach port [get_ports * -filter "direction == input"] {
+  if {[get_full_name $port] in $clock_ports} continue
+  foreach clock [all_clocks] {
+    set end [lindex [find_timing_paths -from $port -to $clock -path_delay max -group_path_count 1 -endpoint_path_count 1] 0]
+    if {$end eq "" || [$end is_unconstrained] || ![$end is_path_delay]} continue
+    foreach slew $budget_slews {
+      set_input_transition $slew $port
+      foreach transition {rise fall} {
+        set end [lindex [find_timing_paths -${transition}_from $port -to $clock -path_delay max \
+          -group_path_count 1 -endpoint_path_count 1] 0]
+        set start [expr {[get_property [lindex [$end points] 0] arrival] * 1e-12}]
+        set budget [expr {[$end data_arrival_time] - $start + [$end margin] - [$end target_clk_delay]}]
+        lappend budgets [join [list [get_full_name $port] [get_name $clock] $transition $slew [format %.3f [expr {$budget * 1e12}]]] "\t"]
+      }
+    }
+    set_input_transition 0 $port
+  }
+}
+set handle [open $budget_file w]
+puts $handle [join {port clock transition slew budget} "\t"]
+if {[llength $budgets]} {
+  puts $handle [join $budgets "\n"]
+}
+close $handle
+puts "views: wrote [llength $budgets] path-delay budgets to $budget_file"
 
 # Write the abstract
 # It blocks the notch on every layer, as it does any area of the bounding box outside the die; the make rule opens it.

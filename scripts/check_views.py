@@ -3,13 +3,22 @@
 
 import argparse
 import filecmp
+import json
+import math
 import os
 import re
 import statistics
 import sys
 
+import liberty
+
 CORNERS = ("SS", "TT", "FF")
+MODES = ("func", "shift")
 SDCS = ("func.sdc", "shift.sdc")
+ALL_CLOCKS = ("core_clk", "dfe_clk", "ring_clk", "scan_clk")
+MODE_CLOCKS = {"func": ["core_clk", "dfe_clk", "ring_clk"], "shift": ["scan_clk"]}
+# Ports that a mode holds by case analysis, which take no arc
+MODE_CONSTANTS = {"func": ["scan_mode"], "shift": ["scan_mode", "scan_en"]}
 
 
 class Check:
@@ -98,19 +107,191 @@ def inside(rect, box):
     return rect[1] < box[2] and rect[3] > box[0] and rect[2] < box[3] and rect[4] > box[1]
 
 
-def read_liberty(path):
+def read_netlist_ports(path):
+    """Port bits of module imc in the netlist, with their direction"""
     text = open(path).read()
-    cells = re.findall(r"^\s*cell\s*\(\s*\"?([^\")]+)\"?\s*\)", text, re.M)
-    pins = re.findall(r"^\s*pin\s*\(\s*\"?([^\")]+)\"?\s*\)", text, re.M)
-    kinds = re.findall(r"timing_type\s*:\s*\"?(\w+)", text)
-    # Clock-to-output: the table values of every rising_edge arc's cell_rise and cell_fall
+    module = re.search(r"^module imc\b.*?^endmodule", text, re.M | re.S)
+    if module is None:
+        return None
+    ports = {}
+    for direction, width, names in re.findall(r"^\s*(input|output|inout)\s+(\[\d+:\d+\])?\s*([^;]+);", module.group(0), re.M):
+        for name in (word.strip() for word in names.split(",")):
+            if width:
+                high, low = (int(value) for value in width.strip("[]").split(":"))
+                for bit in range(min(high, low), max(high, low) + 1):
+                    ports[f"{name}[{bit}]"] = direction
+            else:
+                ports[name] = direction
+    return ports
+
+
+def read_spef(path):
+    """Design name, ports and count of nets of a SPEF"""
+    design, program, ports, nets = None, None, set(), 0
+    names = {}
+    section = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*DESIGN "):
+                design = line.split()[1].strip('"')
+            elif line.startswith("*PROGRAM "):
+                program = line.split(None, 1)[1].strip().strip('"')
+            elif line.startswith("*NAME_MAP"):
+                section = "names"
+            elif line.startswith("*PORTS"):
+                section = "ports"
+            elif line.startswith("*D_NET "):
+                section = None
+                nets += 1
+            elif section == "names" and line.startswith("*") and " " in line:
+                key, name = line.split(None, 1)
+                names[key] = name.strip().replace("\\", "")
+            elif section == "ports" and line.strip():
+                ports.add(names.get(line.split()[0], line.split()[0]))
+    return design, program, ports, nets
+
+
+def corner_conditions(platform, corner):
+    """Nominal process, voltage and temperature of one corner's sequential cells"""
+    path = os.path.join(platform, "lib", "NLDM", f"asap7sc7p5t_SEQ_RVT_{corner}_nldm_220123.lib")
+    text = open(path).read()
+    return {name: float(re.search(rf"\b{name}\s*:\s*([-0-9.]+)", text).group(1))
+            for name in ("nom_process", "nom_voltage", "nom_temperature")}
+
+
+def table_values(group, templates, **conditions):
+    return [liberty.Table(table, templates).lookup(**conditions) for table in group.groups
+            if table.kind in ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint")]
+
+
+def all_values(group):
+    return [value for table in group.groups if "values" in table.complex for value in liberty.numbers(table.complex["values"][0])]
+
+
+def check_model(check, path, mode, corner, ports, conditions):
+    """One timing model: its corner, its pins and the sanity of its arcs; returns the clock-to-output median"""
+    name = f"imc_{mode}_{corner}"
+    try:
+        library = liberty.read(path)
+    except (ValueError, OSError) as error:
+        check.expect("lib", False, f"{name}: does not parse: {error}")
+        return None
+    cells = library.find("cell")
+    check.expect("lib", library.name() == name and [cell.name() for cell in cells] == ["imc"],
+                 f"{name}: library {library.name()}, cells {[cell.name() for cell in cells]}")
+    if len(cells) != 1:
+        return None
+
+    # One corner's conditions
+    operating = library.find("operating_conditions")
+    nominal = {key: float(library.attributes.get(key, "nan")) for key in conditions}
+    supplies = {values[0]: float(values[1]) for values in library.complex.get("voltage_map", [])}
+    check.expect("corner", all(abs(nominal[key] - conditions[key]) < 1e-6 for key in conditions) and len(operating) <= 1
+                 and abs(supplies.get("VDD", -1) - conditions["nom_voltage"]) < 1e-6,
+                 f"{name}: {nominal}, VDD {supplies.get('VDD')} V, {len(operating)} operating conditions, "
+                 f"{corner} cells have {conditions}")
+
+    # Pins against the netlist
+    pins = liberty.pins(cells[0])
+    check.expect("ports", set(pins) == set(ports), f"{name}: {len(pins)} pins against {len(ports)} netlist ports, "
+                 f"missing {sorted(set(ports) - set(pins))[:3]}, extra {sorted(set(pins) - set(ports))[:3]}")
+
+    # Arcs by kind and clock
+    templates = liberty.templates(library)
+    clocks = MODE_CLOCKS[mode]
+    kinds = {}
+    related = set()
+    for pin_name, pin in pins.items():
+        for group in pin.find("timing"):
+            kind = group.attributes.get("timing_type", "combinational")
+            kinds.setdefault(kind, set()).add(pin_name)
+            if "related_pin" in group.attributes:
+                related.add(group.attributes["related_pin"])
+    check.expect("arcs", related == set(clocks), f"{name}: arcs relate to {sorted(related)}, the mode's clocks are {clocks}")
+    outputs = {port for port, direction in ports.items() if direction == "output"}
+    check.expect("arcs", kinds.get("rising_edge", set()) == outputs,
+                 f"{name}: {len(kinds.get('rising_edge', set()))} of {len(outputs)} outputs have a clock-to-output arc")
+    inputs = {port for port, direction in ports.items() if direction == "input"} - set(clocks)
+    checked = kinds.get("setup_rising", set())
+    unchecked = sorted(inputs - checked - set(MODE_CONSTANTS[mode]) - set(ALL_CLOCKS))
+    check.expect("arcs", not unchecked and not checked & set(ALL_CLOCKS),
+                 f"{name}: {len(checked)} inputs with a setup arc, untimed {unchecked[:4]}")
+    for clock in clocks:
+        tree = {kind for kind, owners in kinds.items() if clock in owners}
+        check.expect("arcs", {"min_clock_tree_path", "max_clock_tree_path", "min_pulse_width"} <= tree,
+                     f"{name}: {clock} has {sorted(tree)}")
+
+    # Values: finite, late no earlier than early, and a path-delay budget the same at every clock slew
+    bad = []
     delays = []
-    for chunk in re.split(r"\btiming\s*\(\s*\)\s*\{", text)[1:]:
-        body = re.split(r"\b(?:pin|bus|cell)\s*\(", chunk)[0]
-        if re.search(r"timing_type\s*:\s*\"?rising_edge", body):
-            for table in re.finditer(r"cell_(?:rise|fall)\s*\([^)]*\)\s*\{.*?values\s*\(([^;]*)\)\s*;", body, re.S):
-                delays += [float(value) for value in re.findall(r"-?\d+\.?\d*(?:e-?\d+)?", table.group(1))]
-    return cells, pins, kinds, delays
+    for pin_name, pin in pins.items():
+        groups = pin.find("timing")
+        for group in groups:
+            values = all_values(group)
+            if not values or any(not math.isfinite(value) or abs(value) > 1e5 for value in values):
+                bad.append(f"{pin_name} {group.attributes.get('timing_type')}: values {values[:2]}")
+        edges = [group for group in groups if group.attributes.get("timing_type") == "rising_edge"]
+        if edges:
+            low = [min(table_values(group, templates, input_net_transition=0.0, total_output_net_capacitance=4.0))
+                   for group in edges]
+            high = [max(table_values(group, templates, input_net_transition=0.0, total_output_net_capacitance=4.0))
+                    for group in edges]
+            delays.append(max(high))
+            if min(low) <= 0 or max(high) < min(low):
+                bad.append(f"{pin_name}: clock to output {min(low):.1f} to {max(high):.1f}")
+        tree = {group.attributes.get("timing_type"): max(table_values(group, templates, input_net_transition=0.0))
+                for group in groups if group.attributes.get("timing_type", "").endswith("clock_tree_path")}
+        if len(tree) == 2 and not 0 < tree["min_clock_tree_path"] <= tree["max_clock_tree_path"]:
+            bad.append(f"{pin_name}: clock tree {tree}")
+        kinds_here = {group.attributes.get("timing_type") for group in groups}
+        if "setup_rising" in kinds_here and "hold_rising" not in kinds_here:
+            for group in groups:
+                for table in group.groups:
+                    rows = [liberty.numbers([row]) for row in table.complex.get("values", [[]])[0]]
+                    if any(row != rows[0] for row in rows):
+                        bad.append(f"{pin_name}: path-delay setup arc varies with the clock's slew")
+                        break
+    check.expect("arcs", not bad, f"{name}: {len(bad)} arcs out of bounds {bad[:3]}")
+    if not delays:
+        return None
+    median = statistics.median(delays)
+    print(f"  {name}: {sum(len(pin.find('timing')) for pin in pins.values())} arcs, "
+          f"clock to output median {median:.1f} ps at 4 fF")
+    return median
+
+
+def check_outline(check, path, die, notch, def_file):
+    """The L-shape view against the DEF"""
+    import outline_view
+    try:
+        view = json.load(open(path))
+    except (ValueError, OSError) as error:
+        check.expect("outline", False, f"{path} does not parse: {error}")
+        return
+    width = max(x for x, y in die)
+    height = max(y for x, y in die)
+    close = lambda first, second: len(first) == len(second) and all(abs(a - b) < 1e-4 for a, b in zip(first, second))
+    flat = lambda points: [value for point in points for value in point]
+    check.expect("outline", close(flat(view.get("outline", [])), flat(die)), f"outline {view.get('outline')} against the DEF")
+    check.expect("outline", close(view.get("bounding_box", []), [0.0, 0.0, width, height]),
+                 f"bounding box {view.get('bounding_box')}")
+    corners = view.get("notch", {}).get("corners", [])
+    expected = [[notch[0], notch[1]], [notch[2], notch[1]], [notch[2], notch[3]], [notch[0], notch[3]]]
+    check.expect("outline", close(flat(corners), flat(expected)) and close(view["notch"].get("inner_corner", []), expected[0]),
+                 f"notch corners {corners} against {expected} from the DEF")
+    _, placement = outline_view.blockages(open(def_file).read(), 1000)
+    halo = view.get("halo", {})
+    blockage = halo.get("placement_blockage") or []
+    check.expect("outline", any(close(blockage, list(box)) for box in placement) and len(blockage) == 4
+                 and close([halo.get("west", -1), halo.get("south", -1)], [notch[0] - blockage[0], notch[1] - blockage[1]]),
+                 f"halo {halo.get('west')} um west and {halo.get('south')} um south, placement blockage {blockage}")
+    layers = view.get("layers", {})
+    wrong = [name for name, layer in layers.items() if layer.get("free") != (layer.get("shapes_in_notch") == 0)]
+    check.expect("outline", set(layers) == set(outline_view.LAYERS) and not wrong,
+                 f"{len(layers)} layers, free flags that contradict the shape counts {wrong}")
+    busy = [name for name, layer in layers.items() if not layer.get("free")]
+    print(f"  notch {corners[0] if corners else None} to {corners[2] if len(corners) > 2 else None}, "
+          f"halo {halo.get('west')} / {halo.get('south')} um, layers over the notch in use {busy or 'none'}")
 
 
 def main():
@@ -119,27 +300,32 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--platform", required=True)
     parser.add_argument("--constraints", default="constraints")
+    parser.add_argument("--expect-fail", default="", help="comma-separated checks that must fail, and no others")
     args = parser.parse_args()
     check = Check()
     print(f"check_views: {args.views} against {args.def_file}")
 
     # files
     print("Files")
-    names = ["imc.lef", "imc.spef", "imc.v", "imc.gds"] + [f"imc_{corner}.lib" for corner in CORNERS] + list(SDCS)
+    libs = [f"imc_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
+    names = ["imc.lef", "imc.spef", "imc.v", "imc.gds", "imc.odb", "imc_outline.json"] + libs + list(SDCS)
     for name in names:
         path = os.path.join(args.views, name)
         size = os.path.getsize(path) if os.path.isfile(path) else 0
         check.expect("files", size > 0, f"{name} {size} bytes")
     if check.failures:
-        print(f"check_views: FAIL ({sorted(set(check.failures))})")
-        return 1
+        return verdict(check, args.expect_fail)
     for name, source in (("imc.v", args.netlist), ("imc.gds", args.gds)):
         check.expect("files", filecmp.cmp(os.path.join(args.views, name), source, shallow=False),
                      f"{name} is a copy of {source}")
     for name in SDCS:
         check.expect("files", filecmp.cmp(os.path.join(args.views, name), os.path.join(args.constraints, name),
                                           shallow=False), f"{name} is a copy of {args.constraints}/{name}")
+    ports = read_netlist_ports(os.path.join(args.views, "imc.v"))
+    check.expect("ports", bool(ports), f"netlist: {len(ports or {})} port bits of module imc")
+    ports = ports or {}
 
     # abstract
     print("Abstract")
@@ -155,9 +341,9 @@ def main():
     signal = {name: pin for name, pin in lef["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
     supply = sorted(name for name in lef["pins"] if name not in signal)
     print(f"  {len(signal)} signal pins, supply pins {supply}, {len(lef['obs'])} obstruction shapes")
-    check.expect("lef", set(signal) == set(def_pins),
-                 f"{len(signal)} signal pins against {len(def_pins)} in the DEF, "
-                 f"missing {sorted(set(def_pins) - set(signal))[:4]}, extra {sorted(set(signal) - set(def_pins))[:4]}")
+    check.expect("ports", set(signal) == set(def_pins) == set(ports),
+                 f"{len(signal)} LEF signal pins, {len(def_pins)} DEF pins, {len(ports)} netlist ports, "
+                 f"missing {sorted(set(ports) - set(signal))[:4]}, extra {sorted(set(signal) - set(ports))[:4]}")
     moved = sorted(name for name, pin in signal.items() if name in def_pins and pin["layers"] != def_pins[name])
     check.expect("lef", not moved, f"{len(moved)} pins on another layer than in the DEF {moved[:4]}")
     layers = {}
@@ -172,41 +358,55 @@ def main():
         reaching = sorted(name for name, pin in lef["pins"].items() if any(inside(rect, notch) for rect in pin["rects"]))
         check.expect("lef", not reaching, f"{len(reaching)} pins reach into the notch {reaching[:4]}")
 
+    # L shape
+    print("Outline")
+    if notch:
+        check_outline(check, os.path.join(args.views, "imc_outline.json"), die, notch, args.def_file)
+
     # timing models
     print("Timing models")
-    clock_to_output = {}
-    for corner in CORNERS:
-        cells, pins, kinds, delays = read_liberty(os.path.join(args.views, f"imc_{corner}.lib"))
-        arcs = {kind: kinds.count(kind) for kind in sorted(set(kinds))}
-        check.expect("lib", cells == ["imc"], f"{corner}: cells {cells}")
-        check.expect("lib", set(pins) == set(def_pins), f"{corner}: {len(pins)} pins against {len(def_pins)} in the DEF")
-        check.expect("lib", arcs.get("setup_rising", 0) > 0 and arcs.get("hold_rising", 0) > 0
-                     and arcs.get("rising_edge", 0) > 0, f"{corner}: {len(kinds)} arcs {arcs}")
-        check.expect("lib", bool(delays), f"{corner}: {len(delays)} clock-to-output table values")
-        if delays:
-            clock_to_output[corner] = statistics.median(delays)
-            print(f"  {corner}: clock-to-output median {clock_to_output[corner]:.1f}, "
-                  f"range {min(delays):.1f} to {max(delays):.1f}")
-    # One corner loaded a session: the fast model must not carry the slow clock-to-output
-    if len(clock_to_output) == len(CORNERS):
-        order = [clock_to_output[corner] for corner in CORNERS]
-        check.expect("lib", order[0] > order[1] > order[2], "clock-to-output falls from SS to TT to FF")
+    for mode in MODES:
+        medians = {}
+        for corner in CORNERS:
+            conditions = corner_conditions(args.platform, corner)
+            median = check_model(check, os.path.join(args.views, f"imc_{mode}_{corner}.lib"), mode, corner, ports,
+                                 conditions)
+            if median is not None:
+                medians[corner] = median
+        # One corner loaded a session: the fast model must not carry the slow clock-to-output
+        if len(medians) == len(CORNERS):
+            order = [medians[corner] for corner in CORNERS]
+            check.expect("corner", order[0] > order[1] > order[2],
+                         f"{mode}: clock to output falls from SS to TT to FF ({', '.join(f'{value:.1f}' for value in order)})")
 
     # parasitics
     print("Parasitics")
-    design = None
-    nets = 0
-    with open(os.path.join(args.views, "imc.spef")) as handle:
-        for line in handle:
-            if line.startswith("*DESIGN "):
-                design = line.split()[1].strip('"')
-            elif line.startswith("*D_NET "):
-                nets += 1
-    check.expect("spef", design == "imc", f"design {design}")
+    design, program, spef_ports, nets = read_spef(os.path.join(args.views, "imc.spef"))
+    check.expect("spef", design == "imc" and program == "OpenROAD", f"design {design}, written by {program}")
     check.expect("spef", nets > 0, f"{nets} nets")
+    check.expect("ports", spef_ports == set(ports), f"SPEF: {len(spef_ports)} ports against {len(ports)}")
 
-    if check.failures:
-        print(f"check_views: FAIL ({len(check.failures)} checks: {sorted(set(check.failures))})")
+    # routed database
+    print("Database")
+    with open(os.path.join(args.views, "imc.odb"), "rb") as handle:
+        head = handle.read(64)
+    check.expect("files", len(head) == 64, f"imc.odb starts with {len(head)} bytes")
+
+    return verdict(check, args.expect_fail)
+
+
+def verdict(check, expect_fail):
+    failed = sorted(set(check.failures))
+    if expect_fail:
+        wanted = sorted(set(expect_fail.split(",")))
+        print(f"check_views: failures {failed}, expected {wanted}")
+        if failed != wanted:
+            print("check_views: FAIL, the bad case failed for another reason than the intended one")
+            return 1
+        print("check_views: PASS, the bad case was caught for the intended reason")
+        return 0
+    if failed:
+        print(f"check_views: FAIL ({len(check.failures)} checks: {failed})")
         return 1
     print("check_views: PASS")
     return 0
