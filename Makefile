@@ -128,14 +128,19 @@ VIEW_CORNERS := SS TT FF
 VIEW_PAIRS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 VIEW_LIBS := $(foreach pair,$(VIEW_PAIRS),$(VIEWS_DIR)/imc_$(pair).lib)
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/,imc.lef imc.spef imc.v imc.gds imc.odb imc_outline.json func.sdc shift.sdc) $(VIEW_LIBS)
+VIEW_COMPARISONS := $(foreach pair,$(VIEW_PAIRS),$(VIEWS_DIR)/ports/compare_$(pair).tsv)
 VIEW_FLOW := $(COMMON) flow/one_corner.tcl flow/views.tcl
+PORT_FLOW := $(COMMON) flow/one_corner.tcl scripts/port_timing.tcl
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 VIEW_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_32x46,$(PLATFORM_LEF)/$(macro).lef)
 CHECK_VIEWS = $(PYTHON) scripts/check_views.py --def $(PNR_DIR)/final.def --gds $(PNR_DIR)/final.gds --netlist $(PNR_DIR)/final.v \
 	--platform $(FLOW_HOME)/platforms/asap7
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(VIEW_COMPARISONS)
+	$(PYTHON) scripts/compare_ports.py --summary $(VIEW_COMPARISONS) > $(VIEWS_DIR)/ports/summary.txt
+	@cat $(VIEWS_DIR)/ports/summary.txt
+	$(PYTHON) scripts/port_budgets.py --ports $(VIEWS_DIR)/ports --out $(VIEWS_DIR)/ports/budgets.rst
 	$(CHECK_VIEWS) --views $(VIEWS_DIR)
 
 # The timing models leave out the input driver: write_timing_model would count its delay into every arc
@@ -144,7 +149,7 @@ $(VIEWS_DIR)/%_no_driver.sdc: constraints/%.sdc
 	grep -v '^set_driving_cell' $< > $@
 	@! grep -n 'set_driving_cell' $@ || { echo "views: $@ still sets a driving cell"; rm -f $@; exit 1; }
 
-# One SPEF from sign-off's extractor serves every corner's models
+# One SPEF from sign-off's extractor serves every corner's models and port tables
 $(VIEWS_DIR)/imc.spef: $(PNR_DIR)/final.def flow/extract.tcl flow/settings.tcl
 	$(call spef_run,$<,$@)
 
@@ -157,6 +162,15 @@ $(VIEWS_DIR)/imc_$(1)_$(2).raw.lib $(VIEWS_DIR)/imc_$(1)_$(2).budgets $(if $(3),
 
 $(VIEWS_DIR)/imc_$(1)_$(2).lib: $(VIEWS_DIR)/imc_$(1)_$(2).raw.lib $(VIEWS_DIR)/imc_$(1)_$(2).budgets scripts/budget_arcs.py scripts/liberty.py
 	$(PYTHON) scripts/budget_arcs.py --budgets $(VIEWS_DIR)/imc_$(1)_$(2).budgets $$< $$@
+
+$(VIEWS_DIR)/ports/block_$(1)_$(2).tsv: $(VIEWS_DB) $(VIEWS_DIR)/imc.spef $(VIEWS_DIR)/$(1)_no_driver.sdc $(PORT_FLOW)
+	$$(call ports_run,$(1),$(2),$(VIEWS_DB),$(VIEWS_DIR)/imc.spef,$(VIEWS_DIR)/$(1)_no_driver.sdc,$$@)
+
+# A model more than 3 ps off the block's own timing fails the views
+$(VIEWS_DIR)/ports/compare_$(1)_$(2).tsv: $(VIEWS_DIR)/imc_$(1)_$(2).lib $(VIEWS_DIR)/ports/block_$(1)_$(2).tsv \
+		scripts/compare_ports.py scripts/liberty.py
+	$(PYTHON) scripts/compare_ports.py --model $$< --block $(VIEWS_DIR)/ports/block_$(1)_$(2).tsv \
+		--sdc $(VIEWS_DIR)/$(1)_no_driver.sdc --limit 3 --out $$@ || { rm -f $$@; exit 1; }
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
 	$(eval $(call view_rules,$(mode),$(corner),$(filter func_SS,$(mode)_$(corner))))))
