@@ -16,7 +16,7 @@ PICTURE_RESOLUTION ?= 0.25
 include $(wildcard tools/*.mk)
 include $(wildcard scripts/*.mk)
 
-.PHONY: floorplan scan_swap pdn place timing cts route eco finish gds final_picture picture views check_floorplan check_floorplan_test \
+.PHONY: floorplan scan_swap pdn place timing cts route eco finish gds final_picture picture views check_views_bad compare_ports_bad check_floorplan check_floorplan_test \
 	check_floorplan_final flow_fail_test signoff signoff_run ci ci_layout clean FORCE
 
 # Write the hash of the named files and values, touching the stamp only when it changes
@@ -200,6 +200,32 @@ $(VIEWS_DIR)/func.sdc: constraints/func.sdc
 	$(view_copy)
 $(VIEWS_DIR)/shift.sdc: constraints/shift.sdc
 	$(view_copy)
+
+# An outline view whose notch starts at the halo's corner, not the die's, must fail the view check on the outline alone.
+# The other views are the good ones.
+VIEWS_BAD_DIR := build/views-bad
+check_views_bad: $(VIEW_FILES)
+	@rm -rf $(VIEWS_BAD_DIR)
+	@mkdir -p $(VIEWS_BAD_DIR)
+	@for file in $(filter-out imc_outline.json,$(notdir $(VIEW_FILES))); do ln -s $(abspath $(VIEWS_DIR))/$$file $(VIEWS_BAD_DIR)/$$file; done
+	@cp tests/cases/views_bad/imc_outline.json $(VIEWS_BAD_DIR)/
+	$(CHECK_VIEWS) --views $(VIEWS_BAD_DIR) --expect-fail outline > $(VIEWS_BAD_DIR)/check.log 2>&1; \
+		status=$$?; grep -E "FAIL|^check_views" $(VIEWS_BAD_DIR)/check.log; exit $$status
+	@grep -q "FAIL  outline: notch corners" $(VIEWS_BAD_DIR)/check.log \
+		|| { echo "check_views_bad: the notch corners were not the failure"; exit 1; }
+	@echo "check_views_bad: PASS, the check failed on the moved notch and on nothing else"
+
+# The functional SS model as written, before its budget arcs, must fail the comparison on its six path-delay arcs alone
+compare_ports_bad: $(VIEWS_DIR)/imc_func_SS.raw.lib $(VIEWS_DIR)/ports/block_func_SS.tsv $(VIEWS_DIR)/func_no_driver.sdc
+	@mkdir -p $(VIEWS_BAD_DIR)
+	@! $(PYTHON) scripts/compare_ports.py --model $< --block $(VIEWS_DIR)/ports/block_func_SS.tsv \
+		--sdc $(VIEWS_DIR)/func_no_driver.sdc --limit 3 --out $(VIEWS_BAD_DIR)/compare_raw.tsv > $(VIEWS_BAD_DIR)/compare_raw.log 2>&1 \
+		|| { cat $(VIEWS_BAD_DIR)/compare_raw.log; echo "compare_ports_bad: the model without budgets passed"; exit 1; }
+	@grep -E "FAIL" $(VIEWS_BAD_DIR)/compare_raw.log
+	@test "$$(grep -c '^  FAIL .* setup (.*): model' $(VIEWS_BAD_DIR)/compare_raw.log)" = 6 \
+		&& grep -q "^compare_ports: FAIL (6 of" $(VIEWS_BAD_DIR)/compare_raw.log \
+		|| { echo "compare_ports_bad: the comparison failed on other figures than the six path-delay arcs"; exit 1; }
+	@echo "compare_ports_bad: PASS, the comparison failed on the six path-delay arcs and on nothing else"
 
 # Floorplan and scan checks on the placed design, and a case that must fail
 check_floorplan: $(PNR_DIR)/3_place.def
