@@ -127,7 +127,8 @@ VIEW_MODES := func shift
 VIEW_CORNERS := SS TT FF
 VIEW_PAIRS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 VIEW_LIBS := $(foreach pair,$(VIEW_PAIRS),$(VIEWS_DIR)/imc_$(pair).lib)
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/,imc.lef imc.spef imc.v imc.gds imc.odb imc_outline.json func.sdc shift.sdc) $(VIEW_LIBS)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,imc.lef imc.spef imc.v imc.gds imc.odb imc.def imc_outline.json func.sdc shift.sdc) \
+	$(VIEW_LIBS)
 VIEW_COMPARISONS := $(foreach pair,$(VIEW_PAIRS),$(VIEWS_DIR)/ports/compare_$(pair).tsv)
 VIEW_FLOW := $(COMMON) flow/one_corner.tcl flow/views.tcl
 PORT_FLOW := $(COMMON) flow/one_corner.tcl scripts/port_timing.tcl
@@ -135,7 +136,7 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 VIEW_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_32x46,$(PLATFORM_LEF)/$(macro).lef)
 CHECK_VIEWS = $(PYTHON) scripts/check_views.py --def $(PNR_DIR)/final.def --gds $(PNR_DIR)/final.gds --netlist $(PNR_DIR)/final.v \
-	--platform $(FLOW_HOME)/platforms/asap7
+	--database $(VIEWS_DB) --platform $(FLOW_HOME)/platforms/asap7
 
 views: $(VIEW_FILES) $(VIEW_COMPARISONS)
 	$(PYTHON) scripts/compare_ports.py --summary $(VIEW_COMPARISONS) > $(VIEWS_DIR)/ports/summary.txt
@@ -183,7 +184,7 @@ $(VIEWS_DIR)/imc_outline.json: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds scripts
 	$(PYTHON) scripts/outline_view.py --def $(PNR_DIR)/final.def --gds $(PNR_DIR)/final.gds \
 		--layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(addprefix --lef ,$(VIEW_LEFS)) --output $@
 
-# Copy the netlist, GDS, routed database and constraints
+# Copy the netlist, GDS, routed database, its DEF and the constraints
 define view_copy
 	@mkdir -p $(@D)
 	cp $< $@
@@ -195,6 +196,8 @@ $(VIEWS_DIR)/imc.v: $(PNR_DIR)/final.v
 $(VIEWS_DIR)/imc.gds: $(PNR_DIR)/final.gds
 	$(view_copy)
 $(VIEWS_DIR)/imc.odb: $(VIEWS_DB)
+	$(view_copy)
+$(VIEWS_DIR)/imc.def: $(PNR_DIR)/final.def
 	$(view_copy)
 $(VIEWS_DIR)/func.sdc: constraints/func.sdc
 	$(view_copy)

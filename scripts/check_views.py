@@ -289,6 +289,10 @@ def check_outline(check, path, die, notch, def_file):
     wrong = [name for name, layer in layers.items() if layer.get("free") != (layer.get("shapes_in_notch") == 0)]
     check.expect("outline", set(layers) == set(outline_view.LAYERS) and not wrong,
                  f"{len(layers)} layers, free flags that contradict the shape counts {wrong}")
+    gds = view.get("gds", {})
+    masks = [shape["layer"] for shape in gds.get("in_notch", []) if shape.get("name")]
+    check.expect("outline", gds.get("top_cell") == "imc" and not masks,
+                 f"GDS top cell {gds.get('top_cell')}, layers of the map over the notch {masks}")
     busy = [name for name, layer in layers.items() if not layer.get("free")]
     print(f"  notch {corners[0] if corners else None} to {corners[2] if len(corners) > 2 else None}, "
           f"halo {halo.get('west')} / {halo.get('south')} um, layers over the notch in use {busy or 'none'}")
@@ -300,6 +304,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--database", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--expect-fail", default="", help="comma-separated checks that must fail, and no others")
@@ -310,14 +315,15 @@ def main():
     # files
     print("Files")
     libs = [f"imc_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
-    names = ["imc.lef", "imc.spef", "imc.v", "imc.gds", "imc.odb", "imc_outline.json"] + libs + list(SDCS)
+    names = ["imc.lef", "imc.spef", "imc.v", "imc.gds", "imc.odb", "imc.def", "imc_outline.json"] + libs + list(SDCS)
     for name in names:
         path = os.path.join(args.views, name)
         size = os.path.getsize(path) if os.path.isfile(path) else 0
         check.expect("files", size > 0, f"{name} {size} bytes")
     if check.failures:
         return verdict(check, args.expect_fail)
-    for name, source in (("imc.v", args.netlist), ("imc.gds", args.gds)):
+    for name, source in (("imc.v", args.netlist), ("imc.gds", args.gds), ("imc.odb", args.database),
+                         ("imc.def", args.def_file)):
         check.expect("files", filecmp.cmp(os.path.join(args.views, name), source, shallow=False),
                      f"{name} is a copy of {source}")
     for name in SDCS:
@@ -385,12 +391,6 @@ def main():
     check.expect("spef", design == "imc" and program == "OpenROAD", f"design {design}, written by {program}")
     check.expect("spef", nets > 0, f"{nets} nets")
     check.expect("ports", spef_ports == set(ports), f"SPEF: {len(spef_ports)} ports against {len(ports)}")
-
-    # routed database
-    print("Database")
-    with open(os.path.join(args.views, "imc.odb"), "rb") as handle:
-        head = handle.read(64)
-    check.expect("files", len(head) == 64, f"imc.odb starts with {len(head)} bytes")
 
     return verdict(check, args.expect_fail)
 

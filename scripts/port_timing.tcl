@@ -8,7 +8,7 @@ set corner $::env(PORT_CORNER)
 set table $::env(PORT_TABLE)
 
 load_one_corner $corner $::env(PORT_DB) $::env(PORT_SPEF) $::env(SDC)
-puts "ports: $mode mode at $corner from $::env(PORT_DB)"
+puts "ports: [llength [get_ports *]] ports, constraints $::env(SDC)"
 
 proc ps {seconds} {
   return [format %.2f [expr {$seconds * 1e12}]]
