@@ -1,110 +1,463 @@
 Markeb-IMC integration notes
 ============================
 
-``imc`` is one flat hard block. It sits around the receive decimator, which
-takes the notch at the northeast corner of its L-shaped outline. This page
-lists what you need to place it in the radio unit: the outline, the pins,
-clocks and resets, power, the views that the build writes, and what the block
-expects of its neighbours.
+``imc`` is one flat hard block of ASAP7 cells and nine SRAM macros, run at
+1.0 GHz. Its outline is an L that wraps around the receive decimator, which
+takes the notch at the northeast corner, and the two blocks share one
+``core_clk`` root. These notes give you what you need to place the block,
+join its pins, clocks and supplies, and time it in the radio unit.
 
-Outline
--------
+Every figure names its source. Layout figures come from the final database
+of layout run 16 (commit 592bfbc). Timing figures come from ``make views``
+on that database (the views run), at SS (0.63 V, 100 C), TT (0.7 V, 25 C)
+and FF (0.77 V, 0 C). Figures that rest on the SRAM macros' typical-only
+views are marked as estimates.
 
-The outline is a 3:2 bounding box of width ``W`` and height ``H`` with a notch
-of ``0.55 W`` by ``0.5 H`` at the northeast corner. The floorplan stage
-computes ``W`` and ``H`` from the synthesized netlist at the starting
-utilization of 53% and prints them; the figures for the current netlist are in
-the README. The block puts nothing in the notch on any layer, and no cell
-within 2 um of its edges, so the decimator may use the notch up to its edges
-on every layer.
+Outline and notch
+-----------------
+
+The outline was fixed at RTL freeze and never grows. Coordinates are in um
+from the block's southwest corner.
+
+========================  ========================================================
+figure                    value (layout run 16)
+========================  ========================================================
+bounding box              186.354 by 124.200
+outline                   (0, 0), (0, 124.200), (83.862, 124.200), (83.862, 62.100),
+                          (186.354, 62.100), (186.354, 0)
+notch                     (83.862, 62.100) to (186.354, 124.200), 102.492 by 62.100
+inner corner              (83.862, 62.100)
+halo                      no cell of the block within 2.052 west or 2.160 south of
+                          the notch (placement blockage from (81.810, 59.940))
+========================  ========================================================
+
+A LEF macro is a rectangle, so the abstract ``imc.lef`` has the size of the
+bounding box. Its obstructions stop at the notch edges, which leaves the notch
+free to your router. Your placer still sees a rectangle: place the decimator
+in the notch as a fixed instance, and check the placement against the
+polygon of ``imc_outline.json`` rather than against the LEF, which reports
+the two blocks as overlapping.
+
+Every layer over the notch is free. The final DEF has no wire, via, strap,
+pin or cell of the block there, and the GDS has no shape there on any layer
+of the platform's map. The block's wires run up to the notch edges, so keep
+each layer's minimum spacing from them. The distances are those of layout
+run 16.
+
+=====  =====================================  =====  =====================================
+layer  nearest block shape to the notch (um)  layer  nearest block shape to the notch (um)
+=====  =====================================  =====  =====================================
+M1     1.690                                  V1     1.692
+M2     0.036                                  V2     0.036
+M3     0.031                                  V3     0.108
+M4     0.108                                  V4     0.108
+M5     0.097                                  V5     0.116
+M6     0.052                                  V6     0.116
+M7     0.052                                  V7     3.704
+M8     0.262                                  V8     1.101
+M9     0.200                                  V9     none on the block
+Pad    none on the block
+=====  =====================================  =====  =====================================
+
+The block's own DEF blocks every layer over the notch for its router. The
+abstract and the outline view leave those blockages out. The GDS carries two
+shapes that are no mask layer: the die polygon on 235/0 and the placement
+blockage on 31/0, a box from (81.810, 59.940) to the northeast corner that
+covers the notch. Drop 31/0 when you merge the GDS.
 
 Pins
 ----
 
-The pin order file (``flow/pins.cfg``) fixes every port's edge and order.
+Every signal pin sits on the edge and in the order that the pin order file
+(``flow/pins.cfg``) gives. Pins on the west and east edges are on M4, 1.536 um
+apart, and pins on the south edge on M5, 0.768 um apart. The position is the
+pin's centre along its edge in the final DEF of layout run 16: y on the west
+and east edges, x on the south edge.
 
-=========================================  ======================================
-ports                                      edge
-=========================================  ======================================
-``tx_*``                                   west edge of the upper leg
-``rx_*``                                   east edge of the lower leg
-``ring_*``, clocks, resets                 south edge, below the inner corner
-``scan_*``                                 south edge, beside the clocks
-=========================================  ======================================
+======================  =====  =====  ================================  ==================
+port                    edge   order  clock                             position (um)
+======================  =====  =====  ================================  ==================
+``tx_valid``            west   1      ``dfe_clk``                       66.828
+``tx_carrier[0:2]``     west   2      ``dfe_clk``                       68.364 to 71.340
+``tx_i[0:15]``          west   3      ``dfe_clk``                       72.876 to 95.388
+``tx_q[0:15]``          west   4      ``dfe_clk``                       96.924 to 119.436
+``rx_valid``            east   1      ``dfe_clk``                       4.764
+``rx_branch[0:1]``      east   2      ``dfe_clk``                       6.300 to 7.884
+``rx_i[0:15]``          east   3      ``dfe_clk``                       9.420 to 32.604
+``rx_q[0:15]``          east   4      ``dfe_clk``                       34.140 to 57.324
+``ring_in_valid``       south  1      ``ring_clk``                      66.972
+``ring_in_data[0:7]``   south  2      ``ring_clk``                      67.740 to 73.116
+``ring_out_valid``      south  3      ``ring_clk``                      73.884
+``ring_out_data[0:7]``  south  4      ``ring_clk``                      74.652 to 80.028
+``ring_rst_n``          south  5      asynchronous (ring domain)        80.796
+``ring_clk``            south  6      clock                             81.564
+``dfe_rst_n``           south  7      asynchronous (dfe domain)         82.332
+``dfe_clk``             south  8      clock                             83.100
+``core_clk``            south  9      clock                             83.868
+``core_rst_n``          south  10     asynchronous (core domain)        84.636
+``scan_clk``            south  11     clock                             85.404
+``scan_mode``           south  12     static                            86.172
+``scan_en``             south  13     ``scan_clk``, static in func      86.940
+``scan_in[0:9]``        south  14     the chain's domain, ``scan_clk``  87.708 to 94.620
+                                      in shift
+``scan_out[0:9]``       south  15     the chain's domain, ``scan_clk``  95.388 to 102.300
+                                      in shift
+======================  =====  =====  ================================  ==================
 
-Signal pins lie on M4 (west and east edges) and M5 (south edge). Signals route
-on M1 to M7. M8 and M9 carry power only.
+Clocks
+------
 
-Clocks and resets
------------------
+``core_clk``, ``dfe_clk`` and ``ring_clk`` each pass a clock mux
+(``imc_clock_mux``, an AO22 cell) right behind their pin. With ``scan_mode``
+high all three muxes pass ``scan_clk``. ``dfe_clk`` and ``ring_clk`` are
+asynchronous to ``core_clk`` and to each other.
 
-All four clocks enter on pins. ``core_clk`` shares its root with the
-decimator: the block's insertion delay from the ``core_clk`` pin to every flop
-and SRAM clock pin is at most 350 ps at SS, so that the two can be balanced
-at the root. ``dfe_clk`` and ``ring_clk`` are asynchronous to ``core_clk``
-and to each other. ``scan_clk`` replaces all three when ``scan_mode`` is
-high.
+``core_clk`` comes from the root that also clocks the decimator. Balance the
+decimator's registers against the block's mean arrival below: the block's
+port budgets count from that mean, and its own skew is in the spread from
+the earliest to the latest arrival. The specification allows at most 350 ps
+from the pin at SS.
 
-The three resets are asynchronous, active low, one per domain. Each may be
-asserted alone at any time; the effect of each is given in the specification
-(*Resets*). Hold a reset low for at least 128 cycles of the core clock, or 8
-cycles of the sample or ring clock, for the effect to be complete.
+The table gives the arrival at the block's register and macro clock pins from
+an ideal edge at the clock pin, with the constraints' 5% cell derate: the
+earliest early arrival, the mean of the flops' midway arrivals, and the
+latest late arrival (views run).
+
+============  =======================  =======================  =======================
+clock         SS (ps)                  TT (ps)                  FF (ps)
+============  =======================  =======================  =======================
+``core_clk``  214.4 / 252.9 / 287.5    156.0 / 185.2 / 210.9    122.9 / 147.2 / 169.3
+``dfe_clk``   211.6 / 230.8 / 257.2    156.7 / 171.8 / 188.0    124.8 / 137.8 / 151.4
+              (latest an estimate)     (latest an estimate)
+``ring_clk``  211.4 / 230.3 / 249.6    154.9 / 168.5 / 182.3    122.2 / 132.6 / 143.4
+``scan_clk``  231.1 / 272.2 / 310.4    168.4 / 198.5 / 226.6    131.9 / 156.4 / 179.8
+============  =======================  =======================  =======================
+
+The latest ``dfe_clk`` arrival at SS and TT is at the read clock of
+``u_obuf_0``, whose pin load comes from the macro's typical view. With the
+constraints' BUFx4 driver on the pin, sign-off partial run 4 reads the mean
+``core_clk`` arrival 3.8 ps later at SS (256.6 ps), 2.3 ps at TT and 1.5 ps
+at FF.
 
 Port timing
 -----------
 
-=============  ==========  ==========================  =====================
-ports          clock       outside delay (max)         load and driver
-=============  ==========  ==========================  =====================
-``tx_*``       dfe_clk     0.81 ns input               BUFx4 driver, 4 fF
-``rx_*``       dfe_clk     1.02 ns output              BUFx4 driver, 4 fF
-``ring_*``     ring_clk    9 ns input, 9 ns output     BUFx4 driver, 4 fF
-``scan_*``     scan_clk    40% of the period           BUFx4 driver, 4 fF
-=============  ==========  ==========================  =====================
+The constraints (``func.sdc`` and ``shift.sdc``) give each interface an
+outside delay, counted from the mean clock arrival at the block's registers.
+Every output is launched by a register and every input lands in a register,
+and no port path passes through an SRAM macro. ``rx_valid`` is high every
+second ``dfe_clk`` cycle, so no divided clock crosses the boundary.
 
-Port delays count from the mean clock arrival at the block's registers. Every
-output is launched by a register and every input lands in a register.
-``rx_valid`` is high every second ``dfe_clk`` cycle, so no divided clock
-crosses the boundary.
+==============  ============  =====================  ======================
+ports           clock         outside delay (max)    load and driver
+==============  ============  =====================  ======================
+``tx_*``        ``dfe_clk``   0.81 ns input          BUFx4 driver
+``rx_*``        ``dfe_clk``   1.02 ns output         4 fF
+``ring_*``      ``ring_clk``  9 ns input, 9 ns       BUFx4 driver, 4 fF
+                              output
+``scan_*``      each chain's  40% of the period      BUFx4 driver, 4 fF
+                clock
+==============  ============  =====================  ======================
+
+The tables below give what the routed block needs at its pins in each mode
+(views run). For an input, setup is how long before the capturing edge at the
+block's clock pin the data must arrive (a negative figure is after that
+edge), and hold is how long after that edge it must stay. For an output, the
+figures are the latest and earliest clock to output from the launching edge
+at the clock pin, at 4 fF. Each is the worst of the interface's pins, without
+clock uncertainty, and with the 5% cell derate.
+
+Functional mode (setup / hold, or latest / earliest clock to output, in ps):
+
+==============  =========  ============  ==============  =============  =============
+ports           direction  clock         SS              TT             FF
+==============  =========  ============  ==============  =============  =============
+``tx_*``        input      ``dfe_clk``   -73.4 / 170.5   -66.0 / 133.4  -59.3 / 114.3
+``ring_in_*``   input      ``ring_clk``  -74.1 / 173.4   -63.6 / 134.3  -54.0 / 109.1
+``scan_in``     input      ``core_clk``  -59.9 / 210.4   -56.1 / 150.8  -56.3 / 117.5
+``scan_in``     input      ``dfe_clk``   -101.4 / 182.4  -79.9 / 136.9  -69.0 / 112.5
+``scan_in``     input      ``ring_clk``  -88.2 / 164.6   -74.0 / 128.8  -64.4 / 107.3
+``core_rst_n``  input      ``core_clk``  111.0 / --      74.6 / --      55.6 / --
+``dfe_rst_n``   input      ``dfe_clk``   75.3 / --       50.8 / --      39.3 / --
+``ring_rst_n``  input      ``ring_clk``  84.2 / --       55.7 / --      42.3 / --
+``scan_en``     input      ``core_clk``  753.1 / --      512.5 / --     381.7 / --
+``scan_en``     input      ``dfe_clk``   431.5 / --      292.8 / --     218.6 / --
+``scan_en``     input      ``ring_clk``  377.1 / --      263.1 / --     198.7 / --
+``rx_*``        output     ``dfe_clk``   458.3 / 346.2   320.1 / 248.0  242.3 / 191.7
+``ring_out_*``  output     ``ring_clk``  478.8 / 364.5   331.3 / 257.9  248.1 / 196.4
+``scan_out``    output     ``core_clk``  592.6 / 434.7   413.3 / 306.5  314.5 / 233.1
+``scan_out``    output     ``dfe_clk``   544.9 / 465.6   383.5 / 331.9  290.8 / 253.8
+``scan_out``    output     ``ring_clk``  454.2 / 388.5   318.6 / 273.9  240.5 / 207.9
+==============  =========  ============  ==============  =============  =============
+
+The three resets and ``scan_en`` are asynchronous in functional mode. Each
+is bounded by the period of the domain it reaches, from the pin and with the
+clock's latency left out, and has no hold check. Their setup figure is the
+path from the pin to the register plus its setup time, which is what the
+models state for them. Time them with ``set_max_delay -ignore_clock_latency``
+and no hold check.
+
+Shift mode (every port against ``scan_clk``):
+
+==============  =========  ==============  ==============  =============
+ports           direction  SS              TT              FF
+==============  =========  ==============  ==============  =============
+``tx_*``        input      -93.2 / 193.5   -79.6 / 149.0   -69.1 / 124.9
+``ring_in_*``   input      -93.8 / 196.3   -77.1 / 149.8   -63.8 / 119.6
+``scan_in``     input      -79.6 / 233.4   -69.7 / 166.4   -66.1 / 128.0
+``core_rst_n``  input      -127.5 / 214.4  -99.7 / 160.2   -82.4 / 126.6
+``dfe_rst_n``   input      -158.4 / 242.1  -121.3 / 178.0  -97.3 / 140.7
+``ring_rst_n``  input      -147.9 / 227.9  -113.9 / 170.7  -90.9 / 134.7
+``rx_*``        output     481.3 / 366.0   335.8 / 261.6   252.9 / 201.6
+``ring_out_*``  output     501.7 / 384.2   346.8 / 271.4   258.6 / 206.2
+``scan_out``    output     615.6 / 408.2   428.9 / 287.4   325.1 / 217.7
+==============  =========  ==============  ==============  =============
+
+In shift mode ``dfe_rst_n`` needs the longest hold. At FF it must stay
+stable for 140.7 ps after the ``scan_clk`` edge at the pin, and with the
+shift constraints' minimum input delay of 0 it misses that by 4.8 ps
+(views run, ideal driver; sign-off partial run 4 reads 2.7 ps with the
+BUFx4 driver). Delay ``dfe_rst_n`` at the chip level in shift mode until the
+block closes this miss.
+
+Resets
+------
+
+Each domain has its own active-low reset pin, which drives only that
+domain's two-flop synchronizer. A reset may be asserted alone at any time.
+Hold it low for at least ``2W`` cycles of its domain's clock for the effect
+to be complete.
+
+==============  ============  ==================  ==========================  ===================================
+reset           domain        hold low at least   effect of the reset alone   first transfer after release
+==============  ============  ==================  ==========================  ===================================
+``core_rst_n``  ``core_clk``  128 cycles          clears the window,          a ring request that reaches the
+                                                  pipeline, accumulators and  core after its flag falls; earlier
+                                                  configuration; the          requests to core registers are
+                                                  coefficient SRAMs keep      refused (``0xC0``)
+                                                  their contents; ``rx``
+                                                  carries zeros
+``dfe_rst_n``   ``dfe_clk``   8 cycles            stops the writer and the    a ``tx`` word at the fourth
+                                                  reader, ``rx_valid`` stays  ``dfe_clk`` edge after the first
+                                                  low, framing is lost;       edge that samples the pin high;
+                                                  configuration is kept       the first output is sample 0
+``ring_rst_n``  ``ring_clk``  8 cycles            drops the request frame     a request byte at the fourth
+                                                  being received and the      ``ring_clk`` edge after the first
+                                                  response being sent; core   edge that samples the pin high
+                                                  and data path run on
+==============  ============  ==================  ==========================  ===================================
+
+The details of each effect are in the *Markeb-IMC plan and specification*
+(*Resets*) and the first transfers in the *Markeb-IMC interface
+specification* (*First transfers after a reset*).
+
+Scan
+----
+
+Shift mode needs ``scan_mode`` and ``scan_en`` high. ``scan_clk`` then clocks
+every chain through the three clock muxes, on its rising edge, and every
+regional clock gate is held open by its test enable. Each chain holds the
+flops of one functional domain, from ``scan_in[i]`` to ``scan_out[i]``. The
+scan flops have only an inverting output, so a chain of odd length inverts.
+The lengths come from the scan check (``make check_scan``) on the netlist of
+layout run 16, which also shifted a pattern through every chain in the
+simulator and passed.
+
+=====  ============  ======  ==============
+chain  domain        flops   polarity
+=====  ============  ======  ==============
+0      ``core_clk``  938     not inverting
+1      ``core_clk``  938     not inverting
+2      ``core_clk``  938     not inverting
+3      ``core_clk``  938     not inverting
+4      ``core_clk``  938     not inverting
+5      ``core_clk``  938     not inverting
+6      ``core_clk``  938     not inverting
+7      ``core_clk``  939     inverting
+8      ``dfe_clk``   451     inverting
+9      ``ring_clk``  290     not inverting
+=====  ============  ======  ==============
 
 Power
 -----
 
-The block has two supplies, ``VDD`` and ``VSS``, on an M8 and M9 mesh. It
-expects the chip's bumps on those straps, 50 um apart for each rail, with one
-over the input macro row. The static drop inside the block is held to 2.5% of
-the supply, which leaves 0.5% of the specification's 3% for the chip's own
-grid; the two drops add.
+The block has two supplies, ``VDD`` and ``VSS``. Their pins are the M9
+straps of the block's mesh, 1.6 um wide at a pitch of 5.4 um, and M8 and M9
+carry no signals. The block expects the chip's bumps over it as below: 16 um
+pads on a 50 um grid for each rail, the two rails offset by 25 um in y, with
+the ``VDD`` row at y = 115 over the input macro row. Bumps of this grid that
+fall over the notch belong to the decimator and do not feed the block.
+
+======  ================================================================
+rail    bump centres over the block (um)
+======  ================================================================
+VDD     (25, 15), (75, 15), (125, 15), (175, 15), (25, 65), (75, 65),
+        (25, 115), (75, 115)
+VSS     (25, 40), (75, 40), (125, 40), (175, 40), (25, 90), (75, 90)
+======  ================================================================
+
+The specification allows a static drop of 3% on each rail, and the plan
+keeps 2.5% of it for the block. Fed from these bumps, the block drops the
+figures below at SS with a 0.63 V supply (sign-off partial run 4). Both are
+estimates, because the macros draw 52.0 mW of the block's 59.5 mW and their
+power comes from typical views. Your grid up to the bump pads may take the
+rest of the 3%: 0.76% on VDD and 1.32% on VSS.
+
+======  ==================  ============================================
+rail    static drop         worst node
+======  ==================  ============================================
+VDD     2.24% (14.1 mV)     ``u_coef_1.u_macro`` at (111.148, 39.744)
+VSS     1.68% (10.6 mV)     ``u_ibuf_b0.u_macro`` at (48.028, 107.136)
+======  ==================  ============================================
+
+Clock trunk
+-----------
+
+``core_clk`` drives a planned trunk from its clock mux to 25 regional clock
+gates and to the ungated taps. The trunk report (``make trunk_report``) of
+layout run 16 gives, at SS with the derates of the functional constraints:
+
+====================================================  ====================  ============
+figure                                                layout run 16         limit
+====================================================  ====================  ============
+gate clock arrivals, late latest less early earliest  18.1 ps               25 ps
+gate clock arrivals, late only                        7.4 ps                none
+``core_clk`` flip-flops behind a clock gate           91.2% (6846 of 7505)  at least 90%
+SRAM clock pins on an ungated leaf buffer             15 of 15              all
+====================================================  ====================  ============
+
+Each SRAM clock pin hangs on its own BUFx4f leaf buffer of an ungated tap:
+
+=================  ====  ============  ====================================
+macro              pin   clock         driver
+=================  ====  ============  ====================================
+``u_coef_0``       clk   ``core_clk``  ``clk_pad3084``
+``u_coef_1``       clk   ``core_clk``  ``clk_pad3076``
+``u_coef_2``       clk   ``core_clk``  ``clk_pad3068``
+``u_ibuf_a0``      wclk  ``dfe_clk``   ``clk_macro_u_ibuf_a0_u_macro_wclk2966``
+``u_ibuf_a0``      rclk  ``core_clk``  ``clk_pad3060``
+``u_ibuf_a1``      wclk  ``dfe_clk``   ``clk_macro_u_ibuf_a1_u_macro_wclk2965``
+``u_ibuf_a1``      rclk  ``core_clk``  ``clk_pad3052``
+``u_ibuf_b0``      wclk  ``dfe_clk``   ``clk_macro_u_ibuf_b0_u_macro_wclk2964``
+``u_ibuf_b0``      rclk  ``core_clk``  ``clk_pad3044``
+``u_ibuf_b1``      wclk  ``dfe_clk``   ``clk_macro_u_ibuf_b1_u_macro_wclk2963``
+``u_ibuf_b1``      rclk  ``core_clk``  ``clk_pad3036``
+``u_obuf_0``       wclk  ``core_clk``  ``clk_pad3090``
+``u_obuf_0``       rclk  ``dfe_clk``   ``clk_macro_u_obuf_0_u_macro_rclk2962``
+``u_obuf_1``       wclk  ``core_clk``  ``clk_pad3098``
+``u_obuf_1``       rclk  ``dfe_clk``   ``clk_macro_u_obuf_1_u_macro_rclk2961``
+=================  ====  ============  ====================================
+
+Gate enable registers
+~~~~~~~~~~~~~~~~~~~~~
+
+Each regional gate's enable is registered in the scheduler. The register of
+each enable and its setup slack at the gate will come from the trunk report
+(``make trunk_report``), and this section will give them once the report
+carries them.
 
 Views
 -----
 
 ``make views`` builds the hand-off views from the routed database into
-``build/views/``; none is committed.
+``build/views/`` and checks them. None is committed. The routed database is
+``build/pnr/final.odb``, which ``make finish`` (part of ``make gds``)
+rebuilds. To take the views from a finished run elsewhere, give its folder,
+for example ``make views PNR_DIR=/path/to/pnr``. Make only reads a layout
+folder outside ``build/``, and ``PNR_READ_ONLY=1`` does the same for a saved
+copy inside it. The views of layout run 16 were built from a copy of that
+run's final files, whose DEF is the one that sign-off partial run 4 read.
 
 =================================  ==================================================
 view                               content
 =================================  ==================================================
-``imc.lef``                        abstract, full bounding box with the notch free
-                                   of obstructions on every layer
-``imc_SS.lib`` and ``_TT``, ``_FF``  timing models of the functional mode, one per
-                                   corner, with extracted parasitics
-``imc.spef``                       parasitics of the routed block
-``imc.v``, ``imc.gds``             final netlist and GDS
+``imc.lef``                        abstract, the bounding box with the notch free of
+                                   obstructions on every layer
+``imc_outline.json``               the L shape: outline polygon, notch corners, halo,
+                                   and for every layer the block's shapes over the
+                                   notch and the nearest one
+``imc_func_SS.lib``, ``_TT``,      timing models of the functional mode, one corner
+``_FF``                            each
+``imc_shift_SS.lib``, ``_TT``,     timing models of shift mode, one corner each
+``_FF``
+``imc.spef``                       parasitics of the routed block, the same for every
+                                   corner
+``imc.v``                          final netlist
+``imc.gds``                        GDS
+``imc.odb``, ``imc.def``           the routed database and its DEF
 ``func.sdc``, ``shift.sdc``        constraints of each mode
+``ports/``                         the block's own port timing and its comparison
+                                   with each model
 =================================  ==================================================
 
-The LEF cannot declare the L shape, because the technology has no overlap
-layer, so place the decimator in the notch as this page describes. The
-timing models do not cover shift mode. The pin order is ``flow/pins.cfg``,
-and the trunk report (``make trunk_report``) gives the gate arrival window,
-the gated-flop share and the driver of each SRAM clock pin.
+The parasitics come from OpenROAD's extractor with the platform's rules and
+cut resistances, which sign-off uses too. On layout run 16 the SPEF equals
+sign-off's line for line. The router's own extraction reads 11% more net
+capacitance, and models written on it were 4 to 18 ps off.
 
-Scan
-----
+Using the timing models
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Ten chains, each in one clock domain: chains 0 to 7 on ``core_clk``, chain 8
-on ``dfe_clk`` and chain 9 on ``ring_clk``. Each chain starts at
-``scan_in[i]`` and ends at ``scan_out[i]``. The scan flops have only an
-inverting output, so a chain of odd length inverts. The scan check traces
-each chain in the netlist and gives its length and polarity.
+Load exactly one model of each mode for each corner you time. Each was
+written in a session with only that corner's libraries, and its nominal
+voltage and temperature are that corner's. The library is named
+``imc_<mode>_<corner>`` and the cell ``imc``.
+
+- The models were written without a driving cell, so no arc counts the
+  driver of the clock or data pins. Your timer adds the real driver.
+- The setup and hold arcs carry the block's 5% derate. The clock-to-output
+  and clock-tree arcs carry none, so derate the ``imc`` instance as the
+  block's constraints do (late 1.05, early 0.95), or those arcs are 5% off.
+- No arc includes clock uncertainty. Your constraints add your own.
+- The functional model's setup arcs on ``core_rst_n``, ``dfe_rst_n``,
+  ``ring_rst_n`` and ``scan_en`` state the path-delay budget with the clock's
+  latency left out (see *Port timing*). The model writer had subtracted that
+  latency, which made those arcs 212 to 219 ps too loose at SS, so the views
+  write the measured budgets into them.
+- The shift model holds ``scan_mode`` and ``scan_en`` at 1. Its arcs relate
+  to ``scan_clk`` only, and the functional clock pins carry none.
+- The models state the ports only. The clock-to-clock exceptions of the
+  functional constraints bind paths inside the block and are left out.
+
+Models against the block
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each mode and corner, ``make views`` times the routed block port by port
+on the same constraints and SPEF, in a session of its own, and compares
+every figure with the model's: the setup and hold of each input against each
+clock, the latest and earliest clock to output of each output at 4 fF, and
+each clock's earliest and latest insertion. A figure more than 3 ps off, or
+a model arc that the block does not time, fails the views. The worst
+differences of the views run, model less block, in ps:
+
+==========  =======  =====  =====  ================  ================  =========
+model       figures  setup  hold   clock to output,  clock to output,  insertion
+                                   latest            earliest
+==========  =======  =====  =====  ================  ================  =========
+func, SS    230      0.00   0.00   +0.64             -0.03             +0.01
+func, TT    230      -0.01  0.00   +0.67             -0.04             +0.01
+func, FF    230      +0.01  0.00   +0.30             -0.05             -0.00
+shift, SS   226      +0.01  0.00   +0.75             -0.05             -0.00
+shift, TT   226      -0.01  0.00   +0.35             -0.03             +0.01
+shift, FF   226      +0.01  0.00   +0.51             -0.05             -0.00
+==========  =======  =====  =====  ================  ================  =========
+
+The only differences above 0.1 ps are on the latest clock to output, where
+the model is up to 0.75 ps late (``scan_out[7]`` in shift mode at SS). The
+model's load index steps from the pin's own 0.03 fF to 5.76 fF, and its
+interpolation to 4 fF reads slightly high. The tables of every figure are in
+``build/views/ports/``.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make views`` ends with the view check (``scripts/check_views.py``). It
+requires every view to be present and to parse, the ports of the netlist,
+LEF, DEF, SPEF and each model to agree, both modes at all three corners, one
+corner's nominal conditions in each model with its clock to output falling
+from SS to TT to FF, sane arcs for every port and clock, and an outline view
+that matches the DEF. ``make check_views_bad`` gives it an outline view whose
+notch starts at the halo's corner, and it must fail on the outline alone.
+``make compare_ports_bad`` compares the functional SS model as written,
+before its budget arcs, with the block, and it must fail on the six
+path-delay arcs alone. Both pass on the views run.
