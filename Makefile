@@ -288,7 +288,8 @@ ci_layout:
 # Each step is name:target:step-it-needs; a step whose input step failed is not run and counts as failed.
 STEP_DIR ?= build/signoff-steps
 SIGNOFF_OUT ?= build/signoff/imc
-SIGNOFF_STEPS := synth:synth: layout:gds:synth views:views:layout signoff:signoff_run:layout \
+SIGNOFF_STEPS := synth:synth: layout:gds:synth views:views:layout views_bad:check_views_bad:views \
+	ports_bad:compare_ports_bad:views signoff:signoff_run:layout \
 	check_clocks:check_clocks:layout check_shares:check_shares:layout trunk_report:trunk_report:layout \
 	check_scan:check_scan:layout check_floorplan:check_floorplan:layout \
 	check_floorplan_final:check_floorplan_final:layout bench_xcheck:bench-xcheck:
