@@ -20,7 +20,7 @@ puts "views: wrote $lib_file"
 # Measure the budget of each input whose paths are path delays, at the data slews of the model's tables
 # The model writer subtracts the capture clock's latency from every setup arc, also where set_max_delay
 # -ignore_clock_latency leaves it out (the resets and scan_en in functional mode), which made those arcs
-# about 215 ps too loose. The make rule writes these budgets into the model's arcs.
+# 212 to 219 ps too loose at SS. The make rule writes these budgets into the model's arcs.
 # The clock's slew does not enter such a budget, since no clock latency counts.
 set budget_file $views_dir/imc_${mode}_${corner}.budgets
 set budget_slews {0 5 10 20 40 80 160 320}

@@ -128,7 +128,7 @@ def main():
     print(f"compare_ports: {args.model} against {args.block} ({len(rows)} block figures), "
           f"derate {derate['late']}/{derate['early']}, load {load} fF")
 
-    # Each block figure against the model's
+    # Compare each block figure with the model's
     problems = []
     compared = []
     for row in rows:
@@ -147,7 +147,7 @@ def main():
             problems.append(f"{row['port']} {row['check']} ({row['clock']}): model {value:.2f} ps, "
                             f"block {block:.2f} ps, {difference:+.2f} ps")
 
-    # Arcs that the block does not time
+    # List the model's arcs that the block does not time
     timed = {(row["port"], row["clock"], row["check"]) for row in rows}
     for port, clock, check in sorted(model_rows(pins) - timed):
         problems.append(f"{port} {check} ({clock}): in the model, not timed in the block")
@@ -159,7 +159,7 @@ def main():
         for row in compared:
             writer.writerow(row)
 
-    # Worst difference by check
+    # Report the worst difference of each check
     for check in ("setup", "hold", "output_late", "output_early", "insertion_late", "insertion_early"):
         these = [row for row in compared if row["check"] == check and row["difference"]]
         if not these:

@@ -252,13 +252,13 @@ def main():
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     widths, lef_vias, sizes = read_lef(args.lef)
     # Take the widest rule of each layer, so that wires of the trunk's rule are not drawn too narrow
-    for layer, width in re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", re.search(r"^NONDEFAULTRULES.*?^END NONDEFAULTRULES",
-                                                                          text, re.M | re.S).group(0)):
+    rules = re.search(r"^NONDEFAULTRULES.*?^END NONDEFAULTRULES", text, re.M | re.S)
+    for layer, width in re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", rules.group(0) if rules else ""):
         widths[layer] = max(widths.get(layer, 0.0), int(width) / units)
-    vias = {**{name: shapes for name, shapes in lef_vias.items()}, **def_vias(text, units)}
+    vias = {**lef_vias, **def_vias(text, units)}
     print(f"outline_view: notch {notch} of {args.def_file}")
 
-    # Every shape of the block against the notch, by layer
+    # Measure every shape of the block against the notch, by layer
     layers = {layer: {"shapes": 0, "in_notch": 0, "nearest": None} for layer in LAYERS}
     sources = (("special wiring", net_shapes(text, "SPECIALNETS", units, widths, vias)),
                ("signal wiring", net_shapes(text, "NETS", units, widths, vias)),
@@ -276,7 +276,7 @@ def main():
                 entry["nearest"] = distance
         print(f"  {label}: {count} shapes")
 
-    # Cells against the notch and its halo
+    # Measure the cells against the notch
     routing, placement = blockages(text, units)
     cells_in_notch = []
     cell_gap = None
@@ -290,7 +290,7 @@ def main():
             cell_gap = distance
     print(f"  cells: {cell_count}, {len(cells_in_notch)} in the notch, nearest {cell_gap:.3f} um from it")
 
-    # The halo is the placement blockage around the notch
+    # Take the halo from the placement blockage around the notch
     halo_box = next((box for box in placement if box[2] >= notch[2] and box[3] >= notch[3]
                      and box[0] <= notch[0] and box[1] <= notch[1]), None)
     blocked = sorted({layer for layer, *box in routing if gap(box, notch) < 0})
@@ -327,7 +327,7 @@ def main():
         print(f"  {layer:4s} {entry['shapes']:7d} shapes, {entry['in_notch']} in the notch, nearest "
               f"{'-' if entry['nearest'] is None else format(entry['nearest'], '.3f')} um, "
               f"routing blockage {'yes' if layer in blocked else 'no'}")
-    # The GDS: layers of the platform's map must stay out of the notch; other layers are markers
+    # Find the GDS layers over the notch; only layers of the platform's map are masks
     layer_map = {(int(number), int(datatype)): name for name, number, datatype in
                  re.findall(r"'([\w.]+) : (\d+)/(\d+)'", open(args.layer_map).read())}
     top, found = gds_in_notch(args.gds, notch, layer_map)
