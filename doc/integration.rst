@@ -33,14 +33,14 @@ halo                      no cell of the block within 2.052 west or 2.160 south 
 
 A LEF macro is a rectangle, so the abstract ``imc.lef`` has the size of the
 bounding box. Its obstructions stop at the notch edges, which leaves the notch
-free to your router. Your placer still sees a rectangle: place the decimator
-in the notch as a fixed instance, and check the placement against the
-polygon of ``imc_outline.json`` rather than against the LEF, which reports
-the two blocks as overlapping.
+free to your router. Your placer still sees a rectangle, so place the
+decimator in the notch as a fixed instance and check the placement against
+the polygon of ``imc_outline.json``. A check against the LEF reports the two
+blocks as overlapping.
 
 Every layer over the notch is free. The final DEF has no wire, via, strap,
 pin or cell of the block there, and the GDS has no shape there on any layer
-of the platform's map. The block's wires run up to the notch edges, so keep
+of the platform's map. Wires of the block run up to the notch edges, so keep
 each layer's minimum spacing from them. The distances are those of layout
 run 16.
 
@@ -59,11 +59,11 @@ M9     0.200                                  V9     none on the block
 Pad    none on the block
 =====  =====================================  =====  =====================================
 
-The block's own DEF blocks every layer over the notch for its router. The
-abstract and the outline view leave those blockages out. The GDS carries two
-shapes that are no mask layer: the die polygon on 235/0 and the placement
-blockage on 31/0, a box from (81.810, 59.940) to the northeast corner that
-covers the notch. Drop 31/0 when you merge the GDS.
+The DEF of the block blocks every layer over the notch for its own router.
+The abstract and the outline view leave those blockages out. The GDS carries
+two shapes on layers that are no mask layer. The die polygon lies on 235/0,
+and the placement blockage on 31/0 is a box from (81.810, 59.940) to the
+northeast corner, which covers the notch. Drop 31/0 when you merge the GDS.
 
 Pins
 ----
@@ -71,8 +71,8 @@ Pins
 Every signal pin sits on the edge and in the order that the pin order file
 (``flow/pins.cfg``) gives. Pins on the west and east edges are on M4, 1.536 um
 apart, and pins on the south edge on M5, 0.768 um apart. The position is the
-pin's centre along its edge in the final DEF of layout run 16: y on the west
-and east edges, x on the south edge.
+pin's centre along its edge in the final DEF of layout run 16, in y on the
+west and east edges and in x on the south edge.
 
 ======================  =====  =====  ================================  ==================
 port                    edge   order  clock                             position (um)
@@ -113,15 +113,15 @@ high all three muxes pass ``scan_clk``. ``dfe_clk`` and ``ring_clk`` are
 asynchronous to ``core_clk`` and to each other.
 
 ``core_clk`` comes from the root that also clocks the decimator. Balance the
-decimator's registers against the block's mean arrival below: the block's
-port budgets count from that mean, and its own skew is in the spread from
-the earliest to the latest arrival. The specification allows at most 350 ps
-from the pin at SS.
+decimator's registers against the mean arrival below, because the port
+budgets count from that mean. The spread from the earliest to the latest
+arrival is the skew inside the block. The specification allows at most
+350 ps from the pin at SS.
 
-The table gives the arrival at the block's register and macro clock pins from
-an ideal edge at the clock pin, with the constraints' 5% cell derate: the
-earliest early arrival, the mean of the flops' midway arrivals, and the
-latest late arrival (views run).
+The table gives the earliest early arrival, the mean of the flops' midway
+arrivals and the latest late arrival at the register and macro clock pins,
+from an ideal edge at the clock pin and with the constraints' 5% cell derate
+(views run).
 
 ============  =======================  =======================  =======================
 clock         SS (ps)                  TT (ps)                  FF (ps)
@@ -143,7 +143,7 @@ Port timing
 -----------
 
 The constraints (``func.sdc`` and ``shift.sdc``) give each interface an
-outside delay, counted from the mean clock arrival at the block's registers.
+outside delay, counted from the mean clock arrival at the registers.
 Every output is launched by a register and every input lands in a register,
 and no port path passes through an SRAM macro. ``rx_valid`` is high every
 second ``dfe_clk`` cycle, so no divided clock crosses the boundary.
@@ -214,10 +214,10 @@ ports           direction  SS              TT              FF
 ==============  =========  ==============  ==============  =============
 
 In shift mode ``dfe_rst_n`` needs the longest hold. At FF it must stay
-stable for 140.7 ps after the ``scan_clk`` edge at the pin, and with the
-shift constraints' minimum input delay of 0 it misses that by 4.8 ps
-(views run, ideal driver; sign-off partial run 4 reads 2.7 ps with the
-BUFx4 driver). Delay ``dfe_rst_n`` at the chip level in shift mode until the
+stable for 140.7 ps after the ``scan_clk`` edge at the pin. With the shift
+constraints' minimum input delay of 0 it misses that by 4.8 ps in the views
+run, with an ideal driver, and by 2.7 ps in sign-off partial run 4, with the
+BUFx4 driver. Delay ``dfe_rst_n`` at the chip level in shift mode until the
 block closes this miss.
 
 Resets
@@ -232,19 +232,20 @@ to be complete.
 reset           domain        hold low at least   effect of the reset alone   first transfer after release
 ==============  ============  ==================  ==========================  ===================================
 ``core_rst_n``  ``core_clk``  128 cycles          clears the window,          a ring request that reaches the
-                                                  pipeline, accumulators and  core after its flag falls; earlier
-                                                  configuration; the          requests to core registers are
-                                                  coefficient SRAMs keep      refused (``0xC0``)
-                                                  their contents; ``rx``
-                                                  carries zeros
+                                                  pipeline, accumulators and  core after its flag falls, as
+                                                  configuration, and ``rx``   earlier requests to core registers
+                                                  carries zeros, while the    are refused (``0xC0``)
+                                                  coefficient SRAMs keep
+                                                  their contents
 ``dfe_rst_n``   ``dfe_clk``   8 cycles            stops the writer and the    a ``tx`` word at the fourth
-                                                  reader, ``rx_valid`` stays  ``dfe_clk`` edge after the first
-                                                  low, framing is lost;       edge that samples the pin high;
-                                                  configuration is kept       the first output is sample 0
+                                                  reader and loses the        ``dfe_clk`` edge after the first
+                                                  framing, with ``rx_valid``  edge that samples the pin high,
+                                                  low, and keeps the          and the first output is sample 0
+                                                  configuration
 ``ring_rst_n``  ``ring_clk``  8 cycles            drops the request frame     a request byte at the fourth
                                                   being received and the      ``ring_clk`` edge after the first
-                                                  response being sent; core   edge that samples the pin high
-                                                  and data path run on
+                                                  response being sent, while  edge that samples the pin high
+                                                  the core runs on
 ==============  ============  ==================  ==========================  ===================================
 
 The details of each effect are in the *Markeb-IMC plan and specification*
@@ -282,10 +283,10 @@ Power
 -----
 
 The block has two supplies, ``VDD`` and ``VSS``. Their pins are the M9
-straps of the block's mesh, 1.6 um wide at a pitch of 5.4 um, and M8 and M9
-carry no signals. The block expects the chip's bumps over it as below: 16 um
-pads on a 50 um grid for each rail, the two rails offset by 25 um in y, with
-the ``VDD`` row at y = 115 over the input macro row. Bumps of this grid that
+straps of the mesh, 1.6 um wide at a pitch of 5.4 um, and M8 and M9 carry no
+signals. The block expects the chip's bumps over it as the table gives, 16 um
+pads on a 50 um grid for each rail. The two rails are offset by 25 um in y,
+and the ``VDD`` row at y = 115 lies over the input macro row. Bumps of this grid that
 fall over the notch belong to the decimator and do not feed the block.
 
 ======  ================================================================
@@ -299,9 +300,9 @@ VSS     (25, 40), (75, 40), (125, 40), (175, 40), (25, 90), (75, 90)
 The specification allows a static drop of 3% on each rail, and the plan
 keeps 2.5% of it for the block. Fed from these bumps, the block drops the
 figures below at SS with a 0.63 V supply (sign-off partial run 4). Both are
-estimates, because the macros draw 52.0 mW of the block's 59.5 mW and their
+estimates, because the macros draw 52.0 mW of the 59.5 mW in total and their
 power comes from typical views. Your grid up to the bump pads may take the
-rest of the 3%: 0.76% on VDD and 1.32% on VSS.
+rest of the 3%, which is 0.76% on VDD and 1.32% on VSS.
 
 ======  ==================  ============================================
 rail    static drop         worst node
@@ -373,9 +374,9 @@ view                               content
 =================================  ==================================================
 ``imc.lef``                        abstract, the bounding box with the notch free of
                                    obstructions on every layer
-``imc_outline.json``               the L shape: outline polygon, notch corners, halo,
-                                   and for every layer the block's shapes over the
-                                   notch and the nearest one
+``imc_outline.json``               the L shape with the outline polygon, notch
+                                   corners and halo, and for every layer the shapes
+                                   over the notch and the nearest one
 ``imc_func_SS.lib``, ``_TT``,      timing models of the functional mode, one corner
 ``_FF``                            each
 ``imc_shift_SS.lib``, ``_TT``,     timing models of shift mode, one corner each
@@ -386,8 +387,8 @@ view                               content
 ``imc.gds``                        GDS
 ``imc.odb``, ``imc.def``           the routed database and its DEF
 ``func.sdc``, ``shift.sdc``        constraints of each mode
-``ports/``                         the block's own port timing and its comparison
-                                   with each model
+``ports/``                         the port timing of the routed block and its
+                                   comparison with each model
 =================================  ==================================================
 
 The parasitics come from OpenROAD's extractor with the platform's rules and
@@ -405,9 +406,10 @@ voltage and temperature are that corner's. The library is named
 
 - The models were written without a driving cell, so no arc counts the
   driver of the clock or data pins. Your timer adds the real driver.
-- The setup and hold arcs carry the block's 5% derate. The clock-to-output
-  and clock-tree arcs carry none, so derate the ``imc`` instance as the
-  block's constraints do (late 1.05, early 0.95), or those arcs are 5% off.
+- The setup and hold arcs carry the 5% derate of the block's constraints.
+  The clock-to-output and clock-tree arcs carry none, so derate the ``imc``
+  instance as those constraints do (late 1.05, early 0.95), or these arcs
+  are 5% off.
 - No arc includes clock uncertainty. Your constraints add your own.
 - The functional model's setup arcs on ``core_rst_n``, ``dfe_rst_n``,
   ``ring_rst_n`` and ``scan_en`` state the path-delay budget with the clock's
@@ -424,9 +426,9 @@ Models against the block
 
 For each mode and corner, ``make views`` times the routed block port by port
 on the same constraints and SPEF, in a session of its own, and compares
-every figure with the model's: the setup and hold of each input against each
-clock, the latest and earliest clock to output of each output at 4 fF, and
-each clock's earliest and latest insertion. A figure more than 3 ps off, or
+every figure with the model's. The figures are the setup and hold of each
+input against each clock, the latest and earliest clock to output of each
+output at 4 fF, and the earliest and latest insertion of each clock. A figure more than 3 ps off, or
 a model arc that the block does not time, fails the views. The worst
 differences of the views run, model less block, in ps:
 
