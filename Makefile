@@ -16,7 +16,7 @@ PICTURE_RESOLUTION ?= 0.25
 include $(wildcard tools/*.mk)
 include $(wildcard scripts/*.mk)
 
-.PHONY: floorplan scan_swap pdn place timing cts route eco finish gds final_picture picture views check_floorplan check_floorplan_test \
+.PHONY: floorplan scan_swap pdn place timing cts route eco finish gds final_picture picture views check_views_bad compare_ports_bad check_floorplan check_floorplan_test \
 	check_floorplan_final flow_fail_test signoff signoff_run ci ci_layout clean FORCE
 
 # Write the hash of the named files and values, touching the stamp only when it changes
@@ -28,6 +28,11 @@ endef
 
 COMMON := flow/common.tcl flow/settings.tcl
 
+# A layout folder outside build/ is a finished run: make reads its results and never rebuilds or writes there.
+# Give PNR_READ_ONLY=1 for a saved copy of a run inside build/.
+PNR_READ_ONLY ?= $(if $(filter $(abspath build)/%,$(abspath $(PNR_DIR))),,1)
+
+ifeq ($(PNR_READ_ONLY),)
 # Stages
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan_swap: $(PNR_DIR)/1_scan_swap.odb
@@ -129,38 +134,73 @@ $(PNR_DIR)/picture.hash: $(PNR_DIR)/3_place.def FORCE
 	$(call stamp,$< flow/picture.tcl,$(PICTURE_RESOLUTION))
 $(PICTURE): $(PNR_DIR)/picture.hash
 	$(call picture_run,$(PNR_DIR)/3_place.def,$@)
+endif
 
 # Hand-off views of the routed block
 VIEWS_DIR ?= build/views
 VIEWS_DB ?= $(PNR_DIR)/final.odb
-VIEWS_SDC := $(VIEWS_DIR)/func_no_driver.sdc
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/,imc.lef imc_SS.lib imc_TT.lib imc_FF.lib imc.spef imc.v imc.gds func.sdc shift.sdc)
-VIEW_FLOW := $(COMMON) flow/views.tcl
+VIEW_MODES := func shift
+VIEW_CORNERS := SS TT FF
+VIEW_PAIRS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEW_LIBS := $(foreach pair,$(VIEW_PAIRS),$(VIEWS_DIR)/imc_$(pair).lib)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,imc.lef imc.spef imc.v imc.gds imc.odb imc.def imc_outline.json func.sdc shift.sdc) \
+	$(VIEW_LIBS)
+VIEW_COMPARISONS := $(foreach pair,$(VIEW_PAIRS),$(VIEWS_DIR)/ports/compare_$(pair).tsv)
+VIEW_FLOW := $(COMMON) flow/one_corner.tcl flow/views.tcl
+PORT_FLOW := $(COMMON) flow/one_corner.tcl scripts/port_timing.tcl
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+VIEW_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_32x46,$(PLATFORM_LEF)/$(macro).lef)
+CHECK_VIEWS = $(PYTHON) scripts/check_views.py --def $(PNR_DIR)/final.def --gds $(PNR_DIR)/final.gds --netlist $(PNR_DIR)/final.v \
+	--database $(VIEWS_DB) --platform $(FLOW_HOME)/platforms/asap7
 
-views: $(VIEW_FILES)
-	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --def $(PNR_DIR)/final.def --gds $(PNR_DIR)/final.gds \
-		--netlist $(PNR_DIR)/final.v
+views: $(VIEW_FILES) $(VIEW_COMPARISONS)
+	$(PYTHON) scripts/compare_ports.py --summary $(VIEW_COMPARISONS) > $(VIEWS_DIR)/ports/summary.txt
+	@cat $(VIEWS_DIR)/ports/summary.txt
+	$(PYTHON) scripts/port_budgets.py --ports $(VIEWS_DIR)/ports --out $(VIEWS_DIR)/ports/budgets.rst
+	$(CHECK_VIEWS) --views $(VIEWS_DIR)
 
 # The timing models leave out the input driver: write_timing_model would count its delay into every arc
-$(VIEWS_SDC): constraints/func.sdc
+$(VIEWS_DIR)/%_no_driver.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 	@! grep -n 'set_driving_cell' $@ || { echo "views: $@ still sets a driving cell"; rm -f $@; exit 1; }
 
-# Extract and write the slow model and the abstract in the first session, then one session for each other corner
-$(VIEWS_DIR)/imc_SS.lib $(VIEWS_DIR)/imc.spef $(VIEWS_DIR)/imc_abstract.lef &: $(VIEWS_DB) $(VIEWS_SDC) $(VIEW_FLOW)
-	$(call views_run,SS,$(VIEWS_DB),$(VIEWS_DIR),1,1)
+# One SPEF from sign-off's extractor serves every corner's models and port tables
+$(VIEWS_DIR)/imc.spef: $(PNR_DIR)/final.def flow/extract.tcl flow/settings.tcl
+	$(call spef_run,$<,$@)
 
-$(VIEWS_DIR)/imc_TT.lib: $(VIEWS_DB) $(VIEWS_DIR)/imc.spef $(VIEWS_SDC) $(VIEW_FLOW)
-	$(call views_run,TT,$(VIEWS_DB),$(VIEWS_DIR),0,0)
+# One session for each mode and corner; the functional one at SS writes the abstract too.
+# The path-delay budgets then go into the model's setup arcs.
+define view_rules
+$(VIEWS_DIR)/imc_$(1)_$(2).raw.lib $(VIEWS_DIR)/imc_$(1)_$(2).budgets $(if $(3),$(VIEWS_DIR)/imc_abstract.lef) &: \
+		$(VIEWS_DB) $(VIEWS_DIR)/imc.spef $(VIEWS_DIR)/$(1)_no_driver.sdc $(VIEW_FLOW)
+	$$(call views_run,$(1),$(2),$(VIEWS_DB),$(VIEWS_DIR)/imc.spef,$(VIEWS_DIR)/$(1)_no_driver.sdc,$(VIEWS_DIR),$(if $(3),1,0))
 
-$(VIEWS_DIR)/imc_FF.lib: $(VIEWS_DB) $(VIEWS_DIR)/imc.spef $(VIEWS_SDC) $(VIEW_FLOW)
-	$(call views_run,FF,$(VIEWS_DB),$(VIEWS_DIR),0,0)
+$(VIEWS_DIR)/imc_$(1)_$(2).lib: $(VIEWS_DIR)/imc_$(1)_$(2).raw.lib $(VIEWS_DIR)/imc_$(1)_$(2).budgets scripts/budget_arcs.py scripts/liberty.py
+	$(PYTHON) scripts/budget_arcs.py --budgets $(VIEWS_DIR)/imc_$(1)_$(2).budgets $$< $$@
+
+$(VIEWS_DIR)/ports/block_$(1)_$(2).tsv: $(VIEWS_DB) $(VIEWS_DIR)/imc.spef $(VIEWS_DIR)/$(1)_no_driver.sdc $(PORT_FLOW)
+	$$(call ports_run,$(1),$(2),$(VIEWS_DB),$(VIEWS_DIR)/imc.spef,$(VIEWS_DIR)/$(1)_no_driver.sdc,$$@)
+
+# A model more than 3 ps off the block's own timing fails the views
+$(VIEWS_DIR)/ports/compare_$(1)_$(2).tsv: $(VIEWS_DIR)/imc_$(1)_$(2).lib $(VIEWS_DIR)/ports/block_$(1)_$(2).tsv \
+		scripts/compare_ports.py scripts/liberty.py
+	$(PYTHON) scripts/compare_ports.py --model $$< --block $(VIEWS_DIR)/ports/block_$(1)_$(2).tsv \
+		--sdc $(VIEWS_DIR)/$(1)_no_driver.sdc --limit 3 --out $$@ || { rm -f $$@; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	$(eval $(call view_rules,$(mode),$(corner),$(filter func_SS,$(mode)_$(corner))))))
 
 $(VIEWS_DIR)/imc.lef: $(VIEWS_DIR)/imc_abstract.lef $(PNR_DIR)/final.def scripts/open_notch.py
 	$(PYTHON) scripts/open_notch.py --def $(PNR_DIR)/final.def $< $@
 
-# Copy the netlist, GDS and constraints
+# The L shape, which the abstract cannot carry
+$(VIEWS_DIR)/imc_outline.json: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds scripts/outline_view.py
+	$(PYTHON) scripts/outline_view.py --def $(PNR_DIR)/final.def --gds $(PNR_DIR)/final.gds \
+		--layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(addprefix --lef ,$(VIEW_LEFS)) --output $@
+
+# Copy the netlist, GDS, routed database, its DEF and the constraints
 define view_copy
 	@mkdir -p $(@D)
 	cp $< $@
@@ -171,8 +211,40 @@ $(VIEWS_DIR)/imc.v: $(PNR_DIR)/final.v
 	$(view_copy)
 $(VIEWS_DIR)/imc.gds: $(PNR_DIR)/final.gds
 	$(view_copy)
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+$(VIEWS_DIR)/imc.odb: $(VIEWS_DB)
 	$(view_copy)
+$(VIEWS_DIR)/imc.def: $(PNR_DIR)/final.def
+	$(view_copy)
+$(VIEWS_DIR)/func.sdc: constraints/func.sdc
+	$(view_copy)
+$(VIEWS_DIR)/shift.sdc: constraints/shift.sdc
+	$(view_copy)
+
+# An outline view whose notch starts at the halo's corner, not the die's, must fail the view check on the outline alone.
+# The other views are the good ones.
+VIEWS_BAD_DIR := build/views-bad
+check_views_bad: $(VIEW_FILES)
+	@rm -rf $(VIEWS_BAD_DIR)
+	@mkdir -p $(VIEWS_BAD_DIR)
+	@for file in $(filter-out imc_outline.json,$(notdir $(VIEW_FILES))); do ln -s $(abspath $(VIEWS_DIR))/$$file $(VIEWS_BAD_DIR)/$$file; done
+	@cp tests/cases/views_bad/imc_outline.json $(VIEWS_BAD_DIR)/
+	$(CHECK_VIEWS) --views $(VIEWS_BAD_DIR) --expect-fail outline > $(VIEWS_BAD_DIR)/check.log 2>&1; \
+		status=$$?; grep -E "FAIL|^check_views" $(VIEWS_BAD_DIR)/check.log; exit $$status
+	@grep -q "FAIL  outline: notch corners" $(VIEWS_BAD_DIR)/check.log \
+		|| { echo "check_views_bad: the notch corners were not the failure"; exit 1; }
+	@echo "check_views_bad: PASS, the check failed on the moved notch and on nothing else"
+
+# The functional SS model as written, before its budget arcs, must fail the comparison on its six path-delay arcs alone
+compare_ports_bad: $(VIEWS_DIR)/imc_func_SS.raw.lib $(VIEWS_DIR)/ports/block_func_SS.tsv $(VIEWS_DIR)/func_no_driver.sdc
+	@mkdir -p $(VIEWS_BAD_DIR)
+	@! $(PYTHON) scripts/compare_ports.py --model $< --block $(VIEWS_DIR)/ports/block_func_SS.tsv \
+		--sdc $(VIEWS_DIR)/func_no_driver.sdc --limit 3 --out $(VIEWS_BAD_DIR)/compare_raw.tsv > $(VIEWS_BAD_DIR)/compare_raw.log 2>&1 \
+		|| { cat $(VIEWS_BAD_DIR)/compare_raw.log; echo "compare_ports_bad: the model without budgets passed"; exit 1; }
+	@grep -E "FAIL" $(VIEWS_BAD_DIR)/compare_raw.log
+	@test "$$(grep -c '^  FAIL .* setup (.*): model' $(VIEWS_BAD_DIR)/compare_raw.log)" = 6 \
+		&& grep -q "^compare_ports: FAIL (6 of" $(VIEWS_BAD_DIR)/compare_raw.log \
+		|| { echo "compare_ports_bad: the comparison failed on other figures than the six path-delay arcs"; exit 1; }
+	@echo "compare_ports_bad: PASS, the comparison failed on the six path-delay arcs and on nothing else"
 
 # Floorplan and scan checks on the placed design, and a case that must fail
 check_floorplan: $(PNR_DIR)/3_place.def
@@ -239,7 +311,8 @@ ci_layout:
 # Each step is name:target:step-it-needs; a step whose input step failed is not run and counts as failed.
 STEP_DIR ?= build/signoff-steps
 SIGNOFF_OUT ?= build/signoff/imc
-SIGNOFF_STEPS := synth:synth: layout:gds:synth views:views:layout signoff:signoff_run:layout \
+SIGNOFF_STEPS := synth:synth: layout:gds:synth views:views:layout views_bad:check_views_bad:views \
+	ports_bad:compare_ports_bad:views signoff:signoff_run:layout \
 	check_clocks:check_clocks:layout check_shares:check_shares:layout trunk_report:trunk_report:layout \
 	check_scan:check_scan:layout check_floorplan:check_floorplan:layout \
 	check_floorplan_final:check_floorplan_final:layout check_pin_cuts:check_pin_cuts:layout \
@@ -280,6 +353,7 @@ signoff_run:
 		[ $$status -eq 0 ] && echo "$$verdict" | grep -q '"PASS"'
 
 clean:
+	@if [ -n "$(PNR_READ_ONLY)" ]; then echo "clean: $(PNR_DIR) lies outside build/ and is left alone"; exit 1; fi
 	rm -rf $(PNR_DIR)
 
 FORCE:

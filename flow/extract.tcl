@@ -1,7 +1,9 @@
-# Parasitics of a routed layout
+# Parasitics of the routed block
 
 source [file dirname [info script]]/settings.tcl
+set_thread_count $::env(THREADS)
 
+# Read the technology, the cells and the routed DEF
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt $vt_tags {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -11,16 +13,14 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram_32x46} {
 }
 read_def $::env(DEF)
 
-# Give the cut layers the platform's via resistance, which the technology LEF leaves out
-# The platform's set_layer_rc lines give it in kilohms per cut.
-set handle [open $platform_dir/setRC.tcl]
-foreach line [split [read $handle] "\n"] {
-  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kilohms]} {
-    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
-    puts "Via resistance $layer: [expr {$kilohms * 1000.0}] ohm"
-  }
-}
-close $handle
+# Give the cuts the platform's resistance, which the technology LEF lacks
+# set_layer_rc takes its units from a library, so one is read first.
+read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+source $platform_dir/setRC.tcl
 
-extract_parasitics -ext_model_file $rc_rules
+# Extract with the platform's rules and write one SPEF for every corner
+# ASAP7 has one set of extraction rules, so the wires are the same at SS, TT and FF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(SPEF)
+puts "extract: wrote $::env(SPEF)"
