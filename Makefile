@@ -90,7 +90,7 @@ $(PNR_DIR)/5_route.def: $(PNR_DIR)/5_route.odb
 
 # Routed timing reads the parasitics that OpenROAD extracts from each routed DEF
 $(PNR_DIR)/%.spef: $(PNR_DIR)/%.def flow/extract.tcl flow/settings.tcl
-	$(call extract_run,$<,$@)
+	$(call spef_run,$<,$@)
 
 $(PNR_DIR)/eco.hash: $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.spef FORCE
 	$(call stamp,$(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.spef $(SDC) $(COMMON) $(CLOCK_FLOW) flow/eco.tcl)
