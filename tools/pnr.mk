@@ -4,9 +4,6 @@ PNR ?= laypnr
 PICTURE_TOOL ?= openroad
 SPEF_TOOL ?= openroad
 GDS_TOOL ?= klayout
-# The router's own extraction reads about 14% more wire capacitance than sign-off's OpenROAD extraction,
-# which left routed hold 3 ps better than sign-off found it: routed timing reads OpenROAD's SPEF
-EXTRACT_TOOL ?= openroad
 
 # Run flow/STAGE.tcl into $(PNR_DIR)/logs/STAGE.log; constraint lines that match nothing fail the stage
 define pnr_run
@@ -17,15 +14,6 @@ define pnr_run
 		|| { grep -E "ERROR|Error" $(PNR_DIR)/logs/$(1).log | head -20; tail -5 $(PNR_DIR)/logs/$(1).log; exit 1; }
 	@! grep -E "^\[WARNING STA-[0-9]+\].*(not found|matches nothing|no match)" $(PNR_DIR)/logs/$(1).log \
 		|| { echo "layout: $(1): a constraint names nothing"; exit 1; }
-endef
-
-# Extract a routed DEF into a SPEF
-define extract_run
-	@mkdir -p $(PNR_DIR)/logs
-	@echo "layout: extract $(notdir $(1))"
-	@DEF=$(1) SPEF=$(2) $(EXTRACT_TOOL) -threads $(THREADS) -no_splash -exit flow/extract.tcl > $(PNR_DIR)/logs/extract_$(basename $(notdir $(1))).log 2>&1 \
-		|| { grep -E "ERROR|Error" $(PNR_DIR)/logs/extract_$(basename $(notdir $(1))).log | head -20; rm -f $(2); exit 1; }
-	@test -s $(2) || { echo "layout: no SPEF written for $(1)"; exit 1; }
 endef
 
 # Draw the placed DEF
