@@ -402,6 +402,16 @@ The enable path: an enable register on a leaf clock launches about 150 ps
 after its gate's clock arrives, so the path from enable register to gate has
 1000 - 150 - 30 (uncertainty) - 50 (derate) - 30 (gate setup) = about 740 ps.
 
+Every enable path must meet setup at SS and hold at FF in one ``core_clk``
+cycle, and no timing exception (false path, multicycle path, maximum or
+minimum delay, disabled arc) may touch it. It is timed by the ICG cell's own
+setup and hold arcs on ENA, against the arrival at the gate's own clock pin.
+The enable registers are scan flip-flops with an inverted output only (QN),
+so synthesis puts one inverter between each register and its ENA pin to
+restore the level, and the repair stages may add buffers there. Inverters and
+buffers are the only cells allowed on that path, because they add delay but no
+function. Any other cell between the register and the gate is a fault.
+
 ``dfe_clk`` serves two clusters, the writer and input macros in the upper leg
 and the reader and output macros at the east edge, and is balanced by its own
 tree. ``ring_clk`` stays near the south pins.

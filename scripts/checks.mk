@@ -8,11 +8,16 @@ SCAN_NETLIST ?= $(SHARE_NETLIST)
 TRUNK_REPORT ?= $(PNR_DIR)/trunk_report.rst
 CLOCK_OUT = $(CHECKS_DIR)/clocks/$(basename $(notdir $(CLOCK_DB)))
 SCAN_OUT = $(CHECKS_DIR)/scan/$(basename $(notdir $(SCAN_NETLIST)))
+ENABLE_DB ?= $(PNR_DIR)/final.odb
+ENABLE_DEF ?= $(PNR_DIR)/final.def
+ENABLE_OUT ?= $(CHECKS_DIR)/enables/$(basename $(notdir $(ENABLE_DB)))
+ENABLE_SPEF ?= $(CHECKS_DIR)/spef/$(basename $(notdir $(ENABLE_DEF))).spef
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_CELLS := $(CHECKS_DIR)/cells
 SCAN_MACROS := $(wildcard macros/*.sv)
 
-.PHONY: check_clocks check_clocks_bad check_shares check_shares_bad trunk_report check_scan check_scan_bad scan_cells
+.PHONY: check_clocks check_clocks_bad check_shares check_shares_bad trunk_report check_scan check_scan_bad scan_cells \
+	check_gate_enables check_gate_enables_bad enable_spef
 
 # Run the clock checks on $(1), writing into $(2)
 define clock_checks
@@ -50,6 +55,63 @@ check_shares_bad:
 	@grep -q "^FAIL gated share" $(CHECKS_DIR)/shares_bad.log
 	@grep -q "^FAIL SLVT share" $(CHECKS_DIR)/shares_bad.log
 	@echo "check_shares_bad: PASS, both shares failed on the bad netlist"
+
+# Extract the routed wires as the sign-off timing does, again once the DEF is newer.
+# The DEF is no prerequisite: the layout rules would rebuild the whole database behind it.
+enable_spef:
+	@test -f $(ENABLE_DEF) || { echo "enables: $(ENABLE_DEF) is missing"; exit 1; }
+	@mkdir -p $(dir $(ENABLE_SPEF))
+	@if [ ! -f $(ENABLE_SPEF) ] || [ $(ENABLE_DEF) -nt $(ENABLE_SPEF) ] || [ scripts/extract_spef.tcl -nt $(ENABLE_SPEF) ]; then \
+	  echo "enables: extracting $(ENABLE_DEF)"; \
+	  CHECK_DEF=$(ENABLE_DEF) CHECK_SPEF=$(ENABLE_SPEF) PNR_DIR=$(dir $(ENABLE_SPEF)) THREADS=$(CHECK_THREADS) \
+	    $(CHECK_EXTRACT_RUN) scripts/extract_spef.tcl > $(ENABLE_SPEF).log 2>&1 \
+	    || { tail -5 $(ENABLE_SPEF).log; exit 1; }; \
+	  grep "^extraction:" $(ENABLE_SPEF).log; \
+	else echo "enables: $(ENABLE_SPEF) is newer than $(ENABLE_DEF)"; fi
+
+# Time the gate enables at one corner, $(1) SS or FF, keeping the exit status for the verdict
+define enable_run
+	@mkdir -p $(ENABLE_OUT)
+	@rm -f $(ENABLE_OUT)/enables_$(1).txt $(ENABLE_OUT)/enables_$(1).status
+	@CHECK_DB=$(ENABLE_DB) CHECK_SPEF=$(ENABLE_SPEF) CHECK_OUT=$(ENABLE_OUT) ENABLE_CORNER=$(1) PNR_DIR=$(ENABLE_OUT) \
+	  SDC=$(SDC) THREADS=$(CHECK_THREADS) $(CHECK_PNR_RUN) scripts/gate_enables.tcl > $(ENABLE_OUT)/enables_$(1).log 2>&1; \
+	  echo $$? > $(ENABLE_OUT)/enables_$(1).status; grep -v -E '$(CHECK_PNR_NOISE)' $(ENABLE_OUT)/enables_$(1).log || true
+endef
+
+# Setup at SS and hold at FF both run before the verdict
+check_gate_enables: enable_spef
+	$(call enable_run,SS)
+	$(call enable_run,FF)
+	@if [ "$$(cat $(ENABLE_OUT)/enables_SS.status)$$(cat $(ENABLE_OUT)/enables_FF.status)" != 00 ]; then \
+	  echo "check_gate_enables: FAIL on $(ENABLE_DB)"; exit 1; fi
+	@echo "check_gate_enables: PASS on $(ENABLE_DB)"
+
+# A false path on one enable, and an AND gate before another, must each fail that gate alone
+ENABLE_BAD := $(CHECKS_DIR)/bad/enables
+check_gate_enables_bad: enable_spef
+	@mkdir -p $(ENABLE_BAD)
+	@cat $(SDC) tests/cases/enables_bad/false_path.sdc > $(ENABLE_BAD)/false_path.sdc
+	@! $(MAKE) --no-print-directory check_gate_enables SDC=$(ENABLE_BAD)/false_path.sdc ENABLE_OUT=$(ENABLE_BAD)/false_path \
+	  || { echo "check_gate_enables_bad: the false path was not caught"; exit 1; }
+	@for corner in SS FF; do \
+	  grep -q -x -F "enables: FAIL at $$corner (1 of 25 gates: u_fir.u_gate_state[7].u_icg)" $(ENABLE_BAD)/false_path/enables_$$corner.log \
+	  && grep -q -F "FAIL u_fir.u_gate_state[7].u_icg: exception on the path: set_false_path -setup -to" $(ENABLE_BAD)/false_path/enables_$$corner.log \
+	  || { echo "check_gate_enables_bad: the false path failed at $$corner for another reason"; exit 1; }; \
+	done
+	@CHECK_DB=$(ENABLE_DB) BAD_DB=$(ENABLE_BAD)/logic_gate.odb BAD_DEF=$(ENABLE_BAD)/logic_gate.def PNR_DIR=$(ENABLE_BAD) \
+	  THREADS=$(CHECK_THREADS) $(CHECK_PNR_RUN) tests/cases/enables_bad/logic_gate.tcl > $(ENABLE_BAD)/logic_gate.log 2>&1 \
+	  || { tail -5 $(ENABLE_BAD)/logic_gate.log; exit 1; }
+	@grep "^bad case" $(ENABLE_BAD)/logic_gate.log
+	@! $(MAKE) --no-print-directory check_gate_enables ENABLE_DB=$(ENABLE_BAD)/logic_gate.odb ENABLE_DEF=$(ENABLE_BAD)/logic_gate.def \
+	  ENABLE_OUT=$(ENABLE_BAD)/logic_gate ENABLE_SPEF=$(ENABLE_BAD)/logic_gate.spef \
+	  || { echo "check_gate_enables_bad: the AND gate was not caught"; exit 1; }
+	@for corner in SS FF; do \
+	  grep -q -x -F "enables: FAIL at $$corner (1 of 25 gates: u_summing.u_gate_acc[1].u_icg)" $(ENABLE_BAD)/logic_gate/enables_$$corner.log \
+	  && grep -q -F "FAIL u_summing.u_gate_acc[1].u_icg: logic between register and ENA: bad_enable_and (AND2x2_ASAP7_75t_R)" \
+	    $(ENABLE_BAD)/logic_gate/enables_$$corner.log \
+	  || { echo "check_gate_enables_bad: the AND gate failed at $$corner for another reason"; exit 1; }; \
+	done
+	@echo "check_gate_enables_bad: PASS, the check failed on the false path and on the AND gate, each at that gate alone"
 
 # The report is written even where a figure misses; the target then fails
 trunk_report:
