@@ -115,10 +115,12 @@ check_gate_enables_bad: enable_spef
 
 # The report is written even where a figure misses; the target then fails
 trunk_report:
-	-$(call clock_checks,$(CLOCK_DB),$(CLOCK_OUT))
+	-@$(MAKE) --no-print-directory check_clocks
+	-@$(MAKE) --no-print-directory check_gate_enables
 	@test -f $(CLOCK_OUT)/clock_figures.txt || { echo "trunk_report: the clock checks wrote no figures"; exit 1; }
 	$(PYTHON) scripts/share_checks.py --netlist $(CLOCK_OUT)/checked.v \
-	  --clock-figures $(CLOCK_OUT)/clock_figures.txt --trunk-report $(TRUNK_REPORT)
+	  --clock-figures $(CLOCK_OUT)/clock_figures.txt --trunk-report $(TRUNK_REPORT) \
+	  --enable-figures $(ENABLE_OUT) --enable-spef $(ENABLE_SPEF)
 
 # Run-time copies of the cell models: one per Vt, flip-flop outputs 20 ps late
 scan_cells: $(SCAN_CELLS)/cells.f

@@ -321,6 +321,35 @@ def read_clock_figures(path):
     return figures
 
 
+def read_enable_figures(folder, gates):
+    # Rows of the two corners' enable checks, by gate, and the faults found in them
+    corners = {}
+    faults = []
+    for corner in ("SS", "FF"):
+        path = os.path.join(folder or "", f"enables_{corner}.txt")
+        if not folder or not os.path.exists(path):
+            raise SystemExit(f"FAIL gate enable figures {path} are missing; run check_gate_enables first")
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+        if not lines or lines[0].split("\t")[0] != "gate":
+            raise SystemExit(f"FAIL gate enable figures {path} have no heading")
+        rows = {}
+        for line in lines[1:]:
+            fields = line.split("\t")
+            if len(fields) != 8:
+                raise SystemExit(f"FAIL gate enable figures {path}: unparsed line: {line[:120]}")
+            row = dict(zip(("gate", "register", "between", "check", "slack", "capture", "gate_clock", "faults"), fields))
+            rows[row["gate"]] = row
+            if row["faults"]:
+                faults.append(f"{row['gate']} at {corner}: {row['faults']}")
+            elif not re.match(r"^-?[0-9.]+$", row["slack"]) or float(row["slack"]) < 0:
+                faults.append(f"{row['gate']} at {corner}: slack {row['slack']}")
+        if sorted(rows) != sorted(gates):
+            faults.append(f"{corner} lists {len(rows)} gates, the netlist has {len(gates)}")
+        corners[corner] = rows
+    return corners, faults
+
+
 def table(headings, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(headings, *rows)]
     rule = "  ".join("=" * width for width in widths)
@@ -330,12 +359,33 @@ def table(headings, rows):
     return "\n".join(lines)
 
 
-def write_trunk_report(path, netlist, figures, share, gated, core, drivers):
+def write_trunk_report(path, netlist, figures, share, gated, core, drivers, enables):
     window = float(figures["gate_window"])
     gate_rows = [(name, f"{float(early):.1f}", f"{float(late):.1f}") for name, early, late in
                  sorted(figures["gates"], key=lambda row: float(row[2]))]
     sram_rows = [(name, pin, domain, driver, master, gates, "yes" if good else "NO")
                  for name, pin, domain, driver, master, gates, good in drivers]
+    setup, hold = enables["SS"], enables["FF"]
+    enable_rows = []
+    for gate in sorted(setup, key=lambda name: float(setup[name]["slack"]) if setup[name]["slack"] != "-" else -1e9):
+        late = hold.get(gate, {})
+        enable_rows.append((gate, f"``{setup[gate]['register']}``", f"``{setup[gate]['between']}``",
+                            setup[gate]["slack"], setup[gate]["capture"], late.get("slack", "-"), late.get("capture", "-"),
+                            f"{setup[gate]['check']}, {late.get('check', '-')}"))
+
+    if enables["faults"]:
+        enable_verdict = "The check found these faults:\n\n" + "\n".join(f"- {fault}" for fault in enables["faults"])
+    else:
+        enable_verdict = ("Every enable comes from a register of ``u_scheduler`` through buffers and inverters\n"
+                          "only, and no exception of the constraints touches these paths.")
+
+    def worst(rows):
+        timed = [row for row in rows.values() if row["slack"] != "-"]
+        untimed = [row["gate"] for row in rows.values() if row["slack"] == "-"]
+        if untimed or not timed:
+            return f"not timed ({', '.join(untimed) or 'no gates'})"
+        row = min(timed, key=lambda row: float(row["slack"]))
+        return f"{float(row['slack']):.1f} ps ({row['gate']})"
     text = f"""Clock trunk of imc
 ==================
 
@@ -352,6 +402,8 @@ Summary
         ("gate clock arrivals, late latest less early earliest", f"{window:.1f} ps", "25 ps"),
         ("core_clk flip-flops behind a clock gate", f"{100 * share:.1f}% ({gated} of {core})", "at least 90%"),
         ("SRAM clock pins on an ungated leaf buffer", f"{sum(row[6] for row in drivers)} of {len(drivers)}", "all"),
+        ("gate enable setup at SS, worst", worst(setup), "0 ps"),
+        ("gate enable hold at FF, worst", worst(hold), "0 ps"),
     ])}
 
 The window is the latest late arrival less the earliest early arrival, with
@@ -364,6 +416,24 @@ Gate clock pins
 Arrivals in ps from the ``core_clk`` port.
 
 {table(("gate", "early", "late"), gate_rows)}
+
+Gate enables
+------------
+
+Each enable runs from its register in ``u_scheduler`` to the ENA pin of its
+gate. Setup is timed at SS with only the SS libraries loaded, and hold at FF
+with only the FF libraries, on the parasitics that OpenROAD's extractor reads
+from the routed DEF (``{enables['spef']}``) and with propagated clocks. The
+check column gives the timer's own check on the ENA pin: "library" is the
+setup or hold arc of the ICG cell, and "clock-gating" would be one that the
+timer infers. The capture clock is the arrival at the gate's own clock pin,
+early at SS and late at FF, in ps from the ``core_clk`` port. These arrivals
+are earlier than those of the gate clock pin table, which come from the
+router's own extraction. Slacks are in ps.
+
+{enable_verdict}
+
+{table(("gate", "enable register", "between", "setup SS", "clock SS", "hold FF", "clock FF", "check"), enable_rows)}
 
 SRAM clock pins
 ---------------
@@ -380,6 +450,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--clock-figures", help="figures file of the clock checks, for the trunk report")
     parser.add_argument("--trunk-report", help="write the trunk report here")
+    parser.add_argument("--enable-figures", help="folder of the gate enable checks, for the trunk report")
+    parser.add_argument("--enable-spef", default="-", help="parasitics that the gate enable checks read")
     args = parser.parse_args()
 
     netlist = load(args.netlist)
@@ -413,7 +485,16 @@ def main():
         window = float(figures["gate_window"])
         verdict(failures, "gate arrival window", window, "25 ps", window <= 25.0,
                 f"{window:.1f} ps over {len(figures['gates'])} gates, from {figures['database']}")
-        write_trunk_report(args.trunk_report, netlist, figures, share or 0.0, gated, core, drivers)
+        gates = [name for name, (master, _) in netlist.cells.items() if GATE.match(master)]
+        enables, enable_faults = read_enable_figures(args.enable_figures, gates)
+        enables["spef"] = args.enable_spef
+        enables["faults"] = enable_faults
+        for fault in enable_faults:
+            print(f"  enable fault: {fault}")
+        verdict(failures, "gate enables", len(gates) or None,
+                "a scheduler register, no logic, no exception, slack at least 0",
+                len(gates) > 0 and not enable_faults, f"{len(enable_faults)} faults over {len(gates)} gates at SS and FF")
+        write_trunk_report(args.trunk_report, netlist, figures, share or 0.0, gated, core, drivers, enables)
 
     if failures:
         print(f"shares: FAIL ({', '.join(failures)})")
