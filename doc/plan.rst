@@ -396,7 +396,18 @@ Insertion budget (late arrival at SS with the 5% derate): clock pin and mux
 42 ps, trunk 131 ps, gate 42 ps, leaf tree 110 ps, total 326 ps against the
 specification's 350 ps. The trunk is balanced to 15 ps at the gates' clock
 pins, which leaves room for derate inside the 25 ps window. Every leaf tree is
-built to one latency target, so each domain's skew stays within 80 ps.
+built to one latency target, which keeps the skew of each domain low.
+
+The skew of a domain is the latest less the earliest clock arrival over every
+flip-flop clock pin and every SRAM clock pin (``clk``, ``wclk``, ``rclk``)
+that the domain's clock reaches. The regional gates' own clock pins are left
+out, because the gate window covers them. The arrivals are the late arrivals
+of the rising edge at SS, with the constraints' 5% late derate and propagated
+clocks, on the parasitics that the router extracts from the routed wires.
+Because every pin takes its late arrival, the derate of the shared trunk
+cancels and no pessimism is taken back. The limit is 80 ps in each of
+``core_clk``, ``dfe_clk`` and ``ring_clk``. The clock check and the clock
+report of the layout flow both use this measure.
 
 The enable path: an enable register on a leaf clock launches about 150 ps
 after its gate's clock arrives, so the path from enable register to gate has

@@ -43,17 +43,20 @@ proc report_timing_corners {dir tag {clocks {core_clk dfe_clk ring_clk}}} {
   puts [exec cat $dir/${tag}_timing.rpt]
 }
 
-# Insertion delay, skew and the window at the gates, from the late arrivals at the slow corner
+# Insertion delay, skew and the window at the gates, from the late arrivals at the slow corner.
+# Skew spans every flip-flop and SRAM clock pin of a domain, and the gates' own pins are left out.
 proc report_clocks_built {dir tag} {
+  set macro_names [lmap inst [macro_instances] {$inst getName}]
   set handle [open $dir/${tag}_clocks.rpt w]
-  puts $handle [format "%-9s %-10s %6s %10s %10s %10s" clock sinks count "min (ps)" "max (ps)" "skew (ps)"]
+  puts $handle [format "%-9s %-11s %8s %10s %10s %10s" clock sinks count "min (ps)" "max (ps)" "skew (ps)"]
   foreach clock {core_clk dfe_clk ring_clk} {
-    set registers {}
-    set macros {}
+    set times {}
+    set flops 0
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
       set cell [get_property $pin instance]
-      if {![get_property $cell is_macro] && ![string match ICG* [get_property $cell ref_name]]} {
-        lappend registers [get_property $pin arrival_max_rise]
+      if {[get_full_name $cell] ni $macro_names && ![string match ICG* [get_property $cell ref_name]]} {
+        lappend times [get_property $pin arrival_max_rise]
+        incr flops
       }
     }
     foreach inst [macro_instances] {
@@ -61,19 +64,18 @@ proc report_clocks_built {dir tag} {
         if {[string match *clk [[$iterm getMTerm] getName]]} {
           set pin [get_pins [list "[$inst getName]/[[$iterm getMTerm] getName]"]]
           if {[get_name [lindex [get_property $pin clocks] 0]] eq $clock} {
-            lappend macros [get_property $pin arrival_max_rise]
+            lappend times [get_property $pin arrival_max_rise]
           }
         }
       }
     }
-    foreach {kind times} [list registers $registers macros $macros] {
-      if {![llength $times]} {
-        continue
-      }
-      set low [tcl::mathfunc::min {*}$times]
-      set high [tcl::mathfunc::max {*}$times]
-      puts $handle [format "%-9s %-10s %6d %10.1f %10.1f %10.1f" $clock $kind [llength $times] $low $high [expr {$high - $low}]]
+    if {![llength $times]} {
+      stop "no clock pins of $clock"
     }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts $handle [format "%-9s %-11s %8s %10.1f %10.1f %10.1f" $clock flops+SRAMs "$flops+[expr {[llength $times] - $flops}]" \
+      $low $high [expr {$high - $low}]]
   }
   set times {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -83,7 +85,7 @@ proc report_clocks_built {dir tag} {
   }
   set low [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
-  puts $handle [format "%-9s %-10s %6d %10.1f %10.1f %10.1f" core_clk gates [llength $times] $low $high [expr {$high - $low}]]
+  puts $handle [format "%-9s %-11s %8d %10.1f %10.1f %10.1f" core_clk gates [llength $times] $low $high [expr {$high - $low}]]
   close $handle
   report_clock_latency -digits 1 >> $dir/${tag}_clocks.rpt
   puts [exec cat $dir/${tag}_clocks.rpt]

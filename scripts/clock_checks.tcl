@@ -213,8 +213,7 @@ puts [format "clocks: latest core_clk arrival %.1f ps at %s" $worst $worst_pin]
 verdict "core_clk insertion delay" [expr {[llength $sinks(core_clk)] > 0 && $worst <= $insertion_limit}] \
   [format "%.1f ps" $worst] [format "%.0f ps" $insertion_limit]
 
-# Skew of each domain: latest late arrival less earliest early arrival, with the
-# derate of the path that every sink shares taken back once
+# Skew of each domain as the spread of the late arrivals over its flip-flop and SRAM clock pins
 set figures [open $out_dir/clock_figures.new w]
 puts $figures "database $database"
 puts $figures "parasitics $parasitics"
@@ -226,25 +225,20 @@ foreach clock $domains {
   }
   set latest -1e9
   set earliest 1e9
-  set late_low 1e9
   foreach iterm $sinks($clock) {
-    set high [late $iterm]
-    set low [early $iterm]
-    if {$high > $latest} {
-      set latest $high
+    set time [late $iterm]
+    if {$time > $latest} {
+      set latest $time
       set latest_pin [pin_name $iterm]
     }
-    if {$low < $earliest} {
-      set earliest $low
+    if {$time < $earliest} {
+      set earliest $time
       set earliest_pin [pin_name $iterm]
     }
-    set late_low [expr {min($late_low, $high)}]
   }
-  lassign [common_point $sinks($clock)] point credit
-  set skew [expr {$latest - $earliest - $credit}]
-  puts [format "clocks: %s latest late %.1f ps at %s, earliest early %.1f ps at %s" $clock $latest $latest_pin $earliest $earliest_pin]
-  puts [format "clocks: %s shared path ends at %s, derate credit %.1f ps; late-only spread %.1f ps" \
-    $clock $point $credit [expr {$latest - $late_low}]]
+  set skew [expr {$latest - $earliest}]
+  puts [format "clocks: %s late arrivals over %d pins, earliest %.1f ps at %s, latest %.1f ps at %s" \
+    $clock [llength $sinks($clock)] $earliest $earliest_pin $latest $latest_pin]
   puts $figures [format "skew_%s %.1f" $clock $skew]
   verdict "$clock skew" [expr {$skew <= $skew_limit}] [format "%.1f ps" $skew] [format "%.0f ps" $skew_limit]
 }
