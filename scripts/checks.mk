@@ -23,7 +23,7 @@ SCAN_MACROS := $(wildcard macros/*.sv)
 define clock_checks
 	@rm -f $(2)/clock_figures.txt
 	@mkdir -p $(2)
-	@CHECK_DB=$(1) CHECK_OUT=$(2) CHECK_SPEF=$(CLOCK_SPEF) PNR_DIR=$(2) SDC=$(SDC) \
+	@CHECK_DB=$(1) CHECK_OUT=$(2) CHECK_SPEF=$(CLOCK_SPEF) PNR_DIR=$(2) SDC=$(SDC) THREADS=$(CHECK_THREADS) \
 	  $(CHECK_PNR_RUN) scripts/clock_checks.tcl > $(2)/clocks.log 2>&1; status=$$?; \
 	  grep -v -E '$(CHECK_PNR_NOISE)' $(2)/clocks.log; exit $$status
 endef
@@ -34,7 +34,7 @@ check_clocks:
 # One gate behind six extra buffers must fail the gate window
 check_clocks_bad:
 	@mkdir -p $(CHECKS_DIR)/bad
-	@CHECK_DB=$(CLOCK_DB) BAD_DB=$(CHECKS_DIR)/bad/clocks_bad.odb PNR_DIR=$(CHECKS_DIR)/bad \
+	@CHECK_DB=$(CLOCK_DB) BAD_DB=$(CHECKS_DIR)/bad/clocks_bad.odb PNR_DIR=$(CHECKS_DIR)/bad THREADS=$(CHECK_THREADS) \
 	  $(CHECK_PNR_RUN) scripts/clock_bad.tcl > $(CHECKS_DIR)/bad/clock_bad.log 2>&1 \
 	  || { tail -5 $(CHECKS_DIR)/bad/clock_bad.log; exit 1; }
 	@grep "^bad case" $(CHECKS_DIR)/bad/clock_bad.log
