@@ -75,6 +75,21 @@ run    stage      core_clk  dfe_clk  ring_clk  hold FF   insertion   skew     ov
 16     gds        13.2      533.9    586.7     5.7       302.5       37.6     5           0      9,063
 =====  =========  ========  =======  ========  ========  ==========  =======  ==========  =====  ==========
 
+Up to run 16 the skew column is the flow's older figure, the spread of the
+late arrivals at the ``core_clk`` flip-flops and at seven of its nine SRAM
+clock pins. Skew is now defined once, over every flip-flop and SRAM clock pin
+of a domain (*Markeb-IMC plan and specification*, section *Clock plan*). By
+that measure the final database of run 16 reads as follows, in the clock check
+and in the flow's clock report alike:
+
+==============  ===========  =========
+clock           skew (ps)    limit
+==============  ===========  =========
+``core_clk``    45.3         80 ps
+``dfe_clk``     13.7         80 ps
+``ring_clk``    2.4          80 ps
+==============  ===========  =========
+
 Whole sign-off runs
 -------------------
 
