@@ -11,7 +11,7 @@ SCAN_OUT = $(CHECKS_DIR)/scan/$(basename $(notdir $(SCAN_NETLIST)))
 ENABLE_DB ?= $(PNR_DIR)/final.odb
 ENABLE_DEF ?= $(PNR_DIR)/final.def
 ENABLE_OUT ?= $(CHECKS_DIR)/enables/$(basename $(notdir $(ENABLE_DB)))
-ENABLE_SPEF ?= $(CHECKS_DIR)/spef/$(basename $(notdir $(ENABLE_DEF))).spef
+ENABLE_SPEF ?= $(PNR_DIR)/final.spef
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_CELLS := $(CHECKS_DIR)/cells
 SCAN_MACROS := $(wildcard macros/*.sv)
@@ -60,13 +60,13 @@ check_shares_bad:
 # The DEF is no prerequisite: the layout rules would rebuild the whole database behind it.
 enable_spef:
 	@test -f $(ENABLE_DEF) || { echo "enables: $(ENABLE_DEF) is missing"; exit 1; }
-	@mkdir -p $(dir $(ENABLE_SPEF))
-	@if [ ! -f $(ENABLE_SPEF) ] || [ $(ENABLE_DEF) -nt $(ENABLE_SPEF) ] || [ scripts/extract_spef.tcl -nt $(ENABLE_SPEF) ]; then \
+	@mkdir -p $(dir $(ENABLE_SPEF)) $(CHECKS_DIR)
+	@if [ ! -f $(ENABLE_SPEF) ] || [ $(ENABLE_DEF) -nt $(ENABLE_SPEF) ] || [ flow/extract.tcl -nt $(ENABLE_SPEF) ]; then \
 	  echo "enables: extracting $(ENABLE_DEF)"; \
-	  CHECK_DEF=$(ENABLE_DEF) CHECK_SPEF=$(ENABLE_SPEF) PNR_DIR=$(dir $(ENABLE_SPEF)) THREADS=$(CHECK_THREADS) \
-	    $(CHECK_EXTRACT_RUN) scripts/extract_spef.tcl > $(ENABLE_SPEF).log 2>&1 \
-	    || { tail -5 $(ENABLE_SPEF).log; exit 1; }; \
-	  grep "^extraction:" $(ENABLE_SPEF).log; \
+	  DEF=$(ENABLE_DEF) SPEF=$(ENABLE_SPEF) THREADS=$(CHECK_THREADS) \
+	    $(CHECK_EXTRACT_RUN) flow/extract.tcl > $(CHECKS_DIR)/enable_extract.log 2>&1 \
+	    || { tail -5 $(CHECKS_DIR)/enable_extract.log; exit 1; }; \
+	  grep "^extract: wrote" $(CHECKS_DIR)/enable_extract.log; \
 	else echo "enables: $(ENABLE_SPEF) is newer than $(ENABLE_DEF)"; fi
 
 # Time the gate enables at one corner, $(1) SS or FF, keeping the exit status for the verdict

@@ -36,7 +36,7 @@ def main():
     parser.add_argument("--signoff", required=True, help="sign-off's sta.tsv of the same mode and corner")
     parser.add_argument("--label", default="", help="mode and corner, for the table")
     parser.add_argument("--worst", type=int, default=10, help="ends to list, worst at sign-off first")
-    parser.add_argument("--tolerance", type=float, default=1.0, help="largest difference in ps that passes")
+    parser.add_argument("--tolerance", type=float, default=1.0, help="most ps by which the flow may read an end better than sign-off")
     args = parser.parse_args()
 
     flow = flow_ends(args.flow)
@@ -51,11 +51,18 @@ def main():
     print(f"{'endpoint':60s} {'flow (ps)':>10s} {'sign-off (ps)':>14s} {'diff (ps)':>10s}")
     for end in common[: args.worst]:
         print(f"{end:60s} {flow[end]:10.2f} {signoff[end]:14.2f} {flow[end] - signoff[end]:10.2f}")
+    # The flow must never read an end better than sign-off by more than the tolerance, since its repair
+    # stops at its own figure; an end that it reads worse only costs buffers, and is listed
     near = [end for end in common if signoff[end] < 20.0]
-    worst_gap = max((abs(flow[end] - signoff[end]) for end in near), default=0.0)
-    verdict = "PASS" if near and worst_gap <= args.tolerance else "FAIL"
-    print(f"correlate_hold: {verdict} {args.label}: largest difference {worst_gap:.2f} ps over {len(near)} ends "
-          f"under 20 ps; worst flow {min(flow.values()):.2f} ps, worst sign-off {min(signoff.values()):.2f} ps")
+    optimistic = max((flow[end] - signoff[end] for end in near), default=0.0)
+    pessimistic = sorted((end for end in near if signoff[end] - flow[end] > args.tolerance),
+                         key=lambda end: flow[end] - signoff[end])
+    for end in pessimistic:
+        print(f"correlate_hold: {args.label}: the flow reads {end} {signoff[end] - flow[end]:.2f} ps worse than sign-off")
+    verdict = "PASS" if near and optimistic <= args.tolerance else "FAIL"
+    print(f"correlate_hold: {verdict} {args.label}: flow at most {optimistic:.2f} ps better than sign-off over {len(near)} ends "
+          f"under 20 ps, {len(pessimistic)} ends over {args.tolerance:.0f} ps worse; "
+          f"worst flow {min(flow.values()):.2f} ps, worst sign-off {min(signoff.values()):.2f} ps")
     sys.exit(0 if verdict == "PASS" else 1)
 
 
