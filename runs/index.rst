@@ -36,6 +36,8 @@ of the runs that decided something are:
   global route.
 - `pdn-16.rst`_: the macros' own M5 and M7 straps and the denser M8-M9 mesh,
   for the static drop at the input macro row.
+- `route-17.rst`_: routed timing on sign-off's parasitics at SS, TT and FF,
+  detailed routing from M2, and where the global route's last overflow was.
 
 .. _place-01.rst: place-01.rst
 .. _place-05.rst: place-05.rst
@@ -44,19 +46,23 @@ of the runs that decided something are:
 .. _route-10.rst: route-10.rst
 .. _cts-15.rst: cts-15.rst
 .. _pdn-16.rst: pdn-16.rst
+.. _route-17.rst: route-17.rst
 
 Clock tree and routing runs
 ---------------------------
 
 These runs start from the placed database of run 6 or its successor on the
 same RTL, and go through the clock tree, routing, the routed repair, fill and
-GDS. Timing is with propagated clocks on the flow's own extraction (on
-placement estimates for runs that stopped at the clock tree). WNS is the
+GDS. Timing is with propagated clocks on the router's own extraction up to
+run 16 and on OpenROAD's, as sign-off extracts, from run 17 (on placement
+estimates for runs that stopped at the clock tree). WNS is the
 worst setup slack at SS over every path into the clock, hold the worst hold
 slack at FF of the three clocks, and from run 13 of ``scan_clk`` in shift
 mode too. Insertion is the latest ``core_clk``
 register arrival at SS with the 5% derate, and skew the spread of those
-arrivals. DRC counts the router's markers on the final database.
+arrivals. DRC counts the router's markers on the final database. Overflow
+is what the global route leaves for detailed routing; runs 15 and 16 show the
+count before the router's extra rounds, which cleared it.
 
 =====  =========  ========  =======  ========  ========  ==========  =======  ==========  =====  ==========
 run    stage      core_clk  dfe_clk  ring_clk  hold FF   insertion   skew     overflow    DRC    area (um2)
@@ -73,6 +79,7 @@ run    stage      core_clk  dfe_clk  ring_clk  hold FF   insertion   skew     ov
 14     gds        10.0      494.5    628.1     5.4       298.7       41.9     0           3      8,928
 15     gds        14.5      533.3    587.9     5.0       300.2       28.5     9           0      9,072
 16     gds        13.2      533.9    586.7     5.7       302.5       37.6     5           0      9,063
+17     gds        21.9      535.3    594.0     5.1       293.9       42.0     0           0      9,064
 =====  =========  ========  =======  ========  ========  ==========  =======  ==========  =====  ==========
 
 Up to run 16 the skew column is the flow's older figure, the spread of the
