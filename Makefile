@@ -311,6 +311,8 @@ ci_layout:
 # Each step is name:target:step-it-needs; a step whose input step failed is not run and counts as failed.
 STEP_DIR ?= build/signoff-steps
 SIGNOFF_OUT ?= build/signoff/imc
+# A release run adds --release (nothing may be open) and --record (the figures go to runs/signoff.csv)
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := synth:synth: layout:gds:synth views:views:layout views_bad:check_views_bad:views \
 	ports_bad:compare_ports_bad:views signoff:signoff_run:layout \
 	check_clocks:check_clocks:layout check_shares:check_shares:layout trunk_report:trunk_report:layout \
@@ -347,7 +349,7 @@ signoff:
 # Only a SIGNOFF PASS verdict passes; OPEN and PARTIAL exit 0 but leave something unsigned
 signoff_run:
 	@rm -f $(SIGNOFF_OUT)/report.json
-	$(SIGNOFF) run signoff/imc.toml -j $(THREADS) --out $(SIGNOFF_OUT); status=$$?; \
+	$(SIGNOFF) run signoff/imc.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); status=$$?; \
 		verdict="$$(grep -h -m 1 -o '"verdict": *"[A-Z]*"' $(SIGNOFF_OUT)/report.json 2>/dev/null)"; \
 		echo "signoff_run: exit $$status, $${verdict:-no report.json in $(SIGNOFF_OUT)}"; \
 		[ $$status -eq 0 ] && echo "$$verdict" | grep -q '"PASS"'
