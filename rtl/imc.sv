@@ -27,7 +27,8 @@ module imc #(
   output logic [9:0]  scan_out
 );
 
-  // Chains are stitched after placement
+  // Tie off the scan ports
+  // Leave scan_out at zero here, because the chains are stitched after placement.
   logic [9:0] scan_unused;
 
   assign scan_unused = scan_in;

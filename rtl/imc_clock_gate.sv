@@ -1,4 +1,4 @@
-// Regional clock gate: one ICGx1_ASAP7_75t_R, test enable from scan_en.
+// Regional clock gate
 module imc_clock_gate (
   input  logic clk,
   input  logic en,

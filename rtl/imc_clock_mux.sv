@@ -1,4 +1,4 @@
-// Clock mux at a clock pin: clk = clk_func & ~sel | clk_scan & sel.
+// Clock pin mux
 module imc_clock_mux (
   input  logic clk_func,
   input  logic clk_scan,

@@ -1,4 +1,4 @@
-// Wrapper of one fakeram_32x46 macro (single port).
+// Coefficient RAM wrapper
 module imc_coef_ram (
   input  logic        clk,
   input  logic        ce,

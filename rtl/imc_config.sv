@@ -235,7 +235,8 @@ module imc_config #(
     end
   end
 
-  // Status bits; a new event wins over a clear
+  // Status bits
+  // Let a new event win over a clear in the same cycle.
   logic [2:0] status;
   logic [2:0] status_clear;
   logic [2:0] status_set;

@@ -1,4 +1,4 @@
-// Wrapper of one fakeregfile_128x64 macro: write port on wclk, read port on rclk.
+// Input buffer wrapper
 module imc_ibuf_ram (
   input  logic        wclk,
   input  logic        wen,

@@ -1,20 +1,4 @@
-// Input writer (dfe_clk domain).
-//
-// tx_* go straight into the capture registers cap_*, which have no reset;
-// a captured word counts only when acc_r shows that rst was low at the edge
-// that sampled it, so the first word accepted after a reset is the one
-// sampled on the edge after rst falls.
-//
-// Positions: E(k, c) is the edge at cycle c of frame k; E(0, 0) samples the
-// carrier-0 word that starts frame 0. During the cycle that ends on edge
-// E(k, c), locked is high, frame_index is k and slot is c. In the cycle that
-// ends on E(0, 1) the lock is known only from the capture register (start),
-// so that cycle's outputs come from it.
-//
-// Pipeline for the word sampled on E(k, c): on E(k, c) + 1 the write
-// registers load (the macros write on E(k, c) + 2); for c = 7 the framing
-// error toggles on E(k, 7) + 1, and F = k + 1 is launched on E(k, 7) + 3,
-// after the frame's last word has been written.
+// Input writer
 module imc_in_writer (
   input  logic        clk,
   input  logic        rst,
@@ -35,24 +19,29 @@ module imc_in_writer (
   output logic [2:0]  slot
 );
 
-  // Capture registers (no reset, see above).
+  // Capture registers
+  // cap_* have no reset. A captured word counts only when acc_r shows that
+  // rst was low at the edge that sampled it.
   logic [15:0] cap_i;
   logic [15:0] cap_q;
   logic [2:0]  cap_car;
   logic        cap_v;
   logic        acc_r;
 
-  // Position of the edge that ends the current cycle.
+  // Position of the edge that ends the current cycle
+  // E(k, c) is the edge at cycle c of frame k, and E(0, 0) samples the
+  // carrier-0 word that starts frame 0. In the cycle that ends on E(0, 1)
+  // the lock is known only from the capture register (start).
   logic        elk;
   logic [23:0] ek;
   logic [2:0]  ec;
 
-  // Position of the edge that sampled the captured word.
+  // Position of the sampled word
   logic        wlk;
   logic [5:0]  wk;
   logic [2:0]  wc;
 
-  // Frame state.
+  // Frame state
   logic [7:0]  seen;
   logic        bad;
   logic        rep;
@@ -141,6 +130,9 @@ module imc_in_writer (
     end
   end
 
+  // Load the write registers
+  // The word sampled on E(k, c) loads here on E(k, c) + 1, and the macros
+  // write on E(k, c) + 2.
   always_ff @(posedge clk) begin
     if (rst) begin
       wen_lo <= 1'b0;
@@ -159,6 +151,9 @@ module imc_in_writer (
     end
   end
 
+  // Delay the end of frame
+  // F = k + 1 is launched on E(k, 7) + 3, after the last word of the frame
+  // has been written. The framing error toggles on E(k, 7) + 1.
   always_ff @(posedge clk) begin
     if (rst) begin
       done_1 <= 1'b0;
@@ -169,7 +164,8 @@ module imc_in_writer (
     end
   end
 
-  // Registers seen by the core: cleared by clear, held during rst.
+  // Registers seen by the core
+  // Clear them with clear and hold them during rst.
   always_ff @(posedge clk) begin
     if (clear) begin
       fcount <= '0;

@@ -1,4 +1,4 @@
-// Wrapper of one fakeregfile_64x64 macro: write port on wclk, read port on rclk.
+// Output buffer wrapper
 module imc_obuf_ram (
   input  logic        wclk,
   input  logic        wen,

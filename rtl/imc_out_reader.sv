@@ -1,20 +1,4 @@
-// Output reader (dfe_clk domain).
-//
-// During the cycle that ends on E(k, c) the writer gives locked, k and c.
-// Branch b of sample n = k - 16 is launched on E(k, 2b + 3):
-//   E(k, 0)         decision for sample n (act, ok, LATE toggle)
-//   E(k, 2b + 1)    ren_* and raddr load (b = 0 to 3)
-//   E(k, 2b + 2)    the macro reads
-//   E(k, 2b + 3)    rx_* load, rx_valid high for this edge only
-// (for b = 3, E(k, 9) is E(k + 1, 1)).
-//
-// The core's retire pointer R (all indices below R retired) and flag come
-// through imc_sync and are copied into last-seen registers every cycle.
-// valid_from is the first index the core handled since its last restart:
-// 0 after this domain's own reset if the core's flag is down, otherwise R
-// latched when the flag is seen down again. While the core's flag is seen
-// up no valid_from is known. Nothing acts on the copies during rst and the
-// three cycles after it. All index comparisons are modulo 2^24.
+// Output reader
 module imc_out_reader (
   input  logic        clk,
   input  logic        rst,
@@ -96,7 +80,12 @@ module imc_out_reader (
     assign r_bin_s[i] = ^r_gray_s[23:i];
   end
 
-  // Last-seen copies and the restart tracking.
+  // Track the core's restarts
+  // valid_from is the first index that the core handled since its last
+  // restart. It is 0 after this domain's reset if the core's flag is down,
+  // otherwise R latched when the flag is seen down again. While the flag is
+  // seen up, no valid_from is known. Nothing acts on the copies during rst
+  // and the three cycles after it.
   assign acting = (ign == 2'd0);
 
   always_ff @(posedge clk) begin
@@ -123,7 +112,10 @@ module imc_out_reader (
     end
   end
 
-  // Decision for sample n = k - 16 in the cycle that ends on E(k, 0).
+  // Decide sample n = k - 16
+  // The decision is made in the cycle that ends on E(k, 0). Branch b of the
+  // sample is then read on E(k, 2b + 2) and launched on E(k, 2b + 3), which
+  // for b = 3 is E(k + 1, 1).
   assign decide = locked & (slot == 3'd0);
   assign past_16 = frame_index[23:4] != 20'd0;
   assign act_nx = locked & (started | past_16);
@@ -132,7 +124,7 @@ module imc_out_reader (
   assign since_vf = n - valid_from;
   assign n_next = n_odd + 24'd1;
   assign ret_gap = r_seen - n_next;
-  // Modulo 2^24: a difference below 2^23 is not negative.
+  // Compare modulo 2^24, where a difference below 2^23 is not negative.
   assign in_range = since_vf < 24'h800000;
   assign retired = ret_gap < 24'h800000;
   assign late_nx = act_nx & acting & known & in_range & ~retired;
@@ -165,7 +157,7 @@ module imc_out_reader (
     end
   end
 
-  // Read request in the cycle that ends on E(k, 2b + 1).
+  // Request the read on E(k, 2b + 1)
   assign issue = locked & slot[0] & act;
   assign b = slot[2:1];
 
@@ -201,7 +193,7 @@ module imc_out_reader (
     end
   end
 
-  // Launch.
+  // Launch
   assign word = p2_b[1] ? rdata_1 : rdata_0;
   assign half = p2_half ? word[63:32] : word[31:0];
 

@@ -1,17 +1,4 @@
-// Register ring node (ring_clk domain).
-//
-// Receives request frames of five bytes (op, address, data 23:16, 15:8,
-// 7:0), answers the staging registers 0x80-0x86 and unknown operations
-// itself, and passes every other request to the core with req_tgl. The
-// response is five consecutive bytes (code, address, data 23:16, 15:8, 7:0).
-// A request is outstanding from its last byte until its response has been
-// sent; bytes that arrive in that time are ignored.
-//
-// The core's ack_tgl and flag come through imc_sync and are copied into
-// last-seen registers every cycle. An ack counts only while a request
-// waits, the core's flag is seen down and the three cycles after this
-// domain's reset have passed, so a late ack after a refusal only updates
-// the copy.
+// Register ring node
 module imc_ring_node (
   input  logic         clk,
   input  logic         rst,
@@ -114,6 +101,10 @@ module imc_ring_node (
     end
   end
 
+  // Qualify the core's ack
+  // An ack counts only while a request waits, the core's flag is seen down
+  // and the three cycles after this domain's reset have passed. A late ack
+  // after a refusal only updates the copy.
   assign acting = (ign == 2'd0);
   assign core_down = acting & ~flag_s & ~flag_seen;
   assign ack_event = core_down & (ack_s != ack_seen);
@@ -135,7 +126,9 @@ module imc_ring_node (
     endcase
   end
 
-  // The response that starts in this cycle, if any.
+  // Start a response
+  // The node answers the staging registers 0x80-0x86 and unknown operations
+  // itself and passes every other request to the core.
   always_comb begin
     respond = 1'b0;
     rsp_code = RSP_ERROR;
@@ -163,6 +156,9 @@ module imc_ring_node (
     end
   end
 
+  // Receive and send frames
+  // A request is outstanding from its last byte until its response has been
+  // sent, and bytes that arrive in that time are ignored.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= S_RX;
@@ -221,10 +217,9 @@ module imc_ring_node (
     end
   end
 
-  // Seen by the core: cleared by clear, held during rst.
-  // The request and the staged coefficients keep their values through the
-  // first W cycles of a ring reset, so that a commit the core is writing
-  // still reads stable data.
+  // Registers seen by the core
+  // Clear them with clear, which follows rst by W cycles, so that a commit
+  // that the core is writing still reads stable request and staged data.
   always_ff @(posedge clk) begin
     if (clear) begin
       req_tgl <= 1'b0;

@@ -383,7 +383,8 @@ module imc_scheduler (
   assign base_index = base;
   assign admit_index = admit_abs;
 
-  // Update the stream offsets; both outcomes are formed before the grant
+  // Update the stream offsets
+  // Both outcomes are formed before the grant is known.
   logic [2:0]  offset_stay [16];
   logic [2:0]  offset_step [16];
   logic [2:0]  offset_next [16];
@@ -652,8 +653,8 @@ module imc_scheduler (
     end
   end
 
-  // Check that every term reaches its P14 add while its index is still in the
-  // window, so a slot is never retired and reused under a term in flight
+  // Check terms reach P14 in the window
+  // A slot must not be retired and reused under a term in flight.
   property term_in_window;
     @(posedge clk) disable iff (rst)
       tok_add[14] |-> (tok_slot[14] == $past(pick_index[2:0], 14))

@@ -1,4 +1,4 @@
-// Two-flop synchronizer, no reset.
+// Two-flop synchronizer
 module imc_sync #(
   parameter int WIDTH = 1
 ) (
