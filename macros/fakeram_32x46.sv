@@ -1,8 +1,6 @@
-// Simulation model of fakeram_32x46, with the pins of the platform's LEF
-// (supply pins excluded). Single port: at a rising edge of clk with ce_in
-// high, mem[addr_in] = wd_in when we_in is high, otherwise rd_out loads
-// mem[addr_in]; rd_out holds on a write and while ce_in is low.
+// SRAM model fakeram_32x46
 module fakeram_32x46 (
+  // Pins follow the platform LEF, without the supply pins.
   output logic [45:0] rd_out,
   input  logic [45:0] wd_in,
   input  logic [4:0]  addr_in,

@@ -1,9 +1,6 @@
-// Simulation model of fakeregfile_128x64, with the pins of the platform's
-// LEF (supply pins excluded). Two clocks: at a rising edge of wclk with
-// wen_in high, mem[waddr_in] = (mem[waddr_in] & ~wmask_in) |
-// (wdata_in & wmask_in); at a rising edge of rclk with ren_in high,
-// rdata_out loads mem[raddr_in]; rdata_out holds otherwise.
+// Register file model fakeregfile_128x64
 module fakeregfile_128x64 (
+  // Pins follow the platform LEF, without the supply pins.
   output logic [63:0] rdata_out,
   input  logic [63:0] wdata_in,
   input  logic [6:0]  raddr_in,

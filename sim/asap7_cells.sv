@@ -1,8 +1,8 @@
-// Behavioral models of the few ASAP7 cells that the RTL instantiates, for
-// the project's own simulations only. Written from the Liberty functions.
+// ASAP7 cell models for simulation
 
-// Integrated clock gate (latch_posedge_precontrol): the latch is
-// transparent while CLK is low and captures ENA | SE; GCLK = CLK & latch.
+// Integrated clock gate
+// As in the Liberty function, the latch is transparent while CLK is low and
+// captures ENA | SE.
 module ICGx1_ASAP7_75t_R (
   output logic GCLK,
   input  logic ENA,
@@ -22,7 +22,7 @@ module ICGx1_ASAP7_75t_R (
 
 endmodule
 
-// Y = (A1 & A2) | (B1 & B2)
+// AND-OR gate
 module AO22x2_ASAP7_75t_R (
   output logic Y,
   input  logic A1,
@@ -35,7 +35,7 @@ module AO22x2_ASAP7_75t_R (
 
 endmodule
 
-// Y = ~A
+// Inverter
 module INVx2_ASAP7_75t_R (
   output logic Y,
   input  logic A
