@@ -1,5 +1,4 @@
-# imc functional mode
-# Times in ps, loads in fF.
+# imc functional mode (ps, fF)
 
 # Clocks
 create_clock -name core_clk -period 1000 [get_ports core_clk]
@@ -11,7 +10,7 @@ set_clock_uncertainty -setup 61.1 [get_clocks dfe_clk]
 set_clock_uncertainty -setup 600 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk dfe_clk ring_clk}]
 
-# Functional mode: every clock mux selects its functional clock, and scan_clk reaches nothing.
+# Select the functional clocks
 set_case_analysis 0 [get_ports scan_mode]
 
 # Drivers and loads
@@ -24,11 +23,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have a typical view only, so they take 10% either way.
+# Derate the SRAM macros by 10% either way, because they have a typical view only.
 set macros [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64 */fakeram_32x46}]
 set_timing_derate -early 0.90 -cell_delay $macros
 set_timing_derate -late 1.10 -cell_delay $macros
 
+# Load the port delay helpers
 source /opt/signoff/sdc.tcl
 
 # Transmit samples (dfe_clk)
@@ -47,7 +47,8 @@ set_input_delay {*}$ring -min 0 [get_ports {ring_in_data[*] ring_in_valid}]
 set_output_delay {*}$ring -max 9000 [get_ports {ring_out_data[*] ring_out_valid}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
 
-# Scan chains in functional capture, each on its own domain at 40% of the period
+# Scan chains in capture
+# Each chain is timed on its own domain at 40% of the period.
 set core [at_mean_arrival core_clk]
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_chain_outs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
@@ -64,8 +65,8 @@ set_input_delay {*}$ring -min 0 [get_ports {scan_in[9]}]
 set_output_delay {*}$ring -max 8000 [get_ports {scan_out[9]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[9]}]
 
-# Asynchronous inputs
-# Each reset pin changes at any time and feeds only its own domain's two-flop synchronizer, so it is bounded by that domain's period with no hold check.
+# Reset pins
+# Bound each reset pin by its own domain's period and skip hold, because it changes at any time and feeds only that domain's synchronizer.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 2034.5 -ignore_clock_latency -from [get_ports dfe_rst_n]
@@ -73,25 +74,26 @@ set_false_path -hold -from [get_ports dfe_rst_n]
 set_max_delay 20000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
-# scan_en is static in functional mode. It reaches the test enables of the clock gates (and of the scan flops once stitched) in all three domains, so it is bounded by the shortest period with no hold check.
+# Scan enable
+# Bound scan_en by the shortest period and skip hold. It is static in functional mode but reaches the test enables in all three domains.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
-# Crossings
-# The three functional clocks are asynchronous, and every crossing between them ends in a two-flop synchronizer or in data held under a synchronized toggle. Each direction is bounded by the shorter period, so that a Gray pointer changes one bit at a time at the receiver and held data settles before its toggle is seen. Hold has no meaning between asynchronous clocks.
+# Clock domain crossings
+# Bound each direction by the shorter period, so that a Gray pointer changes one bit at a time at the receiver and held data settles before its toggle is seen. Hold is not checked between these asynchronous clocks.
 
-# Frame count (Gray), framing and late toggles and the dfe reset flag, into the core
+# dfe to core
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks dfe_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks dfe_clk] -to [get_clocks core_clk]
 
-# Retire pointer (Gray) and the core reset flag, into the reader
+# Core to dfe
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dfe_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dfe_clk]
 
-# Ring request toggle, its held operation, address, data and staged coefficients, and the ring reset flag, into the core
+# Ring to core
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
-# Response toggle, its held code and data, and the core reset flag, into the ring node
+# Core to ring
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

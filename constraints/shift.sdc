@@ -1,15 +1,14 @@
-# imc scan shift mode
-# Times in ps, loads in fF.
+# imc scan shift mode (ps, fF)
 
 # Clock
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
-# Shift mode: the three clock muxes pass scan_clk into every domain.
+# Pass scan_clk into every domain
 set_case_analysis 1 [get_ports scan_mode]
 
-# Shift mode: every scan flop takes its scan input, and every clock gate is held open by its test enable.
+# Select scan inputs and open the clock gates
 set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
@@ -22,14 +21,15 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have a typical view only, so they take 10% either way.
+# Derate the SRAM macros by 10% either way, because they have a typical view only.
 set macros [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64 */fakeram_32x46}]
 set_timing_derate -early 0.90 -cell_delay $macros
 set_timing_derate -late 1.10 -cell_delay $macros
 
+# Load the port delay helpers
 source /opt/signoff/sdc.tcl
 
-# Every port at 40% of the scan period
+# Time every port at 40% of the period
 set scan [at_mean_arrival scan_clk]
 set inputs [get_ports {tx_i[*] tx_q[*] tx_carrier[*] tx_valid ring_in_data[*] ring_in_valid scan_in[*] \
     core_rst_n dfe_rst_n ring_rst_n}]
