@@ -47,7 +47,8 @@ proc read_views {} {
   }
 }
 
-# Read the constraints and fail on any line that names nothing or cannot run
+# Read the constraints strictly
+# Fail on any line that names nothing or cannot run.
 proc read_constraints {sdc} {
   set log [file join $::build_dir sdc_read.log]
   if {[catch {sta::redirect_file_begin $log; read_sdc $sdc} message]} {
@@ -67,7 +68,7 @@ proc read_constraints {sdc} {
 proc set_wire_values {} {
   global platform_dir
   source $platform_dir/setRC.tcl
-  # M8 and M9 carry no resistance in the platform; the extraction rules' values
+  # Take the M8 and M9 values of the extraction rules, because the platform gives these layers no resistance.
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
   set_wire_rc -clock -layer M5
@@ -91,7 +92,7 @@ proc macro_instances {} {
   return $found
 }
 
-# Find the macro of one wrapper, whatever the flattening made of its name
+# Find the macro of a wrapper
 proc find_macro {wrapper master} {
   set hits {}
   foreach inst [macro_instances] {

@@ -19,7 +19,7 @@ proc read_corner_views {} {
       }
       read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${name}_${tag}_nldm_220123.lib
     }
-    # The macros have one typical view, which serves every corner under the SDC's 10% derate
+    # Use the typical macro view at every corner, under the 10% derate of the SDC.
     foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram_32x46} {
       read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
     }
@@ -33,8 +33,9 @@ proc load_corners {odb} {
   set_wire_values
 }
 
-# Read the constraints again once the tree stands, so that port delays follow its mean arrival
-# Time the design once first: the fast RVT library's XOR and XNOR arcs draw warnings then, which are no fault of the SDC
+# Reread the constraints on the built tree
+# Port delays follow the mean arrival of the tree. Time the design once before, because the fast RVT
+# library's XOR and XNOR arcs draw warnings then that are no fault of the SDC.
 proc reread_constraints {} {
   with_output_to_variable ignored {report_worst_slack -max}
   set ::clock_tree_built 1

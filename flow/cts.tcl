@@ -140,9 +140,9 @@ foreach iterm $core_macro_pins {
 }
 
 # Build each tap: its drivers, the ungated leaf driver and one buffer for each macro clock pin
-# A tap with more than $tap_gate_limit gates shares them evenly among several drivers at the tap. One
-# driver for the 16 FIR state gates was the slowest stage of the trunk, and its early and late
-# delays drew apart by more than the gate window could take.
+# Share more than $tap_gate_limit gates evenly among several drivers at the tap. One driver for the
+# 16 FIR state gates was the slowest stage of the trunk, and its early and late delays drew apart by
+# more than the gate window could take.
 set tap_buffers {}
 set leaf_nets {}
 set macro_buffers {}
@@ -281,7 +281,7 @@ for {set round 1} {$round <= 6} {incr round} {
   detailed_placement
 }
 
-# Give the trunk nets their wide rule; set_routing_layers keeps them on M6 and M7
+# Give the trunk nets their wide rule
 create_ndr -name clk_trunk -width $trunk_ndr_width -spacing $trunk_ndr_spacing
 proc trunk_walk {net} {
   set nets [list [$net getName]]
@@ -338,7 +338,7 @@ proc ss_arrival {pin min_max} {
   return $found
 }
 
-# Measure the window, its late-only spread, a score and the gates that set the score
+# Measure the gate window
 # The window can be no narrower than the largest early-to-late gap of one gate, less the root's
 # credit, and reaches that when the middles of every gate's early and late arrivals coincide. The
 # score is the spread of those middles, taken smoothly over the gates within a picosecond of either
@@ -377,7 +377,7 @@ proc gate_window {} {
   return [list $window $spread [expr {$top - $bottom + log($top_sum) + log($bottom_sum)}] $ends]
 }
 
-# Drivers between the root and a gate, nearest the gate first
+# List the drivers above a gate
 proc trunk_drivers {gate} {
   set drivers {}
   set net [[$gate findITerm CLK] getNet]
@@ -584,7 +584,7 @@ foreach buffer $macro_buffers {
 }
 detailed_placement
 
-# Time against the tree: port budgets follow its mean arrival
+# Time against the built tree
 reread_constraints
 estimate_parasitics -placement
 report_clocks_built $report_dir cts_before_repair

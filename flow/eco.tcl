@@ -5,8 +5,8 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/routing.tcl
 
-# Read the routed wires as sign-off extracts them, ahead of the constraints, whose port budgets follow the
-# mean clock arrival at the time they are read
+# Read the routed wires
+# Read them before the constraints, whose port budgets follow the mean clock arrival when they are read.
 read_corner_views
 read_db $build_dir/5_route.odb
 read_spef $build_dir/5_route.spef
@@ -22,8 +22,8 @@ foreach {layers share} $route_layer_adjustment {
 
 report_timing_corners $report_dir eco_before
 
-# Repair setup and hold, then route the changed nets again
-# Unchanged cells are locked, so that only new and resized cells move.
+# Repair setup and hold
+# Lock the unchanged cells, so that only new and resized cells move.
 set block [ord::get_db_block]
 set locked {}
 foreach inst [$block getInsts] {
@@ -36,7 +36,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -few_cells -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 
-# Mend slew and load on the wires of the hold buffers, then any hold that moves
+# Mend the hold buffer nets
 # A hold buffer of the clock stage drove 32 mask pins of an output macro with
 # 345 ps of slew, over the library's 320 ps.
 repair_design

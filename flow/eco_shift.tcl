@@ -5,9 +5,9 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/routing.tcl
 
-# Time the routed design under the shift constraints alone
-# In shift mode scan_clk drives all three trees, so paths between the domains, which the functional
-# constraints bound only by their length, and the reset inputs have hold checks here.
+# Time with the shift constraints
+# Paths between the domains and the reset inputs have hold checks here, because scan_clk drives all
+# three trees in shift mode.
 read_corner_views
 read_db $build_dir/5_eco.odb
 read_spef $build_dir/5_eco.spef
@@ -24,7 +24,7 @@ foreach {layers share} $route_layer_adjustment {
 }
 report_timing_corners $report_dir shift_before scan_clk
 
-# Mend the ends that miss hold, then route the changed nets again
+# Mend hold misses
 set block [ord::get_db_block]
 set locked {}
 foreach inst [$block getInsts] {

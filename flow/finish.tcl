@@ -9,7 +9,8 @@ reread_constraints
 set report_dir $::env(REPORT_DIR)
 set block [ord::get_db_block]
 
-# Drop the density limits, whose work ends with placement and which would read as hard blockages now
+# Drop the density limits
+# Their work ends with placement, and they would read as hard blockages now.
 foreach blockage [$block getBlockages] {
   set density [$blockage getMaxDensity]
   if {$density > 0 && $density < 100} {
@@ -17,7 +18,7 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-# Fill every gap in the rows; the taps stay
+# Fill the row gaps
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

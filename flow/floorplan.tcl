@@ -47,7 +47,8 @@ puts [format "Utilization at start: %.1f%% (cells %.1f%% with %.0f%% growth)" \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}] \
   [expr {100.0 * ($cell_area * (1.0 + $cell_growth) + $macro_area) / $core_area}] [expr {100 * $cell_growth}]]
 
-# Make the L die and the core, which keeps clear of the notch edges on whole rows and sites
+# Make the L die and core
+# Keep the core clear of the notch edges by whole rows and sites.
 set keep_x [expr {$notch_x - floor(($notch_x - $notch_keepout) / $site_width) * $site_width}]
 set keep_y [expr {$notch_y - floor(($notch_y - $notch_keepout) / $row_height) * $row_height}]
 set keep [expr {max($keep_x, $keep_y)}]
@@ -80,12 +81,12 @@ foreach row [$block getRows] {
   }
 }
 
-# Place the input buffers: mirrored pairs along the north edge, pins facing a shared channel
+# Place the input buffers
+# Mirror each pair along the north edge, so that their pins face a shared channel.
 set ibuf_width 8.36
 set ibuf_height 33.6
-# The macro width is no whole number of sites, so each next place rounds up
-# to the site grid; the back-to-back pair keeps a gap clear of the spacing
-# rules of the two macros' blockages
+# Round each next place up to the site grid, because the macro width is no whole number of sites.
+# The back-to-back pair keeps a gap clear of the spacing rules of the two blockages.
 set x [expr {round($ibuf_row_west * $width / $site_width) * $site_width}]
 set y [expr {$height - $ibuf_height}]
 set row_places {}
@@ -122,7 +123,7 @@ if {[llength [macro_instances]] != 9} {
   stop "expected nine macros, found [llength [macro_instances]]"
 }
 
-# Check the macros: inside the L core, clear of the notch, on grid, no overlaps
+# Check the macro places
 set macros [macro_instances]
 set core_limit [list [dbu $core_x] [dbu $core_y]]
 foreach inst $macros {

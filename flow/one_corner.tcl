@@ -1,7 +1,7 @@
 # Routed block at one corner
 
-# Read the technology, the cells of one corner only, the macros' typical view, the database and its SPEF,
-# then the constraints with the tree built, so that the port budgets follow the registers' mean arrival
+# Load the block at one corner
+# Read the constraints last, with the tree built, so that the port budgets follow the mean register arrival.
 proc load_one_corner {corner database spef sdc} {
   global platform_dir vt_tags
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -26,7 +26,7 @@ proc load_one_corner {corner database spef sdc} {
   read_db $database
   read_spef $spef
 
-  # Time the design once first: the fast RVT library's XOR and XNOR arcs draw warnings then, which are no fault of the SDC.
+  # Time once first, because the fast RVT XOR and XNOR arcs draw warnings that are no fault of the SDC.
   with_output_to_variable ignored {report_worst_slack -max}
   set ::clock_tree_built 1
   read_constraints $sdc

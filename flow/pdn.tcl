@@ -11,15 +11,15 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Build the core grid: rails, M5-M7 straps and the M8-M9 mesh
+# Build the core grid
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
-# Keep the M8-M9 mesh dense: no signal uses these layers, and each bump pad then covers
-# three straps of its rail on M9
+# Keep the M8-M9 mesh dense
+# No signal uses these layers, and each bump pad then covers three straps of its rail on M9.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -31,8 +31,8 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join the macros from M5 over their M4 pins
-# The macros draw most of the power, so each gets its own M5 straps at 1.08 um and M7 straps
-# at 5.4 um; the core's 5.4 um M5 pitch left one strap a rail over an 8.4 um macro
+# Give each macro its own M5 straps at 1.08 um and M7 straps at 5.4 um, because the macros draw most
+# of the power. The core's 5.4 um M5 pitch left one strap a rail over an 8.4 um macro.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0
 add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 1.5

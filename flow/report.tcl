@@ -9,8 +9,8 @@ if {![info exists report_mode]} {
 }
 set report_dir $::env(REPORT_DIR)
 
-# Read the wires as sign-off extracts them, ahead of the constraints, whose port budgets follow the
-# mean clock arrival at the time they are read
+# Read the routed wires
+# Read them before the constraints, whose port budgets follow the mean clock arrival when they are read.
 read_corner_views
 read_db $build_dir/final.odb
 read_spef $build_dir/final.spef
@@ -25,7 +25,7 @@ if {$report_mode eq "shift"} {
 }
 set_propagated_clock [all_clocks]
 
-# Slack by clock and corner, and every hold end for the comparison with sign-off
+# Slack by clock and corner
 report_timing_corners $report_dir final_$report_mode $clocks
 foreach corner {ss tt ff} {
   report_checks -path_delay min -scenes $corner -format end -group_path_count 100000 -endpoint_path_count 1 \

@@ -17,7 +17,7 @@ proc input_iterms {inst} {
   return $found
 }
 
-# Find the clock ports that reach a net, through buffers, muxes and gates
+# Trace a net to its clock ports
 proc clock_sources {net depth} {
   global clock_memo
   set key [$net getName]
@@ -52,7 +52,7 @@ proc clock_sources {net depth} {
   return $clock_memo($key)
 }
 
-# Find the flop or port behind a net, through buffers and inverters
+# Trace a net to its driver flop
 proc data_source {net} {
   for {set step 0} {$step < 4} {incr step} {
     foreach bterm [$net getBTerms] {
@@ -105,7 +105,8 @@ foreach inst $flops {
   lappend members([lindex $functional 0]) $inst
 }
 
-# Mark first synchronizer stages: data from a port or from a flop of another domain
+# Mark first synchronizer stages
+# A first stage takes data from a port or from a flop of another domain.
 set first_stages 0
 foreach inst $flops {
   set first_stage($inst) 0

@@ -19,8 +19,8 @@ proc find_master {name} {
   return $master
 }
 
-# Swap each plain flop for the scan flop of the same edge and strength
-# Only QN exists on the scan flops, so a flop with Q gets an inverter behind QN.
+# Swap in scan flops
+# Put an inverter behind QN for a flop with Q, because the scan flops have QN only.
 set swapped 0
 set inverted 0
 foreach inst [$block getInsts] {
@@ -72,7 +72,7 @@ if {$swapped == 0} {
 }
 
 # Measure the starting utilization on the L core
-# Taps are not in yet: placement adds them, and the figure leaves them out.
+# Taps are not in yet, because placement adds them.
 set cell_area 0.0
 set macro_area 0.0
 set cell_count 0

@@ -13,16 +13,19 @@ set aspect_ratio 1.5
 set notch_width_share 0.55
 set notch_height_share 0.5
 set notch_keepout 2.0
-# W and H fixed at RTL freeze from the measured area at 53%; the outline never grows
+# Frozen outline (W, H)
+# It was sized at RTL freeze from the measured area at 53% and never grows.
 set frozen_outline {186.354 124.200}
-# Starting utilization recorded from layout run 16: 6,768.0 um2 of cells after the scan swap (no taps)
-# and 1,796.0 um2 of macros over the 16,780.4 um2 L core of the frozen outline
+# Starting utilization of layout run 16
+# It counts 6,768.0 um2 of cells after the scan swap (no taps) and 1,796.0 um2 of macros over the
+# 16,780.4 um2 L core of the frozen outline.
 set start_utilization 0.5104
 set utilization_window 0.02
 # The clock tree and the routed repair add about 1.3 points after placement
 set final_growth 0.02
 
-# macros: lower-left corner as shares of W and H, and orientation
+# macros
+# A place gives the lower-left corner as shares of W and H, then the orientation.
 set ibuf_channel 10.0
 set ibuf_back_gap 0.3
 set ibuf_row_west 0.09
@@ -35,7 +38,8 @@ set macro_row_halo 1.0
 set macro_pin_halo 5.0
 set macro_pin_halo_density 30
 
-# inner corner reserve: width west and east of the corner, depth south and north, density limit
+# inner corner reserve
+# The reserve lists the widths west and east of the corner, then the depths south and north.
 set corner_reserve {12.0 14.0 14.0 10.0}
 set corner_reserve_density 40
 
@@ -66,7 +70,8 @@ set max_chain_length 1000
 set scan_en_fanout 24
 
 # clock tree
-# Trunk points as shares of W and H: the root by the core_clk pin, three spines, and the taps under each
+# Trunk points as shares of W and H
+# The root sits by the core_clk pin, and each of the three spines names its taps.
 set trunk_root {0.452 0.04}
 set trunk_spines {
   north {0.452 0.32} {corner upper}
@@ -105,17 +110,17 @@ set pad_delay 35.0
 set port_buffer_cell BUFx4f_ASAP7_75t_R
 set hold_margin 10.0
 
-# routing
+# route and repair
 # Signals keep off M1, which holds the cell pins and rails, so that the router can reach every pin
 set route_layers M2-M7
 set route_layer_adjustment {M2-M5 0.25 M6-M7 0.15}
 set rc_rules $platform_dir/rcx_patterns.rules
-# The routed repair mends only the ends that miss hold: padding every near miss put hundreds of buffers
-# into the input macros' pin channel, and the router could not close there
+# Mend only the ends that miss hold in the routed repair. Padding every near miss put hundreds of
+# buffers into the input macros' pin channel, and the router could not close there.
 set eco_hold_margin 5.0
 set shift_sdc constraints/shift.sdc
 set route_retry_markers 20
 
 # fill
-# Only plain fillers go in after routing: decap cells carry M1 shapes that can break spacing to the wires
+# Use plain fillers only after routing, because decap cells carry M1 shapes that can break spacing to the wires.
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

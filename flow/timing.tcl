@@ -8,8 +8,8 @@ file mkdir $report_dir
 estimate_parasitics -placement
 
 # Fail on gaps in the constraints
-# check_setup also lists ends that only a set_max_delay from an unclocked port reaches, so each
-# listed end is timed once more and only those without a finite slack count.
+# Time each end that check_setup lists once more, and count only those without a finite slack.
+# It also lists ends that only a set_max_delay from an unclocked port reaches.
 set checks $report_dir/check_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $checks
 set handle [open $checks]
@@ -46,7 +46,7 @@ if {[llength $gaps]} {
   stop "constraint checks found gaps, see $checks"
 }
 
-# Report each clock: worst paths into its registers and ports, over every path group
+# Report worst paths by clock
 proc worst_slack {paths} {
   set worst ""
   foreach path $paths {

@@ -17,11 +17,10 @@ set lib_file $views_dir/imc_${mode}_${corner}.raw.lib
 write_timing_model -library_name imc_${mode}_${corner} -cell_name imc $lib_file
 puts "views: wrote $lib_file"
 
-# Measure the budget of each input whose paths are path delays, at the data slews of the model's tables
-# The model writer subtracts the capture clock's latency from every setup arc, also where set_max_delay
-# -ignore_clock_latency leaves it out (the resets and scan_en in functional mode), which made those arcs
-# 212 to 219 ps too loose at SS. The make rule writes these budgets into the model's arcs.
-# The clock's slew does not enter such a budget, since no clock latency counts.
+# Measure the path delay budgets
+# The model writer subtracts the capture clock latency from every setup arc, also where set_max_delay
+# -ignore_clock_latency leaves it out (resets and scan_en), which made those arcs 212 to 219 ps too
+# loose at SS. Measure these budgets at the table slews, and the make rule writes them into the arcs.
 set budget_file $views_dir/imc_${mode}_${corner}.budgets
 set budget_slews {0 5 10 20 40 80 160 320}
 set budgets {}
@@ -53,7 +52,7 @@ close $handle
 puts "views: wrote [llength $budgets] path-delay budgets to $budget_file"
 
 # Write the abstract
-# It blocks the notch on every layer, as it does any area of the bounding box outside the die; the make rule opens it.
+# The writer blocks the notch on every layer like any area outside the die, and the make rule opens it.
 if {$::env(VIEW_LEF_WRITE)} {
   write_abstract_lef $views_dir/imc_abstract.lef
   puts "views: wrote $views_dir/imc_abstract.lef"
