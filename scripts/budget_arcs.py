@@ -44,7 +44,8 @@ def main():
     arcs = sorted({(port, clock) for port, clock, _ in budgets})
     print(f"budget_arcs: {len(arcs)} setup arcs of {args.model} take measured budgets")
 
-    # Rewrite each arc: every clock slew takes the same row, the budget at the template's data slews
+    # Rewrite each arc
+    # Every clock slew takes the same row, which holds the budget at the template's data slews.
     for port, clock in arcs:
         pin = re.search(r'^\s*pin\("' + re.escape(port) + r'"\)\s*\{', text, re.M)
         if pin is None:

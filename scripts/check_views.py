@@ -221,7 +221,8 @@ def check_model(check, path, mode, corner, ports, conditions):
         check.expect("arcs", {"min_clock_tree_path", "max_clock_tree_path", "min_pulse_width"} <= tree,
                      f"{name}: {clock} has {sorted(tree)}")
 
-    # Values: finite, late no earlier than early, and a path-delay budget the same at every clock slew
+    # Check the arc values
+    # Values must be finite, late no earlier than early, and a path-delay budget equal at every clock slew.
     bad = []
     delays = []
     for pin_name, pin in pins.items():
@@ -379,7 +380,8 @@ def main():
                                  conditions)
             if median is not None:
                 medians[corner] = median
-        # One corner loaded a session: the fast model must not carry the slow clock-to-output
+        # Check the corner order
+        # A session that loaded one corner only would give the fast model the slow clock-to-output.
         if len(medians) == len(CORNERS):
             order = [medians[corner] for corner in CORNERS]
             check.expect("corner", order[0] > order[1] > order[2],

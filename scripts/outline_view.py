@@ -327,7 +327,8 @@ def main():
         print(f"  {layer:4s} {entry['shapes']:7d} shapes, {entry['in_notch']} in the notch, nearest "
               f"{'-' if entry['nearest'] is None else format(entry['nearest'], '.3f')} um, "
               f"routing blockage {'yes' if layer in blocked else 'no'}")
-    # Find the GDS layers over the notch; only layers of the platform's map are masks
+    # Find the mask layers over the notch
+    # Only layers of the platform's map are masks.
     layer_map = {(int(number), int(datatype)): name for name, number, datatype in
                  re.findall(r"'([\w.]+) : (\d+)/(\d+)'", open(args.layer_map).read())}
     top, found = gds_in_notch(args.gds, notch, layer_map)

@@ -139,7 +139,8 @@ def main():
     if cuts.count() == 0:
         sys.exit("pin_cut_cover: FAIL no contact cuts found, so nothing was checked")
 
-    # Only cuts under router M1 can change; a cut stays flush where M1 ends at two opposite sides
+    # Check the cuts under router M1
+    # Only these cuts can change, and a cut stays flush where M1 ends at two opposite sides.
     touched = cuts.interacting(metal)
     metal_near = cell_metal.interacting(touched) + metal
     metal_near.merge()

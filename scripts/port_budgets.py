@@ -41,7 +41,8 @@ def main():
     for mode in ("func", "shift"):
         by_corner = {corner: load(args.ports, mode, corner) for corner in CORNERS}
 
-        # Inputs: the largest setup and hold requirement of each interface; outputs: the latest and earliest clock to output
+        # Group the ports by interface
+        # Inputs keep the largest setup and hold requirement, outputs the latest and earliest clock to output.
         groups = {}
         for corner, rows in by_corner.items():
             for row in rows:

@@ -63,9 +63,9 @@ def main():
     width = max(s[0] for n in straps.values() for s in n)
     height = max(s[2] for n in straps.values() for s in n)
 
-    # Place each rail's bumps on a 50 um grid, the two rails offset by half a
-    # pitch in y; a pad counts where the block's straps lie under it, so none
-    # lands in the notch or off the outline
+    # Place the bumps of each rail
+    # Both rails use a 50 um grid, offset by half a pitch in y. A pad counts only where the block's
+    # straps lie under it, so that none lands in the notch or off the outline.
     pads = {}
     for net, (x0, y0) in (("VDD", (25.0, 15.0)), ("VSS", (25.0, 40.0))):
         pads[net] = []

@@ -14,7 +14,7 @@ CHAIN_DOMAINS = {**{index: "core_clk" for index in range(CORE_CHAINS)}, 8: "dfe_
 
 
 def expected_lengths(traced):
-    # Chains 0 to 7 share the core_clk flops evenly in order; 8 and 9 take all of their domain
+    # Chains 0 to 7 share the core_clk flops evenly in order, and 8 and 9 take all of their domain.
     counts = {}
     for name, (domain, _) in traced.items():
         counts[domain] = counts.get(domain, 0) + 1
@@ -26,7 +26,8 @@ def expected_lengths(traced):
 
 
 def trace_chain(netlist, index):
-    # Walk back from scan_out[i] to a scan input: flops in shift order, inversions and the start
+    # Walk back from scan_out[i] to a scan input
+    # Collect the flops in shift order, the inversions and the start.
     net = f"scan_out[{index}]"
     flops, inversions, seen = [], 0, set()
     for _ in range(100000):
