@@ -1,11 +1,12 @@
 Markeb-IMC interface specification
 ==================================
 
-This document gives what you see at the ports of ``imc`` and in its
-registers: the port list, the transmit and receive streams, the ring frames,
-the register map, and the outcome wherever two requests meet on one address
-or resource. The numbers of the data path, the output latency and the effect
-of each reset are in the *Markeb-IMC plan and specification*.
+You feed ``imc`` the transmit samples of the eight carriers on ``dfe_clk``
+and receive one cancellation sample per receive branch on the same clock. You
+set up the carrier pairs and the filter coefficients over a byte-wide register
+ring on ``ring_clk``, while the block computes on ``core_clk``. The numbers of
+the data path, the output latency and the effect of each reset are given in
+the *Markeb-IMC plan and specification*.
 
 Ports
 -----
@@ -45,8 +46,8 @@ Transmit stream
 ---------------
 
 The DFE sends one word per ``dfe_clk`` cycle, in frames of eight cycles. The
-first word of every frame is carrier 0; the other seven carriers follow in any
-order, each once. A word is taken at a rising edge of ``dfe_clk`` when
+first word of every frame is carrier 0, and the other seven carriers follow in
+any order, each once. A word is taken at a rising edge of ``dfe_clk`` when
 ``tx_valid`` is high. The framing rules, the first accepted edge after
 ``dfe_rst_n`` and what a missing or repeated carrier does are in the
 specification's *Input framing* and *Resets*. An idle carrier is sent as
@@ -57,8 +58,8 @@ Receive stream
 
 ``rx_valid`` is high on every second ``dfe_clk`` cycle once output has
 started, carrying branches 0, 1, 2 and 3 of one sample index in that order,
-four words per frame. Sample ``n`` leaves in frame ``n + 16``; the exact edges
-are in the specification's *Output timing*. A sample that was not retired in
+four words per frame. Sample ``n`` leaves in frame ``n + 16``, at the edges
+given in the specification's section *Output timing*. A sample that was not retired in
 time leaves as zero.
 
 Register ring
@@ -75,7 +76,7 @@ Request frame:
 ====  ===================================================
 byte  content
 ====  ===================================================
-0     operation: ``0x01`` write, ``0x02`` read
+0     operation (``0x01`` write, ``0x02`` read)
 1     register address
 2     data bits 23 to 16
 3     data bits 15 to 8
@@ -91,7 +92,7 @@ byte  content
       ``0xC1`` error (unknown operation or address, or a write to a
       read-only register)
 1     register address of the request
-2-4   read data for a read; the request's data for a write; zero otherwise
+2-4   read data for a read, the request's data for a write, or zero
 ====  ===================================================================
 
 A response begins at most 40 ``ring_clk`` cycles after the last byte of its
@@ -108,20 +109,21 @@ Data is 24 bits. Addresses not listed answer with ``0xC1``.
 address    name              access  content
 =========  ================  ======  ==============================================
 0x00       ``ID``            R       ``0x494D43``
-0x01       ``STATUS``        R, W1C  bit 0 ``FRAME``, bit 1 ``DROP``, bit 2 ``LATE``
-                                     (sticky, a write of 1 clears); bit 3
-                                     ``SWAP_BUSY`` and bit 4 ``ACTIVE_SET`` (read
-                                     only, writes ignored)
+0x01       ``STATUS``        R, W1C  sticky bits 0 ``FRAME``, 1 ``DROP`` and 2
+                                     ``LATE``, which a write of 1 clears, and
+                                     read-only bits 3 ``SWAP_BUSY`` and 4
+                                     ``ACTIVE_SET``, which ignore writes
 0x02       ``SWAP``          W       any write requests a swap
 0x03       ``SWAP_INDEX``    R       index from which the last swap took effect
 0x04       ``FRAME_COUNT``   R       the core's count of complete input frames
 0x05       ``COMMIT``        W       bits 3:0 name a stream; writes the staged
                                      coefficients into that stream's shadow entry
-0x10-0x17  ``PAIR_SHADOW``   R, W    pair ``p`` = address - 0x10: bit 0 enable,
-                                     bits 3:1 carrier A, bits 6:4 carrier B
+0x10-0x17  ``PAIR_SHADOW``   R, W    pair ``p`` = address - 0x10, with bit 0
+                                     enable, bits 3:1 carrier A and bits 6:4
+                                     carrier B
 0x18-0x1F  ``PAIR_ACTIVE``   R       the same fields of the active set
-0x80-0x84  ``STAGE_TAP``     R, W    staged tap ``m`` = address - 0x80:
-                                     bits 21:11 ``hr``, bits 10:0 ``hi``
+0x80-0x84  ``STAGE_TAP``     R, W    staged tap ``m`` = address - 0x80, with
+                                     bits 21:11 ``hr`` and bits 10:0 ``hi``
 0x85       ``STAGE_WORD``    R, W    staged NCO word, bits 23:0
 0x86       ``STAGE_BRANCH``  R, W    staged branch, bits 1:0
 =========  ================  ======  ==============================================
@@ -135,9 +137,9 @@ and cannot be read back over the ring.
 
 Bits that a register does not define read as zero and are ignored on write.
 A read of a write-only register (``SWAP``, ``COMMIT``) answers ``0x82`` with
-zero data.
-``FRAME`` records framing errors, ``DROP`` terms dropped at their deadline,
-``LATE`` samples that left as zero because they were not retired in time.
+zero data. ``FRAME`` records framing errors, ``DROP`` records terms dropped
+at their deadline, and ``LATE`` records samples that left as zero because they
+were not retired in time.
 
 Loading coefficients
    Write the staging registers, then write ``COMMIT`` with the stream number.
@@ -161,22 +163,22 @@ Conflicts
 ======================================  ===========================================
 requests that meet                      outcome
 ======================================  ===========================================
-a coefficient write and a term on the   the write wins: the scheduler leaves the
-single-port coefficient macros          next cycle empty, the write uses it at P1
-                                        and P8, and no term is lost or delayed
-                                        by more than one cycle
-writer and reader on one two-clock      cannot meet on one word: a word is read
-input word                              only after both halves are written, and
-                                        is not written again for 32 words
-retire writes and reader on one output  cannot meet on one word: a word is read
-word                                    only after both of its samples retired
-a term added at P14 and a retirement    cannot meet on one slot: a slot retires
-on the accumulator slots                only after its last term is added, and
-                                        is reused only by index ``n + 8``
+a coefficient write and a term on the   The write wins. The scheduler leaves
+single-port coefficient macros          the next cycle empty and the write uses
+                                        it at P1 and P8, so no term is lost or
+                                        delayed by more than one cycle.
+writer and reader on one two-clock      They cannot meet. A word is read only
+input word                              after both halves are written, and is
+                                        not written again for 32 words.
+retire writes and reader on one output  They cannot meet. A word is read only
+word                                    after both of its samples retired.
+a term added at P14 and a retirement    They cannot meet. A slot retires only
+on the accumulator slots                after its last term is added, and is
+                                        reused only by index ``n + 8``.
 a swap and terms in flight              each term uses the set latched for its
                                         index at admission
 a ``PAIR_SHADOW`` or ``COMMIT`` write   held until ``SWAP_BUSY`` falls, then
-while ``SWAP_BUSY`` is high             carried out; the response follows
+while ``SWAP_BUSY`` is high             carried out and answered
 a ``SWAP`` while ``SWAP_BUSY`` is high  held until ``SWAP_BUSY`` falls, then
                                         carried out
 a frame with a repeated carrier         the repeat is dropped and ``FRAME`` set
@@ -187,7 +189,7 @@ outstanding
 a request that reaches the core while   answered ``0xC0`` refused, nothing done
 the core's flag is up, or is pending
 at a core reset
-a ``STATUS`` clear and a new event in   the event wins: the bit stays set
+a ``STATUS`` clear and a new event in   the event wins and the bit stays set
 the same cycle
 ======================================  ===========================================
 
@@ -198,10 +200,10 @@ First transfers after a reset
 reset             first transfer accepted
 ================  ================================================================
 ``dfe_rst_n``     a ``tx`` word at the fourth ``dfe_clk`` edge after the first
-                  edge that samples the pin high; it starts frame 0 if it is
+                  edge that samples the pin high, which starts frame 0 if it is
                   carrier 0
 ``ring_rst_n``    a request byte at the fourth ``ring_clk`` edge after the first
                   edge that samples the pin high
-``core_rst_n``    a request that reaches the core after its flag falls; before
-                  that, requests to core registers are refused
+``core_rst_n``    a request that reaches the core after its flag falls (earlier
+                  requests to core registers are refused)
 ================  ================================================================
