@@ -1,11 +1,11 @@
 Markeb-IMC design review
 ========================
 
-The plan was reviewed before design work by reviewers who had no part in it,
-working concrete cases through it. A second reading of the plan added cases
-R2-1 to R2-4. Each row gives the failing case, its severity, the fix now in
-the specification or the reason for none, and the test or run that covers it.
-Bench runs are named by their plusargs (``test=...``).
+Before design work, the plan was reviewed independently by working concrete
+cases through it, and a second reading added cases R2-1 to R2-4. For
+each failing case the tables give its severity, the fix that is now in the
+specification (or the reason for none), and the test or run that covers it.
+You select a bench run with its plusargs (``test=...``).
 
 Findings of the first review
 ----------------------------
@@ -38,14 +38,15 @@ Findings of the first review
        clock pin.
    * - DR-3
      - Clearing a pair's enable at rated load retires an index while its
-       terms are in flight; with no pair enabled retirement laps the output
+       terms are in flight. With no pair enabled, retirement laps the output
        buffer.
      - medium
-     - Pair table in active and shadow copies switched at the swap index; an
-       index is admitted only when its input is complete, with its set latched
-       then; it retires when every stream of that set has added its term.
+     - The pair table has active and shadow copies, switched at the swap
+       index. An index is admitted only when its input is complete, and its
+       set is latched then. It retires when every stream of that set has
+       added its term.
      - ``test=enable`` (disable and enable by swap in mid-traffic, four pairs
-       disabled with the window full); every run starts with no pair
+       disabled with the window full). Every run starts with no pair
        enabled for about 1,800 samples.
    * - DR-4
      - During a core reset the scheduler issues nothing, every gate stays
@@ -53,8 +54,8 @@ Findings of the first review
      - high
      - Every gate enable resets to 1, the reset is held at least 128 core
        cycles, and every register that keeps state is reset.
-     - ``test=reset_core``; sign-off's gatesim check, from random starts and
-       from all ones.
+     - ``test=reset_core`` and the gatesim check of sign-off, from random
+       starts and from all ones.
    * - DR-5
      - NCO phase kept as per-stream state drifts after a reset or a dropped
        term.
@@ -68,17 +69,17 @@ Findings of the first review
        swap repeats or a pointer jump is sampled wrongly.
      - high
      - A domain raises its flag first and clears its toggles and pointers
-       ``W`` cycles later; a receiver ignores its partner while the flag is
-       up and for three cycles after its own reset; a request pending at a
+       ``W`` cycles later. A receiver ignores its partner while the flag is
+       up and for three cycles after its own reset. A request pending at a
        core reset is refused.
-     - ``test=reset_core``, ``test=reset_ring``, ``test=reset_dfe``; sign-off's
-       crossings check.
+     - ``test=reset_core``, ``test=reset_ring``, ``test=reset_dfe`` and the
+       crossings check of sign-off.
    * - DR-7
      - The dfe reset drops the first words and shifts carriers against each
        other.
      - high
-     - One frame index for all carriers; the first accepted edge is named
-       (the fourth after the pin is sampled high); framing errors are
+     - All carriers share one frame index. The first accepted edge is named
+       (the fourth after the pin is sampled high), and framing errors are
        reported.
      - ``test=reset_dfe`` (a word on the first accepted edge and one edge
        before it), ``test=framing``.
@@ -95,15 +96,15 @@ Findings of the first review
      - Budget written as derated arrivals: 42 + 131 + 42 + 110 = 326 ps.
      - ``make check_clocks`` on the routed database.
    * - DR-10
-     - Unequal leaf trees give 85 ps of skew; a trunk balanced to exactly
+     - Unequal leaf trees give 85 ps of skew, and a trunk balanced to exactly
        25 ps reads 26.3 ps with derate.
      - medium
      - One latency target for every leaf, short leaves padded, trunk balanced
        to 15 ps, measured with derates.
      - ``make check_clocks`` (skew per domain, window at the gates).
    * - DR-11
-     - Single-point feeds 50 um apart drop about 5% at 3 W/mm2; without M7
-       straps M6 and M8 meet only where they overlap.
+     - Single-point feeds 50 um apart drop about 5% at 3 W/mm2. Without M7
+       straps, M6 and M8 meet only where they overlap.
      - medium
      - M7 straps, feeds as 16 um bump footprints on M9 with one over the
        input macro row, straps sized for 2.5% a rail.
@@ -127,7 +128,7 @@ Cases of the second reading
        shifts one carrier by a sample for good while every later frame still
        carries each carrier once.
      - high
-     - Carrier 0 comes first in every frame; frame 0 starts at the first
+     - Carrier 0 comes first in every frame. Frame 0 starts at the first
        carrier-0 word after the reset, and frames are then eight
        ``dfe_clk`` cycles whether words are valid or not.
      - ``test=framing`` (lost word, repeated carrier, carrier 0 late),
@@ -146,7 +147,7 @@ Cases of the second reading
        leave as old data.
      - medium
      - The core keeps its flag up until its new window base is loaded and
-       stable in the retire pointer; the reader emits zero for every sample
+       stable in the retire pointer. The reader emits zero for every sample
        before that base.
      - ``test=reset_core``.
    * - R2-4
@@ -156,6 +157,6 @@ Cases of the second reading
      - A closed index issues no more terms but retires only after its issued
        terms have been added, so its slot is never reused under a term in
        flight.
-     - ``test=overload``, ``test=enable`` (the core nine frames behind); the
-       RTL assertion ``a_term_in_window``, seen to fail when retirement does
-       not wait for terms in flight.
+     - ``test=overload``, ``test=enable`` (the core nine frames behind) and
+       the RTL assertion ``a_term_in_window``, which was seen to fail when
+       retirement does not wait for terms in flight.
