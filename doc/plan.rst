@@ -67,7 +67,7 @@ Term generator
 NCO and mixer
    The phase of stream ``s`` at index ``n`` is ``phi = (n * word) mod 2^24``,
    where ``word`` is the stream's 24-bit NCO word in the set that is active
-   for index ``n``. It has no state: it depends only on the index and the
+   for index ``n``. It has no state and depends only on the index and the
    word. The table index is ``k = phi[23:14]`` and the table holds
 
    ``cos_k = rint(2047 * cos(2 pi (2k+1) / 2048))`` and
@@ -127,9 +127,10 @@ P0       the scheduler picks stream and index, and registers the read
 P1       input buffer read (both copies) and read of ``u_coef_2`` (NCO word)
 P2       capture of the read data, selection of x1 and x2, NCO multiply starts
 P3-P4    x1 squared, in two cycles
-P5-P6    times conj(x2), in two cycles; NCO phase complete; table look-up
-P7-P8    rotation, in two cycles; the term bus is registered at the inner
-         corner; tap macros ``u_coef_0`` and ``u_coef_1`` are read at P8
+P5-P6    times conj(x2), in two cycles, with the NCO phase completed and the
+         table looked up
+P7-P8    rotation, in two cycles, with the term bus registered at the inner
+         corner and tap macros ``u_coef_0`` and ``u_coef_1`` read at P8
 P9       FIR delay line of stream ``s`` read, shifted and written
 P10-P12  ``TAPS`` complex products, adder tree, rounding and saturation
 P13      branch and slot select
@@ -165,8 +166,8 @@ Issue
    among equals the next one after the last pick in round-robin order.
 
 Deadline
-   Index ``n`` is closed once ``F >= n + 12``: no more of its terms issue, and
-   every enabled stream that had not issued it has its term dropped. Terms
+   Index ``n`` is closed once ``F >= n + 12``. No more of its terms issue,
+   and every enabled stream that had not issued it has its term dropped. Terms
    already in the pipeline are still added, so a closed index retires only
    after its issued terms have reached P14. A dropped term sets status bit
    ``DROP`` and counts as zero in the stream's delay line.
@@ -234,7 +235,7 @@ the word in its first cycle is missing or is not carrier 0, or when it does not
 carry each of the eight carriers exactly once. A carrier missing from a frame
 keeps its older buffer contents at that index, and the outputs that use that
 sample are undefined for ``TAPS`` indices. The writer does not realign on its
-own; only a ``dfe_rst_n`` finds frame 0 again.
+own, and only a ``dfe_rst_n`` finds frame 0 again.
 
 Resets
 ------
@@ -265,28 +266,29 @@ Effect of each reset alone, with the other domains running:
 ``dfe_rst_n``
    The writer and the reader stop, ``rx_valid`` stays low, and frame framing
    is lost. The writer accepts words again from the fourth ``dfe_clk`` edge
-   after the first edge that samples the pin high; frame 0 then begins at the
+   after the first edge that samples the pin high. Frame 0 then begins at the
    first carrier-0 word it accepts, and the frame index restarts at 0. The
    core sees the flag, empties its window, marks every stream to start a new
    run, and restarts at index 0 once the flag falls. The first output is
    sample 0 at ``E(16, 3)``. Configuration, coefficients and status are kept.
 ``core_rst_n``
    The core's window, pipeline, accumulators and configuration registers are
-   cleared: every pair is disabled, set 0 is active and the status bits are
-   cleared. The coefficient SRAMs keep their contents. A ring request pending
+   cleared. Every pair is then disabled, set 0 is active and the status bits
+   are zero. The coefficient SRAMs keep their contents. A ring request pending
    at the core reset, and every request that reaches the core while its flag
    is up, is answered as refused. The reader emits zeros while the core's flag
    is up. After the reset the core takes ``F`` once its synchronizer has
    settled, sets ``base`` to ``F`` rounded down to even, loads the retire
    pointer with it, holds it for 64 cycles and only then drops its flag, so
-   that the pointer never jumps while the reader watches it. The reader treats every sample
-   before that index as not handled (zero, no ``LATE``).
+   that the pointer never jumps while the reader watches it. The reader
+   treats every sample before that index as not handled (zero, no ``LATE``).
 ``ring_rst_n``
    The ring node drops the frame it is receiving and the response it is
    sending. A request that the core has already carried out stays done, and
    its response is not sent. A request that the core holds behind a swap in
-   progress is dropped without effect. The ring node accepts bytes again from the fourth
-   ``ring_clk`` edge after the first edge that samples the pin high. The core
+   progress is dropped without effect. The ring node accepts bytes again from
+   the fourth ``ring_clk`` edge after the first edge that samples the pin
+   high. The core
    and the data path are not affected.
 
 The edge numbers assume that the pin was low for at least ``2W`` cycles of the
@@ -445,15 +447,15 @@ register. Port delays count from the mean clock arrival at the registers.
 Floorplan
 ---------
 
-The outline is an L: a bounding box of width ``W`` and height ``H`` with
-``W / H = 3 / 2``, less a notch of ``0.55 W`` by ``0.5 H`` at the northeast
+The outline is an L, made of a bounding box of width ``W`` and height ``H``
+with ``W / H = 3 / 2``, less a notch of ``0.55 W`` by ``0.5 H`` at the northeast
 corner, which holds the receive decimator. The upper leg is the west
-``0.45 W`` of the top half, the lower leg the whole bottom half. The core is
+``0.45 W`` of the top half, and the lower leg is the whole bottom half. The core is
 the L itself, so its area is ``0.725 W H``.
 
 The plan estimated about 6,000 um\ :sup:`2` of cells after scan and clock
-tree. The outline was fixed at RTL freeze from the synthesized netlist: 6,167
-um\ :sup:`2` of standard cells, grown by 15% for scan, clock tree and repair,
+tree. The outline was fixed at RTL freeze from the synthesized netlist, with
+6,167 um\ :sup:`2` of standard cells, grown by 15% for scan, clock tree and repair,
 and 1,796 um\ :sup:`2` for the nine macros, at the specification's starting
 utilization of 53%:
 
@@ -556,15 +558,15 @@ Modes
 
 ``func`` runs ``core_clk``, ``dfe_clk`` and ``ring_clk``. ``shift`` runs
 ``scan_clk`` alone, in place of all three, with ``scan_mode`` and ``scan_en``
-high. Each domain has its own scan chains: chains 0 to 7 are ``core_clk``,
-chain 8 is ``dfe_clk`` and chain 9 is ``ring_clk``, so ``K`` is 10. In the
-RTL the scan outputs are tied low; the chains are stitched after placement.
+high. Each domain has its own scan chains. Chains 0 to 7 are ``core_clk``,
+chain 8 is ``dfe_clk`` and chain 9 is ``ring_clk``, so ``K`` is 10. The RTL
+ties the scan outputs low, because the chains are stitched after placement.
 
 Size
 ----
 
-``TAPS`` moves the size most: each tap adds four real multipliers and
-16 x 2 x 18 delay-line flip-flops. The count was measured at the first
+``TAPS`` moves the size most, because each tap adds four real multipliers
+and 16 x 2 x 18 delay-line flip-flops. The count was measured at the first
 synthesis at ``TAPS`` 3, 4 and 5 (run record *Trial synthesis*):
 
 ======  =======  ==========  ================
