@@ -28,7 +28,7 @@ set macros [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64 */fakeram_32
 set_timing_derate -early 0.90 -cell_delay $macros
 set_timing_derate -late 1.10 -cell_delay $macros
 
-# Load the port delay helpers
+# Load the mean clock arrival procedures
 source /opt/signoff/sdc.tcl
 
 # Transmit samples (dfe_clk)
