@@ -427,9 +427,8 @@ from the routed DEF (``{enables['spef']}``) and with propagated clocks. The
 check column gives the timer's own check on the ENA pin: "library" is the
 setup or hold arc of the ICG cell, and "clock-gating" would be one that the
 timer infers. The capture clock is the arrival at the gate's own clock pin,
-early at SS and late at FF, in ps from the ``core_clk`` port. These arrivals
-are earlier than those of the gate clock pin table, which come from the
-router's own extraction. Slacks are in ps.
+early at SS and late at FF, in ps from the ``core_clk`` port. Slacks are in
+ps.
 
 {enable_verdict}
 
