@@ -297,30 +297,30 @@ domain's own clock.
 Clock domains and crossings
 ---------------------------
 
-============  ============  ============================  =======================
-clock         period        drives                        reset
-============  ============  ============================  =======================
-``core_clk``  1.000 ns      scheduler, data path, core    ``core_rst_n``
+============  ============  ===============================  =======================
+clock         period        drives                           reset
+============  ============  ===============================  =======================
+``core_clk``  1.000 ns      scheduler, data path, core       ``core_rst_n``
                             side of the ring and SRAMs
-``dfe_clk``   2.0345 ns     writer, reader, SRAM ports     ``dfe_rst_n``
-``ring_clk``  20 ns         ring node, coefficient staging ``ring_rst_n``
-``scan_clk``  10 ns         all three domains in shift     none
-============  ============  ============================  =======================
+``dfe_clk``   2.0345 ns     writer, reader, SRAM ports       ``dfe_rst_n``
+``ring_clk``  20 ns         ring node, coefficient staging   ``ring_rst_n``
+``scan_clk``  10 ns         all three domains in shift       none
+============  ============  ===============================  =======================
 
 ``dfe_clk`` and ``ring_clk`` are asynchronous to ``core_clk`` and to each
 other. Every crossing uses one of these schemes:
 
-===================================  ====================================
-crossing                             scheme
-===================================  ====================================
-frame count ``F``, dfe to core       24-bit Gray code, two-flop synchronizers
-retire pointer, core to dfe          24-bit Gray code, two-flop synchronizers
-framing and late events, dfe to core toggles, two-flop synchronizers
-ring request and response            toggles, data held and qualified by them
-reset flags, each pair of domains    two-flop synchronizers
-SRAM data                            inside the two-clock macros, ordered by
-                                     the pointers
-===================================  ====================================
+=====================================  ========================================
+crossing                               scheme
+=====================================  ========================================
+frame count ``F``, dfe to core         24-bit Gray code, two-flop synchronizers
+retire pointer, core to dfe            24-bit Gray code, two-flop synchronizers
+framing and late events, dfe to core   toggles, two-flop synchronizers
+ring request and response              toggles, data held and qualified by them
+reset flags, each pair of domains      two-flop synchronizers
+SRAM data                              inside the two-clock macros, ordered by
+                                       the pointers
+=====================================  ========================================
 
 A two-clock word is read only after both of its halves are written, and its
 writer does not return to it for 32 words, so no word is read while it is
@@ -329,22 +329,22 @@ written.
 Memories
 --------
 
-=========================  =====================  ==========================================
-instances                  macro                  contents and address
-=========================  =====================  ==========================================
-``u_ibuf_a0``, ``u_ibuf_a1``  fakeregfile_128x64  copy A; macro 0 carriers 0-3, macro 1
-``u_ibuf_b0``, ``u_ibuf_b1``                      carriers 4-7; copy B the same. Word
-                                                  ``{x[n|1], x[n & ~1]}``, each
-                                                  ``{i[15:0], q[15:0]}``; address
-                                                  ``{carrier[1:0], n[5:1]}``
-``u_coef_0``               fakeram_32x46          ``{branch[1:0], tap1, tap0}``
-``u_coef_1``               fakeram_32x46          ``{2'b00, tap3, tap2}``
-``u_coef_2``               fakeram_32x46          ``{tap4, word[23:0]}``
-``u_obuf_0``, ``u_obuf_1``   fakeregfile_64x64    branches 0 and 1, 2 and 3; word
-                                                  ``{y[n|1], y[n & ~1]}``, each
-                                                  ``{i[15:0], q[15:0]}``; address
-                                                  ``{branch[0], n[5:1]}``
-=========================  =====================  ==========================================
+================================  ==================  ==========================================
+instances                         macro               contents and address
+================================  ==================  ==========================================
+``u_ibuf_a0``, ``u_ibuf_a1``      fakeregfile_128x64  copy A; macro 0 carriers 0-3, macro 1
+``u_ibuf_b0``, ``u_ibuf_b1``                          carriers 4-7; copy B the same. Word
+                                                      ``{x[n|1], x[n & ~1]}``, each
+                                                      ``{i[15:0], q[15:0]}``; address
+                                                      ``{carrier[1:0], n[5:1]}``
+``u_coef_0``                      fakeram_32x46       ``{branch[1:0], tap1, tap0}``
+``u_coef_1``                      fakeram_32x46       ``{2'b00, tap3, tap2}``
+``u_coef_2``                      fakeram_32x46       ``{tap4, word[23:0]}``
+``u_obuf_0``, ``u_obuf_1``        fakeregfile_64x64   branches 0 and 1, 2 and 3; word
+                                                      ``{y[n|1], y[n & ~1]}``, each
+                                                      ``{i[15:0], q[15:0]}``; address
+                                                      ``{branch[0], n[5:1]}``
+================================  ==================  ==========================================
 
 A tap is 22 bits, ``{hr[10:0], hi[10:0]}``. The coefficient macros are
 addressed ``{set, s}``. Tap 4 exists only at ``TAPS`` = 5. Every input sample
@@ -374,19 +374,19 @@ points. Each tap feeds a cluster of regional clock gates (``imc_clock_gate``,
 an ICGx1 cell whose test enable is ``scan_en``). The tree builder makes only
 the leaf trees below the gates and below the ungated taps.
 
-==========================  ===========================================  ==========================
-gates                       registers behind them                         enable
-==========================  ===========================================  ==========================
-``fir_state[15:0]``         FIR delay line of one stream                  stream ``s`` at P9
-``stage_term``              pipeline registers P1 to P8 of the term       a term in those stages
+==========================  ==============================================  ==========================
+gates                       registers behind them                           enable
+==========================  ==============================================  ==========================
+``fir_state[15:0]``         FIR delay line of one stream                    stream ``s`` at P9
+``stage_term``              pipeline registers P1 to P8 of the term         a term in those stages
                             generator
-``stage_mix``               pipeline registers of the mixer               a term in those stages
-``stage_fir``               pipeline registers P10 to P13                 a term in those stages
-``stage_sum``               pipeline register of P14 and retirement       a term or a retirement
-``acc[3:0]``                accumulator slots and retire register of one  a term or a retirement
-                            branch                                        for that branch
-``config``                  core configuration registers                  a ring write
-==========================  ===========================================  ==========================
+``stage_mix``               pipeline registers of the mixer                 a term in those stages
+``stage_fir``               pipeline registers P10 to P13                   a term in those stages
+``stage_sum``               pipeline register of P14 and retirement         a term or a retirement
+``acc[3:0]``                accumulator slots and retire register of one    a term or a retirement
+                            branch                                          for that branch
+``config``                  core configuration registers                    a ring write
+==========================  ==============================================  ==========================
 
 Each enable is registered in the scheduler, one register for each gate, and
 loads from the pick pipeline a cycle ahead. Scheduler state, synchronizers,

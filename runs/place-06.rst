@@ -20,15 +20,15 @@ one copy of ``c`` and ``d`` for each factor of ``s`` (``p5_c_sr``,
 ``p5_c_si``, ``p5_d_sr``, ``p5_d_si``), which halves their fanout for 32 more
 flip-flops. Every bench run passes on the changed RTL.
 
-=============================  ===========  ===========
-figure (placed, SS)            before       after
-=============================  ===========  ===========
-core_clk WNS / TNS (ps)        -55.6 / -218 +26.8 / 0
-core_clk failing ends          11           0
-dfe_clk WNS (ps)               +474.7       +451.5
-ring_clk WNS (ps)              +502.2       +628.5
-worst hold, ideal clocks (ps)  -7.8         -6.0
-=============================  ===========  ===========
+=============================  =============  ===========
+figure (placed, SS)            before         after
+=============================  =============  ===========
+core_clk WNS / TNS (ps)        -55.6 / -218   +26.8 / 0
+core_clk failing ends          11             0
+dfe_clk WNS (ps)               +474.7         +451.5
+ring_clk WNS (ps)              +502.2         +628.5
+worst hold, ideal clocks (ps)  -7.8           -6.0
+=============================  =============  ===========
 
 Synthesis alone still estimates ``core_clk`` at -126 ps (its worst path a FIR
 product, ``u_fir.p10_hi[3][6]`` to ``u_fir.p11_nim_hi[3][21]``); the

@@ -126,16 +126,16 @@ scan_clk   FF      5,524.9   0         5.4
 
 Clock arrivals at SS, late, with the 5% derate:
 
-===========  ==============  =========  =========  =========
-clock        sinks           min (ps)   max (ps)   skew (ps)
-===========  ==============  =========  =========  =========
-core_clk     7,511 registers 256.8      298.7      41.9
-core_clk     9 SRAM pins     256.8      275.0      18.2
-dfe_clk      453 registers   245.5      266.0      20.5
-dfe_clk      6 SRAM pins     263.6      269.5      5.9
-ring_clk     290 registers   251.3      255.7      4.4
-core_clk     25 gates        141.3      156.3      15.1
-===========  ==============  =========  =========  =========
+===========  ================  =========  =========  =========
+clock        sinks             min (ps)   max (ps)   skew (ps)
+===========  ================  =========  =========  =========
+core_clk     7,511 registers   256.8      298.7      41.9
+core_clk     9 SRAM pins       256.8      275.0      18.2
+dfe_clk      453 registers     245.5      266.0      20.5
+dfe_clk      6 SRAM pins       263.6      269.5      5.9
+ring_clk     290 registers     251.3      255.7      4.4
+core_clk     25 gates          141.3      156.3      15.1
+===========  ================  =========  =========  =========
 
 The global route uses 22% of the M2 to M7 capacity. The cells take 8,928 um2
 with the macros, 39% of the core. Of the 44,737 cells (without taps and fill)

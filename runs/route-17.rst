@@ -60,20 +60,20 @@ sign-off's timing facts in both modes at TT and FF. It fails where the flow
 reads an end more than 1 ps better than sign-off, and it fails on the run 16
 figures of the reset input (3.3 ps). On run 17, against partial run 5:
 
-==============================  ======  =========  ==========  ===========
-endpoint                        mode    corner     flow (ps)   sign-off (ps)
-==============================  ======  =========  ==========  ===========
-``u_dfe_reset.s1`` D            shift   FF         12.06       12.28
-``u_dfe_reset.s1`` D            shift   TT         21.06       21.61
-``u_ring_reset.s1`` D           shift   FF         8.46        8.73
-``u_core_reset.s1`` D           shift   FF         11.58       11.85
-``u_mixer.p3_tap4[16]`` SI      shift   FF         5.13        5.11
-``u_mixer.p7_tap4[11]`` SI      shift   FF         5.20        5.18
-``u_core_reset.hist[39]`` SI    func    FF         5.34        5.35
-``u_mixer.p8_uis_hi[5]`` SI     func    TT         13.93       14.01
-``u_fir.g_line[3].line[17]`` SI shift   TT         10.97       11.57
-``u_mixer.p2_index[3]`` D       func    FF         12.86       12.82
-==============================  ======  =========  ==========  ===========
+================================  ======  =========  ==========  =============
+endpoint                          mode    corner     flow (ps)   sign-off (ps)
+================================  ======  =========  ==========  =============
+``u_dfe_reset.s1`` D              shift   FF         12.06       12.28
+``u_dfe_reset.s1`` D              shift   TT         21.06       21.61
+``u_ring_reset.s1`` D             shift   FF         8.46        8.73
+``u_core_reset.s1`` D             shift   FF         11.58       11.85
+``u_mixer.p3_tap4[16]`` SI        shift   FF         5.13        5.11
+``u_mixer.p7_tap4[11]`` SI        shift   FF         5.20        5.18
+``u_core_reset.hist[39]`` SI      func    FF         5.34        5.35
+``u_mixer.p8_uis_hi[5]`` SI       func    TT         13.93       14.01
+``u_fir.g_line[3].line[17]`` SI   shift   TT         10.97       11.57
+``u_mixer.p2_index[3]`` D         func    FF         12.86       12.82
+================================  ======  =========  ==========  =============
 
 Three ends read worse in the flow than at sign-off, by 4.6 to 7.9 ps at FF
 (``u_fir.p10_vr[4][14]`` to ``[16]``). On the same SPEF the router's timer
