@@ -316,7 +316,7 @@ global_route
 # Size the trunk drivers on the gate window as the clock checks measure it
 # The window is the latest late arrival less the earliest early arrival at SS, with the derate of the
 # root taken back once. The early arrivals come from the ss scene alone, because the pin properties
-# take the earliest over both corners.
+# take the earliest over every corner.
 proc ss_arrival {pin min_max} {
   set vertex [lindex [sta::Pin_vertices $pin] 0]
   set found ""
