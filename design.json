@@ -39,7 +39,7 @@
     "data": [],
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_dfe", "+test=reset_ring", "+test=coef",
-                 "+test=enable", "+test=framing", "+test=overload", "+test=random +seed=11",
+                 "+test=enable", "+test=framing", "+test=overload", "+test=order", "+test=random +seed=11",
                  "+test=random +seed=23"]
   },
   "spec": "doc/plan.rst",

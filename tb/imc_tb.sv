@@ -1063,6 +1063,81 @@ module imc_tb;
     if (last_checked < skip_hi + 30) fail("samples after the overload not checked");
   endtask
 
+  // Commit the given branch of each stream into the shadow set, with the staged taps and word
+  task automatic commit_branches(int branch_of [16]);
+    for (int s = 0; s < 16; s++) begin
+      if (staged.branch != 2'(branch_of[s])) stage_branch(2'(branch_of[s]));
+      commit(s);
+    end
+  endtask
+
+  // Deadline order. Of the ready streams the scheduler picks the oldest index, and among
+  // equals the next stream after the last pick. A deadline therefore drops the tail of
+  // that order, and a closed index retires only once the terms it issued have been added.
+  task automatic run_order();
+    int branch_of [16];
+    int restore;
+    start_up();
+    for (int c = 0; c < 8; c++) amplitude_shift[c] = 0;
+    for (int m = 0; m < TAPS; m++) stage_tap(m, random_tap());
+    stage_word(24'(rnd()));
+
+    // Streams 6, 7 and 15 land alone on branches 1, 2 and 3, so that their drops show
+    for (int s = 0; s < 16; s++) branch_of[s] = s == 6 ? 1 : s == 7 ? 2 : s == 15 ? 3 : 0;
+    commit_branches(branch_of);
+    for (int p = 0; p < 8; p++) write_pair(p, random_pair(p < 4));
+    swap();
+    wait_frames(8);
+
+    // With pairs 0 to 3 alone every index ends with stream 7, so once all pairs are on
+    // each index issues streams 8 to 15, then 0 to 7
+    commit_branches(branch_of);
+    for (int p = 0; p < 8; p++) write_pair(p, p < 4 ? model.pair_table[model.active][p] : random_pair(1));
+    swap();
+    infer_drops = 1;
+    wait_frames(12);
+
+    // At 1.15 ns about 14 of the 16 terms of an index issue before its deadline, and at
+    // 1.085 ns about 15: the drops fall on stream 7 and never on stream 15, eighth in line
+    skip_lo = frames_done() - 13;
+    skip_hi = 1 << 30;
+    core_period = 1.15;
+    note("core clock at 1.15 ns");
+    wait_frames(100);
+    check_status(0, 1, 0);
+    core_period = 1.085;
+    note("core clock at 1.085 ns");
+    wait_frames(60);
+    note($sformatf("drops: stream 7 %0d of %0d, stream 15 %0d of %0d", solo_dropped[7],
+                   solo_dropped[7] + solo_kept[7], solo_dropped[15],
+                   solo_dropped[15] + solo_kept[15]));
+    if (solo_dropped[15] != 0 || solo_kept[15] < 100)
+      fail("stream 15, eighth in the round-robin order, lost terms at the deadline");
+    if (solo_dropped[7] == 0) fail("stream 7, last in the round-robin order, lost no term");
+
+    // Pair 3 alone while the core is still behind: stream 7 catches up on indices whose
+    // stream 6 term issued long before, and each retires only after both terms are added
+    for (int p = 0; p < 8; p++) begin
+      pair_t value = model.pair_table[model.active][p];
+      value.enable = p == 3;
+      write_pair(p, value);
+    end
+    swap(0);
+    wait_frames(30);
+    core_period = 1.0;
+    restore = frames_done();
+    note($sformatf("drops: stream 6 %0d of %0d, stream 7 %0d of %0d", solo_dropped[6],
+                   solo_dropped[6] + solo_kept[6], solo_dropped[7],
+                   solo_dropped[7] + solo_kept[7]));
+    skip_hi = restore + 32;
+    note($sformatf("core clock at 1.0 ns, values checked again from sample %0d", skip_hi + 1));
+    wait_until_frame(skip_hi + 10);
+    reg_write(A_STATUS, 24'h000007);
+    wait_frames(30);
+    check_status(0, 0, 0);
+    if (last_checked < skip_hi + 30) fail("samples after the deadline order not checked");
+  endtask
+
   // Read STATUS and check SWAP_BUSY and the bits given in mask
   task automatic expect_status(bit busy, logic [23:0] want = 24'd0, logic [23:0] mask = 24'd0, string when = "");
     logic [23:0] rdata;
@@ -1316,6 +1391,7 @@ module imc_tb;
       "enable":      run_enable();
       "framing":     run_framing();
       "overload":    run_overload();
+      "order":       run_order();
       "random":      run_random();
       default:       fail($sformatf("unknown test %s", test));
     endcase
