@@ -14,7 +14,7 @@ BENCH_VFLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wn
                   -j $(BENCH_THREADS) --top-module $(BENCH_TOP)
 
 # Runs, one plusargs string each; +period_ns comes last
-BENCH_RUNS     := workload reset_core reset_dfe reset_ring coef enable framing overload random_1 random_2
+BENCH_RUNS     := workload reset_core reset_dfe reset_ring coef enable framing overload order random_1 random_2
 BENCH_ARGS_workload   := +test=workload
 BENCH_ARGS_reset_core := +test=reset_core
 BENCH_ARGS_reset_dfe  := +test=reset_dfe
@@ -23,6 +23,7 @@ BENCH_ARGS_coef       := +test=coef
 BENCH_ARGS_enable     := +test=enable
 BENCH_ARGS_framing    := +test=framing
 BENCH_ARGS_overload   := +test=overload
+BENCH_ARGS_order      := +test=order
 BENCH_ARGS_random_1   := +test=random +seed=11
 BENCH_ARGS_random_2   := +test=random +seed=23
 
