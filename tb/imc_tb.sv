@@ -1316,6 +1316,72 @@ module imc_tb;
     if (last_checked < int'(model.swap_index) + 10) fail("samples after the held writes not checked");
   endtask
 
+  // A core reset while the core is behind, with the sample clock then slowed 8 times so
+  // that the first swap reaches the core before it has admitted more than a few indices.
+  // The swap takes effect at the next index the core admits, and every stream of the new
+  // set adds its term from there, whatever it had skipped before the reset.
+  task automatic run_reset_behind();
+    logic [7:0] code;
+    logic [23:0] rdata;
+    int n_now, tries, last;
+    realtime released;
+    pair_t value;
+
+    // Pair 3 off; slow the core until the window is full, so that streams 6 and 7,
+    // which skip every index, run ahead of the oldest one
+    for (int c = 0; c < 8; c++) amplitude_shift[c] = 0;
+    for (int p = 0; p < 8; p++) begin
+      value = model.pair_table[model.active][p];
+      value.enable = p != 3;
+      write_pair(p, value);
+    end
+    swap();
+    wait_frames(10);
+    skip_lo = frames_done() - 13;
+    skip_hi = 1 << 30;
+    core_period = 1.3;
+    note("core clock at 1.3 ns");
+    wait_frames(40);
+
+    // Reset the core and slow the sample clock 8 times (three of its cycles stay within
+    // the core's W of 64 cycles); values are checked again from the samples that leave
+    // after the reset
+    @(negedge dfe_clk);
+    n_now = (dfe_edge - origin - OUT_DELAY) / 8;
+    skip_hi = n_now - 1;
+    either_lo = n_now;
+    either_hi = n_now + 2;
+    model.core_reset(n_now + 3);
+    core_rst_n <= 0;
+    core_period = 1.0;
+    dfe_scale = 8.0;
+    repeat (3) @(negedge core_clk);
+    core_rst_n <= 1;
+    released = $realtime;
+    note($sformatf("core reset with the core behind, frame %0d; sample clock at 1/8", frames_done()));
+
+    // Enable pair 3 alone as soon as the core takes requests (2W + 64 cycles after the
+    // pin rises), and swap
+    #((2 * 64 + 64 + 8) * core_period - ($realtime - released));
+    value = '{enable: 1'b1, carrier_a: 3'd2, carrier_b: 3'd6};
+    tries = 0;
+    do begin
+      ring_request(OP_WRITE, A_PAIR_SHADOW + 8'd3, {17'd0, value}, code, rdata);
+      tries++;
+      if (code !== R_REFUSED && code !== R_WRITE) fail($sformatf("write after core reset: code %02h", code));
+    end while (code === R_REFUSED && tries < 20);
+    if (code !== R_WRITE) fail("core still refuses requests after its reset");
+    model.write_pair_shadow(3, value);
+    swap();
+    last = int'(model.swap_index) + 12;
+    note($sformatf("pair 3 alone from index %0d after %0d tries, frame %0d", model.swap_index, tries, frames_done()));
+    wait_until_frame(last + 17);
+    if (last_checked < last) fail("samples after the swap behind a core reset not checked");
+    dfe_scale = 1.0;
+    wait_frames(4);
+    check_status(0, 0, 0);
+  endtask
+
   task automatic run_random();
     start_up();
     garbage_bytes = 1;
@@ -1384,6 +1450,7 @@ module imc_tb;
       "reset_core":  begin
         run_reset_core();
         run_held();
+        run_reset_behind();
       end
       "reset_dfe":   run_reset_dfe();
       "reset_ring":  run_reset_ring();
