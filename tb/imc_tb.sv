@@ -751,6 +751,31 @@ module imc_tb;
     dfe_restart(12);
     wait_frames(30);
     if (last_checked < 10) fail("no output after the third sample clock reset");
+
+    // Restart with the core slowed to 5.5 ns for 18 frames and pair 0 alone. The core
+    // then retires an index only frames after it is admitted (its terms reach P14 13 slow
+    // cycles after P1), so the window grows deep; but the two terms of each index issue a
+    // few cycles after its admission, far ahead of its deadline, and none may be dropped.
+    // The first samples may leave as zero (LATE) while the core is slow.
+    for (int p = 0; p < 8; p++) begin
+      pair_t value = model.pair_table[model.active][p];
+      value.enable = p == 0;
+      write_pair(p, value);
+    end
+    swap();
+    wait_frames(10);
+    reg_write(A_STATUS, 24'h000007);
+    core_period = 5.5;
+    dfe_restart(12);
+    note("core clock at 5.5 ns from the restart");
+    either_lo = 0;
+    either_hi = 7;
+    wait_frames(18);
+    core_period = 1.0;
+    note("core clock at 1.0 ns");
+    wait_frames(30);
+    expect_read(A_STATUS, 24'h000000, 24'h000002);
+    if (last_checked < 40) fail("no output after the restart with the core slowed");
   endtask
 
   task automatic run_reset_core();
