@@ -158,5 +158,7 @@ Cases of the second reading
        terms have been added, so its slot is never reused under a term in
        flight.
      - ``test=overload``, ``test=enable`` (the core nine frames behind) and
-       the RTL assertion ``a_term_in_window``, which was seen to fail when
-       retirement does not wait for terms in flight.
+       ``test=order`` (a stream that kept missing its deadline catches up
+       alone, so its index holds one term in flight), and the RTL assertion
+       ``a_term_in_window``, which was seen to fail when retirement does not
+       wait for terms in flight.

@@ -107,3 +107,14 @@ Whole sign-off runs
 
 .. _signoff-02.rst: signoff-02.rst
 .. _signoff-03.rst: signoff-03.rst
+
+Bench and mutant runs
+---------------------
+
+- `mutants-01.rst`_: the eight mutants that survived sign-off run 3. New
+  checks catch four (``test=order`` and new parts of ``test=reset_core`` and
+  ``test=reset_dfe``), proofs show three equivalent
+  (``make formal-mutants``), and one (18) still survives. Mutants caught:
+  28 of 30 over all modules, 18 of 20 in control logic.
+
+.. _mutants-01.rst: mutants-01.rst
