@@ -318,7 +318,7 @@ SIGNOFF_STEPS := synth:synth: layout:gds:synth views:views:layout views_bad:chec
 	check_clocks:check_clocks:layout check_shares:check_shares:layout trunk_report:trunk_report:layout \
 	check_scan:check_scan:layout check_floorplan:check_floorplan:layout \
 	check_floorplan_final:check_floorplan_final:layout check_pin_cuts:check_pin_cuts:layout \
-	correlate_hold:correlate_hold:layout bench_xcheck:bench-xcheck:
+	correlate_hold:correlate_hold:layout bench_xcheck:bench-xcheck: formal_mutants:formal-mutants:
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 signoff:

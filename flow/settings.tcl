@@ -117,6 +117,8 @@ set route_layer_adjustment {M2-M5 0.25 M6-M7 0.15}
 set rc_rules $platform_dir/rcx_patterns.rules
 # Mend only the ends that miss hold in the routed repair. Padding every near miss put hundreds of
 # buffers into the input macros' pin channel, and the router could not close there.
+# The margin covers the 0.9 ps by which the flow can read an end better than sign-off, and the 0.1 ps
+# that repaired ends move once rerouted (layout run 17), several times over.
 set eco_hold_margin 5.0
 set shift_sdc constraints/shift.sdc
 set route_retry_markers 20
