@@ -8,9 +8,9 @@ takes the notch at the northeast corner, and the two blocks share one
 join its pins, clocks and supplies, and time it in the radio unit.
 
 Every figure names its source. Layout figures come from the final database
-of layout run 16 (commit 592bfbc). Timing figures come from ``make views``
-on that database (the views run), at SS (0.63 V, 100 C), TT (0.7 V, 25 C)
-and FF (0.77 V, 0 C). Figures that rest on the SRAM macros' typical-only
+of layout run 19 (release 1.0). Timing figures come from ``make views`` on
+that database, at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C),
+and sign-off figures from whole sign-off run 7, which read the same database. Figures that rest on the SRAM macros' typical-only
 views are marked as estimates.
 
 Outline and notch
@@ -20,7 +20,7 @@ The outline was fixed at RTL freeze and never grows. Coordinates are in um
 from the block's southwest corner.
 
 ========================  ========================================================
-figure                    value (layout run 16)
+figure                    value (layout run 19)
 ========================  ========================================================
 bounding box              186.354 by 124.200
 outline                   (0, 0), (0, 124.200), (83.862, 124.200), (83.862, 62.100),
@@ -42,18 +42,18 @@ Every layer over the notch is free. The final DEF has no wire, via, strap,
 pin or cell of the block there, and the GDS has no shape there on any layer
 of the platform's map. Wires of the block run up to the notch edges, so keep
 each layer's minimum spacing from them. The distances are those of layout
-run 16.
+run 19 (release 1.0).
 
 =====  =====================================  =====  =====================================
 layer  nearest block shape to the notch (um)  layer  nearest block shape to the notch (um)
 =====  =====================================  =====  =====================================
-M1     1.690                                  V1     1.692
+M1     2.043                                  V1     2.070
 M2     0.036                                  V2     0.036
 M3     0.031                                  V3     0.108
 M4     0.108                                  V4     0.108
 M5     0.097                                  V5     0.116
-M6     0.052                                  V6     0.116
-M7     0.052                                  V7     3.704
+M6     0.052                                  V6     0.118
+M7     0.054                                  V7     3.704
 M8     0.262                                  V8     1.101
 M9     0.200                                  V9     none on the block
 Pad    none on the block
