@@ -71,7 +71,7 @@ Pins
 Every signal pin sits on the edge and in the order that the pin order file
 (``flow/pins.cfg``) gives. Pins on the west and east edges are on M4, 1.536 um
 apart, and pins on the south edge on M5, 0.768 um apart. The position is the
-pin's centre along its edge in the final DEF of layout run 16, in y on the
+pin's centre along its edge in the final DEF of layout run 19, in y on the
 west and east edges and in x on the south edge.
 
 ======================  =====  =====  ================================  ==================
