@@ -121,22 +121,22 @@ arrival is the skew inside the block. The specification allows at most
 The table gives the earliest early arrival, the mean of the flops' midway
 arrivals and the latest late arrival at the register and macro clock pins,
 from an ideal edge at the clock pin and with the constraints' 5% cell derate
-(views run).
+(layout run 19).
 
 ============  =======================  =======================  =======================
 clock         SS (ps)                  TT (ps)                  FF (ps)
 ============  =======================  =======================  =======================
-``core_clk``  214.4 / 252.9 / 287.5    156.0 / 185.2 / 210.9    122.9 / 147.2 / 169.3
-``dfe_clk``   211.6 / 230.8 / 257.2    156.7 / 171.8 / 188.0    124.8 / 137.8 / 151.4
+``core_clk``  215.6 / 254.2 / 289.9    156.8 / 186.1 / 213.0    123.5 / 147.9 / 171.1
+``dfe_clk``   213.3 / 232.7 / 258.8    157.8 / 173.2 / 189.1    125.8 / 139.0 / 152.9
               (latest an estimate)     (latest an estimate)
-``ring_clk``  211.4 / 230.3 / 249.6    154.9 / 168.5 / 182.3    122.2 / 132.6 / 143.4
-``scan_clk``  231.1 / 272.2 / 310.4    168.4 / 198.5 / 226.6    131.9 / 156.4 / 179.8
+``ring_clk``  211.9 / 230.9 / 250.2    155.3 / 168.9 / 182.8    122.4 / 133.0 / 143.7
+``scan_clk``  231.7 / 273.6 / 313.0    168.9 / 199.5 / 228.7    132.2 / 157.1 / 181.7
 ============  =======================  =======================  =======================
 
 The latest ``dfe_clk`` arrival at SS and TT is at the read clock of
 ``u_obuf_0``, whose pin load comes from the macro's typical view. With the
-constraints' BUFx4 driver on the pin, sign-off partial run 4 reads the mean
-``core_clk`` arrival 3.8 ps later at SS (256.6 ps), 2.3 ps at TT and 1.5 ps
+constraints' BUFx4 driver on the pin, whole sign-off run 7 reads the mean
+``core_clk`` arrival 3.8 ps later at SS (257.9 ps), 2.3 ps at TT and 1.5 ps
 at FF.
 
 Port timing
