@@ -160,35 +160,35 @@ ports           clock         outside delay (max)    load and driver
 ==============  ============  =====================  ======================
 
 The tables below give what the routed block needs at its pins in each mode
-(views run). For an input, setup is how long before the capturing edge at the
-block's clock pin the data must arrive (a negative figure is after that
-edge), and hold is how long after that edge it must stay. For an output, the
+(layout run 19). For an input, setup is how long before the capturing edge
+at the block's clock pin the data must arrive (a negative figure is after
+that edge), and hold is how long after that edge it must stay. For an output, the
 figures are the latest and earliest clock to output from the launching edge
 at the clock pin, at 4 fF. Each is the worst of the interface's pins, without
 clock uncertainty, and with the 5% cell derate.
 
 Functional mode (setup / hold, or latest / earliest clock to output, in ps):
 
-==============  =========  ============  ==============  =============  =============
-ports           direction  clock         SS              TT             FF
-==============  =========  ============  ==============  =============  =============
-``tx_*``        input      ``dfe_clk``   -73.4 / 170.5   -66.0 / 133.4  -59.3 / 114.3
-``ring_in_*``   input      ``ring_clk``  -74.1 / 173.4   -63.6 / 134.3  -54.0 / 109.1
-``scan_in``     input      ``core_clk``  -59.9 / 210.4   -56.1 / 150.8  -56.3 / 117.5
-``scan_in``     input      ``dfe_clk``   -101.4 / 182.4  -79.9 / 136.9  -69.0 / 112.5
-``scan_in``     input      ``ring_clk``  -88.2 / 164.6   -74.0 / 128.8  -64.4 / 107.3
-``core_rst_n``  input      ``core_clk``  111.0 / --      74.6 / --      55.6 / --
-``dfe_rst_n``   input      ``dfe_clk``   75.3 / --       50.8 / --      39.3 / --
-``ring_rst_n``  input      ``ring_clk``  84.2 / --       55.7 / --      42.3 / --
-``scan_en``     input      ``core_clk``  753.1 / --      512.5 / --     381.7 / --
-``scan_en``     input      ``dfe_clk``   431.5 / --      292.8 / --     218.6 / --
-``scan_en``     input      ``ring_clk``  377.1 / --      263.1 / --     198.7 / --
-``rx_*``        output     ``dfe_clk``   458.3 / 346.2   320.1 / 248.0  242.3 / 191.7
-``ring_out_*``  output     ``ring_clk``  478.8 / 364.5   331.3 / 257.9  248.1 / 196.4
-``scan_out``    output     ``core_clk``  592.6 / 434.7   413.3 / 306.5  314.5 / 233.1
-``scan_out``    output     ``dfe_clk``   544.9 / 465.6   383.5 / 331.9  290.8 / 253.8
-``scan_out``    output     ``ring_clk``  454.2 / 388.5   318.6 / 273.9  240.5 / 207.9
-==============  =========  ============  ==============  =============  =============
+==============  =========  ========  =============  =============  =============
+ports           direction  clock     SS             TT             FF
+==============  =========  ========  =============  =============  =============
+``core_rst_n``  input      core_clk  110.6 / --     74.2 / --      55.3 / --
+``dfe_rst_n``   input      dfe_clk   109.4 / --     75.5 / --      57.5 / --
+``ring_in_*``   input      ring_clk  -72.3 / 174.2  -62.7 / 134.7  -53.4 / 109.6
+``ring_rst_n``  input      ring_clk  93.1 / --      62.0 / --      47.2 / --
+``scan_en``     input      core_clk  755.8 / --     515.0 / --     383.6 / --
+``scan_en``     input      dfe_clk   431.1 / --     292.6 / --     218.7 / --
+``scan_en``     input      ring_clk  372.5 / --     258.8 / --     194.6 / --
+``scan_in``     input      core_clk  -51.7 / 211.0  -55.0 / 151.1  -56.7 / 118.9
+``scan_in``     input      dfe_clk   -83.4 / 168.4  -68.9 / 127.5  -62.1 / 105.8
+``scan_in``     input      ring_clk  -88.9 / 165.4  -74.6 / 129.3  -64.8 / 107.8
+``tx_*``        input      dfe_clk   -74.8 / 172.2  -66.7 / 135.4  -60.5 / 116.0
+``ring_out_*``  output     ring_clk  487.1 / 364.9  336.5 / 258.6  251.4 / 197.0
+``rx_*``        output     dfe_clk   460.6 / 347.8  320.8 / 249.2  242.5 / 192.8
+``scan_out``    output     core_clk  591.4 / 421.7  420.6 / 298.1  322.8 / 227.6
+``scan_out``    output     dfe_clk   550.0 / 470.1  386.8 / 334.6  292.4 / 255.7
+``scan_out``    output     ring_clk  454.1 / 388.5  318.2 / 273.7  240.0 / 207.6
+==============  =========  ========  =============  =============  =============
 
 The three resets and ``scan_en`` are asynchronous in functional mode. Each
 is bounded by the period of the domain it reaches, from the pin and with the
@@ -199,26 +199,25 @@ and no hold check.
 
 Shift mode (every port against ``scan_clk``):
 
-==============  =========  ==============  ==============  =============
-ports           direction  SS              TT              FF
-==============  =========  ==============  ==============  =============
-``tx_*``        input      -93.2 / 193.5   -79.6 / 149.0   -69.1 / 124.9
-``ring_in_*``   input      -93.8 / 196.3   -77.1 / 149.8   -63.8 / 119.6
-``scan_in``     input      -79.6 / 233.4   -69.7 / 166.4   -66.1 / 128.0
-``core_rst_n``  input      -127.5 / 214.4  -99.7 / 160.2   -82.4 / 126.6
-``dfe_rst_n``   input      -158.4 / 242.1  -121.3 / 178.0  -97.3 / 140.7
-``ring_rst_n``  input      -147.9 / 227.9  -113.9 / 170.7  -90.9 / 134.7
-``rx_*``        output     481.3 / 366.0   335.8 / 261.6   252.9 / 201.6
-``ring_out_*``  output     501.7 / 384.2   346.8 / 271.4   258.6 / 206.2
-``scan_out``    output     615.6 / 408.2   428.9 / 287.4   325.1 / 217.7
-==============  =========  ==============  ==============  =============
+==============  =========  ========  ==============  ==============  =============
+ports           direction  clock     SS              TT              FF
+==============  =========  ========  ==============  ==============  =============
+``core_rst_n``  input      scan_clk  -128.9 / 215.7  -100.6 / 161.1  -83.0 / 127.2
+``dfe_rst_n``   input      scan_clk  -125.8 / 209.9  -97.7 / 156.7   -80.1 / 126.7
+``ring_in_*``   input      scan_clk  -92.2 / 197.2   -76.2 / 150.3   -63.2 / 120.1
+``ring_rst_n``  input      scan_clk  -139.6 / 217.2  -108.1 / 163.3  -86.3 / 130.3
+``scan_in``     input      scan_clk  -71.5 / 234.1   -68.6 / 166.8   -66.5 / 129.4
+``tx_*``        input      scan_clk  -94.7 / 195.3   -80.3 / 151.1   -70.4 / 126.7
+``ring_out_*``  output     scan_clk  510.1 / 384.7   352.1 / 272.1   262.0 / 206.8
+``rx_*``        output     scan_clk  483.7 / 367.7   336.5 / 262.8   253.1 / 202.7
+``scan_out``    output     scan_clk  614.5 / 408.4   436.3 / 287.3   333.3 / 217.4
+==============  =========  ========  ==============  ==============  =============
 
-In shift mode ``dfe_rst_n`` needs the longest hold. At FF it must stay
-stable for 140.7 ps after the ``scan_clk`` edge at the pin. With the shift
-constraints' minimum input delay of 0 it misses that by 4.8 ps in the views
-run, with an ideal driver, and by 2.7 ps in sign-off partial run 4, with the
-BUFx4 driver. Delay ``dfe_rst_n`` at the chip level in shift mode until the
-block closes this miss.
+In shift mode ``ring_rst_n`` needs the longest hold. At FF it must stay
+stable for 130.3 ps after the ``scan_clk`` edge at the pin. With the shift
+constraints' minimum input delay of 0 and the BUFx4 driver, whole sign-off
+run 7 meets hold on every input in shift mode at all three corners. The
+least slack is 8.7 ps, on ``ring_rst_n`` at FF.
 
 Resets
 ------
