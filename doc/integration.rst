@@ -260,8 +260,8 @@ regional clock gate is held open by its test enable. Each chain holds the
 flops of one functional domain, from ``scan_in[i]`` to ``scan_out[i]``. The
 scan flops have only an inverting output, so a chain of odd length inverts.
 The lengths come from the scan check (``make check_scan``) on the netlist of
-layout run 16, which also shifted a pattern through every chain in the
-simulator and passed.
+layout run 19 (release 1.0), which also shifted a pattern through every
+chain in the simulator and passed.
 
 =====  ============  ======  ==============
 chain  domain        flops   polarity
