@@ -298,7 +298,7 @@ VSS     (25, 40), (75, 40), (125, 40), (175, 40), (25, 90), (75, 90)
 
 The specification allows a static drop of 3% on each rail, and the plan
 keeps 2.5% of it for the block. Fed from these bumps, the block drops the
-figures below at SS with a 0.63 V supply (sign-off partial run 4). Both are
+figures below at SS with a 0.63 V supply (whole sign-off run 7). Both are
 estimates, because the macros draw 52.0 mW of the 59.5 mW in total and their
 power comes from typical views. Your grid up to the bump pads may take the
 rest of the 3%, which is 0.76% on VDD and 1.32% on VSS.
