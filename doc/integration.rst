@@ -315,13 +315,14 @@ Clock trunk
 
 ``core_clk`` drives a planned trunk from its clock mux to 25 regional clock
 gates and to the ungated taps. The trunk report (``make trunk_report``) of
-layout run 16 gives, at SS with the derates of the functional constraints:
+layout run 19 (release 1.0) gives, at SS with the derates of the functional
+constraints:
 
 ====================================================  ====================  ============
-figure                                                layout run 16         limit
+figure                                                layout run 19         limit
 ====================================================  ====================  ============
-gate clock arrivals, late latest less early earliest  18.1 ps               25 ps
-gate clock arrivals, late only                        7.4 ps                none
+gate clock arrivals, late latest less early earliest  16.2 ps               25 ps
+gate clock arrivals, late only                        3.8 ps                none
 ``core_clk`` flip-flops behind a clock gate           91.2% (6846 of 7505)  at least 90%
 SRAM clock pins on an ungated leaf buffer             15 of 15              all
 ====================================================  ====================  ============
