@@ -352,10 +352,24 @@ macro              pin   clock         driver
 Gate enable registers
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each regional gate's enable is registered in the scheduler. The register of
-each enable and its setup slack at the gate will come from the trunk report
-(``make trunk_report``), and this section will give them once the report
-carries them.
+Each regional gate's enable is registered in the scheduler. Every enable
+comes from a ``u_scheduler.en_*`` register through one INVx1 to the ENA pin
+of its gate, because those scan flops have only an inverting output (QN).
+No exception of the constraints touches these paths, and the timer checks
+them with the setup and hold arcs of the ICG cell. Setup is timed at SS and
+hold at FF, on the final parasitics and with propagated clocks. The capture
+clock is the arrival at the gate's own clock pin, from the ``core_clk``
+port. The worst of the 25 enables in layout run 19 (release 1.0), in ps:
+
+=============  =================================  ==================================  ===========  =====  =============
+check          gate                               enable register                     inverter     slack  capture clock
+=============  =================================  ==================================  ===========  =====  =============
+setup at SS    ``u_fir.u_gate_fir.u_icg``         ``u_scheduler.en_fir$_DFF_P_``      ``_46880_``  571.0  120.3 (early)
+hold at FF     ``u_summing.u_gate_acc[3].u_icg``  ``u_scheduler.en_acc[3]$_DFF_P_``   ``_46876_``  114.9  84.9 (late)
+=============  =================================  ==================================  ===========  =====  =============
+
+The trunk report (``make trunk_report``) lists every gate with its enable
+register, inverter, slacks and capture clocks in a table of 25 rows.
 
 Views
 -----
