@@ -380,8 +380,8 @@ Views
 rebuilds. To take the views from a finished run elsewhere, give its folder,
 for example ``make views PNR_DIR=/path/to/pnr``. Make only reads a layout
 folder outside ``build/``, and ``PNR_READ_ONLY=1`` does the same for a saved
-copy inside it. The views of layout run 16 were built from a copy of that
-run's final files, whose DEF is the one that sign-off partial run 4 read.
+copy inside it. The views of layout run 19 were built from that run's final
+database, whose DEF is the one that whole sign-off run 7 read.
 
 =================================  ==================================================
 view                               content
@@ -406,8 +406,8 @@ view                               content
 =================================  ==================================================
 
 The parasitics come from OpenROAD's extractor with the platform's rules and
-cut resistances, which sign-off uses too. On layout run 16 the SPEF equals
-sign-off's line for line. The router's own extraction reads 11% more net
+cut resistances, which sign-off uses too. On layout run 19 the SPEF equals
+sign-off's line for line, apart from the date in its header. The router's own extraction reads 11% more net
 capacitance, and models written on it were 4 to 18 ps off.
 
 Using the timing models
@@ -428,7 +428,7 @@ voltage and temperature are that corner's. The library is named
 - The functional model's setup arcs on ``core_rst_n``, ``dfe_rst_n``,
   ``ring_rst_n`` and ``scan_en`` state the path-delay budget with the clock's
   latency left out (see *Port timing*). The model writer had subtracted that
-  latency, which made those arcs 212 to 219 ps too loose at SS, so the views
+  latency, which made those arcs 213 to 220 ps too loose at SS, so the views
   write the measured budgets into them.
 - The shift model holds ``scan_mode`` and ``scan_en`` at 1. Its arcs relate
   to ``scan_clk`` only, and the functional clock pins carry none.
@@ -442,25 +442,26 @@ For each mode and corner, ``make views`` times the routed block port by port
 on the same constraints and SPEF, in a session of its own, and compares
 every figure with the model's. The figures are the setup and hold of each
 input against each clock, the latest and earliest clock to output of each
-output at 4 fF, and the earliest and latest insertion of each clock. A figure more than 3 ps off, or
-a model arc that the block does not time, fails the views. The worst
-differences of the views run, model less block, in ps:
+output at 4 fF, and the earliest and latest insertion of each clock. A
+figure more than 3 ps off, or a model arc that the block does not time,
+fails the views. The worst differences on layout run 19, model less block,
+in ps:
 
-==========  =======  =====  =====  ================  ================  =========
-model       figures  setup  hold   clock to output,  clock to output,  insertion
-                                   latest            earliest
-==========  =======  =====  =====  ================  ================  =========
-func, SS    230      0.00   0.00   +0.64             -0.03             +0.01
-func, TT    230      -0.01  0.00   +0.67             -0.04             +0.01
-func, FF    230      +0.01  0.00   +0.30             -0.05             -0.00
-shift, SS   226      +0.01  0.00   +0.75             -0.05             -0.00
-shift, TT   226      -0.01  0.00   +0.35             -0.03             +0.01
-shift, FF   226      +0.01  0.00   +0.51             -0.05             -0.00
-==========  =======  =====  =====  ================  ================  =========
+==========  =======  =====  =====  ================  ================  =========  =========
+model       figures  setup  hold   clock to output,  clock to output,  insertion  insertion
+                                   latest            earliest          latest     earliest
+==========  =======  =====  =====  ================  ================  =========  =========
+func, SS    230      +0.00  +0.00  +0.61             -0.03             -0.01      -0.01
+func, TT    230      -0.01  +0.00  +0.68             -0.03             +0.01      +0.01
+func, FF    230      +0.01  +0.00  +0.59             -0.04             -0.01      -0.01
+shift, SS   226      +0.01  +0.00  +0.73             -0.05             +0.00      -0.01
+shift, TT   226      +0.01  -0.01  +0.36             -0.03             +0.00      +0.00
+shift, FF   226      +0.01  +0.00  +0.50             -0.04             -0.01      -0.00
+==========  =======  =====  =====  ================  ================  =========  =========
 
 The only differences above 0.1 ps are on the latest clock to output, where
-the model is up to 0.75 ps late (``scan_out[7]`` in shift mode at SS). The
-model's load index steps from the pin's own 0.03 fF to 5.76 fF, and its
+the model is up to 0.73 ps late (``scan_out[2]`` in shift mode at SS). The
+model's load index steps from the pin's own 0.08 fF to 5.76 fF, and its
 interpolation to 4 fF reads slightly high. The tables of every figure are in
 ``build/views/ports/``.
 
@@ -476,4 +477,4 @@ that matches the DEF. ``make check_views_bad`` gives it an outline view whose
 notch starts at the halo's corner, and it must fail on the outline alone.
 ``make compare_ports_bad`` compares the functional SS model as written,
 before its budget arcs, with the block, and it must fail on the six
-path-delay arcs alone. Both pass on the views run.
+path-delay arcs alone. Both pass on layout run 19.
