@@ -17,7 +17,7 @@ include $(wildcard tools/*.mk)
 include $(wildcard scripts/*.mk)
 
 .PHONY: floorplan scan_swap pdn place timing cts route eco finish gds final_picture picture views check_views_bad compare_ports_bad check_floorplan check_floorplan_test \
-	check_floorplan_final flow_fail_test signoff signoff_run ci ci_layout clean FORCE
+	check_floorplan_final flow_fail_test signoff signoff_run signoff_record ci ci_layout clean FORCE
 
 # Write the hash of the named files and values, touching the stamp only when it changes
 define stamp
@@ -311,7 +311,7 @@ ci_layout:
 # Each step is name:target:step-it-needs; a step whose input step failed is not run and counts as failed.
 STEP_DIR ?= build/signoff-steps
 SIGNOFF_OUT ?= build/signoff/imc
-# A release run adds --release (nothing may be open) and --record (the figures go to runs/signoff.csv)
+# A release run adds --release: nothing may be open, and the figures must lie near runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := synth:synth: layout:gds:synth views:views:layout views_bad:check_views_bad:views \
 	ports_bad:compare_ports_bad:views signoff:signoff_run:layout \
@@ -353,6 +353,10 @@ signoff_run:
 		verdict="$$(grep -h -m 1 -o '"verdict": *"[A-Z]*"' $(SIGNOFF_OUT)/report.json 2>/dev/null)"; \
 		echo "signoff_run: exit $$status, $${verdict:-no report.json in $(SIGNOFF_OUT)}"; \
 		[ $$status -eq 0 ] && echo "$$verdict" | grep -q '"PASS"'
+
+# Write this layout's figures to runs/signoff.csv, in a whole run of its own; commit the file before a release run
+signoff_record:
+	$(SIGNOFF) run signoff/imc.toml -j $(THREADS) --record --out build/signoff/imc-record
 
 clean:
 	@if [ -n "$(PNR_READ_ONLY)" ]; then echo "clean: $(PNR_DIR) lies outside build/ and is left alone"; exit 1; fi
