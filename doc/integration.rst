@@ -8,10 +8,11 @@ takes the notch at the northeast corner, and the two blocks share one
 join its pins, clocks and supplies, and time it in the radio unit.
 
 Every figure names its source. Layout figures come from the final database
-of layout run 19 (release 1.0). Timing figures come from ``make views`` on
-that database, at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C),
-and sign-off figures from whole sign-off run 7, which read the same database. Figures that rest on the SRAM macros' typical-only
-views are marked as estimates.
+of layout run 20 (release 1.0, commit c05e4d2). Timing figures come from
+``make views`` on that database, at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and
+FF (0.77 V, 0 C), and sign-off figures from whole sign-off run 8, which read
+the same database. Figures that rest on the SRAM macros' typical-only views
+are marked as estimates.
 
 Outline and notch
 -----------------
@@ -20,7 +21,7 @@ The outline was fixed at RTL freeze and never grows. Coordinates are in um
 from the block's southwest corner.
 
 ========================  ========================================================
-figure                    value (layout run 19)
+figure                    value (layout run 20)
 ========================  ========================================================
 bounding box              186.354 by 124.200
 outline                   (0, 0), (0, 124.200), (83.862, 124.200), (83.862, 62.100),
@@ -42,7 +43,7 @@ Every layer over the notch is free. The final DEF has no wire, via, strap,
 pin or cell of the block there, and the GDS has no shape there on any layer
 of the platform's map. Wires of the block run up to the notch edges, so keep
 each layer's minimum spacing from them. The distances are those of layout
-run 19 (release 1.0).
+run 20 (release 1.0).
 
 =====  =====================================  =====  =====================================
 layer  nearest block shape to the notch (um)  layer  nearest block shape to the notch (um)
@@ -71,7 +72,7 @@ Pins
 Every signal pin sits on the edge and in the order that the pin order file
 (``flow/pins.cfg``) gives. Pins on the west and east edges are on M4, 1.536 um
 apart, and pins on the south edge on M5, 0.768 um apart. The position is the
-pin's centre along its edge in the final DEF of layout run 19, in y on the
+pin's centre along its edge in the final DEF of layout run 20, in y on the
 west and east edges and in x on the south edge.
 
 ======================  =====  =====  ================================  ==================
@@ -121,7 +122,7 @@ arrival is the skew inside the block. The specification allows at most
 The table gives the earliest early arrival, the mean of the flops' midway
 arrivals and the latest late arrival at the register and macro clock pins,
 from an ideal edge at the clock pin and with the constraints' 5% cell derate
-(layout run 19).
+(layout run 20).
 
 ============  =======================  =======================  =======================
 clock         SS (ps)                  TT (ps)                  FF (ps)
@@ -135,7 +136,7 @@ clock         SS (ps)                  TT (ps)                  FF (ps)
 
 The latest ``dfe_clk`` arrival at SS and TT is at the read clock of
 ``u_obuf_0``, whose pin load comes from the macro's typical view. With the
-constraints' BUFx4 driver on the pin, whole sign-off run 7 reads the mean
+constraints' BUFx4 driver on the pin, whole sign-off run 8 reads the mean
 ``core_clk`` arrival 3.8 ps later at SS (257.9 ps), 2.3 ps at TT and 1.5 ps
 at FF.
 
@@ -160,7 +161,7 @@ ports           clock         outside delay (max)    load and driver
 ==============  ============  =====================  ======================
 
 The tables below give what the routed block needs at its pins in each mode
-(layout run 19). For an input, setup is how long before the capturing edge
+(layout run 20). For an input, setup is how long before the capturing edge
 at the block's clock pin the data must arrive (a negative figure is after
 that edge), and hold is how long after that edge it must stay. For an output, the
 figures are the latest and earliest clock to output from the launching edge
@@ -216,7 +217,7 @@ ports           direction  clock     SS              TT              FF
 In shift mode ``ring_rst_n`` needs the longest hold. At FF it must stay
 stable for 130.3 ps after the ``scan_clk`` edge at the pin. With the shift
 constraints' minimum input delay of 0 and the BUFx4 driver, whole sign-off
-run 7 meets hold on every input in shift mode at all three corners. The
+run 8 meets hold on every input in shift mode at all three corners. The
 least slack is 8.7 ps, on ``ring_rst_n`` at FF.
 
 Resets
@@ -260,7 +261,7 @@ regional clock gate is held open by its test enable. Each chain holds the
 flops of one functional domain, from ``scan_in[i]`` to ``scan_out[i]``. The
 scan flops have only an inverting output, so a chain of odd length inverts.
 The lengths come from the scan check (``make check_scan``) on the netlist of
-layout run 19 (release 1.0), which also shifted a pattern through every
+layout run 20 (release 1.0), which also shifted a pattern through every
 chain in the simulator and passed.
 
 =====  ============  ======  ==============
@@ -298,7 +299,7 @@ VSS     (25, 40), (75, 40), (125, 40), (175, 40), (25, 90), (75, 90)
 
 The specification allows a static drop of 3% on each rail, and the plan
 keeps 2.5% of it for the block. Fed from these bumps, the block drops the
-figures below at SS with a 0.63 V supply (whole sign-off run 7). Both are
+figures below at SS with a 0.63 V supply (whole sign-off run 8). Both are
 estimates, because the macros draw 52.0 mW of the 59.5 mW in total and their
 power comes from typical views. Your grid up to the bump pads may take the
 rest of the 3%, which is 0.76% on VDD and 1.32% on VSS.
@@ -315,11 +316,11 @@ Clock trunk
 
 ``core_clk`` drives a planned trunk from its clock mux to 25 regional clock
 gates and to the ungated taps. The trunk report (``make trunk_report``) of
-layout run 19 (release 1.0) gives, at SS with the derates of the functional
+layout run 20 (release 1.0) gives, at SS with the derates of the functional
 constraints:
 
 ====================================================  ====================  ============
-figure                                                layout run 19         limit
+figure                                                layout run 20         limit
 ====================================================  ====================  ============
 gate clock arrivals, late latest less early earliest  16.2 ps               25 ps
 gate clock arrivals, late only                        3.8 ps                none
@@ -359,7 +360,7 @@ No exception of the constraints touches these paths, and the timer checks
 them with the setup and hold arcs of the ICG cell. Setup is timed at SS and
 hold at FF, on the final parasitics and with propagated clocks. The capture
 clock is the arrival at the gate's own clock pin, from the ``core_clk``
-port. The worst of the 25 enables in layout run 19 (release 1.0), in ps:
+port. The worst of the 25 enables in layout run 20 (release 1.0), in ps:
 
 =============  =================================  ==================================  ===========  =====  =============
 check          gate                               enable register                     inverter     slack  capture clock
@@ -380,8 +381,8 @@ Views
 rebuilds. To take the views from a finished run elsewhere, give its folder,
 for example ``make views PNR_DIR=/path/to/pnr``. Make only reads a layout
 folder outside ``build/``, and ``PNR_READ_ONLY=1`` does the same for a saved
-copy inside it. The views of layout run 19 were built from that run's final
-database, whose DEF is the one that whole sign-off run 7 read.
+copy inside it. The views of layout run 20 were built from that run's final
+database, whose DEF is the one that whole sign-off run 8 read.
 
 =================================  ==================================================
 view                               content
@@ -406,7 +407,7 @@ view                               content
 =================================  ==================================================
 
 The parasitics come from OpenROAD's extractor with the platform's rules and
-cut resistances, which sign-off uses too. On layout run 19 the SPEF equals
+cut resistances, which sign-off uses too. On layout run 20 the SPEF equals
 sign-off's line for line, apart from the date in its header. The router's own extraction reads 11% more net
 capacitance, and models written on it were 4 to 18 ps off.
 
@@ -444,7 +445,7 @@ every figure with the model's. The figures are the setup and hold of each
 input against each clock, the latest and earliest clock to output of each
 output at 4 fF, and the earliest and latest insertion of each clock. A
 figure more than 3 ps off, or a model arc that the block does not time,
-fails the views. The worst differences on layout run 19, model less block,
+fails the views. The worst differences on layout run 20, model less block,
 in ps:
 
 ==========  =======  =====  =====  ================  ================  =========  =========
@@ -477,4 +478,4 @@ that matches the DEF. ``make check_views_bad`` gives it an outline view whose
 notch starts at the halo's corner, and it must fail on the outline alone.
 ``make compare_ports_bad`` compares the functional SS model as written,
 before its budget arcs, with the block, and it must fail on the six
-path-delay arcs alone. Both pass on layout run 19.
+path-delay arcs alone. Both pass on layout run 20.

@@ -38,6 +38,8 @@ of the runs that decided something are:
   for the static drop at the input macro row.
 - `route-17.rst`_: routed timing on sign-off's parasitics at SS, TT and FF,
   detailed routing from M2, and where the global route's last overflow was.
+  Runs 18 to 20 are ``make signoff`` rebuilds of it from clean checkouts, with
+  the same final DEF.
 
 .. _place-01.rst: place-01.rst
 .. _place-05.rst: place-05.rst
@@ -79,7 +81,10 @@ run    stage      core_clk  dfe_clk  ring_clk  hold FF   insertion   skew     ov
 14     gds        10.0      494.5    628.1     5.4       298.7       41.9     0           3      8,928
 15     gds        14.5      533.3    587.9     5.0       300.2       28.5     9           0      9,072
 16     gds        13.2      533.9    586.7     5.7       302.5       37.6     5           0      9,063
-17     gds        21.9      535.3    594.0     5.1       293.9       42.0     0           0      9,064
+17     gds        21.9      535.3    594.0     5.1       293.9       41.9     0           0      9,064
+18     gds        21.9      535.3    594.0     5.1       293.9       41.9     0           0      9,064
+19     gds        21.9      535.3    594.0     5.1       293.9       41.9     0           0      9,064
+20     gds        21.9      535.3    594.0     5.1       293.9       41.9     0           0      9,064
 =====  =========  ========  =======  ========  ========  ==========  =======  ==========  =====  ==========
 
 Up to run 16 the skew column is the flow's older figure, the spread of the
@@ -104,9 +109,13 @@ Whole sign-off runs
   hold, slew and the first IR feeds.
 - `signoff-03.rst`_: whole run 3 (26 checks passed, IR and one DRC marker
   failed) and partial run 4 on the final grid.
+- `route-17.rst`_ holds partial run 5 (slack and electrical on layout run 17).
+- `signoff-08.rst`_: whole runs 6 and 7 (SIGNOFF PASS, run 7 recorded in
+  ``runs/signoff.csv``) and the release run 8.
 
 .. _signoff-02.rst: signoff-02.rst
 .. _signoff-03.rst: signoff-03.rst
+.. _signoff-08.rst: signoff-08.rst
 
 Bench and mutant runs
 ---------------------
