@@ -238,13 +238,13 @@ Commands
   bench (17 of 17), coverage (99.15% of lines, 99.15% of branches) and
   mutants (28 of 30, 18 of 20) pass.
 - ``make formal-mutants -j 3``: m94, m97 and m19 PASS, 52 s.
-- ``poppy sim`` (the four-state simulator) of ``test=order``,
+- The four-state simulator on ``test=order``,
   ``test=reset_dfe`` and ``test=reset_core``: BENCH PASS each (2.7, 2.5 and
   3.1 s).
 - Hand copies of the 8 survivors on the old and the new bench: as in the
   tables above.
 
 Not run: the other sign-off groups (gatesim among them, which repeats the
-bench on the netlists), ``make ci``, ``bench-poppy`` and ``bench-xcheck``,
-synthesis and layout. No whole sign-off run was made, so ``runs/signoff.csv``
-is unchanged.
+bench on the netlists), ``make ci``, the four-state bench targets
+(``tools/sim.mk``), synthesis and layout in this record's run. Whole sign-off
+runs 7 and 8 (``runs/signoff-08.rst``) later ran every check on this bench.
