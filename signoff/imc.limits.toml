@@ -76,7 +76,8 @@ load_ff = 4.0
 figure = "bench_term_rate_msps"
 min = 983.04
 
-# Outline fixed at RTL freeze (W 186.354 um, H 124.200 um bounding box); it never grows
+# Outline from the 53% starting utilization of the frozen netlist (8,564.0 um2 of cells and macros):
+# W 183.06 um, H 122.04 um bounding box on the row and site grid; it never grows
 [[goal]]
 figure = "die_area_um2"
-max = 23145.2
+max = 22341.0
