@@ -16,6 +16,19 @@ define pnr_run
 		|| { echo "layout: $(1): a constraint names nothing"; exit 1; }
 endef
 
+# Write the hold ends of the final layout in one mode at one corner, in a session with only that corner's views:
+# $(1) mode, $(2) corner (ss, tt or ff), $(3) SDC
+define hold_ends_run
+	@mkdir -p $(PNR_DIR)/logs $(REPORT_DIR)
+	@echo "layout: hold ends, $(1) mode at $(2)"
+	@PNR_DIR=$(PNR_DIR) REPORT_DIR=$(REPORT_DIR) HOLD_MODE=$(1) HOLD_CORNER=$(2) SDC=$(3) THREADS=$(THREADS) \
+		PNR_SETTINGS=$(PNR_SETTINGS) $(PNR) -threads $(THREADS) -no_splash -exit flow/hold_ends.tcl \
+		> $(PNR_DIR)/logs/hold_ends_$(1)_$(2).log 2>&1 \
+		|| { grep -E "ERROR|Error" $(PNR_DIR)/logs/hold_ends_$(1)_$(2).log | head -20; tail -5 $(PNR_DIR)/logs/hold_ends_$(1)_$(2).log; exit 1; }
+	@! grep -E "^\[WARNING STA-[0-9]+\].*(not found|matches nothing|no match)" $(PNR_DIR)/logs/hold_ends_$(1)_$(2).log \
+		|| { echo "layout: hold ends $(1) $(2): a constraint names nothing"; exit 1; }
+endef
+
 # Draw the placed DEF
 define picture_run
 	@mkdir -p $(dir $(2))
