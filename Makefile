@@ -251,7 +251,8 @@ check_floorplan: $(PNR_DIR)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/3_place.def --settings flow/settings.tcl \
 		--pins flow/pins.cfg --netlist $(PNR_DIR)/3_place.v
 
-# The second case is the placed design less the summing network's cells, which must fail on utilization alone
+# The second case is the placed design less the summing network's cells, which must fail on utilization alone.
+# The third is release 1.0's placed design on its larger outline, which must fail on the outline and utilization.
 check_floorplan_test: $(PNR_DIR)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --expect-fail outline,utilization,notch,corner,pins,macros,layers,scan \
 		--def tests/cases/floorplan_bad/bad.def --settings tests/cases/floorplan_bad/settings.tcl --pins flow/pins.cfg \
@@ -259,6 +260,8 @@ check_floorplan_test: $(PNR_DIR)/3_place.def
 	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) tests/cases/utilization_bad/remove_cells.py --prefix u_summing. $< $(CHECKS_DIR)/utilization_bad.def
 	$(PYTHON) scripts/check_floorplan.py --expect-fail utilization --def $(CHECKS_DIR)/utilization_bad.def \
+		--settings flow/settings.tcl --pins flow/pins.cfg --netlist $(PNR_DIR)/3_place.v
+	$(PYTHON) scripts/check_floorplan.py --expect-fail outline,utilization --def tests/cases/outline_bad/place_1_0.def.gz \
 		--settings flow/settings.tcl --pins flow/pins.cfg --netlist $(PNR_DIR)/3_place.v
 
 # The final DEF has no density limit at the inner corner: the finish stage drops it once placement is done.

@@ -454,23 +454,39 @@ corner, which holds the receive decimator. The upper leg is the west
 the L itself, so its area is ``0.725 W H``.
 
 The plan estimated about 6,000 um\ :sup:`2` of cells after scan and clock
-tree. The outline was fixed at RTL freeze from the synthesized netlist, with
-6,167 um\ :sup:`2` of standard cells, grown by 15% for scan, clock tree and repair,
-and 1,796 um\ :sup:`2` for the nine macros, at the specification's starting
-utilization of 53%:
+tree. Release 1.0 kept an outline fixed at RTL freeze (W 186.354 um,
+H 124.200 um, bounding box 23,145 um\ :sup:`2`), sized from the synthesized
+cells grown by 15%; on it the netlist that enters placement started at 51.0%,
+under the specification's 53%.
+
+The outline is now derived from the starting utilization itself. The
+floorplan measures the netlist that enters placement: the synthesized netlist
+with each flip-flop counted as its scan twin, plus an inverter where its Q
+output is used, which is all that the scan swap changes (6,768.0 um\ :sup:`2`
+of standard cells), and the nine macros (1,796.0 um\ :sup:`2`). At 53% this
+needs an L core of 16,158.5 um\ :sup:`2`, so a bounding box of
+22,287.6 um\ :sup:`2` at the L's 0.725 share and 3:2, or H = 121.89 um.
+``H`` is rounded up to two rows (0.54 um), so that the rows pair off under the
+rails, and ``W = 1.5 H`` up to the site grid (0.054 um). Both roundings only
+add area, so the start figure stays just under 53%:
 
 ====================  =========================
 figure                value
 ====================  =========================
-``W``                 186.354 um
-``H``                 124.200 um
-bounding box          23,145 um\ :sup:`2`
-notch from            (83.862, 62.100) um
-L-shaped core         16,780 um\ :sup:`2`
+``W``                 183.060 um
+``H``                 122.040 um
+bounding box          22,341 um\ :sup:`2` (22,340.6)
+notch from            (82.404, 61.020) um
+L-shaped core         16,199 um\ :sup:`2` (16,198.6)
+starting utilization  52.87%
 ====================  =========================
 
-The outline never grows. Its 53% is a projection that includes the 15%
-growth. The synthesized netlist alone fills 47.5% of the L core.
+The notch's west edge is ``0.45 W`` rounded to the site grid, so the notch is
+0.5499 W wide. Rounding ``H`` to one row instead would give 52.9% to 53.1%,
+closer to 53% only by a few hundredths of a point and at the cost of unpaired
+rows. The outline is recorded in the layout settings. The floorplan derives it
+again on every run and stops if the netlist asks for another one, so the
+outline cannot drift from its netlist. It never grows.
 
 ::
 
@@ -504,43 +520,39 @@ Utilization
 ~~~~~~~~~~~
 
 The starting utilization is measured on the netlist that enters placement,
-after the scan swap, and on the L core of the frozen outline
-(16,780.4 um\ :sup:`2`, which includes the 2 um keep-out along the notch).
+after the scan swap, and on the L core of the outline
+(16,198.6 um\ :sup:`2`, which includes the 2 um keep-out along the notch).
 The used area is the LEF area of the standard cells and of the nine macros,
 which lie wholly inside the core. Taps, which placement inserts, and fill are
-left out, and the macro halos count as free core. The scan swap stage prints
-this figure. The placed and final figures are measured the same way on their
-DEF files.
-
-Measured on layout run 16:
+left out, and the macro halos count as free core. The floorplan computes this
+figure before it draws the outline, and the scan swap stage prints it again
+from the swapped netlist. The placed and final figures are measured the same
+way on their DEF files.
 
 =================================  ===========  ============  ===========
 netlist                            cells (um2)  macros (um2)  utilization
 =================================  ===========  ============  ===========
-synthesized                        6,166.9      1,796.0       47.5%
-after the scan swap (start)        6,768.0      1,796.0       51.0%
-placed                             6,946.7      1,796.0       52.1%
-final                              7,171.5      1,796.0       53.4%
+synthesized                        6,166.9      1,796.0       49.2%
+after the scan swap (start)        6,768.0      1,796.0       52.87%
 =================================  ===========  ============  ===========
 
-The starting utilization is 51.0%, 2.0 points under the specification's 53%.
-The scan flops add 9.7% to the synthesized cell area, and placement, the clock
-tree and the routed repair 6.5% more, 16.3% in all against the 15% that the
-outline allowed. With the 3,269 taps (95.3 um\ :sup:`2`) the placed figure is
-52.7% and the final one 54.0%, and with the fill as well the final one is
-94.6%. Note that the router's placement report divides by the bounding box and
-reads 38.2%.
+The scan flops add 9.7% to the synthesized cell area. Placement, the clock
+tree and the routed repair add more after the start; their figures for the
+current layout run are in the run records and the README.
 
-The floorplan check (``make check_floorplan``) holds the placed design within
-2 points of a recorded starting utilization of 51.04%. On the final database
+The floorplan check (``make check_floorplan``) holds the placed design to the
+recorded starting utilization of 52.87%: at most 0.5 points under it, because
+placement only adds cells, and at most 2 points over it. On the final database
 it allows up to 4 points over, because the clock tree and the routed repair
-add about 1.3 points. A wrong outline or lost cells move the placed figure out
-of this window. The same placement on an outline 4% wider and taller would
-read 48.2%. The figure is recorded, with its source, in the layout settings
-rather than measured in the run under check, so that a netlist or an outline
-that goes wrong in one run cannot move the figure it is held to. When the
-netlist that enters placement changes on purpose, you must measure the figure
-again and record it.
+add about 1.3 points. It also holds the die to the recorded ``W`` and ``H``.
+A wrong outline or lost cells move the placed figure out of this window:
+release 1.0's placed design, on its larger outline, reads 52.10%, 0.77 points
+under the start, and fails on the outline and on utilization
+(``tests/cases/outline_bad``). The figure is recorded, with its source, in
+the layout settings rather than measured in the run under check, so that a
+netlist or an outline that goes wrong in one run cannot move the figure it is
+held to. The floorplan stops if its own measure differs from the recorded one
+by more than 0.05 points.
 
 Power and IR drop
 -----------------

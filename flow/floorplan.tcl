@@ -8,44 +8,69 @@ link_design imc
 read_constraints $::env(SDC)
 set block [ord::get_db_block]
 
-# Measure the netlist
+# Measure the netlist that enters placement
+# The scan swap puts each flop's scan twin in its place, with an inverter behind QN where Q is used,
+# and adds nothing else, so the area after the swap is known here. Taps are left out.
 set cell_area 0.0
 set macro_area 0.0
 set cell_count 0
+set db [ord::get_db]
+proc master_area {master} {
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
+    set macro_area [expr {$macro_area + [master_area $master]}]
+    continue
+  }
+  incr cell_count
+  if {[regexp {^DFF([HL])Q(N?)x(\d)_ASAP7_75t_(R|L|SL)$} [$master getName] -> edge negated strength vt]} {
+    set twin [$db findMaster SDF${edge}x${strength}_ASAP7_75t_$vt]
+    if {$twin eq "NULL"} {
+      stop "flop [$inst getName] ([$master getName]) has no scan twin"
+    }
+    set cell_area [expr {$cell_area + [master_area $twin]}]
+    set q [$inst findITerm Q]
+    if {$negated eq "" && $q ne "NULL" && [$q getNet] ne "NULL"} {
+      set cell_area [expr {$cell_area + [master_area [$db findMaster INVx2_ASAP7_75t_$vt]]}]
+    }
   } else {
-    set cell_area [expr {$cell_area + $area}]
-    incr cell_count
+    set cell_area [expr {$cell_area + [master_area $master]}]
   }
 }
 
-# Size the L from the cell area, the expected growth and the macros
+# Size the L at the target utilization
+# H is rounded up to two rows and W up to the site grid, so the rounding only lowers the start figure.
 set site_width 0.054
 set row_height 0.270
-set l_area [expr {($cell_area * (1.0 + $cell_growth) + $macro_area) / $target_utilization}]
+set l_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set l_share [expr {1.0 - $notch_width_share * $notch_height_share}]
 set height [expr {sqrt($l_area / ($l_share * $aspect_ratio))}]
-set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
-set width [expr {ceil($aspect_ratio * $height / $site_width) * $site_width}]
+set height [expr {ceil($height / (2 * $row_height) - 1e-9) * 2 * $row_height}]
+set width [expr {ceil($aspect_ratio * $height / $site_width - 1e-9) * $site_width}]
 puts [format "Outline from the netlist: W %.3f um, H %.3f um" $width $height]
 
-# Keep the outline fixed at RTL freeze, whatever the netlist measures now
-if {[info exists frozen_outline]} {
-  lassign $frozen_outline width height
-  puts [format "Outline fixed at RTL freeze: W %.3f um, H %.3f um" $width $height]
+# Keep the recorded outline
+# It never grows: a netlist that asks for another outline stops the run until the outline is derived and
+# recorded again.
+lassign $outline recorded_width recorded_height
+if {abs($recorded_width - $width) > 0.0005 || abs($recorded_height - $height) > 0.0005} {
+  stop [format "the netlist asks for W %.3f um, H %.3f um, but the recorded outline is W %.3f um, H %.3f um" \
+    $width $height $recorded_width $recorded_height]
 }
+set width $recorded_width
+set height $recorded_height
 set notch_x [expr {round((1.0 - $notch_width_share) * $width / $site_width) * $site_width}]
 set notch_y [expr {$height * (1.0 - $notch_height_share)}]
 set core_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
-puts [format "Netlist: %d cells, %.1f um2 of cells, %.1f um2 of macros" $cell_count $cell_area $macro_area]
+puts [format "Netlist after the scan swap: %d cells, %.1f um2 of cells, %.1f um2 of macros" $cell_count $cell_area $macro_area]
 puts [format "Outline: W %.3f um, H %.3f um, notch from x %.3f y %.3f, L core %.1f um2" $width $height $notch_x $notch_y $core_area]
-puts [format "Utilization at start: %.1f%% (cells %.1f%% with %.0f%% growth)" \
-  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] \
-  [expr {100.0 * ($cell_area * (1.0 + $cell_growth) + $macro_area) / $core_area}] [expr {100 * $cell_growth}]]
+set start [expr {($cell_area + $macro_area) / $core_area}]
+puts [format "Utilization at start: %.2f%% (recorded %.2f%%)" [expr {100.0 * $start}] [expr {100.0 * $start_utilization}]]
+if {abs($start - $start_utilization) > 0.0005} {
+  stop "the starting utilization differs from the recorded figure"
+}
 
 # Make the L die and core
 # Keep the core clear of the notch edges by whole rows and sites.
@@ -87,7 +112,7 @@ set ibuf_width 8.36
 set ibuf_height 33.6
 # Round each next place up to the site grid, because the macro width is no whole number of sites.
 # The back-to-back pair keeps a gap clear of the spacing rules of the two blockages.
-set x [expr {round($ibuf_row_west * $width / $site_width) * $site_width}]
+set x [expr {round($ibuf_row_west / $site_width) * $site_width}]
 set y [expr {$height - $ibuf_height}]
 set row_places {}
 foreach {wrapper orient} {u_ibuf_a0 MY u_ibuf_a1 R0 u_ibuf_b0 MY u_ibuf_b1 R0} {
@@ -95,11 +120,10 @@ foreach {wrapper orient} {u_ibuf_a0 MY u_ibuf_a1 R0 u_ibuf_b0 MY u_ibuf_b1 R0} {
   set x [expr {ceil(($x + $ibuf_width + ($orient eq "MY" ? $ibuf_channel : $ibuf_back_gap)) / $site_width - 1e-6) * $site_width}]
 }
 
-# Place the coefficient macros by the scheduler and the FIR
-set coef_height 11.2
+# Place the coefficient macros by the scheduler and the FIR, from the inner corner
 foreach {wrapper place} [list u_coef_2 $coef2_place u_coef_0 $coef0_place u_coef_1 $coef1_place] {
-  lassign $place x_share y_share orient
-  lappend row_places $wrapper fakeram_32x46 [expr {$x_share * $width}] [expr {$y_share * $height}] $orient
+  lassign $place dx dy orient
+  lappend row_places $wrapper fakeram_32x46 [expr {$notch_x + $dx}] [expr {$notch_y + $dy}] $orient
 }
 
 # Place the output buffers side by side at the east edge, pins facing west

@@ -8,30 +8,33 @@ set tap_master TAPCELL_ASAP7_75t_R
 
 # outline
 set target_utilization 0.53
-set cell_growth 0.15
 set aspect_ratio 1.5
 set notch_width_share 0.55
 set notch_height_share 0.5
 set notch_keepout 2.0
-# Frozen outline (W, H)
-# It was sized at RTL freeze from the measured area at 53% and never grows.
-set frozen_outline {186.354 124.200}
-# Starting utilization of layout run 16
-# It counts 6,768.0 um2 of cells after the scan swap (no taps) and 1,796.0 um2 of macros over the
-# 16,780.4 um2 L core of the frozen outline.
-set start_utilization 0.5104
+# Outline (W, H)
+# The floorplan derives it from the netlist that enters placement at the target utilization, H rounded up to
+# two rows and W up to the site grid, and stops if the netlist asks for another. It never grows.
+set outline {183.060 122.040}
+# Starting utilization on this outline
+# 6,768.0 um2 of cells after the scan swap (no taps) and 1,796.0 um2 of macros over the 16,198.6 um2 L core.
+set start_utilization 0.5287
+# The placed design may read this much under the start (placement only adds cells) and this much over it
+set utilization_under 0.005
 set utilization_window 0.02
 # The clock tree and the routed repair add about 1.3 points after placement
 set final_growth 0.02
 
 # macros
-# A place gives the lower-left corner as shares of W and H, then the orientation.
+# The input row starts this far from the west edge, with the writer between the tx pins and the row.
 set ibuf_channel 10.0
 set ibuf_back_gap 0.3
-set ibuf_row_west 0.09
-set coef2_place {0.335 0.378 MY}
-set coef0_place {0.58 0.128 R0}
-set coef1_place {0.58 0.276 R0}
+set ibuf_row_west 16.8
+# A coefficient macro's place is its lower-left corner from the inner corner (um), then its orientation:
+# u_coef_2 by the scheduler and the mixer south of the corner, the tap macros by the FIR east of it.
+set coef2_place {-21.438 -15.108 MY}
+set coef0_place {24.246 -46.164 R0}
+set coef1_place {24.246 -27.780 R0}
 set obuf_east_margin 14.0
 set obuf_channel 10.0
 set macro_row_halo 1.0

@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import gzip
 import os
 import re
 import sys
@@ -58,7 +59,7 @@ def read_lef_sizes():
 def read_def(path):
     design = {"components": {}, "pins": {}, "blockages": [], "rows": [], "special": []}
     section = None
-    text = open(path).read()
+    text = (gzip.open(path, "rt") if path.endswith(".gz") else open(path)).read()
     design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     points = re.search(r"DIEAREA (.*?);", text).group(1)
     design["die"] = [tuple(map(int, p)) for p in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", points)]
@@ -153,6 +154,9 @@ def main():
     check.expect("outline", abs(notch_w - float(settings["notch_width_share"])) < 0.005
                  and abs(notch_h - float(settings["notch_height_share"])) < 0.005,
                  f"notch is {notch_w:.3f} W by {notch_h:.3f} H")
+    recorded = [float(value) for value in settings["outline"].split()]
+    check.expect("outline", len(recorded) == 2 and abs(width - recorded[0] * unit) <= 1 and abs(height - recorded[1] * unit) <= 1,
+                 f"W {width / unit:.3f} um, H {height / unit:.3f} um against the recorded {settings['outline']}")
     l_area = (width * height - (width - notch_x) * (height - notch_y)) / unit ** 2
     print(f"  W {width / unit:.3f} um, H {height / unit:.3f} um, L core {l_area:.1f} um2")
 
@@ -170,13 +174,13 @@ def main():
             cell_area += area
     utilization = (cell_area + macro_area) / l_area
     start = float(settings["start_utilization"])
-    under = float(settings["utilization_window"])
-    over = under + (float(settings["final_growth"]) if args.stage == "final" else 0.0)
+    under = float(settings["utilization_under"])
+    over = float(settings["utilization_window"]) + (float(settings["final_growth"]) if args.stage == "final" else 0.0)
     print(f"  cells {cell_area:.1f} um2 without taps and fill, macros {macro_area:.1f} um2, "
           f"utilization {100 * utilization:.2f}%")
     check.expect("utilization", start - under <= utilization <= start + over,
                  f"{100 * utilization:.2f}% is {100 * (utilization - start):+.2f} points from the recorded start of "
-                 f"{100 * start:.2f}%, allowed {-100 * under:.0f} to {100 * over:+.0f}")
+                 f"{100 * start:.2f}%, allowed {-100 * under:.1f} to {100 * over:+.1f}")
 
     # notch
     print("Notch")

@@ -65,8 +65,11 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--count", type=int, default=3)
-    parser.add_argument("--notch", default="83.862,62.1", help="inner corner of the L, in um")
+    parser.add_argument("--notch", default="82.404,61.02", help="inner corner of the L, in um")
+    parser.add_argument("--report-unit", choices=("ns", "ps"), default="ns",
+                        help="time unit of the report: sign-off's reports are in ns, the flow's in ps")
     args = parser.parse_args()
+    scale = 1000.0 if args.report_unit == "ns" else 1.0
     notch = tuple(float(value) for value in args.notch.split(","))
     places = read_places(args.def_file)
     for path in read_paths(args.report, args.count):
@@ -80,7 +83,7 @@ def main():
         end = places.get(path["end"].rsplit("/", 1)[0]) or (places.get(names[-1]) if names else None)
         logic = [cell for name, cell in path["cells"][1:-1] if not cell.startswith(("BUF", "INV"))]
         where = " to ".join(f"({p[0]:.1f}, {p[1]:.1f}) {region(p, notch)}" for p in (start, end) if p)
-        print(f"{path['slack'] * 1000:7.1f} ps  {path['start']} -> {path['end']}  "
+        print(f"{path['slack'] * scale:7.1f} ps  {path['start']} -> {path['end']}  "
               f"{len(path['cells'])} stages, {len(logic)} logic cells  {where}")
 
 

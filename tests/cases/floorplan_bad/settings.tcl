@@ -8,21 +8,22 @@ set tap_master TAPCELL_ASAP7_75t_R
 
 # outline
 set target_utilization 0.53
-set cell_growth 0.15
 set aspect_ratio 1.5
 set notch_width_share 0.55
 set notch_height_share 0.5
 set notch_keepout 2.0
-set start_utilization 0.5104
+set outline {183.060 122.040}
+set start_utilization 0.5287
+set utilization_under 0.005
 set utilization_window 0.02
 set final_growth 0.02
 
-# macros: lower-left corner as shares of W and H, and orientation
+# macros: the input row from the west edge, the coefficient macros from the inner corner
 set ibuf_channel 10.0
-set ibuf_row_west 0.09
-set coef2_place {0.335 0.378 MY}
-set coef0_place {0.58 0.128 R0}
-set coef1_place {0.58 0.276 R0}
+set ibuf_row_west 16.8
+set coef2_place {-21.438 -15.108 MY}
+set coef0_place {24.246 -46.164 R0}
+set coef1_place {24.246 -27.780 R0}
 set obuf_east_margin 14.0
 set obuf_channel 10.0
 set macro_row_halo 1.0

@@ -1,2 +1,2 @@
-# Coefficient macro moved into the notch
-set coef0_place {0.8 0.7 R0}
+# Coefficient macro moved into the notch, 20 um north-east of the inner corner
+set coef0_place {20.0 20.0 R0}
