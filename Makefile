@@ -67,7 +67,8 @@ $(REPORT_DIR)/summary.rpt: $(PNR_DIR)/timing.hash
 	$(call pnr_run,timing)
 
 # Clock tree, routing, the routed repair, fill and GDS
-FINAL_TIMING := $(REPORT_DIR)/final_func_timing.rpt $(REPORT_DIR)/final_shift_timing.rpt
+HOLD_ENDS := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(REPORT_DIR)/final_$(mode)_hold_ends_$(corner).rpt))
+FINAL_TIMING := $(REPORT_DIR)/final_func_timing.rpt $(REPORT_DIR)/final_shift_timing.rpt $(HOLD_ENDS)
 cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_route.odb
 eco: $(PNR_DIR)/5_shift.odb
@@ -112,11 +113,17 @@ $(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb
 # Final timing in both modes on the final SPEF
 $(PNR_DIR)/report.hash: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef FORCE
 	$(call stamp,$(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(SDC) constraints/shift.sdc $(COMMON) $(CLOCK_FLOW) \
-		flow/report.tcl flow/report_shift.tcl)
+		flow/report.tcl flow/report_shift.tcl flow/hold_ends.tcl flow/one_corner.tcl)
 $(REPORT_DIR)/final_func_timing.rpt: $(PNR_DIR)/report.hash
 	$(call pnr_run,report)
 $(REPORT_DIR)/final_shift_timing.rpt: $(PNR_DIR)/report.hash
 	$(call pnr_run,report_shift)
+
+# Hold at every end, one corner to a session as sign-off times it
+$(REPORT_DIR)/final_func_hold_ends_%.rpt: $(PNR_DIR)/report.hash
+	$(call hold_ends_run,func,$*,$(SDC))
+$(REPORT_DIR)/final_shift_hold_ends_%.rpt: $(PNR_DIR)/report.hash
+	$(call hold_ends_run,shift,$*,constraints/shift.sdc)
 
 $(PNR_DIR)/gds.hash: $(PNR_DIR)/final.def FORCE
 	$(call stamp,$< flow/gds.py)

@@ -27,10 +27,7 @@ set_propagated_clock [all_clocks]
 
 # Slack by clock and corner
 report_timing_corners $report_dir final_$report_mode $clocks
-foreach corner {ss tt ff} {
-  report_checks -path_delay min -scenes $corner -format end -group_path_count 100000 -endpoint_path_count 1 \
-    -digits 4 > $report_dir/final_${report_mode}_hold_ends_$corner.rpt
-}
+# The hold ends of each corner come from a session of their own (hold_ends.tcl).
 
 if {$report_mode eq "func"} {
   report_clocks_built $report_dir final

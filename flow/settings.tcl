@@ -121,7 +121,9 @@ set rc_rules $platform_dir/rcx_patterns.rules
 # Mend only the ends that miss hold in the routed repair. Padding every near miss put hundreds of
 # buffers into the input macros' pin channel, and the router could not close there.
 # The margin covers the 0.9 ps by which the flow can read an end better than sign-off, and the 0.1 ps
-# that repaired ends move once rerouted (layout run 17), several times over.
+# that repaired ends move once rerouted (layout run 17), several times over. It also covers the 1.6 ps by which
+# the repair's three-corner session reads the scan chain heads better, because its port budgets take a reference
+# register nearest the mean at all three corners rather than at each (layout run 21).
 set eco_hold_margin 5.0
 set shift_sdc constraints/shift.sdc
 set route_retry_markers 20
