@@ -8,28 +8,31 @@ takes the notch at the northeast corner, and the two blocks share one
 join its pins, clocks and supplies, and time it in the radio unit.
 
 Every figure names its source. Layout figures come from the final database
-of layout run 20 (release 1.0, commit c05e4d2). Timing figures come from
-``make views`` on that database, at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and
-FF (0.77 V, 0 C), and sign-off figures from whole sign-off run 8, which read
-the same database. Figures that rest on the SRAM macros' typical-only views
+of layout run 21, which the recorded whole sign-off run 10 rebuilt from a
+clean checkout as layout run 22 with the same final DEF. Timing figures come
+from ``make views`` on that database, at SS (0.63 V, 100 C), TT (0.7 V, 25 C)
+and FF (0.77 V, 0 C), and sign-off figures from whole sign-off run 9, which
+read the same database. Figures that rest on the SRAM macros' typical-only views
 are marked as estimates.
 
 Outline and notch
 -----------------
 
-The outline was fixed at RTL freeze and never grows. Coordinates are in um
-from the block's southwest corner.
+The outline is derived from the specification's starting utilization of 53%
+and never grows (*Markeb-IMC plan and specification*, section *Floorplan*).
+Release 1.1 shrank it from release 1.0's 186.354 by 124.200 um; the pin order
+is unchanged. Coordinates are in um from the block's southwest corner.
 
 ========================  ========================================================
-figure                    value (layout run 20)
+figure                    value (layout run 21)
 ========================  ========================================================
-bounding box              186.354 by 124.200
-outline                   (0, 0), (0, 124.200), (83.862, 124.200), (83.862, 62.100),
-                          (186.354, 62.100), (186.354, 0)
-notch                     (83.862, 62.100) to (186.354, 124.200), 102.492 by 62.100
-inner corner              (83.862, 62.100)
+bounding box              183.060 by 122.040
+outline                   (0, 0), (0, 122.040), (82.404, 122.040), (82.404, 61.020),
+                          (183.060, 61.020), (183.060, 0)
+notch                     (82.404, 61.020) to (183.060, 122.040), 100.656 by 61.020
+inner corner              (82.404, 61.020)
 halo                      no cell of the block within 2.052 west or 2.160 south of
-                          the notch (placement blockage from (81.810, 59.940))
+                          the notch (placement blockage from (80.352, 58.860))
 ========================  ========================================================
 
 A LEF macro is a rectangle, so the abstract ``imc.lef`` has the size of the
@@ -43,19 +46,19 @@ Every layer over the notch is free. The final DEF has no wire, via, strap,
 pin or cell of the block there, and the GDS has no shape there on any layer
 of the platform's map. Wires of the block run up to the notch edges, so keep
 each layer's minimum spacing from them. The distances are those of layout
-run 20 (release 1.0).
+run 21.
 
 =====  =====================================  =====  =====================================
 layer  nearest block shape to the notch (um)  layer  nearest block shape to the notch (um)
 =====  =====================================  =====  =====================================
-M1     2.043                                  V1     2.070
-M2     0.036                                  V2     0.036
-M3     0.031                                  V3     0.108
-M4     0.108                                  V4     0.108
-M5     0.097                                  V5     0.116
-M6     0.052                                  V6     0.118
-M7     0.054                                  V7     3.704
-M8     0.262                                  V8     1.101
+M1     2.043                                  V1     2.061
+M2     0.216                                  V2     0.216
+M3     0.211                                  V3     0.420
+M4     0.084                                  V4     0.084
+M5     0.073                                  V5     0.108
+M6     0.040                                  V6     0.124
+M7     0.060                                  V7     2.624
+M8     0.200                                  V8     1.486
 M9     0.200                                  V9     none on the block
 Pad    none on the block
 =====  =====================================  =====  =====================================
@@ -63,45 +66,46 @@ Pad    none on the block
 The DEF of the block blocks every layer over the notch for its own router.
 The abstract and the outline view leave those blockages out. The GDS carries
 two shapes on layers that are no mask layer. The die polygon lies on 235/0,
-and the placement blockage on 31/0 is a box from (81.810, 59.940) to the
+and the placement blockage on 31/0 is a box from (80.352, 58.860) to the
 northeast corner, which covers the notch. Drop 31/0 when you merge the GDS.
 
 Pins
 ----
 
 Every signal pin sits on the edge and in the order that the pin order file
-(``flow/pins.cfg``) gives. Pins on the west and east edges are on M4, 1.536 um
-apart, and pins on the south edge on M5, 0.768 um apart. The position is the
-pin's centre along its edge in the final DEF of layout run 20, in y on the
-west and east edges and in x on the south edge.
+(``flow/pins.cfg``) gives. Pins on the west and east edges are on M4, spread
+along their leg 1.440 to 1.488 um apart on the track grid, and pins on the
+south edge on M5, 0.768 um apart, centred below the inner corner. The position
+is the pin's centre along its edge in the final DEF of layout run 21, in y on
+the west and east edges and in x on the south edge.
 
 ======================  =====  =====  ================================  ==================
 port                    edge   order  clock                             position (um)
 ======================  =====  =====  ================================  ==================
-``tx_valid``            west   1      ``dfe_clk``                       66.828
-``tx_carrier[0:2]``     west   2      ``dfe_clk``                       68.364 to 71.340
-``tx_i[0:15]``          west   3      ``dfe_clk``                       72.876 to 95.388
-``tx_q[0:15]``          west   4      ``dfe_clk``                       96.924 to 119.436
+``tx_valid``            west   1      ``dfe_clk``                       65.772
+``tx_carrier[0:2]``     west   2      ``dfe_clk``                       67.212 to 70.188
+``tx_i[0:15]``          west   3      ``dfe_clk``                       71.628 to 93.756
+``tx_q[0:15]``          west   4      ``dfe_clk``                       95.196 to 117.324
 ``rx_valid``            east   1      ``dfe_clk``                       4.764
-``rx_branch[0:1]``      east   2      ``dfe_clk``                       6.300 to 7.884
-``rx_i[0:15]``          east   3      ``dfe_clk``                       9.420 to 32.604
-``rx_q[0:15]``          east   4      ``dfe_clk``                       34.140 to 57.324
-``ring_in_valid``       south  1      ``ring_clk``                      66.972
-``ring_in_data[0:7]``   south  2      ``ring_clk``                      67.740 to 73.116
-``ring_out_valid``      south  3      ``ring_clk``                      73.884
-``ring_out_data[0:7]``  south  4      ``ring_clk``                      74.652 to 80.028
-``ring_rst_n``          south  5      asynchronous (ring domain)        80.796
-``ring_clk``            south  6      clock                             81.564
-``dfe_rst_n``           south  7      asynchronous (dfe domain)         82.332
-``dfe_clk``             south  8      clock                             83.100
-``core_clk``            south  9      clock                             83.868
-``core_rst_n``          south  10     asynchronous (core domain)        84.636
-``scan_clk``            south  11     clock                             85.404
-``scan_mode``           south  12     static                            86.172
-``scan_en``             south  13     ``scan_clk``, static in func      86.940
-``scan_in[0:9]``        south  14     the chain's domain, ``scan_clk``  87.708 to 94.620
+``rx_branch[0:1]``      east   2      ``dfe_clk``                       6.252 to 7.788
+``rx_i[0:15]``          east   3      ``dfe_clk``                       9.324 to 32.028
+``rx_q[0:15]``          east   4      ``dfe_clk``                       33.564 to 56.268
+``ring_in_valid``       south  1      ``ring_clk``                      65.484
+``ring_in_data[0:7]``   south  2      ``ring_clk``                      66.252 to 71.628
+``ring_out_valid``      south  3      ``ring_clk``                      72.396
+``ring_out_data[0:7]``  south  4      ``ring_clk``                      73.164 to 78.540
+``ring_rst_n``          south  5      asynchronous (ring domain)        79.308
+``ring_clk``            south  6      clock                             80.076
+``dfe_rst_n``           south  7      asynchronous (dfe domain)         80.844
+``dfe_clk``             south  8      clock                             81.612
+``core_clk``            south  9      clock                             82.380
+``core_rst_n``          south  10     asynchronous (core domain)        83.148
+``scan_clk``            south  11     clock                             83.916
+``scan_mode``           south  12     static                            84.684
+``scan_en``             south  13     ``scan_clk``, static in func      85.452
+``scan_in[0:9]``        south  14     the chain's domain, ``scan_clk``  86.220 to 93.132
                                       in shift
-``scan_out[0:9]``       south  15     the chain's domain, ``scan_clk``  95.388 to 102.300
+``scan_out[0:9]``       south  15     the chain's domain, ``scan_clk``  93.900 to 100.812
                                       in shift
 ======================  =====  =====  ================================  ==================
 
@@ -122,23 +126,23 @@ arrival is the skew inside the block. The specification allows at most
 The table gives the earliest early arrival, the mean of the flops' midway
 arrivals and the latest late arrival at the register and macro clock pins,
 from an ideal edge at the clock pin and with the constraints' 5% cell derate
-(layout run 20).
+(layout run 21).
 
 ============  =======================  =======================  =======================
 clock         SS (ps)                  TT (ps)                  FF (ps)
 ============  =======================  =======================  =======================
-``core_clk``  215.6 / 254.2 / 289.9    156.8 / 186.1 / 213.0    123.5 / 147.9 / 171.1
-``dfe_clk``   213.3 / 232.7 / 258.8    157.8 / 173.2 / 189.1    125.8 / 139.0 / 152.9
-              (latest an estimate)     (latest an estimate)
-``ring_clk``  211.9 / 230.9 / 250.2    155.3 / 168.9 / 182.8    122.4 / 133.0 / 143.7
-``scan_clk``  231.7 / 273.6 / 313.0    168.9 / 199.5 / 228.7    132.2 / 157.1 / 181.7
+``core_clk``  216.2 / 251.3 / 288.3    157.9 / 183.5 / 211.4    124.8 / 145.6 / 169.3
+``dfe_clk``   207.9 / 229.2 / 259.7    157.2 / 172.9 / 191.3    126.7 / 140.5 / 154.7
+              (latest an estimate)
+``ring_clk``  210.6 / 229.3 / 248.2    154.3 / 168.0 / 181.6    121.5 / 132.4 / 143.0
+``scan_clk``  227.1 / 270.1 / 310.7    167.4 / 196.6 / 226.7    131.0 / 154.7 / 179.6
 ============  =======================  =======================  =======================
 
-The latest ``dfe_clk`` arrival at SS and TT is at the read clock of
-``u_obuf_0``, whose pin load comes from the macro's typical view. With the
-constraints' BUFx4 driver on the pin, whole sign-off run 8 reads the mean
-``core_clk`` arrival 3.8 ps later at SS (257.9 ps), 2.3 ps at TT and 1.5 ps
-at FF.
+The latest ``dfe_clk`` arrival at SS is at the read clock of ``u_obuf_0``
+(the flow's final clock report), whose pin load comes from the macro's typical
+view; the other corners were not traced. With the constraints' BUFx4 driver
+on the pin, whole sign-off run 9 reads the mean ``core_clk`` arrival 3.5 ps
+later at SS (254.8 ps), 2.1 ps at TT and 1.4 ps at FF.
 
 Port timing
 -----------
@@ -161,7 +165,7 @@ ports           clock         outside delay (max)    load and driver
 ==============  ============  =====================  ======================
 
 The tables below give what the routed block needs at its pins in each mode
-(layout run 20). For an input, setup is how long before the capturing edge
+(layout run 21). For an input, setup is how long before the capturing edge
 at the block's clock pin the data must arrive (a negative figure is after
 that edge), and hold is how long after that edge it must stay. For an output, the
 figures are the latest and earliest clock to output from the launching edge
@@ -173,22 +177,22 @@ Functional mode (setup / hold, or latest / earliest clock to output, in ps):
 ==============  =========  ========  =============  =============  =============
 ports           direction  clock     SS             TT             FF
 ==============  =========  ========  =============  =============  =============
-``core_rst_n``  input      core_clk  110.6 / --     74.2 / --      55.3 / --
-``dfe_rst_n``   input      dfe_clk   109.4 / --     75.5 / --      57.5 / --
-``ring_in_*``   input      ring_clk  -72.3 / 174.2  -62.7 / 134.7  -53.4 / 109.6
-``ring_rst_n``  input      ring_clk  93.1 / --      62.0 / --      47.2 / --
-``scan_en``     input      core_clk  755.8 / --     515.0 / --     383.6 / --
-``scan_en``     input      dfe_clk   431.1 / --     292.6 / --     218.7 / --
-``scan_en``     input      ring_clk  372.5 / --     258.8 / --     194.6 / --
-``scan_in``     input      core_clk  -51.7 / 211.0  -55.0 / 151.1  -56.7 / 118.9
-``scan_in``     input      dfe_clk   -83.4 / 168.4  -68.9 / 127.5  -62.1 / 105.8
-``scan_in``     input      ring_clk  -88.9 / 165.4  -74.6 / 129.3  -64.8 / 107.8
-``tx_*``        input      dfe_clk   -74.8 / 172.2  -66.7 / 135.4  -60.5 / 116.0
-``ring_out_*``  output     ring_clk  487.1 / 364.9  336.5 / 258.6  251.4 / 197.0
-``rx_*``        output     dfe_clk   460.6 / 347.8  320.8 / 249.2  242.5 / 192.8
-``scan_out``    output     core_clk  591.4 / 421.7  420.6 / 298.1  322.8 / 227.6
-``scan_out``    output     dfe_clk   550.0 / 470.1  386.8 / 334.6  292.4 / 255.7
-``scan_out``    output     ring_clk  454.1 / 388.5  318.2 / 273.7  240.0 / 207.6
+``core_rst_n``  input      core_clk  131.6 / --     87.3 / --      65.8 / --
+``dfe_rst_n``   input      dfe_clk   115.4 / --     75.9 / --      57.6 / --
+``ring_in_*``   input      ring_clk  -79.5 / 172.8  -68.4 / 133.6  -56.4 / 110.4
+``ring_rst_n``  input      ring_clk  100.2 / --     66.1 / --      50.8 / --
+``scan_en``     input      core_clk  797.3 / --     535.9 / --     401.6 / --
+``scan_en``     input      dfe_clk   506.1 / --     351.7 / --     268.2 / --
+``scan_en``     input      ring_clk  543.7 / --     378.5 / --     284.2 / --
+``scan_in``     input      core_clk  -73.2 / 209.7  -63.7 / 149.4  -58.6 / 118.5
+``scan_in``     input      dfe_clk   -95.9 / 175.3  -80.6 / 136.0  -71.9 / 114.9
+``scan_in``     input      ring_clk  -88.4 / 163.4  -73.7 / 127.7  -63.7 / 106.6
+``tx_*``        input      dfe_clk   -59.0 / 164.2  -61.0 / 134.8  -58.3 / 117.0
+``ring_out_*``  output     ring_clk  471.1 / 386.6  327.3 / 272.6  245.3 / 206.2
+``rx_*``        output     dfe_clk   493.2 / 338.1  346.0 / 244.2  262.0 / 189.9
+``scan_out``    output     core_clk  630.4 / 415.8  441.7 / 291.9  339.0 / 221.7
+``scan_out``    output     dfe_clk   574.2 / 488.3  406.6 / 352.0  313.0 / 271.1
+``scan_out``    output     ring_clk  459.1 / 393.5  322.0 / 276.9  242.8 / 209.9
 ==============  =========  ========  =============  =============  =============
 
 The three resets and ``scan_en`` are asynchronous in functional mode. Each
@@ -203,22 +207,23 @@ Shift mode (every port against ``scan_clk``):
 ==============  =========  ========  ==============  ==============  =============
 ports           direction  clock     SS              TT              FF
 ==============  =========  ========  ==============  ==============  =============
-``core_rst_n``  input      scan_clk  -128.9 / 215.7  -100.6 / 161.1  -83.0 / 127.2
-``dfe_rst_n``   input      scan_clk  -125.8 / 209.9  -97.7 / 156.7   -80.1 / 126.7
-``ring_in_*``   input      scan_clk  -92.2 / 197.2   -76.2 / 150.3   -63.2 / 120.1
-``ring_rst_n``  input      scan_clk  -139.6 / 217.2  -108.1 / 163.3  -86.3 / 130.3
-``scan_in``     input      scan_clk  -71.5 / 234.1   -68.6 / 166.8   -66.5 / 129.4
-``tx_*``        input      scan_clk  -94.7 / 195.3   -80.3 / 151.1   -70.4 / 126.7
-``ring_out_*``  output     scan_clk  510.1 / 384.7   352.1 / 272.1   262.0 / 206.8
-``rx_*``        output     scan_clk  483.7 / 367.7   336.5 / 262.8   253.1 / 202.7
-``scan_out``    output     scan_clk  614.5 / 408.4   436.3 / 287.3   333.3 / 217.4
+``core_rst_n``  input      scan_clk  -118.0 / 205.5  -96.4 / 157.0   -80.4 / 127.8
+``dfe_rst_n``   input      scan_clk  -115.2 / 198.8  -95.5 / 152.3   -79.6 / 124.9
+``ring_in_*``   input      scan_clk  -98.7 / 195.1   -81.5 / 148.8   -65.9 / 120.6
+``ring_rst_n``  input      scan_clk  -130.7 / 206.9  -102.7 / 157.2  -81.7 / 127.0
+``scan_in``     input      scan_clk  -92.4 / 232.1   -76.9 / 164.7   -68.2 / 128.8
+``tx_*``        input      scan_clk  -78.3 / 186.6   -74.2 / 150.0   -67.9 / 127.3
+``ring_out_*``  output     scan_clk  493.4 / 405.8   342.4 / 285.7   255.5 / 215.8
+``rx_*``        output     scan_clk  515.5 / 357.4   361.3 / 257.4   272.3 / 199.5
+``scan_out``    output     scan_clk  652.8 / 412.7   457.0 / 290.1   349.2 / 219.4
 ==============  =========  ========  ==============  ==============  =============
 
-In shift mode ``ring_rst_n`` needs the longest hold. At FF it must stay
-stable for 130.3 ps after the ``scan_clk`` edge at the pin. With the shift
-constraints' minimum input delay of 0 and the BUFx4 driver, whole sign-off
-run 8 meets hold on every input in shift mode at all three corners. The
-least slack is 8.7 ps, on ``ring_rst_n`` at FF.
+In shift mode ``scan_in`` needs the longest hold at FF, where it must stay
+stable for 128.8 ps after the ``scan_clk`` edge at the pin (``core_rst_n``
+127.8 ps, ``ring_rst_n`` 127.0 ps). With the shift constraints' minimum input
+delay of 0 and the BUFx4 driver, whole sign-off run 9 meets hold on every
+input in shift mode at all three corners. The least slack is 8.0 ps, on
+``scan_in[5]`` at FF; on the resets it is 9.5 ps (``core_rst_n`` at FF).
 
 Resets
 ------
@@ -261,8 +266,8 @@ regional clock gate is held open by its test enable. Each chain holds the
 flops of one functional domain, from ``scan_in[i]`` to ``scan_out[i]``. The
 scan flops have only an inverting output, so a chain of odd length inverts.
 The lengths come from the scan check (``make check_scan``) on the netlist of
-layout run 20 (release 1.0), which also shifted a pattern through every
-chain in the simulator and passed.
+layout run 21, which also shifted a pattern through every chain in the
+simulator and passed.
 
 =====  ============  ======  ==============
 chain  domain        flops   polarity
@@ -287,7 +292,9 @@ straps of the mesh, 1.6 um wide at a pitch of 5.4 um, and M8 and M9 carry no
 signals. The block expects the chip's bumps over it as the table gives, 16 um
 pads on a 50 um grid for each rail. The two rails are offset by 25 um in y,
 and the ``VDD`` row at y = 115 lies over the input macro row. Bumps of this grid that
-fall over the notch belong to the decimator and do not feed the block.
+fall over the notch belong to the decimator and do not feed the block. The
+``VSS`` bump at (75, 90) overhangs the upper leg's east edge and covers two of
+its M9 straps; every other bump covers three.
 
 ======  ================================================================
 rail    bump centres over the block (um)
@@ -299,16 +306,16 @@ VSS     (25, 40), (75, 40), (125, 40), (175, 40), (25, 90), (75, 90)
 
 The specification allows a static drop of 3% on each rail, and the plan
 keeps 2.5% of it for the block. Fed from these bumps, the block drops the
-figures below at SS with a 0.63 V supply (whole sign-off run 8). Both are
+figures below at SS with a 0.63 V supply (whole sign-off run 9). Both are
 estimates, because the macros draw 52.0 mW of the 59.5 mW in total and their
 power comes from typical views. Your grid up to the bump pads may take the
-rest of the 3%, which is 0.76% on VDD and 1.32% on VSS.
+rest of the 3%, which is 1.28% on VDD and 1.28% on VSS.
 
 ======  ==================  ============================================
 rail    static drop         worst node
 ======  ==================  ============================================
-VDD     2.24% (14.1 mV)     ``u_coef_1.u_macro`` at (111.148, 39.744)
-VSS     1.68% (10.6 mV)     ``u_ibuf_b0.u_macro`` at (48.028, 107.136)
+VDD     1.71% (10.8 mV)     ``u_coef_1.u_macro`` at (109.690, 38.640)
+VSS     1.71% (10.8 mV)     ``u_coef_0.u_macro`` at (109.690, 20.304)
 ======  ==================  ============================================
 
 Clock trunk
@@ -316,14 +323,13 @@ Clock trunk
 
 ``core_clk`` drives a planned trunk from its clock mux to 25 regional clock
 gates and to the ungated taps. The trunk report (``make trunk_report``) of
-layout run 20 (release 1.0) gives, at SS with the derates of the functional
-constraints:
+layout run 21 gives, at SS with the derates of the functional constraints:
 
 ====================================================  ====================  ============
-figure                                                layout run 20         limit
+figure                                                layout run 21         limit
 ====================================================  ====================  ============
-gate clock arrivals, late latest less early earliest  16.2 ps               25 ps
-gate clock arrivals, late only                        3.8 ps                none
+gate clock arrivals, late latest less early earliest  18.7 ps               25 ps
+gate clock arrivals, late only                        8.3 ps                none
 ``core_clk`` flip-flops behind a clock gate           91.2% (6846 of 7505)  at least 90%
 SRAM clock pins on an ungated leaf buffer             15 of 15              all
 ====================================================  ====================  ============
@@ -333,21 +339,21 @@ Each SRAM clock pin hangs on its own BUFx4f leaf buffer of an ungated tap:
 =================  ====  ============  ====================================
 macro              pin   clock         driver
 =================  ====  ============  ====================================
-``u_coef_0``       clk   ``core_clk``  ``clk_pad3084``
-``u_coef_1``       clk   ``core_clk``  ``clk_pad3076``
-``u_coef_2``       clk   ``core_clk``  ``clk_pad3068``
-``u_ibuf_a0``      wclk  ``dfe_clk``   ``clk_macro_u_ibuf_a0_u_macro_wclk2966``
-``u_ibuf_a0``      rclk  ``core_clk``  ``clk_pad3060``
-``u_ibuf_a1``      wclk  ``dfe_clk``   ``clk_macro_u_ibuf_a1_u_macro_wclk2965``
-``u_ibuf_a1``      rclk  ``core_clk``  ``clk_pad3052``
-``u_ibuf_b0``      wclk  ``dfe_clk``   ``clk_macro_u_ibuf_b0_u_macro_wclk2964``
-``u_ibuf_b0``      rclk  ``core_clk``  ``clk_pad3044``
-``u_ibuf_b1``      wclk  ``dfe_clk``   ``clk_macro_u_ibuf_b1_u_macro_wclk2963``
-``u_ibuf_b1``      rclk  ``core_clk``  ``clk_pad3036``
-``u_obuf_0``       wclk  ``core_clk``  ``clk_pad3090``
-``u_obuf_0``       rclk  ``dfe_clk``   ``clk_macro_u_obuf_0_u_macro_rclk2962``
-``u_obuf_1``       wclk  ``core_clk``  ``clk_pad3098``
-``u_obuf_1``       rclk  ``dfe_clk``   ``clk_macro_u_obuf_1_u_macro_rclk2961``
+``u_coef_0``       clk   ``core_clk``  ``clk_pad3100``
+``u_coef_1``       clk   ``core_clk``  ``clk_pad3092``
+``u_coef_2``       clk   ``core_clk``  ``clk_pad3084``
+``u_ibuf_a0``      wclk  ``dfe_clk``   ``clk_macro_u_ibuf_a0_u_macro_wclk2987``
+``u_ibuf_a0``      rclk  ``core_clk``  ``clk_pad3076``
+``u_ibuf_a1``      wclk  ``dfe_clk``   ``clk_macro_u_ibuf_a1_u_macro_wclk2986``
+``u_ibuf_a1``      rclk  ``core_clk``  ``clk_pad3070``
+``u_ibuf_b0``      wclk  ``dfe_clk``   ``clk_macro_u_ibuf_b0_u_macro_wclk2985``
+``u_ibuf_b0``      rclk  ``core_clk``  ``clk_pad3064``
+``u_ibuf_b1``      wclk  ``dfe_clk``   ``clk_macro_u_ibuf_b1_u_macro_wclk2984``
+``u_ibuf_b1``      rclk  ``core_clk``  ``clk_pad3058``
+``u_obuf_0``       wclk  ``core_clk``  ``clk_pad3108``
+``u_obuf_0``       rclk  ``dfe_clk``   ``clk_macro_u_obuf_0_u_macro_rclk2983``
+``u_obuf_1``       wclk  ``core_clk``  ``clk_pad3116``
+``u_obuf_1``       rclk  ``dfe_clk``   ``clk_macro_u_obuf_1_u_macro_rclk2982``
 =================  ====  ============  ====================================
 
 Gate enable registers
@@ -360,13 +366,13 @@ No exception of the constraints touches these paths, and the timer checks
 them with the setup and hold arcs of the ICG cell. Setup is timed at SS and
 hold at FF, on the final parasitics and with propagated clocks. The capture
 clock is the arrival at the gate's own clock pin, from the ``core_clk``
-port. The worst of the 25 enables in layout run 20 (release 1.0), in ps:
+port. The worst of the 25 enables in layout run 21, in ps:
 
 =============  =================================  ==================================  ===========  =====  =============
 check          gate                               enable register                     inverter     slack  capture clock
 =============  =================================  ==================================  ===========  =====  =============
-setup at SS    ``u_fir.u_gate_fir.u_icg``         ``u_scheduler.en_fir$_DFF_P_``      ``_46880_``  571.0  120.3 (early)
-hold at FF     ``u_summing.u_gate_acc[3].u_icg``  ``u_scheduler.en_acc[3]$_DFF_P_``   ``_46876_``  114.9  84.9 (late)
+setup at SS    ``u_fir.u_gate_fir.u_icg``         ``u_scheduler.en_fir$_DFF_P_``      ``_46880_``  534.5  119.4 (early)
+hold at FF     ``u_fir.u_gate_state[9].u_icg``    ``u_scheduler.en_state[9]$_DFF_P_`` ``_46890_``  116.8  86.2 (late)
 =============  =================================  ==================================  ===========  =====  =============
 
 The trunk report (``make trunk_report``) lists every gate with its enable
@@ -381,8 +387,8 @@ Views
 rebuilds. To take the views from a finished run elsewhere, give its folder,
 for example ``make views PNR_DIR=/path/to/pnr``. Make only reads a layout
 folder outside ``build/``, and ``PNR_READ_ONLY=1`` does the same for a saved
-copy inside it. The views of layout run 20 were built from that run's final
-database, whose DEF is the one that whole sign-off run 8 read.
+copy inside it. The views of layout run 21 were built from that run's final
+database, whose DEF is the one that whole sign-off run 9 read.
 
 =================================  ==================================================
 view                               content
@@ -407,8 +413,8 @@ view                               content
 =================================  ==================================================
 
 The parasitics come from OpenROAD's extractor with the platform's rules and
-cut resistances, which sign-off uses too. On layout run 20 the SPEF equals
-sign-off's line for line, apart from the date in its header. The router's own extraction reads 11% more net
+cut resistances, which sign-off uses too. On layout run 21 the SPEF equals
+sign-off's (whole run 9) line for line, apart from the date in its header. The router's own extraction reads 11% more net
 capacitance, and models written on it were 4 to 18 ps off.
 
 Using the timing models
@@ -429,8 +435,8 @@ voltage and temperature are that corner's. The library is named
 - The functional model's setup arcs on ``core_rst_n``, ``dfe_rst_n``,
   ``ring_rst_n`` and ``scan_en`` state the path-delay budget with the clock's
   latency left out (see *Port timing*). The model writer had subtracted that
-  latency, which made those arcs 213 to 220 ps too loose at SS, so the views
-  write the measured budgets into them.
+  latency, which made those arcs 213 to 220 ps too loose at SS on layout
+  run 20, so the views write the measured budgets into them.
 - The shift model holds ``scan_mode`` and ``scan_en`` at 1. Its arcs relate
   to ``scan_clk`` only, and the functional clock pins carry none.
 - The models state the ports only. The clock-to-clock exceptions of the
@@ -445,23 +451,23 @@ every figure with the model's. The figures are the setup and hold of each
 input against each clock, the latest and earliest clock to output of each
 output at 4 fF, and the earliest and latest insertion of each clock. A
 figure more than 3 ps off, or a model arc that the block does not time,
-fails the views. The worst differences on layout run 20, model less block,
+fails the views. The worst differences on layout run 21, model less block,
 in ps:
 
 ==========  =======  =====  =====  ================  ================  =========  =========
 model       figures  setup  hold   clock to output,  clock to output,  insertion  insertion
                                    latest            earliest          latest     earliest
 ==========  =======  =====  =====  ================  ================  =========  =========
-func, SS    230      +0.00  +0.00  +0.61             -0.03             -0.01      -0.01
-func, TT    230      -0.01  +0.00  +0.68             -0.03             +0.01      +0.01
-func, FF    230      +0.01  +0.00  +0.59             -0.04             -0.01      -0.01
-shift, SS   226      +0.01  +0.00  +0.73             -0.05             +0.00      -0.01
-shift, TT   226      +0.01  -0.01  +0.36             -0.03             +0.00      +0.00
-shift, FF   226      +0.01  +0.00  +0.50             -0.04             -0.01      -0.00
+func, SS    230      +0.01  +0.00  +0.63             -0.03             +0.01      +0.01
+func, TT    230      +0.01  +0.00  +0.71             -0.03             -0.00      +0.01
+func, FF    230      +0.00  +0.00  +0.62             -0.04             +0.00      -0.01
+shift, SS   226      +0.00  +0.00  +0.75             -0.06             +0.01      -0.00
+shift, TT   226      +0.01  +0.00  +0.38             -0.03             +0.01      -0.00
+shift, FF   226      +0.01  +0.00  +0.53             -0.04             +0.00      +0.00
 ==========  =======  =====  =====  ================  ================  =========  =========
 
 The only differences above 0.1 ps are on the latest clock to output, where
-the model is up to 0.73 ps late (``scan_out[2]`` in shift mode at SS). The
+the model is up to 0.75 ps late (``scan_out[3]`` in shift mode at SS). The
 model's load index steps from the pin's own 0.08 fF to 5.76 fF, and its
 interpolation to 4 fF reads slightly high. The tables of every figure are in
 ``build/views/ports/``.
@@ -478,4 +484,4 @@ that matches the DEF. ``make check_views_bad`` gives it an outline view whose
 notch starts at the halo's corner, and it must fail on the outline alone.
 ``make compare_ports_bad`` compares the functional SS model as written,
 before its budget arcs, with the block, and it must fail on the six
-path-delay arcs alone. Both pass on layout run 20.
+path-delay arcs alone. Both pass on layout run 21.

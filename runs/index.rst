@@ -40,6 +40,10 @@ of the runs that decided something are:
   detailed routing from M2, and where the global route's last overflow was.
   Runs 18 to 20 are ``make signoff`` rebuilds of it from clean checkouts, with
   the same final DEF.
+- `route-21.rst`_: the outline derived from the 53% starting utilization
+  (W 183.060 um, H 122.040 um), what moved and why, and the final hold ends
+  one corner to a session. Run 22 is the ``make signoff`` rebuild of it from a
+  clean checkout, with the same final DEF.
 
 .. _place-01.rst: place-01.rst
 .. _place-05.rst: place-05.rst
@@ -49,6 +53,7 @@ of the runs that decided something are:
 .. _cts-15.rst: cts-15.rst
 .. _pdn-16.rst: pdn-16.rst
 .. _route-17.rst: route-17.rst
+.. _route-21.rst: route-21.rst
 
 Clock tree and routing runs
 ---------------------------
@@ -85,6 +90,8 @@ run    stage      core_clk  dfe_clk  ring_clk  hold FF   insertion   skew     ov
 18     gds        21.9      535.3    594.0     5.1       293.9       41.9     0           0      9,064
 19     gds        21.9      535.3    594.0     5.1       293.9       41.9     0           0      9,064
 20     gds        21.9      535.3    594.0     5.1       293.9       41.9     0           0      9,064
+21     gds        24.8      486.4    448.8     5.2       292.0       40.0     0           0      9,040
+22     gds        24.8      486.4    448.8     5.2       292.0       40.0     0           0      9,040
 =====  =========  ========  =======  ========  ========  ==========  =======  ==========  =====  ==========
 
 Up to run 16 the skew column is the flow's older figure, the spread of the
