@@ -609,7 +609,9 @@ final                  46,456   1,468 hold, 567 clock tree, 112 port and
 =====================  =======  =============================================
 
 Synthesis reports 42,358 cells because it counts the macros. The final layout
-also holds 3,269 taps and 240,951 fill cells.
+also holds 3,269 taps and 240,951 fill cells. On the outline of release 1.1
+(layout run 21) the same netlist places as 44,238 cells and ends as 46,317,
+with 3,232 taps and 221,891 fill cells.
 
 RTL freeze
 ----------

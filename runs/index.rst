@@ -119,10 +119,14 @@ Whole sign-off runs
 - `route-17.rst`_ holds partial run 5 (slack and electrical on layout run 17).
 - `signoff-08.rst`_: whole runs 6 and 7 (SIGNOFF PASS, run 7 recorded in
   ``runs/signoff.csv``) and the release run 8.
+- `signoff-11.rst`_: whole runs 9 and 10 on the outline of release 1.1
+  (run 9 before the record, run 10 recorded in ``runs/signoff.csv``,
+  SIGNOFF PASS).
 
 .. _signoff-02.rst: signoff-02.rst
 .. _signoff-03.rst: signoff-03.rst
 .. _signoff-08.rst: signoff-08.rst
+.. _signoff-11.rst: signoff-11.rst
 
 Bench and mutant runs
 ---------------------

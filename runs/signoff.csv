@@ -2,16 +2,16 @@ name,figure,value
 imc,bench_term_rate_msps,983.04
 imc,bench_window_end_ns,49250.5
 imc,bench_window_start_ns,45083.8
-imc,cell_area_um2,7173.14
-imc,core_area_um2,23145.2
-imc,die_area_um2,23145.2
+imc,cell_area_um2,7150.19
+imc,core_area_um2,22340.6
+imc,die_area_um2,22340.6
 imc,excepted_endpoints,17426
 imc,exceptions,19
-imc,hold_slack_ns,0.005105
+imc,hold_slack_ns,0.005273
 imc,max_delays_ns,23.0345
 imc,period_ns,1
-imc,power_mw,59.4936
-imc,setup_slack_ns,0.026759
+imc,power_mw,59.5276
+imc,setup_slack_ns,0.026329
 imc,synth_cells,42349
 imc,timed_endpoints,43439
-imc,wire_length_um,285473
+imc,wire_length_um,288504
