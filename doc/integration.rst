@@ -368,12 +368,12 @@ hold at FF, on the final parasitics and with propagated clocks. The capture
 clock is the arrival at the gate's own clock pin, from the ``core_clk``
 port. The worst of the 25 enables in layout run 21, in ps:
 
-=============  =================================  ==================================  ===========  =====  =============
-check          gate                               enable register                     inverter     slack  capture clock
-=============  =================================  ==================================  ===========  =====  =============
-setup at SS    ``u_fir.u_gate_fir.u_icg``         ``u_scheduler.en_fir$_DFF_P_``      ``_46880_``  534.5  119.4 (early)
-hold at FF     ``u_fir.u_gate_state[9].u_icg``    ``u_scheduler.en_state[9]$_DFF_P_`` ``_46890_``  116.8  86.2 (late)
-=============  =================================  ==================================  ===========  =====  =============
+=============  =================================  ===================================  ===========  =====  =============
+check          gate                               enable register                      inverter     slack  capture clock
+=============  =================================  ===================================  ===========  =====  =============
+setup at SS    ``u_fir.u_gate_fir.u_icg``         ``u_scheduler.en_fir$_DFF_P_``       ``_46880_``  534.5  119.4 (early)
+hold at FF     ``u_fir.u_gate_state[9].u_icg``    ``u_scheduler.en_state[9]$_DFF_P_``  ``_46890_``  116.8  86.2 (late)
+=============  =================================  ===================================  ===========  =====  =============
 
 The trunk report (``make trunk_report``) lists every gate with its enable
 register, inverter, slacks and capture clocks in a table of 25 rows.

@@ -123,16 +123,16 @@ buffers in func mode and 352 in shift mode (release 1.0: 25 and 358).
 
 Final timing of the flow (SPEF from OpenROAD's extractor, as sign-off's):
 
-=====================  =========================  =========================
-figure                 release 1.0 (run 20)       run 21
-=====================  =========================  =========================
-setup, func SS         +21.9 ps (sign-off +26.8)  +24.8 ps (sign-off +26.3)
-hold FF, func / shift  +5.1 / +5.1 ps             +5.2 / +5.2 ps
-``core_clk`` insertion 293.9 ps                   292.0 ps
-skew core / dfe / ring 41.9 / 14.4 / 2.2 ps       40.0 / 22.6 / 2.3 ps
-gate window            16.2 ps                    18.7 ps
-cells (final)          46,477                     46,317
-=====================  =========================  =========================
+=======================  =========================  =========================
+figure                   release 1.0 (run 20)       run 21
+=======================  =========================  =========================
+setup, func SS           +21.9 ps (sign-off +26.8)  +24.8 ps (sign-off +26.3)
+hold FF, func / shift    +5.1 / +5.1 ps             +5.2 / +5.2 ps
+``core_clk`` insertion   293.9 ps                   292.0 ps
+skew core / dfe / ring   41.9 / 14.4 / 2.2 ps       40.0 / 22.6 / 2.3 ps
+gate window              16.2 ps                    18.7 ps
+cells (final)            46,477                     46,317
+=======================  =========================  =========================
 
 The routed worst path is ``u_scheduler.base[1]`` to
 ``u_scheduler.pending[8]`` at +24.8 ps, in the east of the lower leg; the
