@@ -8,8 +8,9 @@ takes the notch at the northeast corner, and the two blocks share one
 join its pins, clocks and supplies, and time it in the radio unit.
 
 Every figure names its source. Layout figures come from the final database
-of layout run 21, which the recorded whole sign-off run 10 rebuilt from a
-clean checkout as layout run 22 with the same final DEF. Timing figures come
+of layout run 21, which the recorded whole sign-off run 10 and the release
+run 11 (release 1.1, commit 63ba90f) rebuilt from clean checkouts as layout
+runs 22 and 23 with the same final DEF. Timing figures come
 from ``make views`` on that database, at SS (0.63 V, 100 C), TT (0.7 V, 25 C)
 and FF (0.77 V, 0 C), and sign-off figures from whole sign-off run 9, which
 read the same database. Figures that rest on the SRAM macros' typical-only views

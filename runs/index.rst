@@ -42,8 +42,8 @@ of the runs that decided something are:
   the same final DEF.
 - `route-21.rst`_: the outline derived from the 53% starting utilization
   (W 183.060 um, H 122.040 um), what moved and why, and the final hold ends
-  one corner to a session. Run 22 is the ``make signoff`` rebuild of it from a
-  clean checkout, with the same final DEF.
+  one corner to a session. Runs 22 and 23 are the ``make signoff`` rebuilds
+  of it from clean checkouts, with the same final DEF.
 
 .. _place-01.rst: place-01.rst
 .. _place-05.rst: place-05.rst
@@ -92,6 +92,7 @@ run    stage      core_clk  dfe_clk  ring_clk  hold FF   insertion   skew     ov
 20     gds        21.9      535.3    594.0     5.1       293.9       41.9     0           0      9,064
 21     gds        24.8      486.4    448.8     5.2       292.0       40.0     0           0      9,040
 22     gds        24.8      486.4    448.8     5.2       292.0       40.0     0           0      9,040
+23     gds        24.8      486.4    448.8     5.2       292.0       40.0     0           0      9,040
 =====  =========  ========  =======  ========  ========  ==========  =======  ==========  =====  ==========
 
 Up to run 16 the skew column is the flow's older figure, the spread of the
@@ -121,7 +122,7 @@ Whole sign-off runs
   ``runs/signoff.csv``) and the release run 8.
 - `signoff-11.rst`_: whole runs 9 and 10 on the outline of release 1.1
   (run 9 before the record, run 10 recorded in ``runs/signoff.csv``,
-  SIGNOFF PASS).
+  SIGNOFF PASS) and the release run 11 (SIGNOFF PASS with the release bars).
 
 .. _signoff-02.rst: signoff-02.rst
 .. _signoff-03.rst: signoff-03.rst

@@ -2,10 +2,10 @@ Whole sign-off runs 9 to 11 and release 1.1
 ===========================================
 
 Three whole runs read the layout on the outline of release 1.1 (W 183.060 um,
-H 122.040 um; ``runs/route-21.rst``). Layout runs 21 and 22 came out equal:
-their placed, clock-tree, routed and final DEFs have the same SHA-256 once
-the date line is left out, although run 21 ran at eight threads and run 22 at
-six.
+H 122.040 um; ``runs/route-21.rst``). Layout runs 21, 22 and 23 came out
+equal: their final DEFs have the same SHA-256 once the date line is left out
+(for runs 21 and 22 the placed, clock-tree and routed DEFs too), although run
+21 ran at eight threads and runs 22 and 23 at six.
 
 =====  ========  ==========  ==============================  ===========================
 run    commit    layout run  flags                           verdict
@@ -13,6 +13,7 @@ run    commit    layout run  flags                           verdict
 9      f903c11+  21          none (``signoff run`` alone)    SIGNOFF FAIL, 28 passed;
                                                              record failed
 10     2b35762   22          ``--record``                    SIGNOFF PASS, 28 passed
+11     63ba90f   23          ``--release``                   SIGNOFF PASS, 29 passed
 =====  ========  ==========  ==============================  ===========================
 
 Run 9
@@ -76,3 +77,31 @@ The worst setup path is ``u_scheduler.base[1]`` to
 ``u_summing.g_branch[3].acc_r[2][11]``, in both modes. Mutants 18, 19, 94
 and 97 survive the draw, as in release 1.0; ``make formal-mutants`` proved
 19, 94 and 97 equivalent again in the same run.
+
+Run 11
+------
+
+.. image:: route-21.png
+   :width: 480
+
+Run 11 is release 1.1. ``make signoff THREADS=6 SIGNOFF_FLAGS=--release`` ran
+once from a clean checkout of commit 63ba90f with an empty ``build/``, and
+took 51 minutes. It rebuilt synthesis, layout run 23, the views and the
+project's checks, and every step of the target passed::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 392 s
+    PASS  drc          3 of 3 items passed, 1780 s
+    PASS  ir           2 of 2 items passed, 1818 s
+    PASS  mutants      2 of 2 items passed, 1940 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS imc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: every step passed
+
+Its figures equal those of run 10 (the ``figures:`` lines of the two runs are
+the same), and the project's checks read the same values: insertion 292.0 ps,
+skew 40.0 / 22.6 / 2.3 ps, gate window 18.7 ps, gated share 91.2%, SLVT 0%,
+gate enables without fault, all ten chains shifted, starting utilization
+52.87% with the placed design at 53.89% and the final one at 55.23%, no pin
+cuts, and the hold comparison at 0.95 ps at most.
