@@ -15,6 +15,7 @@ PICTURE_RESOLUTION ?= 0.25
 
 include $(wildcard tools/*.mk)
 include $(wildcard scripts/*.mk)
+include $(wildcard eco/*.mk)
 
 .PHONY: floorplan scan_swap pdn place timing cts route eco finish gds final_picture picture views check_views_bad compare_ports_bad check_floorplan check_floorplan_test \
 	check_floorplan_final flow_fail_test signoff signoff_run signoff_record ci ci_layout clean FORCE

@@ -618,3 +618,76 @@ RTL freeze
 
 The RTL is frozen with the outline above. From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
+
+ECO 1: every admitted index issues
+----------------------------------
+
+Release 1.1 departs from two rules of this specification. Its scheduler never
+issues index ``base + 7``: a stream's window offset has three bits, offset 7
+means that the stream has passed offsets 0 to 6, and the picker looks at
+offsets 0 to 6 only. *Scheduling and retirement* (Issue) lets a stream issue
+every admitted index of the eight-index window. After a ``dfe_rst_n`` restart
+the core also retires nothing for 64 core cycles, a hold that *Resets* states
+only for a core reset. Both matter only with ``core_clk`` below its rated
+frequency. With the core at 4.5 ns for 24 frames after a restart, release 1.1
+drops terms of index 7, where the rules drop none.
+
+ECO 1 corrects both on the signed-off database of release 1.1. The RTL, the
+testbench and the scripts of release 1.1 stay as they are, so that ``make``
+still rebuilds it. The change to the RTL and the testbench is a patch in
+``eco/``, which ``make`` applies to a copy. ECO 1 has its own sign-off
+configuration, ``signoff/imc_eco1.toml``, with the limits of ``imc``.
+
+Issue at offset 7
+   Each stream's offset gets a fourth bit. Offsets 0 to 7 name the next index
+   of the window that the stream has to issue or skip, and offset 8 means that
+   it has passed all eight. The picker reads all eight levels of the window,
+   so the priority grows from 14 groups (two for each level, above and below
+   the last pick) to 16. A stream at offset 7 that is not enabled in the slot
+   of ``base + 7`` now skips to 8. At a retirement every offset above 0 drops
+   by one, so offset 8 becomes 7. No other rule changes: the deadline, the
+   retirement and the round-robin order already cover all eight slots.
+
+The picker's loop
+   The loop runs from the offsets through the level match, the 16-group
+   priority and the grant to the offsets' next state, in one cycle as before.
+   Both next values of each offset (stay and step, each already corrected
+   for a retirement) are formed before the grant is known, and the grant only
+   selects. The priority over 16 groups has the depth of the one over 14
+   (four levels of a prefix tree). The pending flag of a stream used the set
+   of the picked term, which is an OR over all 16 grants. Since the grant is
+   one-hot, the stream's own set gives the same value, so the pending flag
+   now uses it and leaves that OR off the path. Release 1.1's worst routed
+   path ran from ``u_scheduler.base[1]`` to ``u_scheduler.pending[8]``.
+
+Restart without a hold
+   The 64-cycle hold after a core reset exists so that the reader never sees
+   the retire pointer jump. At a ``dfe_rst_n`` restart the reader is itself
+   held in reset, for at least ``2W`` = 8 ``dfe_clk`` cycles after the
+   sample clock domain's flag rises, and it acts on the pointer three cycles
+   later still. ECO 1 therefore loads zero into the retire pointer on the
+   first core cycle that sees the flag, while the reader is in reset, and
+   goes straight to running, with ``base`` at 0, when the flag falls. The
+   reader takes the core's first index from the pointer only when it sees the
+   core's flag fall after seeing it up, and the flag rises one core cycle
+   after the pointer is loaded, so the reader never reads it in motion. The
+   core reset keeps its hold, because there the reader runs throughout.
+
+The restart rule in *Resets* (``dfe_rst_n``) reads as before: the core empties
+its window and restarts at index 0 once the flag falls. ECO 1 adds that it
+does so without a hold.
+
+=============================  ==============================================
+registers                      change
+=============================  ==============================================
+``offset[0..15][3]``           16 flip-flops added
+``offset``, ``gap``,           next state from the 16-group picker
+``pending``, ``last_pick``,
+the P1 addresses and tokens
+``state``, ``busy``, ``base``  a restart goes from DFE to RUN
+``retire_gray``                loaded with 0 when a restart begins
+=============================  ==============================================
+
+No register is removed. The netlist difference that synthesis gives, the
+cells that the layout adds and removes, and the bounds of the frozen figures
+are in *ECO 1 run record*.
