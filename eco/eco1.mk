@@ -8,7 +8,11 @@ ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 ECO1_BENCH_RTL := $(addprefix $(ECO1_SRC)/,$(wildcard rtl/*.sv) $(wildcard macros/*.sv) sim/asap7_cells.sv)
 ECO1_BENCH_SOURCES := $(ECO1_SRC)/model/imc_model_pkg.sv $(ECO1_SRC)/tb/imc_tb.sv
 
-.PHONY: eco1_src eco1_bench
+# Bench runs of the ECO: the frozen runs and the ECO's own
+ECO1_NEW_RUNS :=
+ECO1_BENCH_RUNS := $(BENCH_RUNS) $(ECO1_NEW_RUNS)
+
+.PHONY: eco1_src eco1_bench eco1_bench_frozen
 
 # Copy the frozen sources and apply the patches
 # The copy is made again whenever a source or a patch changes, so it never mixes two versions.
@@ -30,4 +34,9 @@ $(ECO1_RTL) $(ECO1_BENCH_SOURCES): $(ECO1_SRC)/applied
 # Run the patched testbench on the patched RTL
 eco1_bench: $(ECO1_SRC)/applied
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO1_DIR)/bench BENCH_RTL="$(ECO1_BENCH_RTL)" \
-	  BENCH_SOURCES="$(ECO1_BENCH_SOURCES)" BENCH_THREADS=$(THREADS)
+	  BENCH_SOURCES="$(ECO1_BENCH_SOURCES)" BENCH_RUNS="$(ECO1_BENCH_RUNS)" BENCH_THREADS=$(THREADS)
+
+# Run the patched testbench on the frozen RTL of release 1.1; the ECO's new checks must fail there
+eco1_bench_frozen: $(ECO1_SRC)/applied
+	-$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO1_DIR)/bench-frozen BENCH_RTL="$(wildcard rtl/*.sv) $(wildcard macros/*.sv) sim/asap7_cells.sv" \
+	  BENCH_SOURCES="$(ECO1_BENCH_SOURCES)" BENCH_RUNS="$(ECO1_BENCH_RUNS)" BENCH_THREADS=$(THREADS)
