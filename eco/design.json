@@ -80,7 +80,8 @@
       "+test=overload",
       "+test=order",
       "+test=random +seed=11",
-      "+test=random +seed=23"
+      "+test=random +seed=23",
+      "+test=window"
     ]
   },
   "spec": "doc/plan.rst",

@@ -9,7 +9,8 @@ ECO1_BENCH_RTL := $(addprefix $(ECO1_SRC)/,$(wildcard rtl/*.sv) $(wildcard macro
 ECO1_BENCH_SOURCES := $(ECO1_SRC)/model/imc_model_pkg.sv $(ECO1_SRC)/tb/imc_tb.sv
 
 # Bench runs of the ECO: the frozen runs and the ECO's own
-ECO1_NEW_RUNS :=
+ECO1_NEW_RUNS := window
+BENCH_ARGS_window := +test=window
 ECO1_BENCH_RUNS := $(BENCH_RUNS) $(ECO1_NEW_RUNS)
 
 .PHONY: eco1_src eco1_bench eco1_bench_frozen
