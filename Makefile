@@ -35,6 +35,8 @@ PNR_READ_ONLY ?= $(if $(filter $(abspath build)/%,$(abspath $(PNR_DIR))),,1)
 
 ifeq ($(PNR_READ_ONLY),)
 # Stages
+# A functional ECO (PNR_ECO set) starts from a routed database instead: its own rules in eco/ build 5_route.odb.
+ifeq ($(PNR_ECO),)
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan_swap: $(PNR_DIR)/1_scan_swap.odb
 pdn: $(PNR_DIR)/2_pdn.odb
@@ -66,6 +68,7 @@ $(PNR_DIR)/timing.hash: $(PNR_DIR)/3_place.odb FORCE
 	$(call stamp,$< $(SDC) $(COMMON) flow/timing.tcl)
 $(REPORT_DIR)/summary.rpt: $(PNR_DIR)/timing.hash
 	$(call pnr_run,timing)
+endif
 
 # Clock tree, routing, the routed repair, fill and GDS
 HOLD_ENDS := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(REPORT_DIR)/final_$(mode)_hold_ends_$(corner).rpt))
@@ -78,6 +81,7 @@ gds: $(PNR_DIR)/final.gds $(FINAL_TIMING)
 
 CLOCK_FLOW := flow/corners.tcl flow/clock_report.tcl flow/routing.tcl
 
+ifeq ($(PNR_ECO),)
 $(PNR_DIR)/cts.hash: $(PNR_DIR)/3_place.odb FORCE
 	$(call stamp,$< $(SDC) $(COMMON) $(CLOCK_FLOW) flow/cts.tcl)
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/cts.hash
@@ -88,6 +92,7 @@ $(PNR_DIR)/route.hash: $(PNR_DIR)/4_cts.odb FORCE
 	$(call stamp,$< $(SDC) $(COMMON) $(CLOCK_FLOW) flow/route.tcl)
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/route.hash
 	$(call pnr_run,route)
+endif
 $(PNR_DIR)/5_route.def: $(PNR_DIR)/5_route.odb
 
 # Routed timing reads the parasitics that OpenROAD extracts from each routed DEF
@@ -145,8 +150,10 @@ $(PICTURE): $(PNR_DIR)/picture.hash
 endif
 
 # Hand-off views of the routed block
+# The hand-off design is ECO 1, whose layout rules are in eco/; VIEWS_PNR=build/pnr gives release 1.1's views.
+VIEWS_PNR ?= $(ECO1_PNR)
 VIEWS_DIR ?= build/views
-VIEWS_DB ?= $(PNR_DIR)/final.odb
+VIEWS_DB ?= $(VIEWS_PNR)/final.odb
 VIEW_MODES := func shift
 VIEW_CORNERS := SS TT FF
 VIEW_PAIRS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
@@ -159,7 +166,7 @@ PORT_FLOW := $(COMMON) flow/one_corner.tcl scripts/port_timing.tcl
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 VIEW_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_32x46,$(PLATFORM_LEF)/$(macro).lef)
-CHECK_VIEWS = $(PYTHON) scripts/check_views.py --def $(PNR_DIR)/final.def --gds $(PNR_DIR)/final.gds --netlist $(PNR_DIR)/final.v \
+CHECK_VIEWS = $(PYTHON) scripts/check_views.py --def $(VIEWS_PNR)/final.def --gds $(VIEWS_PNR)/final.gds --netlist $(VIEWS_PNR)/final.v \
 	--database $(VIEWS_DB) --platform $(FLOW_HOME)/platforms/asap7
 
 views: $(VIEW_FILES) $(VIEW_COMPARISONS)
@@ -175,7 +182,7 @@ $(VIEWS_DIR)/%_no_driver.sdc: constraints/%.sdc
 	@! grep -n 'set_driving_cell' $@ || { echo "views: $@ still sets a driving cell"; rm -f $@; exit 1; }
 
 # One SPEF from sign-off's extractor serves every corner's models and port tables
-$(VIEWS_DIR)/imc.spef: $(PNR_DIR)/final.def flow/extract.tcl flow/settings.tcl
+$(VIEWS_DIR)/imc.spef: $(VIEWS_PNR)/final.def flow/extract.tcl flow/settings.tcl
 	$(call spef_run,$<,$@)
 
 # One session for each mode and corner; the functional one at SS writes the abstract too.
@@ -200,12 +207,12 @@ endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
 	$(eval $(call view_rules,$(mode),$(corner),$(filter func_SS,$(mode)_$(corner))))))
 
-$(VIEWS_DIR)/imc.lef: $(VIEWS_DIR)/imc_abstract.lef $(PNR_DIR)/final.def scripts/open_notch.py
-	$(PYTHON) scripts/open_notch.py --def $(PNR_DIR)/final.def $< $@
+$(VIEWS_DIR)/imc.lef: $(VIEWS_DIR)/imc_abstract.lef $(VIEWS_PNR)/final.def scripts/open_notch.py
+	$(PYTHON) scripts/open_notch.py --def $(VIEWS_PNR)/final.def $< $@
 
 # The L shape, which the abstract cannot carry
-$(VIEWS_DIR)/imc_outline.json: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds scripts/outline_view.py
-	$(PYTHON) scripts/outline_view.py --def $(PNR_DIR)/final.def --gds $(PNR_DIR)/final.gds \
+$(VIEWS_DIR)/imc_outline.json: $(VIEWS_PNR)/final.def $(VIEWS_PNR)/final.gds scripts/outline_view.py
+	$(PYTHON) scripts/outline_view.py --def $(VIEWS_PNR)/final.def --gds $(VIEWS_PNR)/final.gds \
 		--layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(addprefix --lef ,$(VIEW_LEFS)) --output $@
 
 # Copy the netlist, GDS, routed database, its DEF and the constraints
@@ -215,13 +222,13 @@ define view_copy
 	@echo "views: wrote $@ ($$(stat -c %s $@) bytes)"
 endef
 
-$(VIEWS_DIR)/imc.v: $(PNR_DIR)/final.v
+$(VIEWS_DIR)/imc.v: $(VIEWS_PNR)/final.v
 	$(view_copy)
-$(VIEWS_DIR)/imc.gds: $(PNR_DIR)/final.gds
+$(VIEWS_DIR)/imc.gds: $(VIEWS_PNR)/final.gds
 	$(view_copy)
 $(VIEWS_DIR)/imc.odb: $(VIEWS_DB)
 	$(view_copy)
-$(VIEWS_DIR)/imc.def: $(PNR_DIR)/final.def
+$(VIEWS_DIR)/imc.def: $(VIEWS_PNR)/final.def
 	$(view_copy)
 $(VIEWS_DIR)/func.sdc: constraints/func.sdc
 	$(view_copy)
@@ -301,7 +308,9 @@ flow_fail_test: $(NETLIST)
 EARLY_LOG := build/signoff-early.log
 ci:
 	$(MAKE) bench BENCH_THREADS=$(THREADS)
-	$(SIGNOFF) run signoff/imc.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-ci
+	$(SIGNOFF) run signoff/imc.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci
+	$(MAKE) eco1_bench THREADS=$(THREADS)
+	$(SIGNOFF) run signoff/imc_eco1.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-ci-eco1
 	$(MAKE) ci_layout
 
 ci_layout:
@@ -324,12 +333,15 @@ STEP_DIR ?= build/signoff-steps
 SIGNOFF_OUT ?= build/signoff/imc
 # A release run adds --release: nothing may be open, and the figures must lie near runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := synth:synth: layout:gds:synth views:views:layout views_bad:check_views_bad:views \
-	ports_bad:compare_ports_bad:views signoff:signoff_run:layout \
+# Release 1.1 comes first, then ECO 1 on its database; the hand-off views are ECO 1's.
+SIGNOFF_STEPS := synth:synth: layout:gds:synth eco1_layout:eco1_layout:layout views:views:eco1_layout \
+	views_bad:check_views_bad:views ports_bad:compare_ports_bad:views signoff:signoff_run:layout \
+	eco1_signoff:eco1_signoff_run:eco1_layout \
 	check_clocks:check_clocks:layout check_shares:check_shares:layout trunk_report:trunk_report:layout \
 	check_scan:check_scan:layout check_floorplan:check_floorplan:layout \
 	check_floorplan_final:check_floorplan_final:layout check_pin_cuts:check_pin_cuts:layout \
-	correlate_hold:correlate_hold:layout bench_xcheck:bench-xcheck: formal_mutants:formal-mutants:
+	correlate_hold:correlate_hold:layout eco1_checks:eco1_checks:eco1_layout \
+	bench_xcheck:bench-xcheck: eco1_xcheck:eco1_xcheck: formal_mutants:formal-mutants:
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 signoff:

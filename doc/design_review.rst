@@ -162,3 +162,71 @@ Cases of the second reading
        alone, so its index holds one term in flight), and the RTL assertion
        ``a_term_in_window``, which was seen to fail when retirement does not
        wait for terms in flight.
+
+Cases of the ECO 1 review
+-------------------------
+
+The plan of ECO 1 (in the plan, *ECO 1: every admitted index issues*) was
+reviewed against the specification alone, at the new limit of the window.
+Each finding changed the plan's text, and each has a run of the ECO's bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1-1
+     - The window is full at indices 100 to 107 and a stream whose pair is
+       off sits at offset 8. Index 100 retires and the stream drops to offset
+       7, which names index 108, while slot 4 still holds the set of index
+       100. If it skips there, it never issues index 108 once a swap has
+       enabled its pair.
+     - medium
+     - A stream issues or skips at level 7 only once ``base + 7`` is
+       admitted, by the admitted count held on four bits. Offset 8 matches
+       no level.
+     - ``test=skip_seven``.
+   * - E1-2
+     - After a restart the core's flag falls two or three core cycles after
+       the sample clock domain's flag, before the reader acts, so the reader
+       never sees it fall after seeing it up.
+     - medium
+     - The reader leaves its reset with index 0 as its first index, which is
+       the restart's first index. The plan now says so.
+     - ``test=restart_phase`` (five releases spread over one core period).
+   * - E1-3
+     - With ``core_clk`` at 4.5 ns the pointer can be loaded up to 18 ns
+       after the flag rises, after the reader's 16.3 ns reset has ended.
+     - low
+     - None in the RTL. The reader takes no value from the pointer until the
+       core's flag falls or sample 0 is due 16 frames later, so nothing at
+       the ports changes. The plan states the clock range of its argument.
+     - ``test=restart_busy``, ``test=reset_dfe`` (core at 4.5 ns).
+   * - E1-4
+     - A retirement in flight when the restart begins publishes its index
+       after the load of 0, and the reader takes that index as its first.
+     - medium
+     - The load wins. No retirement publishes from the first cycle that sees
+       the flag until the core runs again, and a later one publishes
+       ``base``, which is 0 by then.
+     - ``test=restart_busy`` (restarts at eight phases of a frame with the
+       window full, six of them with a retirement in flight).
+   * - E1-5
+     - Terms of the old window still in the pipeline reach P14 after the
+       restart and are added to indices 0 and 1.
+     - low
+     - Already so in release 1.1: terms in flight are not added, the
+       accumulators are cleared and every stream starts a new run. The plan
+       now says so.
+     - ``test=restart_busy`` (2, 8 and 16 streams, samples 0 to 7 exact).
+   * - E1-6
+     - A restart during the 64-cycle hold after a core reset is not
+       described, and a hold that ignored the flag would leave ``base`` at
+       the old frame count.
+     - low
+     - The restart path takes over from the hold. The plan now says so.
+     - ``test=restart_hold`` (six restarts from before to late in the hold).

@@ -645,8 +645,13 @@ Issue at offset 7
    so the priority grows from 14 groups (two for each level, above and below
    the last pick) to 16. A stream at offset 7 that is not enabled in the slot
    of ``base + 7`` now skips to 8. At a retirement every offset above 0 drops
-   by one, so offset 8 becomes 7. No other rule changes: the deadline, the
-   retirement and the round-robin order already cover all eight slots.
+   by one, so offset 8 becomes 7. A stream issues or skips at level 7, as at
+   every level, only once ``base + 7`` is admitted. In the cycle after a
+   retirement, the slot of the new ``base + 7`` still holds the set of the
+   retired index, and the admitted count (held on four bits) keeps a stream
+   from skipping on it. Offset 8 matches no level. No other rule changes: the
+   deadline, the retirement and the round-robin order already cover all eight
+   slots.
 
 The picker's loop
    The loop runs from the offsets through the level match, the 16-group
@@ -671,7 +676,21 @@ Restart without a hold
    reader takes the core's first index from the pointer only when it sees the
    core's flag fall after seeing it up, and the flag rises one core cycle
    after the pointer is loaded, so the reader never reads it in motion. The
-   core reset keeps its hold, because there the reader runs throughout.
+   reader leaves its own reset with index 0 as its first index, which is
+   right for a restart, so a flag that falls before the reader acts is no
+   hazard either. With ``core_clk`` slower than about 4 ns the load can land
+   after the reader's reset has ended (at 4.5 ns up to 18 ns after the flag
+   rises, against 16.3 ns), but the reader still takes no value from the
+   pointer until the flag falls or sample 0 is due, 16 frames later. The core
+   reset keeps its hold, because there the reader runs throughout.
+
+   The load wins over a retirement. No retirement publishes the pointer from
+   the first cycle that sees the flag until the core runs again, and one that
+   ends after that publishes ``base``, which is 0 by then. Terms still in the
+   pipeline at the restart are not added, the accumulators are cleared, and
+   every stream starts a new run. A restart during the hold after a core
+   reset leaves the hold for the restart path. While the restart lasts, the
+   core's flag is up, so ring requests to core registers are refused.
 
 The restart rule in *Resets* (``dfe_rst_n``) reads as before: the core empties
 its window and restarts at index 0 once the flag falls. ECO 1 adds that it

@@ -7,30 +7,55 @@ ECO1_TREES := rtl tb model macros sim
 ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 ECO1_BENCH_RTL := $(addprefix $(ECO1_SRC)/,$(wildcard rtl/*.sv) $(wildcard macros/*.sv) sim/asap7_cells.sv)
 ECO1_BENCH_SOURCES := $(ECO1_SRC)/model/imc_model_pkg.sv $(ECO1_SRC)/tb/imc_tb.sv
+ECO1_SYNTH := $(ECO1_DIR)/synth/imc.v
+ECO1_CONES := $(ECO1_DIR)/cones
+ECO1_PNR := $(ECO1_DIR)/pnr
+ECO1_CHECKS := $(ECO1_DIR)/checks
+ECO1_SIGNOFF_OUT ?= build/signoff/imc_eco1
+
+# The frozen start: release 1.1's routed database, its parasitics and its synthesized netlist
+ECO1_START_PNR ?= build/pnr
+ECO1_START_NETLIST ?= build/synth/imc.v
 
 # Bench runs of the ECO: the frozen runs and the ECO's own
-ECO1_NEW_RUNS := window
+# Sign-off's bench takes at most twelve runs, so the four runs of the ECO review are the project's alone.
+ECO1_NEW_RUNS := window skip_seven restart_phase restart_busy restart_hold
 BENCH_ARGS_window := +test=window
+BENCH_ARGS_skip_seven := +test=skip_seven
+BENCH_ARGS_restart_phase := +test=restart_phase
+BENCH_ARGS_restart_busy := +test=restart_busy
+BENCH_ARGS_restart_hold := +test=restart_hold
 ECO1_BENCH_RUNS := $(BENCH_RUNS) $(ECO1_NEW_RUNS)
 
-.PHONY: eco1_src eco1_bench eco1_bench_frozen
+.PHONY: eco1_src eco1_bench eco1_bench_frozen eco1_synth eco1_cones eco1_layout eco1_checks eco1_signoff_run \
+	eco1_signoff_record
 
 # Copy the frozen sources and apply the patches
-# The copy is made again whenever a source or a patch changes, so it never mixes two versions.
+# The patched tree is made aside and only files whose content differs are copied over, so that
+# a change to the bench alone never makes synthesis or the layout run again.
 eco1_src: $(ECO1_SRC)/applied
 
 $(ECO1_SRC)/applied: $(ECO1_PATCHES) $(shell find $(ECO1_TREES) -type f 2>/dev/null)
-	@rm -rf $(ECO1_SRC)
-	@mkdir -p $(ECO1_SRC)
-	cp -r $(ECO1_TREES) $(ECO1_SRC)/
+	@rm -rf $(ECO1_DIR)/src.new
+	@mkdir -p $(ECO1_DIR)/src.new $(ECO1_SRC)
+	@cp -r $(ECO1_TREES) $(ECO1_DIR)/src.new/
 	@for patch in $(ECO1_PATCHES); do \
 	  echo "eco1: applying $$patch"; \
-	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || { echo "eco1: $$patch does not apply"; exit 1; }; \
+	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO1_DIR)/src.new < $$patch \
+	    || { echo "eco1: $$patch does not apply"; exit 1; }; \
 	done
-	@! find $(ECO1_SRC) -name '*.rej' | grep . || { echo "eco1: rejected hunks"; exit 1; }
+	@! find $(ECO1_DIR)/src.new -name '*.rej' -o -name '*.orig' | grep . || { echo "eco1: rejected hunks"; exit 1; }
+	@cd $(ECO1_DIR)/src.new && find . -type f | while read -r file; do \
+	  if ! cmp -s "$$file" "../src/$$file"; then mkdir -p "$$(dirname "../src/$$file")"; cp "$$file" "../src/$$file"; \
+	    echo "eco1: updated $$file"; fi; \
+	done
+	@cd $(ECO1_SRC) && find . -type f ! -name applied | while read -r file; do \
+	  [ -e "../src.new/$$file" ] || { rm "$$file"; echo "eco1: removed $$file"; }; \
+	done
+	@rm -rf $(ECO1_DIR)/src.new
 	@touch $@
 
-$(ECO1_RTL) $(ECO1_BENCH_SOURCES): $(ECO1_SRC)/applied
+$(ECO1_RTL) $(ECO1_BENCH_SOURCES): $(ECO1_SRC)/applied ;
 
 # Run the patched testbench on the patched RTL
 eco1_bench: $(ECO1_SRC)/applied
@@ -41,3 +66,58 @@ eco1_bench: $(ECO1_SRC)/applied
 eco1_bench_frozen: $(ECO1_SRC)/applied
 	-$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO1_DIR)/bench-frozen BENCH_RTL="$(wildcard rtl/*.sv) $(wildcard macros/*.sv) sim/asap7_cells.sv" \
 	  BENCH_SOURCES="$(ECO1_BENCH_SOURCES)" BENCH_RUNS="$(ECO1_BENCH_RUNS)" BENCH_THREADS=$(THREADS)
+
+# Synthesize the patched RTL with the same script
+eco1_synth: $(ECO1_SRC)/applied
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_DIR)/synth RTL_FILES="$(ECO1_RTL)" SYNTH_THREADS=$(THREADS)
+
+# Compare the two netlists register by register and write the new cones as layout edits
+eco1_cones: $(ECO1_CONES)/edits.tcl
+
+$(ECO1_CONES)/cones.hash: eco1_synth FORCE
+	$(call stamp,$(ECO1_START_NETLIST) $(ECO1_SYNTH) scripts/eco_cones.py)
+$(ECO1_CONES)/edits.tcl: $(ECO1_CONES)/cones.hash
+	$(PYTHON) scripts/eco_cones.py --old $(ECO1_START_NETLIST) --new $(ECO1_SYNTH) --prefix u_scheduler. \
+	  --platform $(FLOW_HOME)/platforms/asap7 --work $(ECO1_CONES) --tcl $@ --report $(ECO1_CONES)/difference.json
+
+# The layout stage of the ECO, used by the layout rules when PNR_ECO is set
+ifneq ($(PNR_ECO),)
+export ECO_START := $(ECO1_START_PNR)/final.odb
+export ECO_START_SPEF := $(ECO1_START_PNR)/final.spef
+export ECO_EDITS := $(ECO1_CONES)/edits.tcl
+
+$(PNR_DIR)/route.hash: FORCE
+	$(call stamp,$(ECO_START) $(ECO_START_SPEF) $(ECO_EDITS) $(SDC) $(COMMON) $(CLOCK_FLOW) flow/eco1.tcl)
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/route.hash
+	$(call pnr_run,eco1)
+endif
+
+# Route the ECO and finish it
+eco1_layout: eco1_cones
+	$(MAKE) --no-print-directory gds final_picture PNR_DIR=$(ECO1_PNR) PNR_ECO=1 THREADS=$(THREADS)
+
+# The project's own checks on the ECO's database
+eco1_checks:
+	@failed=0; for target in check_clocks check_shares trunk_report check_scan check_floorplan_final check_pin_cuts \
+	  correlate_hold; do \
+	  echo "eco1: $$target"; \
+	  $(MAKE) --no-print-directory $$target PNR_DIR=$(ECO1_PNR) CHECKS_DIR=$(ECO1_CHECKS) \
+	    SIGNOFF_TIMING=$(ECO1_SIGNOFF_OUT)/timing THREADS=$(THREADS) || { echo "eco1: $$target FAIL"; failed=$$((failed + 1)); }; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "eco1_checks: $$failed check(s) failed"; exit 1; fi; echo "eco1_checks: every check passed"
+
+# Only a SIGNOFF PASS verdict passes
+eco1_signoff_run:
+	@rm -f $(ECO1_SIGNOFF_OUT)/report.json
+	$(SIGNOFF) run signoff/imc_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_OUT); status=$$?; \
+		verdict="$$(grep -h -m 1 -o '"verdict": *"[A-Z]*"' $(ECO1_SIGNOFF_OUT)/report.json 2>/dev/null)"; \
+		echo "eco1_signoff_run: exit $$status, $${verdict:-no report.json in $(ECO1_SIGNOFF_OUT)}"; \
+		[ $$status -eq 0 ] && echo "$$verdict" | grep -q '"PASS"'
+
+eco1_signoff_record:
+	$(SIGNOFF) run signoff/imc_eco1.toml -j $(THREADS) --record --out build/signoff/imc_eco1-record
+
+# Four-state reset check of the patched RTL
+.PHONY: eco1_xcheck
+eco1_xcheck: $(ECO1_SRC)/applied
+	$(MAKE) --no-print-directory bench-xcheck BENCH_DIR=$(ECO1_DIR)/bench BENCH_RTL="$(ECO1_BENCH_RTL)"

@@ -131,3 +131,8 @@ set route_retry_markers 20
 # fill
 # Use plain fillers only after routing, because decap cells carry M1 shapes that can break spacing to the wires.
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# functional ECO
+# The new cones are spread among the sites that the old cones left, at about the density of the
+# scheduler's region around them.
+set eco_place_density 0.65

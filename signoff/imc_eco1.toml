@@ -81,3 +81,9 @@ modes = ["func"]
 reason = "test controls, held low in functional operation"
 
 # Power: the bump feed points are in signoff/power_sources.toml, generated from the routed DEF
+
+# ECO 1 starts from release 1.1's final layout
+[frozen]
+start = "build/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "ECO 1 replaces the next-state cones of the scheduler registers whose function changed and adds their fourth offset bits; every other cell keeps its place"
