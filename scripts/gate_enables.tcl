@@ -257,7 +257,8 @@ foreach gate $gates {
   set slack "-"
   set check "-"
   set capture "-"
-  set gate_clock [format %.1f [get_property [sta::db_to_sta_pin [$gate findITerm CLK]] arrival_$arrival_kind]]
+  set gate_clock_time [get_property [sta::db_to_sta_pin [$gate findITerm CLK]] arrival_$arrival_kind]
+  set gate_clock [format %.1f $gate_clock_time]
   if {$end eq "" || [$end is_unconstrained]} {
     lappend faults "ENA has no $role check"
   } else {
@@ -265,7 +266,8 @@ foreach gate $gates {
     set kind [expr {[$end is_gated_clock] ? "clock-gating" : [$end is_check] ? "library" : [$end is_path_delay] ? "path delay" : "other"}]
     set check "$kind [$end check_role]"
     set edge [sta::time_sta_ui [$end target_clk_time]]
-    set capture [format %.1f [expr {[sta::time_sta_ui [$end target_clk_arrival]] - $edge}]]
+    set capture_time [expr {[sta::time_sta_ui [$end target_clk_arrival]] - $edge}]
+    set capture [format %.1f $capture_time]
     set expected_edge [expr {$role eq "setup" ? $period : 0.0}]
     if {$kind ni {library clock-gating} || [$end check_role] ne $role} {
       lappend faults "ENA is timed as $check, not as a $role check on the gate"
@@ -276,8 +278,9 @@ foreach gate $gates {
     if {abs($edge - $expected_edge) > 0.01} {
       lappend faults [format "captured by the edge at %.1f ps, not at %.1f ps" $edge $expected_edge]
     }
-    if {abs($capture - $gate_clock) > 0.05} {
-      lappend faults "the capture clock arrives at $capture ps, the gate's clock pin at $gate_clock ps"
+    # Compare the times before rounding, or two arrivals 0.01 ps apart can print 0.1 ps apart
+    if {abs($capture_time - $gate_clock_time) > 0.05} {
+      lappend faults [format "the capture clock arrives at %.2f ps, the gate's clock pin at %.2f ps" $capture_time $gate_clock_time]
     }
     if {$slack < 0} {
       lappend faults "negative $role slack"
