@@ -98,10 +98,10 @@ eco1_layout: eco1_cones
 
 # The project's own checks on the ECO's database
 eco1_checks:
-	@failed=0; for target in check_clocks check_shares trunk_report check_scan check_floorplan_final check_pin_cuts \
-	  correlate_hold; do \
+	@failed=0; for target in eco1_frozen_check eco1_frozen_check_bad check_clocks check_shares trunk_report check_scan \
+	  check_floorplan_final check_pin_cuts correlate_hold; do \
 	  echo "eco1: $$target"; \
-	  $(MAKE) --no-print-directory $$target PNR_DIR=$(ECO1_PNR) CHECKS_DIR=$(ECO1_CHECKS) \
+	  $(MAKE) --no-print-directory $$target PNR_DIR=$(ECO1_PNR) PNR_ECO=1 CHECKS_DIR=$(ECO1_CHECKS) \
 	    SIGNOFF_TIMING=$(ECO1_SIGNOFF_OUT)/timing THREADS=$(THREADS) || { echo "eco1: $$target FAIL"; failed=$$((failed + 1)); }; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "eco1_checks: $$failed check(s) failed"; exit 1; fi; echo "eco1_checks: every check passed"
@@ -121,3 +121,21 @@ eco1_signoff_record:
 .PHONY: eco1_xcheck
 eco1_xcheck: $(ECO1_SRC)/applied
 	$(MAKE) --no-print-directory bench-xcheck BENCH_DIR=$(ECO1_DIR)/bench BENCH_RTL="$(ECO1_BENCH_RTL)"
+
+# The frozen-layout exceptions: write them from the layout, or hold the committed list to it
+ECO1_FROZEN := signoff/imc_eco1_frozen.toml
+ECO1_FROZEN_ARGS = --removed $(ECO1_PNR)/reports/eco1_removed.txt --difference $(ECO1_CONES)/difference.json
+.PHONY: eco1_frozen_list eco1_frozen_check eco1_frozen_check_bad
+eco1_frozen_list:
+	$(PYTHON) scripts/eco_frozen.py $(ECO1_FROZEN_ARGS) --output $(ECO1_FROZEN)
+
+eco1_frozen_check:
+	$(PYTHON) scripts/eco_frozen.py $(ECO1_FROZEN_ARGS) --output $(ECO1_FROZEN) --check
+
+# A list that lacks one removed cell must fail the comparison
+eco1_frozen_check_bad:
+	@mkdir -p $(ECO1_CHECKS)
+	@awk 'BEGIN {dropped = 0} /^  "_[0-9]+_",$$/ && !dropped {dropped = 1; next} {print}' $(ECO1_FROZEN) > $(ECO1_CHECKS)/frozen_bad.toml
+	@! $(PYTHON) scripts/eco_frozen.py $(ECO1_FROZEN_ARGS) --output $(ECO1_CHECKS)/frozen_bad.toml --check \
+	  || { echo "eco1_frozen_check_bad: a list without one removed cell passed"; exit 1; }
+	@echo "eco1_frozen_check_bad: PASS, the list without one removed cell failed"

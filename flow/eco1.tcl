@@ -121,7 +121,7 @@ proc eco_net {ref} {
   set rest [string range $ref [expr {[string length $kind] + 1}] end]
   switch $kind {
     n {return [new_net eco1_$rest]}
-    new {return [new_net eco1_${rest}_qn]}
+    new {return [new_net eco1_[regsub -all {[^A-Za-z0-9_]} $rest _]_qn]}
     q {
       set pin [lindex [split $rest :] end]
       set name [string range $rest 0 end-[expr {[string length $pin] + 1}]]
@@ -148,34 +148,102 @@ foreach name $eco_changed_registers {
 }
 puts "ECO: [llength $eco_changed_registers] registers cut from their old cones"
 
+# Trace the core_clk scan chains back from their scan outputs
+# Every net has one driver, so the walk from scan_out through the flops' scan inputs, and the
+# buffers of the shift stage, is unambiguous.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set chains {}
+for {set chain 0} {$chain < $core_chain_count} {incr chain} {
+  set flops {}
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  while {[llength $flops] < 100000} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      set flops [linsert $flops 0 $inst]
+      set net [pin_net $inst SI]
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      set net [pin_net $inst A]
+    } else {
+      stop "scan chain $chain runs into [$inst getName] ($master)"
+    }
+  }
+  set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+  if {$ports ne [list "scan_in\[$chain\]"]} {
+    stop "scan chain $chain does not start at its scan input (reached [$net getName])"
+  }
+  lappend chains $flops
+}
+set core_flops 0
+foreach flops $chains {
+  incr core_flops [llength $flops]
+}
+set core_flops_after [expr {$core_flops + [llength $eco_added_registers]}]
+
 # Add the new registers beside the bit below them
-# Each takes that register's clock, scan enable and cell, and follows it in its scan chain.
+# Each takes that register's clock, scan enable and cell. It enters the scan chain before the
+# nearest flop of a chain that is still short of its even share, so the chains stay balanced.
+set room {}
+for {set chain 0} {$chain < $core_chain_count} {incr chain} {
+  set share [expr {($chain + 1) * $core_flops_after / $core_chain_count - $chain * $core_flops_after / $core_chain_count}]
+  lappend room [expr {$share - [llength [lindex $chains $chain]]}]
+}
+puts "ECO: $core_flops flops on the $core_chain_count core chains; room for the new ones: $room"
+set taken [dict create]
 foreach name $eco_added_registers {
   if {![regexp {^(.*)\[(\d+)\]([^\[]*)$} $name -> stem index tail]} {
     stop "cannot find the neighbour of $name"
   }
   set neighbour [find_inst "$stem\[[expr {$index - 1}]\]$tail"]
+  lassign [$neighbour getLocation] nx ny
+  set best ""
+  set best_distance 0
+  for {set chain 0} {$chain < $core_chain_count} {incr chain} {
+    if {[lindex $room $chain] <= 0} {
+      continue
+    }
+    foreach flop [lindex $chains $chain] {
+      if {[dict exists $taken [$flop getName]]} {
+        continue
+      }
+      lassign [$flop getLocation] fx fy
+      set distance [expr {abs($fx - $nx) + abs($fy - $ny)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $flop
+        set best_chain $chain
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    stop "no chain has room for $name"
+  }
+  dict set taken [$best getName] 1
+  lset room $best_chain [expr {[lindex $room $best_chain] - 1}]
+
   set flop [new_inst [[$neighbour getMaster] getName] $name]
   connect $flop CLK [pin_net $neighbour CLK]
   connect $flop SE [pin_net $neighbour SE]
-  set chain_net [pin_net $neighbour QN]
-  set next_si {}
-  foreach iterm [$chain_net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      lappend next_si $iterm
-    }
-  }
-  if {[llength $next_si] != 1} {
-    stop "[$neighbour getName] feeds [llength $next_si] scan inputs"
-  }
-  set next_si [lindex $next_si 0]
+  set chain_net [pin_net $best SI]
   set own_qn [eco_net new:$name]
   connect $flop QN $own_qn
   connect $flop SI $chain_net
-  connect [$next_si getInst] SI $own_qn
-  $flop setLocation {*}[$neighbour getLocation]
+  connect $best SI $own_qn
+  $flop setLocation $nx $ny
   $flop setPlacementStatus PLACED
-  puts "ECO: added $name after [$neighbour getName], before [[$next_si getInst] getName] in its chain"
+  puts "ECO: added $name beside [$neighbour getName], in chain $best_chain before [$best getName]"
 }
 
 # Build the new cones

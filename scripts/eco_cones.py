@@ -319,8 +319,34 @@ def main():
 
     # Compare the next state of every register that both keep
     libs = lib_files(args.platform, os.path.join(args.work, "libs"))
-    changed = compare(old, new, common, libs, args.work)
-    print(f"eco_cones: {len(changed)} of {len(common)} registers have a new next state")
+    unproven = compare(old, new, common, libs, args.work)
+    print(f"eco_cones: {len(unproven)} of {len(common)} next states not proved equal")
+
+    # Take in every register whose cone reads the next state of a changed one
+    # The comparison treats each compared next state as a cut point where a cone reads it, so a
+    # proof that leans on a point which is itself not proved stands for nothing.
+    readers = {reg: set() for reg in common}
+    for netlist in (old, new):
+        d_nets = {netlist.input_net(reg, "D"): reg for reg in common}
+        for reg in common:
+            gates, _ = netlist.cone([netlist.input_net(reg, "D")])
+            for gate in gates:
+                for bits in netlist.cells[gate][1].values():
+                    for bit in bits:
+                        other = d_nets.get(bit)
+                        if other and other != reg:
+                            readers[other].add(reg)
+    changed = set(unproven)
+    work = list(changed)
+    while work:
+        reg = work.pop()
+        for reader in readers[reg]:
+            if reader not in changed:
+                changed.add(reader)
+                work.append(reader)
+    changed = sorted(changed)
+    print(f"eco_cones: {len(changed)} of {len(common)} registers have a new next state, "
+          f"{len(changed) - len(unproven)} of them through a changed next state that their cone reads")
 
     # Collect the new cones
     targets = sorted(set(changed) | set(added))
@@ -369,6 +395,7 @@ def main():
         "registers_added": added,
         "registers_removed": removed,
         "registers_changed": changed,
+        "registers_not_proved": len(unproven),
         "new_cone_gates": len(gates),
         "old_cone_gates": len(old_gates),
         "new_cone_masters": dict(sorted(masters.items())),

@@ -1,4 +1,4 @@
-include = ["signoff/imc.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/imc.limits.toml", "signoff/power_sources.toml", "signoff/imc_eco1_frozen.toml"]
 name = "imc_eco1"
 design = "eco/design.json"
 
@@ -86,4 +86,25 @@ reason = "test controls, held low in functional operation"
 [frozen]
 start = "build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 1 replaces the next-state cones of the scheduler registers whose function changed and adds their fourth offset bits; every other cell keeps its place"
+reason = "ECO 1 replaces the next-state cones of the scheduler registers whose function changed, which removes the old cones' gates, and adds the fourth offset bits, which join the clock tree; the exceptions in signoff/imc_eco1_frozen.toml name exactly these cells"
+
+# Bounds on the frozen figures, from the netlist difference in the plan (ECO 1)
+# Added: the 3,736 gates and 16 registers of the new cones, and at most a fifth more for the repair's buffers
+[[goal]]
+figure = "cells_added"
+max = 4500
+
+# Removed: no more than the 3,717 gates that the old cones of the changed registers held in synthesis
+[[goal]]
+figure = "cells_removed"
+max = 3717
+
+# Moved: none, because every old cell is locked while the new ones are placed
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Rerouted: each added cell's output net and at most one more net per cell for its inputs and the removed gates
+[[goal]]
+figure = "nets_rerouted"
+max = 9000
