@@ -341,7 +341,7 @@ SIGNOFF_STEPS := synth:synth: layout:gds:synth eco1_layout:eco1_layout:layout vi
 	check_scan:check_scan:layout check_floorplan:check_floorplan:layout \
 	check_floorplan_final:check_floorplan_final:layout check_pin_cuts:check_pin_cuts:layout \
 	correlate_hold:correlate_hold:layout eco1_checks:eco1_checks:eco1_layout \
-	bench_xcheck:bench-xcheck: eco1_xcheck:eco1_xcheck: formal_mutants:formal-mutants:
+	bench_xcheck:bench-xcheck: eco1_xcheck:eco1_xcheck: formal_mutants:formal-mutants: eco1_formal:eco1_formal:
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 signoff:

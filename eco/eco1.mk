@@ -95,6 +95,7 @@ endif
 # Route the ECO and finish it
 eco1_layout: eco1_cones
 	$(MAKE) --no-print-directory gds final_picture PNR_DIR=$(ECO1_PNR) PNR_ECO=1 THREADS=$(THREADS)
+	$(MAKE) --no-print-directory eco1_picture THREADS=$(THREADS)
 
 # The project's own checks on the ECO's database
 eco1_checks:
@@ -139,3 +140,17 @@ eco1_frozen_check_bad:
 	@! $(PYTHON) scripts/eco_frozen.py $(ECO1_FROZEN_ARGS) --output $(ECO1_CHECKS)/frozen_bad.toml --check \
 	  || { echo "eco1_frozen_check_bad: a list without one removed cell passed"; exit 1; }
 	@echo "eco1_frozen_check_bad: PASS, the list without one removed cell failed"
+
+# Placement picture with the ECO's cells marked
+.PHONY: eco1_picture
+eco1_picture: $(ECO1_PNR)/eco1.png
+$(ECO1_PNR)/eco1.png: $(ECO1_PNR)/final.def flow/picture_eco.tcl
+	PICTURE=$@ DEF=$< PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+		$(PICTURE_TOOL) -threads $(THREADS) -no_splash -exit flow/picture_eco.tcl > $(ECO1_PNR)/logs/eco1_picture.log 2>&1 \
+		|| { tail -20 $(ECO1_PNR)/logs/eco1_picture.log; exit 1; }
+
+# The equivalence proofs of the three mutants that survive on release 1.1, on the patched RTL.
+# ECO 1's draw numbers them 19, 93 and 96; the proofs keep release 1.1's numbers.
+.PHONY: eco1_formal
+eco1_formal: $(ECO1_SRC)/applied
+	FORMAL_RTL=$(abspath $(ECO1_SRC)/rtl) $(MAKE) --no-print-directory formal-mutants

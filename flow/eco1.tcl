@@ -233,7 +233,9 @@ foreach name $eco_added_registers {
   dict set taken [$best getName] 1
   lset room $best_chain [expr {[lindex $room $best_chain] - 1}]
 
-  set flop [new_inst [[$neighbour getMaster] getName] $name]
+  # Escape the brackets that belong to the name, as the netlist reader does, or the timer reads them
+  # as a bus index and the new flop's pins find no parasitics
+  set flop [new_inst [[$neighbour getMaster] getName] [string map {[ \\[ ] \\]} $name]]
   connect $flop CLK [pin_net $neighbour CLK]
   connect $flop SE [pin_net $neighbour SE]
   set chain_net [pin_net $best SI]

@@ -7,8 +7,10 @@ NUMBER is a mutant of sign-off run 3 (rtl/ as of commit fed3375). The
 mutated copy is module NAME_mNUMBER in OUT_DIR/NAME_mNUMBER.sv, and the
 module as written is NAME_ref in OUT_DIR/NAME_ref.sv; rtl/ itself is never
 touched. The RTL's own assertions are left out of both copies, as sign-off's
-mutant runs leave them out.
+mutant runs leave them out. FORMAL_RTL names another RTL folder to read, such
+as ECO 1's patched copy, whose draw holds the same three changes.
 """
+import os
 import pathlib
 import sys
 
@@ -44,7 +46,8 @@ def main():
     number, out = sys.argv[1], pathlib.Path(sys.argv[2])
     fname, module, edits = MUTANTS[number]
     root = pathlib.Path(__file__).resolve().parents[1]
-    text = strip_assertions((root / 'rtl' / fname).read_text())
+    rtl = pathlib.Path(os.environ.get('FORMAL_RTL', root / 'rtl'))
+    text = strip_assertions((rtl / fname).read_text())
     out.mkdir(parents=True, exist_ok=True)
     head = f'module {module} ('
     if text.count(head) != 1:
