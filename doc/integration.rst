@@ -7,14 +7,41 @@ takes the notch at the northeast corner, and the two blocks share one
 ``core_clk`` root. These notes give you what you need to place the block,
 join its pins, clocks and supplies, and time it in the radio unit.
 
-Every figure names its source. Layout figures come from the final database
-of layout run 21, which the recorded whole sign-off run 10 and the release
-run 11 (release 1.1, commit 63ba90f) rebuilt from clean checkouts as layout
-runs 22 and 23 with the same final DEF. Timing figures come
-from ``make views`` on that database, at SS (0.63 V, 100 C), TT (0.7 V, 25 C)
-and FF (0.77 V, 0 C), and sign-off figures from whole sign-off run 9, which
-read the same database. Figures that rest on the SRAM macros' typical-only views
-are marked as estimates.
+The hand-off design is release 1.2, which is ECO 1 on the layout of release
+1.1 (see *ECO 1* below). Every figure names its source. The outline, notch,
+pins, power grid and clock trunk are release 1.1's, because ECO 1 keeps them
+(sign-off's frozen check reads no change to ports, pins, pin order or
+outline, and no cell of release 1.1 moved). Those figures come from the final
+database of layout run 21, which the release run of release 1.1 rebuilt with
+the same final DEF. Clock, port and scan figures come from layout run 26, the
+final database of ECO 1, and from ``make views`` on it, at SS (0.63 V,
+100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). Sign-off figures of release
+1.1 come from whole sign-off run 9, and those of ECO 1 from whole sign-off
+run 13. Figures that rest on the SRAM macros' typical-only views are marked
+as estimates.
+
+ECO 1
+-----
+
+ECO 1 changes the core scheduler alone, so that a stream can issue every
+admitted index of its window and a dfe restart runs without a hold (*Markeb-IMC
+plan and specification*, section *ECO 1: every admitted index issues*). Nothing
+changes at the ports. For integration it means:
+
+- The same outline, pins and pin order, power grid and clock trunk as release
+  1.1. The abstract and outline view are rebuilt from the new database and
+  match the old ones.
+- 16 flip-flops are added on the ``core_clk`` tree, and 3,388 gates of the old
+  scheduler logic are replaced by 3,736 gates and their repair buffers. The
+  block has 46,974 standard cells (release 1.1: 46,317).
+- Each ``core_clk`` chain takes two of the new flops, so chains 0 to 6 hold
+  940 flops and chain 7 holds 941 (see *Scan*).
+- Port timing moves only where the ECO's placement and repair touched the
+  scan paths and the scan enable tree. The setup figures of ``scan_en`` fall
+  by up to 36 ps, the latest clock to output of ``scan_out`` rises by up to
+  17 ps (to 588.0 ps against ``dfe_clk`` at SS) and the hold of ``scan_in``
+  falls by up to 17 ps. Every other port moves by under 1 ps, and the clock
+  arrivals by under 1.1 ps (*Port timing*, *Clocks*).
 
 Outline and notch
 -----------------
@@ -127,16 +154,16 @@ arrival is the skew inside the block. The specification allows at most
 The table gives the earliest early arrival, the mean of the flops' midway
 arrivals and the latest late arrival at the register and macro clock pins,
 from an ideal edge at the clock pin and with the constraints' 5% cell derate
-(layout run 21).
+(layout run 26).
 
 ============  =======================  =======================  =======================
 clock         SS (ps)                  TT (ps)                  FF (ps)
 ============  =======================  =======================  =======================
-``core_clk``  216.2 / 251.3 / 288.3    157.9 / 183.5 / 211.4    124.8 / 145.6 / 169.3
-``dfe_clk``   207.9 / 229.2 / 259.7    157.2 / 172.9 / 191.3    126.7 / 140.5 / 154.7
+``core_clk``  216.1 / 251.4 / 288.3    157.9 / 183.6 / 211.4    124.8 / 145.6 / 169.3
+``dfe_clk``   207.9 / 229.3 / 260.7    157.2 / 173.0 / 192.1    126.6 / 140.6 / 154.8
               (latest an estimate)
 ``ring_clk``  210.6 / 229.3 / 248.2    154.3 / 168.0 / 181.6    121.5 / 132.4 / 143.0
-``scan_clk``  227.1 / 270.1 / 310.7    167.4 / 196.6 / 226.7    131.0 / 154.7 / 179.6
+``scan_clk``  227.2 / 270.2 / 310.7    167.4 / 196.7 / 226.7    131.0 / 154.8 / 179.5
 ============  =======================  =======================  =======================
 
 The latest ``dfe_clk`` arrival at SS is at the read clock of ``u_obuf_0``
@@ -166,7 +193,7 @@ ports           clock         outside delay (max)    load and driver
 ==============  ============  =====================  ======================
 
 The tables below give what the routed block needs at its pins in each mode
-(layout run 21). For an input, setup is how long before the capturing edge
+(layout run 26). For an input, setup is how long before the capturing edge
 at the block's clock pin the data must arrive (a negative figure is after
 that edge), and hold is how long after that edge it must stay. For an output, the
 figures are the latest and earliest clock to output from the launching edge
@@ -178,22 +205,22 @@ Functional mode (setup / hold, or latest / earliest clock to output, in ps):
 ==============  =========  ========  =============  =============  =============
 ports           direction  clock     SS             TT             FF
 ==============  =========  ========  =============  =============  =============
-``core_rst_n``  input      core_clk  131.6 / --     87.3 / --      65.8 / --
-``dfe_rst_n``   input      dfe_clk   115.4 / --     75.9 / --      57.6 / --
-``ring_in_*``   input      ring_clk  -79.5 / 172.8  -68.4 / 133.6  -56.4 / 110.4
+``core_rst_n``  input      core_clk  131.6 / --     87.3 / --      65.9 / --
+``dfe_rst_n``   input      dfe_clk   115.6 / --     76.0 / --      57.7 / --
+``ring_in_*``   input      ring_clk  -79.5 / 172.6  -68.4 / 133.5  -56.4 / 110.3
 ``ring_rst_n``  input      ring_clk  100.2 / --     66.1 / --      50.8 / --
-``scan_en``     input      core_clk  797.3 / --     535.9 / --     401.6 / --
-``scan_en``     input      dfe_clk   506.1 / --     351.7 / --     268.2 / --
-``scan_en``     input      ring_clk  543.7 / --     378.5 / --     284.2 / --
-``scan_in``     input      core_clk  -73.2 / 209.7  -63.7 / 149.4  -58.6 / 118.5
-``scan_in``     input      dfe_clk   -95.9 / 175.3  -80.6 / 136.0  -71.9 / 114.9
-``scan_in``     input      ring_clk  -88.4 / 163.4  -73.7 / 127.7  -63.7 / 106.6
-``tx_*``        input      dfe_clk   -59.0 / 164.2  -61.0 / 134.8  -58.3 / 117.0
-``ring_out_*``  output     ring_clk  471.1 / 386.6  327.3 / 272.6  245.3 / 206.2
-``rx_*``        output     dfe_clk   493.2 / 338.1  346.0 / 244.2  262.0 / 189.9
-``scan_out``    output     core_clk  630.4 / 415.8  441.7 / 291.9  339.0 / 221.7
-``scan_out``    output     dfe_clk   574.2 / 488.3  406.6 / 352.0  313.0 / 271.1
-``scan_out``    output     ring_clk  459.1 / 393.5  322.0 / 276.9  242.8 / 209.9
+``scan_en``     input      core_clk  773.1 / --     517.5 / --     382.2 / --
+``scan_en``     input      dfe_clk   505.0 / --     351.1 / --     267.8 / --
+``scan_en``     input      ring_clk  507.9 / --     354.5 / --     267.4 / --
+``scan_in``     input      core_clk  -70.9 / 193.2  -63.8 / 141.7  -56.1 / 117.5
+``scan_in``     input      dfe_clk   -96.4 / 175.8  -81.1 / 136.5  -72.3 / 115.3
+``scan_in``     input      ring_clk  -88.4 / 163.4  -73.7 / 127.8  -63.7 / 106.6
+``tx_*``        input      dfe_clk   -59.1 / 164.3  -61.1 / 134.9  -58.3 / 117.1
+``ring_out_*``  output     ring_clk  471.1 / 386.4  327.3 / 272.5  245.3 / 206.2
+``rx_*``        output     dfe_clk   493.8 / 338.6  346.6 / 244.6  262.5 / 190.3
+``scan_out``    output     core_clk  642.1 / 415.6  453.9 / 291.8  348.8 / 221.6
+``scan_out``    output     dfe_clk   588.0 / 505.2  418.1 / 362.4  323.1 / 279.0
+``scan_out``    output     ring_clk  458.7 / 393.0  321.7 / 276.7  242.6 / 209.7
 ==============  =========  ========  =============  =============  =============
 
 The three resets and ``scan_en`` are asynchronous in functional mode. Each
@@ -208,23 +235,23 @@ Shift mode (every port against ``scan_clk``):
 ==============  =========  ========  ==============  ==============  =============
 ports           direction  clock     SS              TT              FF
 ==============  =========  ========  ==============  ==============  =============
-``core_rst_n``  input      scan_clk  -118.0 / 205.5  -96.4 / 157.0   -80.4 / 127.8
-``dfe_rst_n``   input      scan_clk  -115.2 / 198.8  -95.5 / 152.3   -79.6 / 124.9
-``ring_in_*``   input      scan_clk  -98.7 / 195.1   -81.5 / 148.8   -65.9 / 120.6
+``core_rst_n``  input      scan_clk  -118.5 / 206.0  -96.7 / 157.3   -80.6 / 128.1
+``dfe_rst_n``   input      scan_clk  -114.8 / 198.3  -95.2 / 152.0   -79.3 / 124.7
+``ring_in_*``   input      scan_clk  -98.7 / 194.9   -81.5 / 148.6   -65.9 / 120.5
 ``ring_rst_n``  input      scan_clk  -130.7 / 206.9  -102.7 / 157.2  -81.7 / 127.0
-``scan_in``     input      scan_clk  -92.4 / 232.1   -76.9 / 164.7   -68.2 / 128.8
-``tx_*``        input      scan_clk  -78.3 / 186.6   -74.2 / 150.0   -67.9 / 127.3
-``ring_out_*``  output     scan_clk  493.4 / 405.8   342.4 / 285.7   255.5 / 215.8
-``rx_*``        output     scan_clk  515.5 / 357.4   361.3 / 257.4   272.3 / 199.5
-``scan_out``    output     scan_clk  652.8 / 412.7   457.0 / 290.1   349.2 / 219.4
+``scan_in``     input      scan_clk  -90.1 / 215.6   -77.0 / 156.9   -65.6 / 127.7
+``tx_*``        input      scan_clk  -78.3 / 186.7   -74.3 / 150.1   -67.9 / 127.4
+``ring_out_*``  output     scan_clk  493.4 / 405.6   342.4 / 285.6   255.5 / 215.7
+``rx_*``        output     scan_clk  516.2 / 357.9   361.8 / 257.9   272.8 / 199.9
+``scan_out``    output     scan_clk  664.5 / 412.2   469.1 / 289.8   359.1 / 219.2
 ==============  =========  ========  ==============  ==============  =============
 
-In shift mode ``scan_in`` needs the longest hold at FF, where it must stay
-stable for 128.8 ps after the ``scan_clk`` edge at the pin (``core_rst_n``
-127.8 ps, ``ring_rst_n`` 127.0 ps). With the shift constraints' minimum input
-delay of 0 and the BUFx4 driver, whole sign-off run 9 meets hold on every
-input in shift mode at all three corners. The least slack is 8.0 ps, on
-``scan_in[5]`` at FF; on the resets it is 9.5 ps (``core_rst_n`` at FF).
+In shift mode ``core_rst_n`` needs the longest hold at FF, where it must stay
+stable for 128.1 ps after the ``scan_clk`` edge at the pin (``scan_in``
+127.7 ps, ``ring_rst_n`` 127.0 ps). With the shift constraints' minimum input
+delay of 0 and the BUFx4 driver, whole sign-off run 13 meets hold on every
+input in shift mode at all three corners. Its least hold slack in shift mode
+is 5.2 ps at FF, between two flops, so every input has at least that.
 
 Resets
 ------
@@ -266,21 +293,22 @@ every chain through the three clock muxes, on its rising edge, and every
 regional clock gate is held open by its test enable. Each chain holds the
 flops of one functional domain, from ``scan_in[i]`` to ``scan_out[i]``. The
 scan flops have only an inverting output, so a chain of odd length inverts.
-The lengths come from the scan check (``make check_scan``) on the netlist of
-layout run 21, which also shifted a pattern through every chain in the
-simulator and passed.
+The lengths come from the scan check (``make eco1_checks``) on the netlist of
+layout run 26, which also shifted a pattern through every chain in the
+simulator and passed. ECO 1 added two flops to each ``core_clk`` chain, each
+before the flop of that chain nearest to it, so the chains stay balanced.
 
 =====  ============  ======  ==============
 chain  domain        flops   polarity
 =====  ============  ======  ==============
-0      ``core_clk``  938     not inverting
-1      ``core_clk``  938     not inverting
-2      ``core_clk``  938     not inverting
-3      ``core_clk``  938     not inverting
-4      ``core_clk``  938     not inverting
-5      ``core_clk``  938     not inverting
-6      ``core_clk``  938     not inverting
-7      ``core_clk``  939     inverting
+0      ``core_clk``  940     not inverting
+1      ``core_clk``  940     not inverting
+2      ``core_clk``  940     not inverting
+3      ``core_clk``  940     not inverting
+4      ``core_clk``  940     not inverting
+5      ``core_clk``  940     not inverting
+6      ``core_clk``  940     not inverting
+7      ``core_clk``  941     inverting
 8      ``dfe_clk``   451     inverting
 9      ``ring_clk``  290     not inverting
 =====  ============  ======  ==============
@@ -384,12 +412,12 @@ Views
 
 ``make views`` builds the hand-off views from the routed database into
 ``build/views/`` and checks them. None is committed. The routed database is
-``build/pnr/final.odb``, which ``make finish`` (part of ``make gds``)
-rebuilds. To take the views from a finished run elsewhere, give its folder,
-for example ``make views PNR_DIR=/path/to/pnr``. Make only reads a layout
-folder outside ``build/``, and ``PNR_READ_ONLY=1`` does the same for a saved
-copy inside it. The views of layout run 21 were built from that run's final
-database, whose DEF is the one that whole sign-off run 9 read.
+ECO 1's ``build/eco1/pnr/final.odb``, which ``make eco1_layout`` rebuilds on
+release 1.1's ``build/pnr/final.odb``. To take the views from another routed
+database, give its folder, for example ``make views VIEWS_PNR=build/pnr`` for
+release 1.1 or ``VIEWS_PNR=/path/to/pnr`` for a finished run elsewhere, which
+make only reads. The views of layout run 26 were built from that run's final
+database, whose DEF is the one that whole sign-off run 13 read.
 
 =================================  ==================================================
 view                               content
@@ -452,23 +480,23 @@ every figure with the model's. The figures are the setup and hold of each
 input against each clock, the latest and earliest clock to output of each
 output at 4 fF, and the earliest and latest insertion of each clock. A
 figure more than 3 ps off, or a model arc that the block does not time,
-fails the views. The worst differences on layout run 21, model less block,
+fails the views. The worst differences on layout run 26, model less block,
 in ps:
 
 ==========  =======  =====  =====  ================  ================  =========  =========
 model       figures  setup  hold   clock to output,  clock to output,  insertion  insertion
                                    latest            earliest          latest     earliest
 ==========  =======  =====  =====  ================  ================  =========  =========
-func, SS    230      +0.01  +0.00  +0.63             -0.03             +0.01      +0.01
-func, TT    230      +0.01  +0.00  +0.71             -0.03             -0.00      +0.01
-func, FF    230      +0.00  +0.00  +0.62             -0.04             +0.00      -0.01
-shift, SS   226      +0.00  +0.00  +0.75             -0.06             +0.01      -0.00
-shift, TT   226      +0.01  +0.00  +0.38             -0.03             +0.01      -0.00
-shift, FF   226      +0.01  +0.00  +0.53             -0.04             +0.00      +0.00
+func, SS    230      +0.01  +0.00  +0.59             -0.04             -0.01      +0.00
+func, TT    230      +0.00  +0.00  +0.68             -0.03             +0.01      -0.00
+func, FF    230      +0.00  +0.00  +0.61             -0.05             +0.00      -0.01
+shift, SS   226      -0.01  +0.00  +0.70             -0.07             +0.00      +0.00
+shift, TT   226      +0.01  +0.00  +0.35             -0.03             -0.01      -0.00
+shift, FF   226      -0.01  +0.00  +0.49             -0.06             -0.00      +0.00
 ==========  =======  =====  =====  ================  ================  =========  =========
 
 The only differences above 0.1 ps are on the latest clock to output, where
-the model is up to 0.75 ps late (``scan_out[3]`` in shift mode at SS). The
+the model is up to 0.70 ps late (``scan_out[2]`` in shift mode at SS). The
 model's load index steps from the pin's own 0.08 fF to 5.76 fF, and its
 interpolation to 4 fF reads slightly high. The tables of every figure are in
 ``build/views/ports/``.

@@ -44,6 +44,10 @@ of the runs that decided something are:
   (W 183.060 um, H 122.040 um), what moved and why, and the final hold ends
   one corner to a session. Runs 22 and 23 are the ``make signoff`` rebuilds
   of it from clean checkouts, with the same final DEF.
+- `eco-01.rst`_: ECO 1 on the final database of run 21. Runs 24 to 26 start
+  from that database; their placed figure is on placement wires after the
+  repair of the new cells, and run 24 stopped there. Run 26 is the ECO's
+  database.
 
 .. _place-01.rst: place-01.rst
 .. _place-05.rst: place-05.rst
@@ -54,6 +58,7 @@ of the runs that decided something are:
 .. _pdn-16.rst: pdn-16.rst
 .. _route-17.rst: route-17.rst
 .. _route-21.rst: route-21.rst
+.. _eco-01.rst: eco-01.rst
 
 Clock tree and routing runs
 ---------------------------
@@ -93,6 +98,9 @@ run    stage      core_clk  dfe_clk  ring_clk  hold FF   insertion   skew     ov
 21     gds        24.8      486.4    448.8     5.2       292.0       40.0     0           0      9,040
 22     gds        24.8      486.4    448.8     5.2       292.0       40.0     0           0      9,040
 23     gds        24.8      486.4    448.8     5.2       292.0       40.0     0           0      9,040
+24     eco place  -140.6    456.6    468.6     not run   not built   --       not run     --     --
+25     eco gds    9.1       481.6    484.5     5.2       292.0       40.0     0           0      --
+26     eco gds    26.9      487.5    484.4     5.2       291.9       40.0     0           0      9,099
 =====  =========  ========  =======  ========  ========  ==========  =======  ==========  =====  ==========
 
 Up to run 16 the skew column is the flow's older figure, the spread of the
@@ -123,11 +131,15 @@ Whole sign-off runs
 - `signoff-11.rst`_: whole runs 9 and 10 on the outline of release 1.1
   (run 9 before the record, run 10 recorded in ``runs/signoff.csv``,
   SIGNOFF PASS) and the release run 11 (SIGNOFF PASS with the release bars).
+- `signoff-13.rst`_: whole runs 12 and 13 on ECO 1 (run 12 stopped after
+  equivalence failed on four registers, run 13 recorded in
+  ``runs/signoff.csv``, SIGNOFF PASS).
 
 .. _signoff-02.rst: signoff-02.rst
 .. _signoff-03.rst: signoff-03.rst
 .. _signoff-08.rst: signoff-08.rst
 .. _signoff-11.rst: signoff-11.rst
+.. _signoff-13.rst: signoff-13.rst
 
 Bench and mutant runs
 ---------------------

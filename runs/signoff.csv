@@ -15,3 +15,19 @@ imc,setup_slack_ns,0.026329
 imc,synth_cells,42349
 imc,timed_endpoints,43439
 imc,wire_length_um,288504
+imc_eco1,bench_term_rate_msps,983.04
+imc_eco1,bench_window_end_ns,49250.5
+imc_eco1,bench_window_start_ns,45083.8
+imc_eco1,cell_area_um2,7208.61
+imc_eco1,core_area_um2,22340.6
+imc_eco1,die_area_um2,22340.6
+imc_eco1,excepted_endpoints,17458
+imc_eco1,exceptions,19
+imc_eco1,hold_slack_ns,0.005221
+imc_eco1,max_delays_ns,23.0345
+imc_eco1,period_ns,1
+imc_eco1,power_mw,59.5616
+imc_eco1,setup_slack_ns,0.027801
+imc_eco1,synth_cells,41475
+imc_eco1,timed_endpoints,43519
+imc_eco1,wire_length_um,291857

@@ -1,0 +1,247 @@
+ECO 1: the scheduler issues every admitted index
+================================================
+
+ECO 1 corrects two departures of release 1.1 from the specification (the
+plan, section *ECO 1: every admitted index issues*): index ``base + 7`` never
+issued, and a dfe restart held retirement for 64 core cycles. The RTL and
+bench change is ``eco/eco1_rtl.patch`` and ``eco/eco1_bench.patch``, which
+``make eco1_src`` applies to a copy in ``build/eco1/src``. The layout change is
+``flow/eco1.tcl``, which ``make eco1_layout`` runs on release 1.1's final
+database (layout run 21, whose final DEF equals that of release run 23).
+Layout runs 24 to 26 are the ECO's, and run 26 is the one that sign-off read.
+
+The failing test before the fix
+-------------------------------
+
+``test=reset_dfe`` gains a restart with pair 0 alone and the core at 4.5 ns for
+24 frames. The specification drops no term there, so DROP must stay clear,
+values must be exact from sample 8 on, and LATE must be set exactly when one of
+samples 0 to 7 leaves as zero. On release 1.1 (``make eco1_bench_frozen``,
+``build/eco1/bench-frozen/reset_dfe.log``):
+
+::
+
+   ERROR at 53349000 ps: sample 8 branch 1: rx 0 0, model 1704 1039
+   ERROR at 53365000 ps: sample 9 branch 1: rx 0 0, model -8279 -815
+   ERROR at 53382000 ps: sample 10 branch 1: rx 0 0, model 6045 -2436
+   ERROR at 53398000 ps: sample 11 branch 1: rx -308 -2269, model -1272 -4487
+   [53809000 ps] 8 branch values left as zero among samples 0 to 7
+   ERROR at 54144000 ps: read 01: 000006, expected 000004 (mask 000006)
+   BENCH FAIL
+
+On ECO 1 the run passes (``0 branch values left as zero among samples 0 to
+7``), as do the other 15 runs of ``make eco1_bench``.
+
+The full-window case (``test=window``: a core reset whose hold spans ten
+frames at a slowed sample clock, so that eight indices are admitted before the
+first retirement and each index from the swap on issues at offset 7) and the
+four runs of the ECO review (``skip_seven``, ``restart_phase``,
+``restart_busy``, ``restart_hold``) pass on both RTLs. Release 1.1 issues
+``base + 7`` one retirement later than ECO 1. A difference at the ports from
+that alone would need ``base`` to stay unretired until ``base + 7`` closes,
+which cannot happen while every index holds terms, because at least twelve
+terms issue after the last one of ``base`` and a term reaches P14 13 cycles
+after P1. These runs therefore cover the new limit without failing on release
+1.1. Each review run was seen to fail on a copy of the ECO RTL with its hazard
+put back, for example ``skip_seven`` with a skip at offset 7 that does not wait
+for admission (``sample 1896 branch 2: rx 0 0, model -348 9``).
+
+The restart hold
+----------------
+
+The specification gives the 64-cycle hold after a core reset one reason: the
+reader must never see the retire pointer jump. At a dfe restart the reader is
+held in reset when the pointer changes, so ECO 1 loads the pointer with 0 when
+the core first sees the restart and removes the hold for a restart. The patch
+removes it, and the specification's restart rule stays as written (the plan,
+section *ECO 1*, gives the argument and its clock range).
+
+Mutants
+-------
+
+Sign-off drew the mutants again on the patched RTL (``signoff run
+signoff/imc_eco1.toml --only mutants``): 26 of 30 caught over all modules and
+18 of 20 in control logic, above the bars of 26 and 14. Six survive:
+
+- 19 (``gap`` reset to 0), 93 (the ring node's ignore count) and 96
+  (``retire_phase`` without reset) are release 1.1's 19, 94 and 97.
+  ``make eco1_formal`` runs their equivalence proofs on the patched RTL, and
+  all three pass (``DONE (PASS)``).
+- 17 (``win_open[5]`` always 0) was caught on release 1.1 only through the
+  restart hold, which ECO 1 removes. It delays a term by one retirement, and
+  no term can miss its deadline from it while every index holds terms.
+- 18 (``admit_offset[1]`` stuck at 0 in ``5 < admit_offset``) survives as on
+  release 1.1. The full-window case and the slowed restart, which now reach
+  offset 7, leave its outputs equal to the design's.
+- 23 (stream 15's level-6 match reads ``offset[13]``) could give stream 15's
+  term the wrong index only while stream 15 waits at a closed index and
+  streams 12 to 14 reach offset 6 before that index retires. An overload
+  phase aimed at it never produced a wrong grant, and no test with an
+  expectation from the specification reaches it.
+
+Netlist difference
+------------------
+
+Synthesis of the patched RTL with the same script gives 41,484 cells against
+42,358, because the mapping of the whole netlist moves. Only the scheduler's
+RTL changed, and none of its combinational outputs, so
+``scripts/eco_cones.py`` compares the scheduler's registers alone. It cuts both
+netlists at the registers and proves each next state in Yosys:
+
+=========================================  ========
+scheduler registers                        count
+=========================================  ========
+before, after                              505, 521
+added (``offset[0..15][3]``)               16
+removed                                    0
+next state not proved equal                246
+next state that reads one of those         4
+new cone in the layout                     250
+same next state, old cone kept             255
+=========================================  ========
+
+The four in the second row (``busy``, ``coef2_ce``, ``ibuf_a1_ren`` and
+``ibuf_b1_ren``) were at first counted as unchanged. Each reads, inside its
+cone, the next state of another register (``busy`` is the NAND of the two
+``state`` bits' next states), and the comparison takes every compared next
+state as a cut point, so their proofs leaned on next states that had changed.
+Sign-off's equivalence on layout run 25 found exactly these four
+(``differs registers u_scheduler.busy`` and three more). The script now takes
+in every register whose cone reads a changed next state, until none is left.
+
+The new next states are those of ``offset``, ``gap``, ``pending``,
+``last_pick``, ``base``, ``admit_offset``, ``close_offset``, ``retire_gray``,
+``retire_phase``, ``retire_slot``, ``state``, ``busy``, the P1 addresses,
+reads and tokens, ``drop_event`` and the enables ``en_term``, ``en_mix``,
+``en_sum`` and ``en_acc``. Their cones in the new netlist hold 3,736 gates. The
+old cones of the same registers held 3,717 gates in release 1.1's synthesis.
+
+What the script changed in the layout
+-------------------------------------
+
+The script reads the final database, its SPEF and the edit list, removes the
+fill and starts an incremental global route. It then:
+
+- cuts the D pins of the 250 registers from their old cones;
+- traces the eight ``core_clk`` scan chains back from their scan outputs;
+- adds the 16 flip-flops as the cell of the bit below them
+  (``SDFHx1_ASAP7_75t_L``), on that bit's clock leaf net and scan enable net,
+  each entering its chain before the nearest flop of a chain that is short of
+  its even share, two to a chain;
+- builds the 3,736 gates of the new cones, joined by name to the database's
+  register outputs, and connects the D pins;
+- removes the 3,388 gates that then drive nothing (listed in
+  ``eco1_removed.txt``);
+- places the new cells with every old cell locked, first at the mean of their
+  neighbours, then spread by the placer among the free sites, then legalized
+  (largest move 1.9 um);
+- repairs drive and setup of the new logic (267 buffers, 2,001 cells sized),
+  reroutes the 722 touched nets and the repair's nets globally and in detail,
+  and hands the database to the routed repair, fill and GDS of the normal
+  flow.
+
+Three layout runs
+-----------------
+
+=====  ===========================  ============  ==========  =========  ===============================
+run    change                       placed SS     global      final SS   what failed
+                                    (ps, after    route SS    (ps)
+                                    repair)       (ps)
+=====  ===========================  ============  ==========  =========  ===============================
+24     new cells at their           -140.6        not run     not run    placement: 2,343 cells moved up
+       neighbours' mean, then                                            to 22.7 um, 18-gate picker
+       legalized                                                         paths at -478.6 ps before repair
+25     spread by the placer first   +21.4         -7.3        +9.1       scan (chains 4 to 7 unbalanced),
+                                                                         sign-off equivalence (4
+                                                                         registers)
+26     balanced chains, cones of    +21.4         +1.3        +26.9      none
+       the 4 reading registers
+=====  ===========================  ============  ==========  =========  ===============================
+
+Run 24 placed the new cells at their neighbours' mean and let the legalizer
+find sites, which piled them up: the picker paths from ``admit_offset`` and
+``base`` through 18 gates of the new cones missed by 478.6 ps at placement.
+Run 25 spreads them with the placer first, among the sites that the old cones
+left, and met timing. Its scan check failed, because each added flop followed
+the bit below it in that bit's chain and left chains 4 to 7 up to nine flops
+over their even share, which the check holds. Run 26 enters each added flop
+into the nearest chain that is short, and takes in the four registers above.
+Removing their old cones frees 1,515 more gates, and the picker's worst path
+improves from +9.1 to +29.9 ps (``u_scheduler.base[0]`` to
+``u_scheduler.ibuf_a0_ren``). The worst path of the block is in the FIR again:
+
+::
+
+   26.9 u_fir.p10_hi[0][6]$_DFF_P_ u_fir.p11_nim_hi[0][22]$_DFF_P_
+   27.6 u_fir.p10_hi[3][1]$_DFF_P_ u_fir.p11_nre_lo[3][23]$_DFF_P_
+
+The global route of run 26 left an overflow of 3 after the incremental pass,
+which its extra rounds cleared, and detailed routing ended with no marker after
+five rounds. A check target that was run on the ECO's folder without
+``PNR_ECO`` rebuilt release 1.1's flow there while run 25 was being checked,
+so ``make eco1_checks`` now passes it.
+
+Timing before and after
+-----------------------
+
+Flow figures of the final database, SS setup and FF hold, on the parasitics
+that sign-off's extractor gives:
+
+================================  ===============  ===============
+figure                            release 1.1      ECO 1 (run 26)
+================================  ===============  ===============
+``core_clk`` setup, SS            +24.8 ps         +26.9 ps
+worst path                        ``base[1]`` to   FIR, P10 to P11
+                                  ``pending[8]``
+worst picker path                 +24.8 ps         +29.9 ps
+hold, FF, both modes              +5.2 ps          +5.2 ps
+``core_clk`` insertion            292.0 ps         291.9 ps
+skew core, dfe, ring              40.0, 22.6,      40.0, 22.4,
+                                  2.3 ps           2.3 ps
+gated share                       91.2%            91.0%
+standard cells                    46,317           46,974
+final utilization                 55.23%           55.59%
+router markers                    0                0
+================================  ===============  ===============
+
+Frozen figures
+--------------
+
+``signoff run signoff/imc_eco1.toml --only frozen`` against release 1.1's
+final DEF: ports, pins, pin order and outline are unchanged. Placement changed
+only by the 3,388 removed gates and the clock tree only by the 16 added
+registers, which ``signoff/imc_eco1_frozen.toml`` lists (written by
+``scripts/eco_frozen.py``, ``make eco1_frozen_list``, and held to the layout by
+``make eco1_frozen_check``, which fails on a list without one removed cell).
+Whole sign-off run 13 read these figures and held them to the ECO's goals:
+
+==================  ======  =====  ===========================================
+figure              value   goal   derivation of the goal
+==================  ======  =====  ===========================================
+``cells_added``     4,045   4,500  3,752 cells of the new cones and flops, and
+                                   a fifth more for the repair's buffers
+``cells_removed``   3,388   3,717  the old cones of the changed registers in
+                                   synthesis
+``cells_moved``     0       0      every old cell is locked
+``cells_resized``   0       --
+``nets_rerouted``   8,445   9,000  two nets for each added cell
+==================  ======  =====  ===========================================
+
+What failed or went unchecked
+-----------------------------
+
+- Run 24's placement missed by 140.6 ps after repair and was not routed.
+- Run 25 failed the scan check and sign-off's equivalence, as above.
+- A first build of run 26 failed sign-off's parasitics check on 63 nets, all
+  on pins of the added flops: the script had created them under the
+  netlist's name with bare brackets, which the timer reads as a bus index,
+  so their pins found no parasitics. The flops now take the escaped name that
+  the netlist reader gives every other register, and the rebuilt run 26 is
+  otherwise the same (equal timing in every corner).
+- eqcheck, paired by name on the two synthesized netlists, ended
+  inconclusive with 224 points open (``tools/README.rst``), so the register
+  comparison runs in Yosys.
+- The gate-enable check failed once on run 26, on a comparison of two clock
+  arrivals after rounding (120.7 against 120.8 ps, 0.01 ps apart). It now
+  compares them before rounding, and its two failing cases still fail.
+- Mutants 17, 18 and 23 of the ECO's draw survive (see *Mutants* below).
