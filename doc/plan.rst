@@ -709,4 +709,4 @@ the P1 addresses and tokens
 
 No register is removed. The netlist difference that synthesis gives, the
 cells that the layout adds and removes, and the bounds of the frozen figures
-are in *ECO 1 run record*.
+are in the run record ``runs/eco-01.rst``.
