@@ -238,7 +238,7 @@ What failed or went unchecked
   so their pins found no parasitics. The flops now take the escaped name that
   the netlist reader gives every other register, and the rebuilt run 26 is
   otherwise the same (equal timing in every corner).
-- eqcheck, paired by name on the two synthesized netlists, ended
+- The equivalence checker, paired by name on the two synthesized netlists, ended
   inconclusive with 224 points open (``tools/README.rst``), so the register
   comparison runs in Yosys.
 - The gate-enable check failed once on run 26, on a comparison of two clock
