@@ -12,9 +12,10 @@ The hand-off design is release 1.2, which is ECO 1 on the layout of release
 pins, power grid and clock trunk are release 1.1's, because ECO 1 keeps them
 (sign-off's frozen check reads no change to ports, pins, pin order or
 outline, and no cell of release 1.1 moved). Those figures come from the final
-database of layout run 21, which the release run of release 1.1 rebuilt with
-the same final DEF. Clock, port and scan figures come from layout run 26, the
-final database of ECO 1, and from ``make views`` on it, at SS (0.63 V,
+database of layout run 21, which the release runs of releases 1.1 and 1.2
+rebuilt with the same final DEF. Clock, port and scan figures come from layout run 26, the
+final database of ECO 1 (rebuilt as run 28 by the release run of release
+1.2, with the same final DEF), and from ``make views`` on it, at SS (0.63 V,
 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). Sign-off figures of release
 1.1 come from whole sign-off run 9, and those of ECO 1 from whole sign-off
 run 13. Figures that rest on the SRAM macros' typical-only views are marked

@@ -47,7 +47,8 @@ of the runs that decided something are:
 - `eco-01.rst`_: ECO 1 on the final database of run 21. Runs 24 to 26 start
   from that database; their placed figure is on placement wires after the
   repair of the new cells, and run 24 stopped there. Run 26 is the ECO's
-  database.
+  database. Runs 27 and 28 are the release run of release 1.2, which rebuilt
+  run 21 and run 26 from a clean checkout with the same final DEFs.
 
 .. _place-01.rst: place-01.rst
 .. _place-05.rst: place-05.rst
@@ -101,6 +102,8 @@ run    stage      core_clk  dfe_clk  ring_clk  hold FF   insertion   skew     ov
 24     eco place  -140.6    456.6    468.6     not run   not built   --       not run     --     --
 25     eco gds    9.1       481.6    484.5     5.2       292.0       40.0     0           0      --
 26     eco gds    26.9      487.5    484.4     5.2       291.9       40.0     0           0      9,099
+27     gds        24.8      486.4    448.8     5.2       292.0       40.0     0           0      9,040
+28     eco gds    26.9      487.5    484.4     5.2       291.9       40.0     0           0      9,099
 =====  =========  ========  =======  ========  ========  ==========  =======  ==========  =====  ==========
 
 Up to run 16 the skew column is the flow's older figure, the spread of the
@@ -133,7 +136,8 @@ Whole sign-off runs
   SIGNOFF PASS) and the release run 11 (SIGNOFF PASS with the release bars).
 - `signoff-13.rst`_: whole runs 12 and 13 on ECO 1 (run 12 stopped after
   equivalence failed on four registers, run 13 recorded in
-  ``runs/signoff.csv``, SIGNOFF PASS).
+  ``runs/signoff.csv``, SIGNOFF PASS) and the release runs 14 and 15 of
+  release 1.2 (SIGNOFF PASS with the release bars for both configurations).
 
 .. _signoff-02.rst: signoff-02.rst
 .. _signoff-03.rst: signoff-03.rst

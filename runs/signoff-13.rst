@@ -1,7 +1,7 @@
-Whole sign-off runs 12 and 13: ECO 1
-====================================
+Whole sign-off runs 12 to 15: ECO 1 and release 1.2
+===================================================
 
-Both runs read ECO 1's configuration, ``signoff/imc_eco1.toml``, which
+Runs 12, 13 and 15 read ECO 1's configuration, ``signoff/imc_eco1.toml``, which
 includes the locked limits of ``imc`` unchanged, its bump feed points, and
 the frozen exceptions that ``scripts/eco_frozen.py`` writes from the layout.
 Its ``[frozen]`` start is release 1.1's final DEF.
@@ -12,6 +12,8 @@ run    commit    layout run  flags                           verdict
 12     762aa07+  25          none (``signoff run`` alone)    stopped; equiv failed on 4
                                                              registers
 13     635587d   26          ``--record``                    SIGNOFF PASS, 29 passed
+14     be61a8e   27          ``--release``, ``imc``          SIGNOFF PASS, 29 passed
+15     be61a8e   28          ``--release``, ``imc_eco1``     SIGNOFF PASS, 30 passed
 =====  ========  ==========  ==============================  ===========================
 
 Run 12
@@ -82,3 +84,24 @@ The ECO's goals bound the frozen figures from the netlist difference (at most
 hold. ``make eco1_checks`` on the same database passed every check, with the
 hold comparison against run 13's timing at most 0.95 ps optimistic (func and
 shift at FF).
+
+Runs 14 and 15: release 1.2
+---------------------------
+
+``make signoff THREADS=6 SIGNOFF_FLAGS=--release`` ran once from a clean
+checkout of commit be61a8e with an empty ``build/``. It rebuilt release 1.1
+(layout run 27) and ECO 1 on it (layout run 28), the views of ECO 1, both
+sign-off runs and every project check on both databases, and every step
+passed in 6,062 s::
+
+    SIGNOFF PASS imc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  frozen       7 of 7 items passed, 377 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS imc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    correlate_hold: PASS func FF: flow at most 0.95 ps better than sign-off over 2909 ends under 20 ps
+    signoff: every step passed
+
+The final DEFs of layout runs 27 and 28 equal those of runs 21 and 26 once the
+date line is left out, and run 15's figures equal run 13's.
