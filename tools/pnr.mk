@@ -92,3 +92,17 @@ define spef_run
 	@grep -q "^extract: wrote" $(dir $(2))logs/extract.log || { tail -5 $(dir $(2))logs/extract.log; rm -f $(2); exit 1; }
 	@grep -E "RCX-0045|^extract: " $(dir $(2))logs/extract.log
 endef
+
+# Write the setup ends of a routed layout at SS below a slack bound, with the cells on the failing paths:
+# $(1) layout folder, $(2) output folder, $(3) SDC, $(4) slack bound in ps
+define ends_run
+	@mkdir -p $(2)/logs
+	@echo "ends: setup ends of $(1) at SS under $(3)"
+	@PNR_DIR=$(2)/logs ENDS_CORNER=SS ENDS_DB=$(1)/final.odb ENDS_SPEF=$(1)/final.spef ENDS_TABLE=$(2)/ends_SS.tsv \
+		ENDS_CELLS=$(2)/failing_cells_SS.tsv ENDS_SLACK_MAX=$(4) SDC=$(3) THREADS=$(THREADS) \
+		$(PNR) -threads $(THREADS) -no_splash -exit flow/grade_ends.tcl > $(2)/logs/ends_SS.log 2>&1 \
+		|| { grep -E "ERROR|Error" $(2)/logs/ends_SS.log | head -20; tail -5 $(2)/logs/ends_SS.log; exit 1; }
+	@! grep -E "^\[WARNING STA-[0-9]+\].*(not found|matches nothing|no match)" $(2)/logs/ends_SS.log \
+		|| { echo "ends: a constraint names nothing"; exit 1; }
+	@grep "^ends: " $(2)/logs/ends_SS.log
+endef
