@@ -16,6 +16,7 @@ PICTURE_RESOLUTION ?= 0.25
 include $(wildcard tools/*.mk)
 include $(wildcard scripts/*.mk)
 include $(wildcard eco/*.mk)
+include $(wildcard grade/*.mk)
 
 .PHONY: floorplan scan_swap pdn place timing cts route eco finish gds final_picture picture views check_views_bad compare_ports_bad check_floorplan check_floorplan_test \
 	check_floorplan_final flow_fail_test signoff signoff_run signoff_record ci ci_layout clean FORCE
@@ -263,7 +264,7 @@ compare_ports_bad: $(VIEWS_DIR)/imc_func_SS.raw.lib $(VIEWS_DIR)/ports/block_fun
 
 # Floorplan and scan checks on the placed design, and a case that must fail
 check_floorplan: $(PNR_DIR)/3_place.def
-	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/3_place.def --settings flow/settings.tcl \
+	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/3_place.def --settings flow/settings.tcl $(PNR_SETTINGS) \
 		--pins flow/pins.cfg --netlist $(PNR_DIR)/3_place.v
 
 # The second case is the placed design less the summing network's cells, which must fail on utilization alone.
@@ -275,15 +276,15 @@ check_floorplan_test: $(PNR_DIR)/3_place.def
 	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) tests/cases/utilization_bad/remove_cells.py --prefix u_summing. $< $(CHECKS_DIR)/utilization_bad.def
 	$(PYTHON) scripts/check_floorplan.py --expect-fail utilization --def $(CHECKS_DIR)/utilization_bad.def \
-		--settings flow/settings.tcl --pins flow/pins.cfg --netlist $(PNR_DIR)/3_place.v
+		--settings flow/settings.tcl $(PNR_SETTINGS) --pins flow/pins.cfg --netlist $(PNR_DIR)/3_place.v
 	$(PYTHON) scripts/check_floorplan.py --expect-fail outline,utilization --def tests/cases/outline_bad/place_1_0.def.gz \
-		--settings flow/settings.tcl --pins flow/pins.cfg --netlist $(PNR_DIR)/3_place.v
+		--settings flow/settings.tcl $(PNR_SETTINGS) --pins flow/pins.cfg --netlist $(PNR_DIR)/3_place.v
 
 # The final DEF has no density limit at the inner corner: the finish stage drops it once placement is done.
 # Any other failure, or no verdict, fails the target.
 check_floorplan_final: $(PNR_DIR)/final.def
 	@mkdir -p $(CHECKS_DIR)
-	$(PYTHON) scripts/check_floorplan.py --stage final --def $(PNR_DIR)/final.def --settings flow/settings.tcl \
+	$(PYTHON) scripts/check_floorplan.py --stage final --def $(PNR_DIR)/final.def --settings flow/settings.tcl $(PNR_SETTINGS) \
 		--pins flow/pins.cfg --netlist $(PNR_DIR)/final.v > $(CHECKS_DIR)/floorplan_final.log 2>&1; \
 		status=$$?; cat $(CHECKS_DIR)/floorplan_final.log; verdict="$$(tail -n 1 $(CHECKS_DIR)/floorplan_final.log)"; \
 		if [ $$status -eq 0 ] || [ "$$verdict" = "check_floorplan: FAIL (1 checks: ['corner'])" ]; then \

@@ -710,3 +710,120 @@ the P1 addresses and tokens
 No register is removed. The netlist difference that synthesis gives, the
 cells that the layout adds and removes, and the bounds of the frozen figures
 are in the run record ``runs/eco-01.rst``.
+
+Speed grade: 1.1 GHz
+--------------------
+
+Release 1.3 adds a faster grade of release 1.2 for radio units whose core PLL
+runs at 1.1 GHz. ``core_clk`` has a period of 0.909 ns, with 27.3 ps of setup
+uncertainty (3%) and 8 ps of hold uncertainty. Everything else that this
+specification fixes stays as it is: the function of release 1.2, the L outline
+and notch, the pins and their order, the other three clocks, the port budgets,
+insertion, skew, trunk, gating and IR limits, and the throughput at the rated
+load, which now takes 894 of every 1,000 core cycles. The grade has its own
+sign-off configuration, ``signoff/imc_1g1.toml``, whose locked limits differ
+from those of ``imc`` only in ``core_clk``. Release 1.2 stays the 1.0 GHz
+hand-off.
+
+The grade is built from release 1.2's RTL (release 1.1's with ECO 1's patch)
+by release 1.1's stage scripts, in ``build/g1/``. What differs lies in the
+grade's own files: the constraints ``constraints/func_1g1.sdc`` and the
+settings ``flow/settings_1g1.tcl``, which the layout reads over
+``flow/settings.tcl``. ``make g1_layout`` builds it, and ``make`` still
+rebuilds releases 1.1 and 1.2 as they were.
+
+Release 1.2 at 0.909 ns
+   ``make g1_ends_release`` times release 1.2's routed database (layout run
+   28) at SS under the grade's constraints, with sign-off's extraction. Each
+   core-to-core path loses 91 ps of period and gains 2.7 ps of uncertainty,
+   so a path with less than 88.3 ps of slack at 1.0 GHz fails. 474 ends fail,
+   all inside ``core_clk``, and the worst misses by 61.4 ps:
+
+   ======================================  =====  =======  ==========
+   class                                   ends   failing  worst (ps)
+   ======================================  =====  =======  ==========
+   FIR products (P10 to P11)               420    142      -61.4
+   picker and issue (scheduler loop)       241    140      -58.4
+   FIR adder tree and rounding (P12-P13)   114    43       -48.6
+   mixer rotation (P7 to P8)               128    36       -45.8
+   term generator (P2 to P7)               238    69       -42.8
+   mixer NCO and table (P2 to P6)          34     6        -21.6
+   accumulator read-add-write (P14)        445    38       -14.1
+   SRAM paths                              24     0        +33.8
+   crossings (under 0.909 ns)              4      0        +93.4
+   ======================================  =====  =======  ==========
+
+   Ends with more than 100 ps of slack are not listed. Among them are every
+   port, with the core chains' scan ports at 40% of 0.909 ns, and the 25 gate
+   enables, whose worst setup slack falls from +573.5 ps to about +485 ps.
+   Hold does not depend on the period: release 1.2 holds +5.2 ps at FF.
+
+What closes each class
+   The worst path runs from ``u_fir.p10_hi`` to ``u_fir.p11_nim_hi`` and
+   arrives at 1,195.6 ps, about 905 ps of it after the register's clock pin,
+   so it must become 7% faster. At SS an SLVT cell is 15 to 19% faster than
+   its LVT twin and about 35% faster than its RVT twin (NAND2x1, AO22x1,
+   XOR2x1 and BUFx2, mid-table). Threshold voltage therefore closes every
+   class without an RTL change: about half of the LVT cells of the worst
+   paths, or a third of their RVT cells, must become SLVT.
+
+   - The FIR, mixer and term generator classes are multipliers and adder
+     trees between registers. Synthesis maps them again at 0.909 ns, and the
+     repairs after placement, the tree and routing may take SLVT cells.
+   - The picker's loop and the accumulator's read-add-write are one cycle by
+     construction, so only faster cells and short wires close them. The
+     repairs swap their cells to SLVT.
+   - SRAM paths, crossings, ports and gate enables pass without change. The
+     SRAM views are typical only, under the 10% derate of the constraints.
+
+   The worst paths of the 474 failing ends pass through 3,066 standard cells
+   (798 RVT and 2,268 LVT), 6.5% of release 1.2's 46,974. If each of them
+   became SLVT, the share would stay far below the specification's 32%. The
+   repairs may take SLVT anywhere, and the project's own count
+   (``make check_shares``) measures the share on the final netlist. The clock
+   tree keeps its LVT buffers, so the insertion delay does not change with the
+   grade.
+
+   At FF an SLVT cell is faster still, so a path that gets SLVT cells loses
+   hold slack. The swapped cells lie on paths that are long at SS, whose hold
+   slack at FF is hundreds of picoseconds, so few hold buffers are expected.
+   The hold margins of the repairs stay those of release 1.1.
+
+Constraints at 0.909 ns
+   Every number of the functional constraints that follows from the core
+   period changes with it, and no other:
+
+   ============================================  ========  ========
+   constraint                                    1.0 GHz   1.1 GHz
+   ============================================  ========  ========
+   ``core_clk`` period                           1,000 ps  909 ps
+   ``core_clk`` setup uncertainty                30 ps     27.3 ps
+   crossings to and from ``core_clk``            1,000 ps  909 ps
+   ``core_rst_n`` and ``scan_en``                1,000 ps  909 ps
+   core chains' scan ports (40%)                 400 ps    363.6 ps
+   ============================================  ========  ========
+
+   A crossing's bound is the shorter period of its two clocks, so that a Gray
+   pointer changes one bit at a time at its receiver. ``dfe_clk`` and
+   ``ring_clk`` keep their budgets, and the shift mode is unchanged. The gate
+   enables have no exception, so they are timed at the new period as they
+   are. The layout settings hold no number derived from 1.0 ns.
+
+Power and IR drop
+   Release 1.2 draws 59.6 mW in the workload at SS. Switching power grows with
+   the clock, so the grade draws at most 1.1 times that, 65.6 mW, and the
+   macros' fixed estimates make it less. An SLVT cell leaks about 30 nW at SS
+   (6.4 times its LVT twin), so even 5,000 of them add only 0.15 mW. The
+   grid of release 1.1 dropped 1.72% at 59.6 mW, and the drop grows with the
+   current, to about 1.9% at 65.6 mW, under the specification's 3%.
+
+Testbench at 0.909 ns
+   The grade runs release 1.2's testbench unchanged, with ``+period_ns=0.909``
+   for every run. The simulator rounds the half period of 0.4545 ns to
+   455 ps, so the core clock runs at 0.910 ns. The runs that slow the core
+   clock set it back to 1.0 ns rather than to the plusarg's period, so only
+   the runs without a slowed phase run wholly at the grade's clock.
+   ``restart_phase`` predicts the core clock's phase about 400 ns ahead from the
+   nominal period and misses its release phases by half a period, so at
+   0.909 ns it fails on that check alone. It is listed as a miss and runs
+   again at 0.908 ns, whose half period is exact (``make g1_bench``).

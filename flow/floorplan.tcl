@@ -53,9 +53,11 @@ puts [format "Outline from the netlist: W %.3f um, H %.3f um" $width $height]
 
 # Keep the recorded outline
 # It never grows: a netlist that asks for another outline stops the run until the outline is derived and
-# recorded again.
+# recorded again. A speed grade drops into the slot of the recorded outline, so its settings set
+# outline_from_netlist to 0 and the derived outline is only reported.
 lassign $outline recorded_width recorded_height
-if {abs($recorded_width - $width) > 0.0005 || abs($recorded_height - $height) > 0.0005} {
+set derive [expr {![info exists outline_from_netlist] || $outline_from_netlist}]
+if {$derive && (abs($recorded_width - $width) > 0.0005 || abs($recorded_height - $height) > 0.0005)} {
   stop [format "the netlist asks for W %.3f um, H %.3f um, but the recorded outline is W %.3f um, H %.3f um" \
     $width $height $recorded_width $recorded_height]
 }

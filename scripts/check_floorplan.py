@@ -32,12 +32,13 @@ class Check:
             self.failures.append(key)
 
 
-def read_settings(path):
+def read_settings(paths):
     values = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
-        if match:
-            values[match.group(1)] = match.group(2).strip("{}\"")
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+            if match:
+                values[match.group(1)] = match.group(2).strip("{}\"")
     return values
 
 
@@ -124,7 +125,7 @@ def overlaps(box, other):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+", help="settings files, each over the ones before")
     parser.add_argument("--pins", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--stage", choices=("placed", "final"), default="placed")

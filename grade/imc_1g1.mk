@@ -1,0 +1,90 @@
+# 1.1 GHz speed grade of release 1.2
+
+G1_DIR := build/g1
+G1_SYNTH_DIR := $(G1_DIR)/synth
+G1_SYNTH := $(G1_SYNTH_DIR)/imc.v
+G1_PNR := $(G1_DIR)/pnr
+G1_CHECKS := $(G1_DIR)/checks
+G1_SDC := constraints/func_1g1.sdc
+G1_SETTINGS := flow/settings_1g1.tcl
+G1_PERIOD := 0.909
+G1_SIGNOFF_OUT ?= build/signoff/imc_1g1
+
+# The grade's layout variables, passed to every layout and check rule
+G1_LAYOUT := PNR_DIR=$(G1_PNR) NETLIST=$(G1_SYNTH) SDC=$(G1_SDC) PNR_SETTINGS=$(G1_SETTINGS)
+
+.PHONY: g1_bench g1_synth g1_layout g1_place g1_checks g1_signoff_run g1_signoff_record g1_ends g1_ends_release
+
+# Run release 1.2's testbench at the grade's period
+# The simulator rounds the half period of 0.4545 ns to 455 ps, so the clock runs at 0.910 ns. restart_phase
+# predicts the core clock's phase 400 ns ahead from the nominal period and misses its release phases by about
+# half a period, so it is a listed miss at 0.909 ns: it must fail there on the phase alone, and it runs again
+# at 0.908 ns, whose half period is exact.
+G1_BENCH_MISSES := restart_phase
+G1_BENCH := BENCH_RTL="$(ECO1_BENCH_RTL)" BENCH_SOURCES="$(ECO1_BENCH_SOURCES)" BENCH_THREADS=$(THREADS)
+g1_bench: $(ECO1_SRC)/applied
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(G1_DIR)/bench $(G1_BENCH) BENCH_PERIOD=$(G1_PERIOD) \
+	  BENCH_RUNS="$(filter-out $(G1_BENCH_MISSES),$(ECO1_BENCH_RUNS))"
+	@for run in $(G1_BENCH_MISSES); do \
+	  rm -f $(G1_DIR)/bench/$$run.log; \
+	  ! $(MAKE) --no-print-directory bench-$$run BENCH_DIR=$(G1_DIR)/bench $(G1_BENCH) BENCH_RUNS=$$run BENCH_PERIOD=$(G1_PERIOD) \
+	    || { echo "g1_bench: listed miss $$run now passes at $(G1_PERIOD) ns"; exit 1; }; \
+	  test -f $(G1_DIR)/bench/$$run.log || { echo "g1_bench: $$run did not run"; exit 1; }; \
+	  errors=$$(grep -c "^ERROR" $(G1_DIR)/bench/$$run.log); \
+	  phase=$$(grep -c "^ERROR at .*: release at core_clk phase" $(G1_DIR)/bench/$$run.log); \
+	  [ "$$errors" -gt 0 ] && [ "$$errors" = "$$phase" ] \
+	    || { echo "g1_bench: $$run failed at $(G1_PERIOD) ns on more than the release phase"; exit 1; }; \
+	  echo "g1_bench: listed miss $$run failed at $(G1_PERIOD) ns on the release phase alone ($$errors errors)"; \
+	  $(MAKE) --no-print-directory bench-$$run BENCH_DIR=$(G1_DIR)/bench-0908 $(G1_BENCH) BENCH_RUNS=$$run BENCH_PERIOD=0.908 \
+	    || exit 1; \
+	done
+	@echo "g1_bench: every run passed at $(G1_PERIOD) ns but the listed misses, which passed at 0.908 ns"
+
+# Synthesize release 1.2's RTL at the grade's period with the same script
+g1_synth: $(ECO1_SRC)/applied
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(G1_SYNTH_DIR) RTL_FILES="$(ECO1_RTL)" SYNTH_SDC=$(G1_SDC) \
+	  SYNTH_THREADS=$(THREADS)
+
+# Lay out the grade with release 1.1's stage scripts and the grade's settings
+g1_layout: g1_synth
+	$(MAKE) --no-print-directory gds final_picture $(G1_LAYOUT) THREADS=$(THREADS)
+
+# Place only, for judging a run at placement
+g1_place: g1_synth
+	$(MAKE) --no-print-directory timing $(G1_LAYOUT) THREADS=$(THREADS)
+
+# The project's own checks on the grade's database
+g1_checks:
+	@failed=0; for target in check_clocks check_shares trunk_report check_scan check_floorplan check_floorplan_final \
+	  check_pin_cuts correlate_hold; do \
+	  echo "g1: $$target"; \
+	  $(MAKE) --no-print-directory $$target $(G1_LAYOUT) CHECKS_DIR=$(G1_CHECKS) \
+	    SIGNOFF_TIMING=$(G1_SIGNOFF_OUT)/timing THREADS=$(THREADS) || { echo "g1: $$target FAIL"; failed=$$((failed + 1)); }; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "g1_checks: $$failed check(s) failed"; exit 1; fi; echo "g1_checks: every check passed"
+
+# Only a SIGNOFF PASS verdict passes
+g1_signoff_run:
+	@rm -f $(G1_SIGNOFF_OUT)/report.json
+	$(SIGNOFF) run signoff/imc_1g1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(G1_SIGNOFF_OUT); status=$$?; \
+		verdict="$$(grep -h -m 1 -o '"verdict": *"[A-Z]*"' $(G1_SIGNOFF_OUT)/report.json 2>/dev/null)"; \
+		echo "g1_signoff_run: exit $$status, $${verdict:-no report.json in $(G1_SIGNOFF_OUT)}"; \
+		[ $$status -eq 0 ] && echo "$$verdict" | grep -q '"PASS"'
+
+g1_signoff_record:
+	$(SIGNOFF) run signoff/imc_1g1.toml -j $(THREADS) --record --out build/signoff/imc_1g1-record
+
+# Setup ends at SS below 100 ps of slack, by class, on a routed layout under the grade's constraints
+# g1_ends_release times release 1.2's final layout; g1_ends the grade's own.
+G1_ENDS_SLACK ?= 100
+define g1_ends_run
+	$(call ends_run,$(1),$(2),$(G1_SDC),$(G1_ENDS_SLACK))
+	$(PYTHON) scripts/grade_classes.py $(2)/ends_SS.tsv --cells $(2)/failing_cells_SS.tsv --netlist $(1)/final.v \
+	  --out $(2)/classes.txt
+endef
+
+g1_ends_release: $(ECO1_PNR)/final.spef
+	$(call g1_ends_run,$(ECO1_PNR),$(G1_DIR)/release_1_2)
+
+g1_ends: $(G1_PNR)/final.spef
+	$(call g1_ends_run,$(G1_PNR),$(G1_DIR)/ends)
