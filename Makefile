@@ -28,7 +28,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-COMMON := flow/common.tcl flow/settings.tcl
+# A layout run with settings of its own (PNR_SETTINGS) redoes every stage when they change
+COMMON := flow/common.tcl flow/settings.tcl $(PNR_SETTINGS)
 
 # A layout folder outside build/ is a finished run: make reads its results and never rebuilds or writes there.
 # Give PNR_READ_ONLY=1 for a saved copy of a run inside build/.
@@ -155,6 +156,7 @@ endif
 VIEWS_PNR ?= $(ECO1_PNR)
 VIEWS_DIR ?= build/views
 VIEWS_DB ?= $(VIEWS_PNR)/final.odb
+VIEWS_FUNC_SDC ?= constraints/func.sdc
 VIEW_MODES := func shift
 VIEW_CORNERS := SS TT FF
 VIEW_PAIRS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
@@ -177,10 +179,15 @@ views: $(VIEW_FILES) $(VIEW_COMPARISONS)
 	$(CHECK_VIEWS) --views $(VIEWS_DIR)
 
 # The timing models leave out the input driver: write_timing_model would count its delay into every arc
-$(VIEWS_DIR)/%_no_driver.sdc: constraints/%.sdc
+define no_driver
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 	@! grep -n 'set_driving_cell' $@ || { echo "views: $@ still sets a driving cell"; rm -f $@; exit 1; }
+endef
+$(VIEWS_DIR)/func_no_driver.sdc: $(VIEWS_FUNC_SDC)
+	$(no_driver)
+$(VIEWS_DIR)/shift_no_driver.sdc: constraints/shift.sdc
+	$(no_driver)
 
 # One SPEF from sign-off's extractor serves every corner's models and port tables
 $(VIEWS_DIR)/imc.spef: $(VIEWS_PNR)/final.def flow/extract.tcl flow/settings.tcl
@@ -231,7 +238,7 @@ $(VIEWS_DIR)/imc.odb: $(VIEWS_DB)
 	$(view_copy)
 $(VIEWS_DIR)/imc.def: $(VIEWS_PNR)/final.def
 	$(view_copy)
-$(VIEWS_DIR)/func.sdc: constraints/func.sdc
+$(VIEWS_DIR)/func.sdc: $(VIEWS_FUNC_SDC)
 	$(view_copy)
 $(VIEWS_DIR)/shift.sdc: constraints/shift.sdc
 	$(view_copy)
@@ -312,6 +319,8 @@ ci:
 	$(SIGNOFF) run signoff/imc.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci
 	$(MAKE) eco1_bench THREADS=$(THREADS)
 	$(SIGNOFF) run signoff/imc_eco1.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-ci-eco1
+	$(MAKE) g1_bench THREADS=$(THREADS)
+	$(SIGNOFF) run signoff/imc_1g1.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-1g1
 	$(MAKE) ci_layout
 
 ci_layout:
@@ -334,15 +343,17 @@ STEP_DIR ?= build/signoff-steps
 SIGNOFF_OUT ?= build/signoff/imc
 # A release run adds --release: nothing may be open, and the figures must lie near runs/signoff.csv
 SIGNOFF_FLAGS ?=
-# Release 1.1 comes first, then ECO 1 on its database; the hand-off views are ECO 1's.
-SIGNOFF_STEPS := synth:synth: layout:gds:synth eco1_layout:eco1_layout:layout views:views:eco1_layout \
-	views_bad:check_views_bad:views ports_bad:compare_ports_bad:views signoff:signoff_run:layout \
-	eco1_signoff:eco1_signoff_run:eco1_layout \
+# Release 1.1 comes first, then ECO 1 on its database, then the 1.1 GHz grade; the hand-off views are ECO 1's.
+SIGNOFF_STEPS := synth:synth: layout:gds:synth eco1_layout:eco1_layout:layout g1_layout:g1_layout: \
+	views:views:eco1_layout views_bad:check_views_bad:views ports_bad:compare_ports_bad:views \
+	g1_views:g1_views:g1_layout signoff:signoff_run:layout \
+	eco1_signoff:eco1_signoff_run:eco1_layout g1_signoff:g1_signoff_run:g1_layout \
 	check_clocks:check_clocks:layout check_shares:check_shares:layout trunk_report:trunk_report:layout \
 	check_scan:check_scan:layout check_floorplan:check_floorplan:layout \
 	check_floorplan_final:check_floorplan_final:layout check_pin_cuts:check_pin_cuts:layout \
-	correlate_hold:correlate_hold:layout eco1_checks:eco1_checks:eco1_layout \
-	bench_xcheck:bench-xcheck: eco1_xcheck:eco1_xcheck: formal_mutants:formal-mutants: eco1_formal:eco1_formal:
+	correlate_hold:correlate_hold:layout eco1_checks:eco1_checks:eco1_layout g1_checks:g1_checks:g1_layout \
+	g1_bench:g1_bench: bench_xcheck:bench-xcheck: eco1_xcheck:eco1_xcheck: formal_mutants:formal-mutants: \
+	eco1_formal:eco1_formal:
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 signoff:

@@ -230,3 +230,70 @@ Each finding changed the plan's text, and each has a run of the ECO's bench.
      - low
      - The restart path takes over from the hold. The plan now says so.
      - ``test=restart_hold`` (six restarts from before to late in the hold).
+
+Cases of the speed grade review
+-------------------------------
+
+The plan of the 1.1 GHz grade (in the plan, *Speed grade: 1.1 GHz*) was
+reviewed against the specification and the grade's limits alone. Each
+finding changed the plan's text or its build, and each names the run or
+check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1-1
+     - The grade's netlist is synthesized again at 0.909 ns. The floorplan
+       derives the outline at 53% from it and stops when that differs from
+       the recorded outline, or when the start differs from the recorded
+       52.87% by more than 0.05 points, so the grade stops at its floorplan.
+     - high
+     - The grade's settings take the recorded outline, the chip's slot, and
+       record the grade's own start. Synthesis maps to all three thresholds,
+       which gives the smaller netlist (start 52.31%, under 53%).
+     - ``make check_floorplan`` with the grade's settings, layout runs 33
+       and 34.
+   * - G1-2
+     - A launch flip-flop of a critical path also drives its scan hop, the
+       shortest path of the block. Swapped to SLVT, it takes hold slack at
+       FF, where release 1.2 holds only +5.2 ps, so "few hold buffers" is no
+       bound.
+     - medium
+     - Hold at FF is repaired after every step that can swap cells (the
+       tree and the routed repairs of both modes), and the plan no longer
+       estimates the buffers.
+     - Sign-off ``slack`` at FF in both modes on the grade's database.
+   * - G1-3
+     - ``W`` = 64 core cycles is 58.2 ns at 0.909 ns, under the three
+       ``ring_clk`` cycles (60 ns) that *Resets* asks for.
+     - low
+     - None in the RTL. The flag is captured at most one ``ring_clk`` cycle
+       plus the crossing bound after it rises (20.9 ns), so the cleared
+       toggles are never seen first. The plan restates the rule for the
+       grade.
+     - ``test=reset_core`` at 0.909 ns (a core reset with a ring request on
+       the ring), sign-off ``crossings``.
+   * - G1-4
+     - The SRAM paths are called a pass on typical-only views under a 10%
+       derate, and their slack falls at 0.909 ns.
+     - low
+     - The plan marks the SRAM figures as estimates, and a run derates the
+       macros' delays and checks by 1.46, the cells' largest slow-to-typical
+       ratio.
+     - ``make g1_sram_derate``.
+   * - G1-5
+     - ``restart_phase`` predicts the core clock's phase from the nominal
+       0.909 ns while the simulator runs at 0.910 ns, so it fails at the
+       grade's period.
+     - low
+     - None in the locked testbench. The run is a listed miss at 0.909 ns
+       that must fail on the release phase alone, and it runs again at
+       0.908 ns. Sign-off's bench does not take it, so the grade's sign-off
+       is not blocked.
+     - ``make g1_bench``.

@@ -732,6 +732,17 @@ settings ``flow/settings_1g1.tcl``, which the layout reads over
 ``flow/settings.tcl``. ``make g1_layout`` builds it, and ``make`` still
 rebuilds releases 1.1 and 1.2 as they were.
 
+Outline and start
+   The grade drops into release 1.1's slot, so its settings take the
+   recorded outline (W 183.060 um, H 122.040 um) rather than the one that
+   its own netlist would derive, and record the grade's own starting
+   utilization, measured on its netlist after the scan swap. Synthesis at
+   0.909 ns with RVT and LVT cells gave 6,797.1 um\ :sup:`2` of cells, which
+   starts at 53.05% on the slot (layout run 32). With SLVT in the library as
+   well, synthesis gives 6,677.2 um\ :sup:`2`, with 3,739 of its 41,363
+   cells SLVT. That netlist starts at 52.31% and closes with as much slack
+   (layout run 33), so the grade uses it.
+
 Release 1.2 at 0.909 ns
    ``make g1_ends_release`` times release 1.2's routed database (layout run
    28) at SS under the grade's constraints, with sign-off's extraction. Each
@@ -773,8 +784,12 @@ What closes each class
    - The picker's loop and the accumulator's read-add-write are one cycle by
      construction, so only faster cells and short wires close them. The
      repairs swap their cells to SLVT.
-   - SRAM paths, crossings, ports and gate enables pass without change. The
-     SRAM views are typical only, under the 10% derate of the constraints.
+   - Crossings, ports and gate enables pass without change. SRAM paths pass
+     too, but only as an estimate: the views are typical only, under the
+     10% derate of the constraints. ``make g1_sram_derate`` times the grade
+     with the macros' delays and checks derated by 1.46 instead, the largest
+     slow-to-typical ratio of the kit's cells (NAND2x1, BUFx2, AO22x1 and
+     DFFHQNx1, RVT and LVT, mid-table).
 
    The worst paths of the 474 failing ends pass through 3,066 standard cells
    (798 RVT and 2,268 LVT), 6.5% of release 1.2's 46,974. If each of them
@@ -784,10 +799,14 @@ What closes each class
    tree keeps its LVT buffers, so the insertion delay does not change with the
    grade.
 
-   At FF an SLVT cell is faster still, so a path that gets SLVT cells loses
-   hold slack. The swapped cells lie on paths that are long at SS, whose hold
-   slack at FF is hundreds of picoseconds, so few hold buffers are expected.
-   The hold margins of the repairs stay those of release 1.1.
+   At FF an SLVT cell is faster still, so every path through it loses hold
+   slack, the short ones too. A launch flip-flop of a critical path also
+   drives its scan hop to the next flip-flop, the shortest path of the block,
+   and release 1.2 holds only +5.2 ps at FF. The repairs therefore mend hold
+   at FF after every step that can swap cells: after the tree, and in the
+   routed repairs of both modes, each of which times hold again once setup is
+   repaired. The hold margins stay those of release 1.1, and sign-off's hold
+   at FF in both modes is the measure.
 
 Constraints at 0.909 ns
    Every number of the functional constraints that follows from the core
@@ -817,6 +836,19 @@ Power and IR drop
    grid of release 1.1 dropped 1.72% at 59.6 mW, and the drop grows with the
    current, to about 1.9% at 65.6 mW, under the specification's 3%.
 
+Resets at 0.909 ns
+   *Resets* sets ``W`` to three cycles of the slowest receiver, 64 for
+   ``core_clk``. At 0.909 ns 64 core cycles are 58.2 ns, under three
+   ``ring_clk`` cycles (60 ns). The rule's purpose is that a receiver sees the
+   sender's flag before it sees the cleared toggles and pointers. Both cross
+   through two-flip-flop synchronizers under a bound of one core period, so
+   the flag is captured at most one ``ring_clk`` cycle plus that bound after
+   it rises (20.9 ns), even when its first capture resolves to the old value.
+   A toggle cleared 58.2 ns after the flag is therefore never seen first, and
+   ``W`` stays 64 in the grade. The rule reads as three cycles of the slowest
+   receiver at 1.0 GHz, and as at least one receiver cycle plus the crossing
+   bound in general.
+
 Testbench at 0.909 ns
    The grade runs release 1.2's testbench unchanged, with ``+period_ns=0.909``
    for every run. The simulator rounds the half period of 0.4545 ns to
@@ -827,3 +859,7 @@ Testbench at 0.909 ns
    nominal period and misses its release phases by half a period, so at
    0.909 ns it fails on that check alone. It is listed as a miss and runs
    again at 0.908 ns, whose half period is exact (``make g1_bench``).
+   ``restart_phase`` is one of the four runs of the ECO 1 review, which
+   sign-off's bench does not take (it takes at most twelve runs), so
+   sign-off's bench, coverage and mutants of the grade run the other twelve
+   at 0.909 ns.

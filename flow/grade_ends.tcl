@@ -12,10 +12,16 @@ load_one_corner $corner $::env(ENDS_DB) $::env(ENDS_SPEF) $::env(SDC)
 # Write the worst path to every end below the bound
 # Each line gives the end, the start, both clocks, the slack, and the macro or port at either end, if any.
 proc pin_kind {pin} {
-  if {[catch {get_cells -quiet -of_objects $pin} cell] || [llength $cell] == 0} {
+  # A top port's name has no instance part
+  if {[string first "/" [get_full_name $pin]] < 0} {
     return port
   }
-  set master [get_property [get_lib_cells -of_objects $cell] name]
+  set cell [get_cells -of_objects $pin]
+  set library_cell [get_lib_cells -quiet -of_objects $cell]
+  if {[llength $library_cell] == 0} {
+    stop "no library cell for [get_full_name $cell] at [get_full_name $pin]"
+  }
+  set master [get_property $library_cell name]
   if {[string match fake* $master]} {
     return macro
   }
@@ -45,9 +51,10 @@ foreach path [sta::find_timing_paths -path_delay max -group_path_count 1000000 -
   if {[get_property $path slack] < 0.0} {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      if {[catch {get_cells -quiet -of_objects $pin} cell] || [llength $cell] == 0} {
+      if {[string first "/" [get_full_name $pin]] < 0} {
         continue
       }
+      set cell [get_cells -of_objects $pin]
       dict set failing_cells [get_full_name $cell] [get_property [get_lib_cells -of_objects $cell] name]
     }
   }

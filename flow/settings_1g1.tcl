@@ -3,9 +3,13 @@
 # outline
 # The grade drops into release 1.1's slot, so the outline is the recorded one, whatever the netlist derives.
 set outline_from_netlist 0
-# 6,797.1 um2 of cells after the scan swap (no taps) and 1,796.0 um2 of macros over the 16,198.6 um2 L core
-set start_utilization 0.5305
+# 6,677.2 um2 of cells after the scan swap (no taps) and 1,796.0 um2 of macros over the 16,198.6 um2 L core
+set start_utilization 0.5231
 
 # placement
 # Repairs may also take SLVT cells, within the specification's share.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* HB*_ASAP7*}
+
+# fill
+# SLVT cells carry their own implant, so the rows next to them take SLVT fillers.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

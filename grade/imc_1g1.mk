@@ -13,7 +13,8 @@ G1_SIGNOFF_OUT ?= build/signoff/imc_1g1
 # The grade's layout variables, passed to every layout and check rule
 G1_LAYOUT := PNR_DIR=$(G1_PNR) NETLIST=$(G1_SYNTH) SDC=$(G1_SDC) PNR_SETTINGS=$(G1_SETTINGS)
 
-.PHONY: g1_bench g1_synth g1_layout g1_place g1_checks g1_signoff_run g1_signoff_record g1_ends g1_ends_release
+.PHONY: g1_bench g1_synth g1_layout g1_place g1_views g1_checks g1_signoff_run g1_signoff_record g1_ends g1_ends_release \
+	g1_sram_derate
 
 # Run release 1.2's testbench at the grade's period
 # The simulator rounds the half period of 0.4545 ns to 455 ps, so the clock runs at 0.910 ns. restart_phase
@@ -41,9 +42,12 @@ g1_bench: $(ECO1_SRC)/applied
 	@echo "g1_bench: every run passed at $(G1_PERIOD) ns but the listed misses, which passed at 0.908 ns"
 
 # Synthesize release 1.2's RTL at the grade's period with the same script
+# SLVT is a budget in the grade, so synthesis maps to all three thresholds. With RVT and LVT alone the netlist
+# was 120 um2 larger and started at 53.05% on the slot (layout run 32).
+G1_SYNTH_VT := RVT LVT SLVT
 g1_synth: $(ECO1_SRC)/applied
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(G1_SYNTH_DIR) RTL_FILES="$(ECO1_RTL)" SYNTH_SDC=$(G1_SDC) \
-	  SYNTH_THREADS=$(THREADS)
+	  SYNTH_VT="$(G1_SYNTH_VT)" SYNTH_THREADS=$(THREADS)
 
 # Lay out the grade with release 1.1's stage scripts and the grade's settings
 g1_layout: g1_synth
@@ -52,6 +56,10 @@ g1_layout: g1_synth
 # Place only, for judging a run at placement
 g1_place: g1_synth
 	$(MAKE) --no-print-directory timing $(G1_LAYOUT) THREADS=$(THREADS)
+
+# The grade's views, with its own functional constraints
+g1_views:
+	$(MAKE) --no-print-directory views VIEWS_PNR=$(G1_PNR) VIEWS_DIR=$(G1_DIR)/views VIEWS_FUNC_SDC=$(G1_SDC) THREADS=$(THREADS)
 
 # The project's own checks on the grade's database
 g1_checks:
@@ -88,3 +96,11 @@ g1_ends_release: $(ECO1_PNR)/final.spef
 
 g1_ends: $(G1_PNR)/final.spef
 	$(call g1_ends_run,$(G1_PNR),$(G1_DIR)/ends)
+
+# The grade's SRAM paths with the macros derated as the cells' slow corner
+g1_sram_derate: $(G1_PNR)/final.spef
+	@mkdir -p $(G1_DIR)/sram_derate
+	cat $(G1_SDC) grade/sram_derate.sdc > $(G1_DIR)/sram_derate/func.sdc
+	$(call ends_run,$(G1_PNR),$(G1_DIR)/sram_derate,$(G1_DIR)/sram_derate/func.sdc,$(G1_ENDS_SLACK))
+	$(PYTHON) scripts/grade_classes.py $(G1_DIR)/sram_derate/ends_SS.tsv --cells $(G1_DIR)/sram_derate/failing_cells_SS.tsv \
+	  --netlist $(G1_PNR)/final.v --out $(G1_DIR)/sram_derate/classes.txt
