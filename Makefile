@@ -170,7 +170,7 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 VIEW_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_32x46,$(PLATFORM_LEF)/$(macro).lef)
 CHECK_VIEWS = $(PYTHON) scripts/check_views.py --def $(VIEWS_PNR)/final.def --gds $(VIEWS_PNR)/final.gds --netlist $(VIEWS_PNR)/final.v \
-	--database $(VIEWS_DB) --platform $(FLOW_HOME)/platforms/asap7
+	--database $(VIEWS_DB) --platform $(FLOW_HOME)/platforms/asap7 --func-sdc $(VIEWS_FUNC_SDC)
 
 views: $(VIEW_FILES) $(VIEW_COMPARISONS)
 	$(PYTHON) scripts/compare_ports.py --summary $(VIEW_COMPARISONS) > $(VIEWS_DIR)/ports/summary.txt

@@ -485,7 +485,8 @@ foreach net $leaf_nets {
   lappend tree_nets [$net getName]
 }
 lappend tree_nets [$root(dfe) getName] [$root(ring) getName]
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $leaf_buffers -apply_ndr none -max_slew $leaf_max_slew
+set tree_slew [expr {[info exists tree_max_slew] ? $tree_max_slew : $leaf_max_slew}]
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $leaf_buffers -apply_ndr none -max_slew $tree_slew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -592,7 +593,8 @@ report_clocks_built $report_dir cts_before_repair
 # Repair setup at the slow corner and hold at the fast one
 repair_design
 # Keep to the failing paths and keep every buffer, so that the scan_en tree stays whole
-repair_timing -setup -setup_margin $setup_margin -few_cells -skip_buffer_removal
+set setup_repair [expr {[info exists setup_repair_options] ? $setup_repair_options : {-few_cells -skip_buffer_removal}}]
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -33,7 +33,8 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -few_cells -skip_buffer_removal
+set setup_repair [expr {[info exists setup_repair_options] ? $setup_repair_options : {-few_cells -skip_buffer_removal}}]
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 
 # Mend the hold buffer nets

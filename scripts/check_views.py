@@ -308,6 +308,7 @@ def main():
     parser.add_argument("--database", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--constraints", default="constraints")
+    parser.add_argument("--func-sdc", help="the functional constraints, if not func.sdc of --constraints")
     parser.add_argument("--expect-fail", default="", help="comma-separated checks that must fail, and no others")
     args = parser.parse_args()
     check = Check()
@@ -328,8 +329,9 @@ def main():
         check.expect("files", filecmp.cmp(os.path.join(args.views, name), source, shallow=False),
                      f"{name} is a copy of {source}")
     for name in SDCS:
-        check.expect("files", filecmp.cmp(os.path.join(args.views, name), os.path.join(args.constraints, name),
-                                          shallow=False), f"{name} is a copy of {args.constraints}/{name}")
+        source = args.func_sdc if name == "func.sdc" and args.func_sdc else os.path.join(args.constraints, name)
+        check.expect("files", filecmp.cmp(os.path.join(args.views, name), source, shallow=False),
+                     f"{name} is a copy of {source}")
     ports = read_netlist_ports(os.path.join(args.views, "imc.v"))
     check.expect("ports", bool(ports), f"netlist: {len(ports or {})} port bits of module imc")
     ports = ports or {}
