@@ -58,8 +58,9 @@ with the same files as ``make views``, and ``func.sdc`` there is the grade's
 clock. For integration it means:
 
 - The placement, routing and cells differ from release 1.2, because the grade
-  is synthesized and laid out again. It has 45,862 standard cells, 3,924 of
-  them SLVT (8.6%), and its fill has SLVT filler cells beside the RVT and LVT ones.
+  is synthesized and laid out again. It has 45,975 standard cells, 4,525 of
+  them SLVT (9.8%), and its fill has SLVT filler cells beside the RVT and LVT
+  ones.
 - The ``core_clk`` chains hold 940 flip-flops each (941 in chain 7), as in
   release 1.2, but the order of the flops along each chain differs.
 - The constraints of ``func.sdc`` that follow from the core period change
@@ -68,44 +69,44 @@ clock. For integration it means:
   363.6 ps outside. ``dfe_clk``, ``ring_clk``, their ports and the shift mode
   are unchanged.
 
-Clock arrivals of the grade (layout run 34, earliest early / mean / latest
+Clock arrivals of the grade (layout run 36, earliest early / mean / latest
 late at the register and macro clock pins, with the 5% cell derate, ps):
 
 ============  =====================  =====================  =====================
 clock         SS                     TT                     FF
 ============  =====================  =====================  =====================
-``core_clk``  213.9 / 252.8 / 291.5  155.8 / 185.4 / 212.1  122.9 / 147.6 / 168.0
-``dfe_clk``   200.3 / 221.3 / 254.4  149.0 / 164.6 / 184.4  118.4 / 131.9 / 147.3
-``ring_clk``  208.4 / 226.8 / 246.0  152.2 / 165.4 / 179.4  119.7 / 129.8 / 140.7
-``scan_clk``  224.1 / 276.2 / 319.8  165.0 / 201.1 / 231.0  130.1 / 158.5 / 181.0
+``core_clk``  212.7 / 249.2 / 284.5  155.4 / 183.1 / 209.0  122.7 / 146.0 / 166.8
+``dfe_clk``   203.8 / 222.3 / 242.4  150.2 / 164.0 / 179.3  119.0 / 130.8 / 143.7
+``ring_clk``  207.8 / 226.8 / 245.7  152.2 / 165.9 / 180.0  120.1 / 130.8 / 141.9
+``scan_clk``  227.7 / 273.0 / 313.0  166.4 / 199.0 / 228.0  130.7 / 157.0 / 179.9
 ============  =====================  =====================  =====================
 
-Functional mode ports of the grade (layout run 34, setup / hold, or latest /
+Functional mode ports of the grade (layout run 36, setup / hold, or latest /
 earliest clock to output, in ps, as in *Port timing*):
 
 ==============  =========  ========  =============  =============  =============
 ports           direction  clock     SS             TT             FF
 ==============  =========  ========  =============  =============  =============
-``core_rst_n``  input      core_clk  129.9 / --     83.2 / --      64.2 / --
-``dfe_rst_n``   input      dfe_clk   107.4 / --     70.0 / --      51.1 / --
-``ring_in_*``   input      ring_clk  -70.3 / 171.4  -61.2 / 131.4  -51.5 / 106.5
-``ring_rst_n``  input      ring_clk  88.3 / --      58.0 / --      44.2 / --
-``scan_en``     input      core_clk  635.5 / --     438.3 / --     326.5 / --
-``scan_en``     input      dfe_clk   376.3 / --     258.5 / --     191.9 / --
-``scan_en``     input      ring_clk  340.8 / --     230.2 / --     167.9 / --
-``scan_in``     input      core_clk  42.1 / 200.9   9.0 / 146.5    -12.2 / 119.6
-``scan_in``     input      dfe_clk   -82.2 / 157.3  -65.2 / 118.2  -55.2 / 97.5
-``scan_in``     input      ring_clk  -78.7 / 154.1  -67.5 / 120.6  -58.3 / 100.9
-``tx_*``        input      dfe_clk   3.4 / 169.6    -15.0 / 127.9  -22.5 / 109.0
-``ring_out_*``  output     ring_clk  461.9 / 361.1  319.8 / 254.6  238.1 / 193.4
-``rx_*``        output     dfe_clk   465.8 / 335.6  322.6 / 238.3  241.7 / 182.4
-``scan_out``    output     core_clk  647.4 / 441.2  440.9 / 310.0  329.4 / 234.5
-``scan_out``    output     dfe_clk   576.9 / 499.6  409.1 / 355.2  314.6 / 272.3
-``scan_out``    output     ring_clk  481.6 / 416.6  333.5 / 289.0  249.2 / 216.4
+``core_rst_n``  input      core_clk  107.7 / --     71.2 / --      54.7 / --
+``dfe_rst_n``   input      dfe_clk   107.5 / --     70.0 / --      51.7 / --
+``ring_in_*``   input      ring_clk  -69.6 / 172.0  -61.6 / 133.2  -53.5 / 108.1
+``ring_rst_n``  input      ring_clk  97.5 / --      64.6 / --      48.6 / --
+``scan_en``     input      core_clk  664.3 / --     455.4 / --     336.9 / --
+``scan_en``     input      dfe_clk   418.7 / --     302.5 / --     234.3 / --
+``scan_en``     input      ring_clk  373.3 / --     259.1 / --     192.0 / --
+``scan_in``     input      core_clk  -0.2 / 199.7   -16.3 / 147.0  -26.0 / 117.5
+``scan_in``     input      dfe_clk   -89.0 / 164.6  -70.8 / 124.6  -61.7 / 103.6
+``scan_in``     input      ring_clk  -80.0 / 155.6  -69.2 / 122.7  -60.4 / 103.1
+``tx_*``        input      dfe_clk   -7.2 / 172.3   -18.1 / 132.0  -23.4 / 111.0
+``ring_out_*``  output     ring_clk  463.4 / 359.9  320.8 / 253.9  239.4 / 193.3
+``rx_*``        output     dfe_clk   475.4 / 334.3  327.7 / 237.8  244.7 / 182.7
+``scan_out``    output     core_clk  582.4 / 431.1  407.6 / 304.6  313.4 / 232.6
+``scan_out``    output     dfe_clk   562.4 / 487.4  395.7 / 343.5  301.8 / 261.7
+``scan_out``    output     ring_clk  482.3 / 417.9  335.3 / 290.8  251.7 / 218.5
 ==============  =========  ========  =============  =============  =============
 
-The ``tx_*`` inputs need their data 62 ps earlier at SS than in release 1.2
-(3.4 ps before the edge, against 59.1 ps after it), still far inside the
+The ``tx_*`` inputs need their data 52 ps earlier at SS than in release 1.2
+(7.2 ps after the edge, against 59.1 ps after it), still far inside the
 0.81 ns outside delay. The grade's port budgets and models are checked as
 release 1.2's are (``make g1_views``). The shift mode's figures are in
 ``build/g1/views/ports/budgets.rst``.

@@ -781,6 +781,10 @@ What closes each class
    - The FIR, mixer and term generator classes are multipliers and adder
      trees between registers. Synthesis maps them again at 0.909 ns, and the
      repairs after placement, the tree and routing may take SLVT cells.
+     Once the tree is built the grade misses by about 100 ps, so the setup
+     repairs after the tree and on the routed database change as many cells
+     as they need, where release 1.1's change a few at a time (layout runs 35
+     and 36).
    - The picker's loop and the accumulator's read-add-write are one cycle by
      construction, so only faster cells and short wires close them. The
      repairs swap their cells to SLVT.
@@ -797,7 +801,9 @@ What closes each class
    repairs may take SLVT anywhere, and the project's own count
    (``make check_shares``) measures the share on the final netlist. The clock
    tree keeps its LVT buffers, so the insertion delay does not change with the
-   grade.
+   grade. Its leaf trees are built to 50 ps of clock slew on placement
+   estimates, below sign-off's 60 ps at TT, because a leaf built to 60 ps
+   routed at 60.7 ps (layout run 34).
 
    At FF an SLVT cell is faster still, so every path through it loses hold
    slack, the short ones too. A launch flip-flop of a critical path also

@@ -49,6 +49,11 @@ of the runs that decided something are:
   repair of the new cells, and run 24 stopped there. Run 26 is the ECO's
   database. Runs 27 and 28 are the release run of release 1.2, which rebuilt
   run 21 and run 26 from a clean checkout with the same final DEFs.
+- `grade-01.rst`_: the 1.1 GHz grade. Runs 29 and 30 rebuilt releases 1.1
+  and 1.2 on a new machine (their figures equal those of runs 21 and 26).
+  Runs 31 to 36 are the grade's, timed against its 0.909 ns clock; run 31
+  stopped at the fill and shows its routed timing before the routed repair.
+  Run 36 is the grade's database.
 
 .. _place-01.rst: place-01.rst
 .. _place-05.rst: place-05.rst
@@ -60,6 +65,7 @@ of the runs that decided something are:
 .. _route-17.rst: route-17.rst
 .. _route-21.rst: route-21.rst
 .. _eco-01.rst: eco-01.rst
+.. _grade-01.rst: grade-01.rst
 
 Clock tree and routing runs
 ---------------------------
@@ -104,6 +110,14 @@ run    stage      core_clk  dfe_clk  ring_clk  hold FF   insertion   skew     ov
 26     eco gds    26.9      487.5    484.4     5.2       291.9       40.0     0           0      9,099
 27     gds        24.8      486.4    448.8     5.2       292.0       40.0     0           0      9,040
 28     eco gds    26.9      487.5    484.4     5.2       291.9       40.0     0           0      9,099
+29     gds        24.8      486.4    448.8     5.2       292.0       40.0     0           0      9,040
+30     eco gds    26.9      487.5    484.4     5.2       291.9       40.0     0           0      9,099
+31     grade gds  20.8      481.8    557.6     -3.0      not read    --       0           0      --
+32     grade gds  20.8      481.8    557.6     5.0       303.4       39.8     0           0      9,117
+33     grade gds  21.2      525.8    561.3     5.1       295.2       42.6     0           0      9,007
+34     grade gds  21.2      525.8    561.3     5.1       295.2       42.6     0           0      9,007
+35     grade gds  -66.7     419.8    544.8     5.5       288.2       40.7     0           0      8,996
+36     grade gds  25.9      483.3    528.8     5.1       288.2       40.4     0           0      9,026
 =====  =========  ========  =======  ========  ========  ==========  =======  ==========  =====  ==========
 
 Up to run 16 the skew column is the flow's older figure, the spread of the
@@ -138,6 +152,9 @@ Whole sign-off runs
   equivalence failed on four registers, run 13 recorded in
   ``runs/signoff.csv``, SIGNOFF PASS) and the release runs 14 and 15 of
   release 1.2 (SIGNOFF PASS with the release bars for both configurations).
+- `grade-01.rst`_: whole runs 16 and 17 on the 1.1 GHz grade (run 16 failed
+  the clock-pin slew at TT on layout run 34, run 17 on layout run 36 recorded
+  in ``runs/signoff.csv``, SIGNOFF PASS).
 
 .. _signoff-02.rst: signoff-02.rst
 .. _signoff-03.rst: signoff-03.rst

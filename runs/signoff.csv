@@ -15,6 +15,22 @@ imc,setup_slack_ns,0.026329
 imc,synth_cells,42349
 imc,timed_endpoints,43439
 imc,wire_length_um,288504
+imc_1g1,bench_term_rate_msps,983.04
+imc_1g1,bench_window_end_ns,49250.5
+imc_1g1,bench_window_start_ns,45083.8
+imc_1g1,cell_area_um2,7135.64
+imc_1g1,core_area_um2,22340.6
+imc_1g1,die_area_um2,22340.6
+imc_1g1,excepted_endpoints,17458
+imc_1g1,exceptions,19
+imc_1g1,hold_slack_ns,0.005061
+imc_1g1,max_delays_ns,22.9435
+imc_1g1,period_ns,0.909
+imc_1g1,power_mw,62.8091
+imc_1g1,setup_slack_ns,0.026309
+imc_1g1,synth_cells,41363
+imc_1g1,timed_endpoints,43519
+imc_1g1,wire_length_um,290557
 imc_eco1,bench_term_rate_msps,983.04
 imc_eco1,bench_window_end_ns,49250.5
 imc_eco1,bench_window_start_ns,45083.8
