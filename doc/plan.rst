@@ -745,7 +745,8 @@ Outline and start
 
 Release 1.2 at 0.909 ns
    ``make g1_ends_release`` times release 1.2's routed database (layout run
-   28) at SS under the grade's constraints, with sign-off's extraction. Each
+   30, which rebuilt run 28 with the same figures) at SS under the grade's
+   constraints, with sign-off's extraction. Each
    core-to-core path loses 91 ps of period and gains 2.7 ps of uncertainty,
    so a path with less than 88.3 ps of slack at 1.0 GHz fails. 474 ends fail,
    all inside ``core_clk``, and the worst misses by 61.4 ps:

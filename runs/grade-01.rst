@@ -171,3 +171,35 @@ database passed every check, with the hold comparison against run 17's timing
 at most 0.98 ps optimistic (shift at FF). ``make g1_bench`` passed 15 runs at
 0.909 ns, with ``restart_phase`` failing on the release phase alone and
 passing at 0.908 ns.
+
+Release run
+-----------
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--release`` ran once from a clean
+checkout of commit f18a86a, beside the folder of the locked limits, with an
+empty ``build/``. It rebuilt release 1.1 (layout run 40), ECO 1 on it (run 41)
+and the grade (run 42), the views of ECO 1 and of the grade, the three
+sign-off runs and every project check on the three databases, and every step
+passed in 4,386 s::
+
+   SIGNOFF PASS imc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS imc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  lock         3 of 3 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS imc_1g1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: every step passed
+
+Whole runs 19, 20 and 21 are its sign-off runs. The final DEFs of runs 40,
+41 and 42 equal those of runs 29, 30 and 36 (equal SHA-256), at twelve
+threads against eight, eight and fourteen. Runs 29 and 30 read the figures of
+layout runs 21 and 26 (setup, hold, insertion, skew and area in the run
+table, and 46,974 cells for ECO 1), whose DEFs are not on this machine, and
+runs 19 and 20 read the figures of runs 10 and 13 that ``runs/signoff.csv``
+holds. The grade's figures in run 21 equal run 17's.
+
+A first attempt (layout runs 37 to 39, whole run 18) ran from a checkout
+outside the project's parent folder, where the lock check has no locked
+limits to read and reads not applicable (``SIGNOFF PASS imc: 28 passed;
+not applicable: lock, ...``). It was stopped during its second sign-off run
+and started again beside the lock. Its final DEFs were equal to those of
+runs 29, 30 and 36 too.

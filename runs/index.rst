@@ -53,7 +53,9 @@ of the runs that decided something are:
   and 1.2 on a new machine (their figures equal those of runs 21 and 26).
   Runs 31 to 36 are the grade's, timed against its 0.909 ns clock; run 31
   stopped at the fill and shows its routed timing before the routed repair.
-  Run 36 is the grade's database.
+  Run 36 is the grade's database. Runs 37 to 39 and 40 to 42 are the two
+  attempts of release 1.3's release run, with the final DEFs of runs 29, 30
+  and 36.
 
 .. _place-01.rst: place-01.rst
 .. _place-05.rst: place-05.rst
@@ -118,6 +120,12 @@ run    stage      core_clk  dfe_clk  ring_clk  hold FF   insertion   skew     ov
 34     grade gds  21.2      525.8    561.3     5.1       295.2       42.6     0           0      9,007
 35     grade gds  -66.7     419.8    544.8     5.5       288.2       40.7     0           0      8,996
 36     grade gds  25.9      483.3    528.8     5.1       288.2       40.4     0           0      9,026
+37     gds        24.8      486.4    448.8     5.2       292.0       40.0     0           0      9,040
+38     eco gds    26.9      487.5    484.4     5.2       291.9       40.0     0           0      9,099
+39     grade gds  25.9      483.3    528.8     5.1       288.2       40.4     0           0      9,026
+40     gds        24.8      486.4    448.8     5.2       292.0       40.0     0           0      9,040
+41     eco gds    26.9      487.5    484.4     5.2       291.9       40.0     0           0      9,099
+42     grade gds  25.9      483.3    528.8     5.1       288.2       40.4     0           0      9,026
 =====  =========  ========  =======  ========  ========  ==========  =======  ==========  =====  ==========
 
 Up to run 16 the skew column is the flow's older figure, the spread of the
@@ -154,7 +162,9 @@ Whole sign-off runs
   release 1.2 (SIGNOFF PASS with the release bars for both configurations).
 - `grade-01.rst`_: whole runs 16 and 17 on the 1.1 GHz grade (run 16 failed
   the clock-pin slew at TT on layout run 34, run 17 on layout run 36 recorded
-  in ``runs/signoff.csv``, SIGNOFF PASS).
+  in ``runs/signoff.csv``, SIGNOFF PASS), the stopped attempt of the release
+  run (whole run 18) and the release run of release 1.3 (runs 19, 20 and 21,
+  SIGNOFF PASS with the release bars for the three configurations).
 
 .. _signoff-02.rst: signoff-02.rst
 .. _signoff-03.rst: signoff-03.rst
