@@ -729,7 +729,10 @@ The grade is built from release 1.2's RTL (release 1.1's with ECO 1's patch)
 by release 1.1's stage scripts, in ``build/g1/``. What differs lies in the
 grade's own files: the constraints ``constraints/func_1g1.sdc`` and the
 settings ``flow/settings_1g1.tcl``, which the layout reads over
-``flow/settings.tcl``. ``make g1_layout`` builds it, and ``make`` still
+``flow/settings.tcl``. Three of those settings are new to release 1.1's stage
+scripts (``outline_from_netlist``, ``tree_max_slew`` and
+``setup_repair_options``), and the scripts keep release 1.1's steps where
+they are not set. ``make g1_layout`` builds the grade, and ``make`` still
 rebuilds releases 1.1 and 1.2 as they were.
 
 Outline and start
