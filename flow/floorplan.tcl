@@ -110,8 +110,9 @@ foreach row [$block getRows] {
 
 # Place the input buffers
 # Mirror each pair along the north edge, so that their pins face a shared channel.
-set ibuf_width 8.36
-set ibuf_height 33.6
+set ibuf_master [$db findMaster fakeregfile_128x64]
+set ibuf_width [microns [$ibuf_master getWidth]]
+set ibuf_height [microns [$ibuf_master getHeight]]
 # Round each next place up to the site grid, because the macro width is no whole number of sites.
 # The back-to-back pair keeps a gap clear of the spacing rules of the two blockages.
 set x [expr {round($ibuf_row_west / $site_width) * $site_width}]
@@ -129,8 +130,9 @@ foreach {wrapper place} [list u_coef_2 $coef2_place u_coef_0 $coef0_place u_coef
 }
 
 # Place the output buffers side by side at the east edge, pins facing west
-set obuf_width 8.36
-set obuf_height 28.0
+set obuf_master [$db findMaster fakeregfile_64x64]
+set obuf_width [microns [$obuf_master getWidth]]
+set obuf_height [microns [$obuf_master getHeight]]
 set x1 [expr {$width - $obuf_east_margin - $obuf_width}]
 set x0 [expr {$x1 - $obuf_channel - $obuf_width}]
 set y [expr {($notch_y - $obuf_height) / 2.0}]
