@@ -10,7 +10,12 @@ BENCH_TOP      := imc_tb
 BENCH_RTL      := $(wildcard rtl/*.sv) $(wildcard macros/*.sv) sim/asap7_cells.sv
 BENCH_SOURCES  := model/imc_model_pkg.sv tb/imc_tb.sv
 BENCH_BIN      := $(BENCH_DIR)/obj/V$(BENCH_TOP)
-BENCH_VFLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+# Time precision of the bench build: empty keeps the sources' own, 1 ps under the bench's `timescale 1ns/1ps;
+# a value such as 1fs overrides the precision in every module, the time units kept. %t then prints in units
+# of that precision, whatever the bench's text calls them.
+BENCH_PRECISION ?=
+BENCH_TIMESCALE := --timescale 1ns/1ps$(if $(BENCH_PRECISION), --timescale-override /$(BENCH_PRECISION))
+BENCH_VFLAGS   := --binary --timing $(BENCH_TIMESCALE) -Wno-fatal -Wno-lint -Wno-style \
                   -j $(BENCH_THREADS) --top-module $(BENCH_TOP)
 
 # Runs, one plusargs string each; +period_ns comes last
@@ -29,7 +34,12 @@ BENCH_ARGS_random_2   := +test=random +seed=23
 
 .PHONY: bench bench-build bench-model bench-poppy bench-xcheck bench-xcheck-bad $(addprefix bench-,$(BENCH_RUNS))
 
-$(BENCH_BIN): $(BENCH_SOURCES) $(BENCH_RTL)
+# The build's time options, rewritten only when they change, so that a folder built at another precision is rebuilt
+$(BENCH_DIR)/timescale: FORCE
+	@mkdir -p $(@D)
+	@echo "$(BENCH_TIMESCALE)" > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BENCH_BIN): $(BENCH_SOURCES) $(BENCH_RTL) $(BENCH_DIR)/timescale
 	@mkdir -p $(BENCH_DIR)
 	@echo "bench: building $(BENCH_TOP)"
 	$(VERILATOR) $(BENCH_VFLAGS) -Mdir $(BENCH_DIR)/obj $(BENCH_SOURCES) $(BENCH_RTL) > $(BENCH_DIR)/build.log 2>&1 \
