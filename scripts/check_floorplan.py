@@ -99,8 +99,13 @@ def read_def(path):
         for px, py in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", statement):
             xs.append(int(px) if px != "*" else xs[-1])
             ys.append(int(py) if py != "*" else ys[-1])
-        if xs:
-            design["special"].append((words.group(1), min(xs) - half, min(ys) - half, max(xs) + half, max(ys) + half))
+        if not xs:
+            continue
+        # A special wire ends flush with its path, so only its width widens it
+        along_x = len(set(ys)) == 1 and len(set(xs)) > 1
+        along_y = len(set(xs)) == 1 and len(set(ys)) > 1
+        design["special"].append((words.group(1), min(xs) - (0 if along_x else half), min(ys) - (0 if along_y else half),
+                                  max(xs) + (0 if along_x else half), max(ys) + (0 if along_y else half)))
     return design
 
 
@@ -272,7 +277,10 @@ def main():
         if wrapper.startswith("u_ibuf"):
             good &= got == orient and height - box[3] < 0.1 * unit and box[2] <= notch_x - keep
         elif wrapper == "u_coef_2":
-            good &= box[3] <= notch_y - keep and abs(box[2] - notch_x) < 0.3 * width
+            # The settings place it south of the inner corner, or north of it in the upper leg
+            north = float(settings["coef2_place"].split()[1]) > 0
+            good &= (box[1] >= notch_y and box[2] <= notch_x - keep) if north else box[3] <= notch_y - keep
+            good &= abs(box[2] - notch_x) < 0.3 * width
         elif wrapper.startswith("u_coef"):
             good &= box[3] <= notch_y and 0.45 * width < box[0] < 0.75 * width
         else:
