@@ -17,29 +17,30 @@ G1_LAYOUT := PNR_DIR=$(G1_PNR) NETLIST=$(G1_SYNTH) SDC=$(G1_SDC) PNR_SETTINGS=$(
 	g1_sram_derate
 
 # Run release 1.2's testbench at the grade's period
-# The simulator rounds the half period of 0.4545 ns to 455 ps, so the clock runs at 0.910 ns. restart_phase
-# predicts the core clock's phase 400 ns ahead from the nominal period and misses its release phases by about
-# half a period, so it is a listed miss at 0.909 ns: it must fail there on the phase alone, and it runs again
-# at 0.908 ns, whose half period is exact.
-G1_BENCH_MISSES := restart_phase
+# Under the bench's `timescale 1ns/1ps the simulator rounds the half period of 0.4545 ns to 455 ps, and the clock
+# runs at 0.910 ns. The grade's bench is built at a precision of 1 fs instead (BENCH_PRECISION, which overrides the
+# precision of every module; the bench's sources are unchanged), so every run, restart_phase included, runs at 0.909 ns.
+# restart_phase predicts the core clock's phase 400 ns ahead from the nominal period, so it passes only where the
+# clock runs at that period: built at the sources' own 1 ps it must fail, on the release phase alone, which shows
+# that the rule sees the period it runs at.
+G1_BENCH_PRECISION := 1fs
+G1_BENCH_PHASE_RUN := restart_phase
 G1_BENCH := BENCH_RTL="$(ECO1_BENCH_RTL)" BENCH_SOURCES="$(ECO1_BENCH_SOURCES)" BENCH_THREADS=$(THREADS)
 g1_bench: $(ECO1_SRC)/applied
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(G1_DIR)/bench $(G1_BENCH) BENCH_PERIOD=$(G1_PERIOD) \
-	  BENCH_RUNS="$(filter-out $(G1_BENCH_MISSES),$(ECO1_BENCH_RUNS))"
-	@for run in $(G1_BENCH_MISSES); do \
-	  rm -f $(G1_DIR)/bench/$$run.log; \
-	  ! $(MAKE) --no-print-directory bench-$$run BENCH_DIR=$(G1_DIR)/bench $(G1_BENCH) BENCH_RUNS=$$run BENCH_PERIOD=$(G1_PERIOD) \
-	    || { echo "g1_bench: listed miss $$run now passes at $(G1_PERIOD) ns"; exit 1; }; \
-	  test -f $(G1_DIR)/bench/$$run.log || { echo "g1_bench: $$run did not run"; exit 1; }; \
-	  errors=$$(grep -c "^ERROR" $(G1_DIR)/bench/$$run.log); \
-	  phase=$$(grep -c "^ERROR at .*: release at core_clk phase" $(G1_DIR)/bench/$$run.log); \
+	  BENCH_PRECISION=$(G1_BENCH_PRECISION) BENCH_RUNS="$(ECO1_BENCH_RUNS)"
+	@run=$(G1_BENCH_PHASE_RUN); log=$(G1_DIR)/bench-1ps/$$run.log; \
+	  rm -f $$log; \
+	  ! $(MAKE) --no-print-directory bench-$$run BENCH_DIR=$(G1_DIR)/bench-1ps $(G1_BENCH) BENCH_RUNS=$$run \
+	    BENCH_PERIOD=$(G1_PERIOD) BENCH_PRECISION= \
+	    || { echo "g1_bench: $$run passes at $(G1_PERIOD) ns built at 1 ps, where the clock runs at 0.910 ns"; exit 1; }; \
+	  test -f $$log || { echo "g1_bench: $$run did not run at 1 ps"; exit 1; }; \
+	  errors=$$(grep -c "^ERROR" $$log); \
+	  phase=$$(grep -c "^ERROR at .*: release at core_clk phase" $$log); \
 	  [ "$$errors" -gt 0 ] && [ "$$errors" = "$$phase" ] \
-	    || { echo "g1_bench: $$run failed at $(G1_PERIOD) ns on more than the release phase"; exit 1; }; \
-	  echo "g1_bench: listed miss $$run failed at $(G1_PERIOD) ns on the release phase alone ($$errors errors)"; \
-	  $(MAKE) --no-print-directory bench-$$run BENCH_DIR=$(G1_DIR)/bench-0908 $(G1_BENCH) BENCH_RUNS=$$run BENCH_PERIOD=0.908 \
-	    || exit 1; \
-	done
-	@echo "g1_bench: every run passed at $(G1_PERIOD) ns but the listed misses, which passed at 0.908 ns"
+	    || { echo "g1_bench: $$run failed at 1 ps on more than the release phase"; exit 1; }; \
+	  echo "g1_bench: $$run failed built at 1 ps on the release phase alone ($$errors errors), as it must"
+	@echo "g1_bench: every run passed at $(G1_PERIOD) ns with a precision of $(G1_BENCH_PRECISION)"
 
 # Synthesize release 1.2's RTL at the grade's period with the same script
 # SLVT is a budget in the grade, so synthesis maps to all three thresholds. With RVT and LVT alone the netlist
