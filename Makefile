@@ -17,6 +17,7 @@ include $(wildcard tools/*.mk)
 include $(wildcard scripts/*.mk)
 include $(wildcard eco/*.mk)
 include $(wildcard grade/*.mk)
+include $(wildcard slot2/*.mk)
 
 .PHONY: floorplan scan_swap pdn place timing cts route eco finish gds final_picture picture views check_views_bad compare_ports_bad check_floorplan check_floorplan_test \
 	check_floorplan_final flow_fail_test signoff signoff_run signoff_record ci ci_layout clean FORCE
@@ -321,6 +322,7 @@ ci:
 	$(SIGNOFF) run signoff/imc_eco1.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-ci-eco1
 	$(MAKE) g1_bench THREADS=$(THREADS)
 	$(SIGNOFF) run signoff/imc_1g1.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-1g1
+	$(SIGNOFF) run signoff/imc_slot2.toml -j $(THREADS) --only lock,design --out build/signoff-ci-s2
 	$(MAKE) ci_layout
 
 ci_layout:
@@ -337,21 +339,29 @@ ci_layout:
 	$(MAKE) check_pin_cuts_bad
 	$(MAKE) correlate_hold_bad
 
+# The final DEFs of the recorded layout runs, by hash
+.PHONY: check_final_defs
+check_final_defs:
+	sha256sum --check --strict runs/final_defs.sha256
+
 # Whole sign-off: every result from synthesis to GDS, the views, the sign-off command and the project's own checks.
 # Each step is name:target:step-it-needs; a step whose input step failed is not run and counts as failed.
 STEP_DIR ?= build/signoff-steps
 SIGNOFF_OUT ?= build/signoff/imc
 # A release run adds --release: nothing may be open, and the figures must lie near runs/signoff.csv
 SIGNOFF_FLAGS ?=
-# Release 1.1 comes first, then ECO 1 on its database, then the 1.1 GHz grade; the hand-off views are ECO 1's.
-SIGNOFF_STEPS := synth:synth: layout:gds:synth eco1_layout:eco1_layout:layout g1_layout:g1_layout: \
+# Release 1.1 comes first, then ECO 1 on its database, then the 1.1 GHz grade and the second slot's derivative;
+# the hand-off views are ECO 1's.
+SIGNOFF_STEPS := synth:synth: layout:gds:synth eco1_layout:eco1_layout:layout g1_layout:g1_layout: s2_layout:s2_layout: \
+	final_defs:check_final_defs: \
 	views:views:eco1_layout views_bad:check_views_bad:views ports_bad:compare_ports_bad:views \
-	g1_views:g1_views:g1_layout signoff:signoff_run:layout \
-	eco1_signoff:eco1_signoff_run:eco1_layout g1_signoff:g1_signoff_run:g1_layout \
+	g1_views:g1_views:g1_layout s2_views:s2_views:s2_layout signoff:signoff_run:layout \
+	eco1_signoff:eco1_signoff_run:eco1_layout g1_signoff:g1_signoff_run:g1_layout s2_signoff:s2_signoff_run:s2_layout \
 	check_clocks:check_clocks:layout check_shares:check_shares:layout trunk_report:trunk_report:layout \
 	check_scan:check_scan:layout check_floorplan:check_floorplan:layout \
 	check_floorplan_final:check_floorplan_final:layout check_pin_cuts:check_pin_cuts:layout \
 	correlate_hold:correlate_hold:layout eco1_checks:eco1_checks:eco1_layout g1_checks:g1_checks:g1_layout \
+	s2_checks:s2_checks:s2_layout \
 	g1_bench:g1_bench: bench_xcheck:bench-xcheck: eco1_xcheck:eco1_xcheck: formal_mutants:formal-mutants: \
 	eco1_formal:eco1_formal:
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))

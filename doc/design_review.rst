@@ -275,8 +275,9 @@ check that covers it.
      - low
      - None in the RTL. The flag is captured at most one ``ring_clk`` cycle
        plus the crossing bound after it rises (20.9 ns), so the cleared
-       toggles are never seen first. The plan restates the rule for the
-       grade.
+       toggles are never seen first. *Resets* now states the rule once,
+       in time, in a form that both clocks meet (two receiver cycles plus
+       the crossing bound), and the grade's section cites it.
      - ``test=reset_core`` at 0.909 ns (a core reset with a ring request on
        the ring), sign-off ``crossings``.
    * - G1-4
@@ -292,8 +293,100 @@ check that covers it.
        0.909 ns while the simulator runs at 0.910 ns, so it fails at the
        grade's period.
      - low
-     - None in the locked testbench. The run is a listed miss at 0.909 ns
-       that must fail on the release phase alone, and it runs again at
-       0.908 ns. Sign-off's bench does not take it, so the grade's sign-off
-       is not blocked.
+     - None in the locked testbench. The grade's bench is built at a time
+       precision of 1 fs, which the simulator applies over the bench's own
+       1 ps, so the core clock runs at 0.909 ns and ``restart_phase``
+       passes there. Built at 1 ps it must still fail on the release phase
+       alone. Sign-off's bench does not take it.
      - ``make g1_bench``.
+
+Cases of the second slot review
+-------------------------------
+
+The plan of the derivative for the second slot (in the plan, *Second slot*)
+was reviewed against the specification and the derivative's limits alone.
+Each finding changed the plan's text or a check, and each names the run or
+check that covers it. Layout run 46 is the derivative's first layout, and
+whole sign-off run 22 judged it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S2-1
+     - The plan's IR estimate assumed that no point lies more than 35 um
+       from a feed point, which is wrong on both outlines, and it named the
+       southeast corner as the one to watch.
+     - high
+     - The plan lists the pads that the new outline keeps (none falls in
+       the notch), names the upper leg's east side and the lower leg's top
+       rows east of the corner as the farthest points, and expects about 2%.
+     - Sign-off ``ir`` on whole run 22: 2.11% ``VDD`` at ``u_coef_1``,
+       1.78% ``VSS`` at ``u_coef_0``.
+   * - S2-2
+     - The FIR (3,006 um\ :sup:`2` of final cells) may crowd the thinner
+       lower leg, and the congestion gate looked only between the tap and
+       output macros.
+     - medium
+     - The gate reads global route over the whole lower leg. No region is
+       set, because placement keeps the FIR west of the corner on its own.
+     - Layout run 46: global route 7 tracks of overflow after the main
+       rounds, none after the first extra round; tightest area in the upper
+       leg, between the input macros.
+   * - S2-3
+     - ``u_coef_2`` faces its pins into the 13.4 um of rows between it and
+       the keep-out, which the north spine also crosses.
+     - medium
+     - The plan names the strip and its hazards. The macro keeps its
+       orientation, with the mixer and scheduler west and south of it.
+     - Layout run 46 (no overflow, no router marker); sign-off ``grid``,
+       ``placement``, ``routing`` and ``slack`` on whole run 22.
+   * - S2-4
+     - The placed-setup gate had no baseline, and it left out the mixer's
+       rotation, tap 4, the macros' paths and the retire pointer.
+     - medium
+     - The gate names release 1.1's placed figures as the baseline, adds
+       whole-block setup and those classes.
+     - Layout run 46 placed at +23.8 ps (mixer rotation, against +27.9 ps);
+       sign-off ``slack`` and ``crossings`` on whole run 22.
+   * - S2-5
+     - Release 1.2's cells would read 56.07% on the new L, 3.2 points over
+       the start, which leaves less of the 4-point final window than the
+       plan said.
+     - medium
+     - The plan states the final window and the margin.
+     - ``make check_floorplan_final``: 55.41% on layout run 46 (+2.58
+       points).
+   * - S2-6
+     - The trunk text named the wrong longest run and put the writer, a
+       ``dfe_clk`` unit, on a ``core_clk`` tap.
+     - low
+     - Corrected: the upper leg's run is the longest, about 330 ps of
+       insertion is expected.
+     - ``make check_clocks``: insertion 306.9 ps, gate window 17.0 ps, skew
+       44.9, 7.9 and 2.7 ps.
+   * - S2-7
+     - ``u_coef_2`` holds tap 4, so moving it into the upper leg adds a
+       22-bit bus between the legs.
+     - low
+     - The plan lists every bus between the legs.
+     - Layout run 46 and sign-off ``slack`` on whole run 22.
+   * - S2-8
+     - The leaf trees keep release 1.1's 60 ps slew target, which the grade
+       had to lower to 50 ps.
+     - low
+     - Kept at 60 ps, to be read on the first routed database.
+     - Sign-off ``clocks`` on whole run 22: 44.4 ps at TT.
+   * - S2-9
+     - The macro table's places did not follow its own rounding rule, and
+       other figures were loose (the pins' centre against the corner, the
+       release named for the 1.72% drop).
+     - low
+     - The plan states that the macro placer moves each origin to the
+       0.048 um M4 track step, and the figures are corrected.
+     - ``make check_floorplan`` (macro places on the tracks).

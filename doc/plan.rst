@@ -248,9 +248,13 @@ domains that this one is not running).
 
 - When the synchronized pin falls, the flag rises and the domain's logic is
   held in reset from the next edge. The toggles and Gray pointers that the
-  domain sends to others are cleared only ``W`` cycles later, where ``W``
-  covers three cycles of the slowest receiver: 64 for ``core_clk``, 4 for
-  ``dfe_clk`` and 4 for ``ring_clk``.
+  domain sends to others are cleared only ``W`` cycles later. ``W`` cycles of
+  the sender's clock must last at least two cycles of its slowest receiver
+  plus the crossing bound of one ``core_clk`` period, so that the receiver's
+  synchronizer holds the flag before a cleared toggle or pointer can reach it.
+  ``W`` is 64 for ``core_clk`` (64 ns, or 58.2 ns at 0.909 ns, against 41 ns
+  for ``ring_clk``), 4 for ``dfe_clk`` (8.1 ns against 3 ns for
+  ``core_clk``) and 4 for ``ring_clk`` (80 ns against 3 ns).
 - The reset is held for at least ``2W`` cycles. It ends, and the flag falls,
   on the third edge after the first edge that samples the pin high, or when
   ``2W`` cycles have passed, whichever is later.
@@ -847,29 +851,251 @@ Power and IR drop
    current, to about 1.9% at 65.6 mW, under the specification's 3%.
 
 Resets at 0.909 ns
-   *Resets* sets ``W`` to three cycles of the slowest receiver, 64 for
-   ``core_clk``. At 0.909 ns 64 core cycles are 58.2 ns, under three
-   ``ring_clk`` cycles (60 ns). The rule's purpose is that a receiver sees the
-   sender's flag before it sees the cleared toggles and pointers. Both cross
-   through two-flip-flop synchronizers under a bound of one core period, so
-   the flag is captured at most one ``ring_clk`` cycle plus that bound after
-   it rises (20.9 ns), even when its first capture resolves to the old value.
-   A toggle cleared 58.2 ns after the flag is therefore never seen first, and
-   ``W`` stays 64 in the grade. The rule reads as three cycles of the slowest
-   receiver at 1.0 GHz, and as at least one receiver cycle plus the crossing
-   bound in general.
+   ``W`` stays 64 in the grade. The rule in *Resets* asks that 64 core cycles
+   last at least two ``ring_clk`` cycles plus one core period (41 ns), and at
+   0.909 ns they last 58.2 ns.
 
 Testbench at 0.909 ns
    The grade runs release 1.2's testbench unchanged, with ``+period_ns=0.909``
-   for every run. The simulator rounds the half period of 0.4545 ns to
-   455 ps, so the core clock runs at 0.910 ns. The runs that slow the core
-   clock set it back to 1.0 ns rather than to the plusarg's period, so only
-   the runs without a slowed phase run wholly at the grade's clock.
-   ``restart_phase`` predicts the core clock's phase about 400 ns ahead from the
-   nominal period and misses its release phases by half a period, so at
-   0.909 ns it fails on that check alone. It is listed as a miss and runs
-   again at 0.908 ns, whose half period is exact (``make g1_bench``).
-   ``restart_phase`` is one of the four runs of the ECO 1 review, which
-   sign-off's bench does not take (it takes at most twelve runs), so
-   sign-off's bench, coverage and mutants of the grade run the other twelve
-   at 0.909 ns.
+   for every run. Under the bench's own time precision of 1 ps the simulator
+   would round the half period of 0.4545 ns to 455 ps, so ``make g1_bench``
+   builds the bench at a precision of 1 fs, which the simulator applies over
+   every module, and the core clock runs at 0.909 ns, measured edge to edge.
+   Every run passes there, ``restart_phase`` included, which predicts the
+   core clock's phase about 400 ns ahead from the nominal period. Built at
+   1 ps, where the clock runs at 0.910 ns, ``restart_phase`` must fail on
+   the release phase alone, which shows that the rule sees the period it
+   runs at. The runs that slow the core clock set it back to 1.0 ns rather
+   than to the plusarg's period, so only the runs without a slowed phase run
+   wholly at the grade's clock. Sign-off's bench takes at most twelve runs
+   and not the four of the ECO 1 review, ``restart_phase`` among them.
+
+Second slot
+-----------
+
+Release 1.4 lays out release 1.2 for a second radio unit ASIC, whose receive
+decimator is narrower and taller. Its notch at the northeast corner takes
+``0.5 W`` by ``0.6 H`` of the bounding box, against ``0.55 W`` by ``0.5 H``
+in release 1.1's slot. Everything else that this specification fixes stays
+as it is: the function of release 1.2 at 1.0 GHz, the 3:2 bounding box, the
+2 um keep-out along the notch edges, the 53% starting utilization from which
+the outline is sized, the pin edges and their order, signal routing on M1 to
+M7 with M8 and M9 for power, the clocks, both modes and every limit. The
+derivative has its own sign-off configuration, ``signoff/imc_slot2.toml``,
+whose locked limits differ from those of ``imc`` only in the die-area goal
+(at most 22,938.0 um\ :sup:`2`).
+
+The derivative is laid out anew from release 1.2's RTL (ECO 1's patched
+copy) and its synthesis at 1.0 GHz, by release 1.1's stage scripts, in
+``build/s2/``. What differs lies in the settings ``flow/settings_slot2.tcl``,
+which the layout reads over ``flow/settings.tcl``: the notch shares, the
+recorded outline and start, the places of the coefficient macros, the south
+pins and the trunk. Releases 1.1 and 1.2 and the grade are rebuilt
+unchanged.
+
+Outline of the second slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan measures the netlist that enters placement as in *Floorplan*.
+Release 1.2's synthesis gives 6,688.3 um\ :sup:`2` of cells after the scan
+swap and 1,796.0 um\ :sup:`2` of macros. At 53% this needs an L core of
+16,008 um\ :sup:`2`, which is 0.7 of the bounding box with the new notch,
+so ``H`` = 123.47 um before rounding. ``H`` is rounded up to two rows and
+``W = 1.5 H`` up to the site grid:
+
+====================  ==========================  ==========================
+figure                second slot                 release 1.1's slot
+====================  ==========================  ==========================
+``W``                 185.490 um                  183.060 um
+``H``                 123.660 um                  122.040 um
+bounding box          22,938.0 um\ :sup:`2`       22,340.6 um\ :sup:`2`
+notch from            (92.772, 49.464) um         (82.404, 61.020) um
+upper leg             92.8 x 74.2 um              82.4 x 61.0 um
+lower leg             185.5 x 49.5 um             183.1 x 61.0 um
+L-shaped core         16,058.4 um\ :sup:`2`       16,198.6 um\ :sup:`2`
+starting utilization  52.83%                      52.87%
+====================  ==========================  ==========================
+
+The bounding box equals the specification's die-area goal for the
+derivative. The upper leg grows by 1,855 um\ :sup:`2` (to
+6,883 um\ :sup:`2`) and the lower leg loses 1,995 um\ :sup:`2` (to
+9,175 um\ :sup:`2`). The outline and the start are recorded in the
+derivative's settings, and the floorplan stops if its own measure differs.
+
+Units in the legs
+~~~~~~~~~~~~~~~~~
+
+``scripts/unit_areas.py`` gives each placed cell the unit of the nearest
+register or macro through nets of fanout 32 or less, and sums the cell area
+of each unit in each leg. On release 1.2's final database (layout run 44),
+the units lie as follows:
+
+================  =======  ==========  ==========
+unit              cells    upper leg   lower leg
+                           (um2)       (um2)
+================  =======  ==========  ==========
+``u_fir``         17,721   0.5         3,005.7
+``u_summing``     8,127    0.0         1,302.0
+``u_term_gen``    5,889    836.5       0.7
+``u_mixer``       4,490    500.1       136.8
+``u_scheduler``   4,228    8.2         530.1
+``u_config``      2,223    1.8         263.2
+``u_in_writer``   1,596    175.5       36.5
+``u_ring_node``   1,480    0.0         207.4
+``u_out_reader``  603      57.2        45.3
+others            617      76.3        24.8
+cells             46,974   1,656.1     5,552.5
+macros                     1,123.6     672.4
+================  =======  ==========  ==========
+
+The final database holds the clock tree and the repair's buffers, each
+counted with the unit that it serves, so the figures are about 2 points above
+the start.
+
+In release 1.1's slot the upper leg holds the writer, the term generator and
+most of the mixer, and the lower leg holds the scheduler, the configuration,
+the FIR, the summing network, the reader and the ring node. If the units kept
+their legs, the lower leg would read 67.8% on the new outline and the
+upper leg 40.4%. The derivative therefore moves the mixer whole, the
+scheduler and the core configuration into the upper leg, so the data flow
+reads from the input buffers in the north of the upper leg, through the
+writer, the term generator, the scheduler and the mixer in the upper leg, down
+into the FIR in the west half of the lower leg, and east through the summing
+network to the output buffers by the ``rx`` pins. The estimate is then 54.9%
+for the upper leg and 57.0% for the lower leg, with the macros and on final
+areas, against 56.1% for the whole L.
+
+The term bus crosses from the upper leg into the lower one once, from the
+mixer's P8 register to the FIR's delay lines, as in release 1.1, where the
+mixer's registers lie around (37, 65) um and the delay lines around
+(16, 30) um. The two legs now share a 92.8 um boundary (82.4 um before), so
+the bus has more room. The tap macros stand east of the corner, 50 um from the
+FIR's products, as before, and their read at P8 and the products' registers
+at P10 keep two cycles for that distance. ``u_coef_2`` moves up with the
+scheduler and the mixer, so its NCO word and the scheduler's reads stay inside
+the upper leg. Its tap 4 (22 bits, read at P1) now crosses between the legs
+as well, through its pipeline registers to the FIR at P10, beside the term
+bus, the P8 addresses of the tap macros, the retire pointer and the gate
+enables.
+
+Macros and pins
+~~~~~~~~~~~~~~~
+
+Every macro is found by query and placed from the new outline's edges and
+inner corner, as in release 1.1. Each offset is rounded to the row and site
+grid, and the macro placer then moves the origin up to the next 0.048 um step
+in y, which puts the macro's M4 pins on the M4 tracks:
+
+====================  ======================  ==================================
+macro                 place (lower left, um)  rule
+====================  ======================  ==================================
+``u_ibuf_*``          x 16.794 to 70.568,     row from the west and north edges,
+                      y 90.048                as before
+``u_coef_2`` (MY)     (71.334, 63.456)        21.438 west and 13.878 north of
+                                              the inner corner
+``u_coef_0`` (R0)     (117.018, 8.928)        24.246 east of the corner and
+                                              40.554 below it
+``u_coef_1`` (R0)     (117.018, 27.312)       24.246 east of the corner and
+                                              22.194 below it
+``u_obuf_0`` (R0)     (144.774, 10.800)       14 um from the east edge, side
+``u_obuf_1`` (R0)     (163.134, 10.800)       by side, centred in the lower leg
+====================  ======================  ==================================
+
+The input row keeps its 16.8 um writer strip by the ``tx`` pins and now ends
+20.2 um short of the notch keep-out, which leaves the term generator room
+beside copy B. ``u_coef_2`` moves into the upper leg with the scheduler and
+the mixer that read it, with its pins facing east to the corner. Between its
+east edge (77.4 um) and the keep-out (90.8 um) lie 13.4 um of rows, of which
+the first 5 um are its low-density pin strip and which the north spine of the
+trunk crosses, so routing and taps there are read at global route and in
+sign-off's layout checks. The tap
+macros stand one above the other by the start of the FIR, pins facing west,
+and are centred in the lower leg's 47.5 um of rows below the keep-out (about
+9 um of rows below ``u_coef_0`` and 9 um above ``u_coef_1``). The output
+macros are 28.0 um tall, which leaves 10.8 um of rows below them and 8.7 um
+above them to the keep-out. Each macro keeps its 1 um row halo and the 5 um
+low-density strip in front of its pins. The corner reserve keeps its size
+and moves with the corner.
+
+The pins keep their edges and order. The 36 ``tx`` pins spread over the upper
+leg's west edge, 74.2 um long, at 1.84 um (release 1.1: 1.47 um). The 35
+``rx`` pins spread over the lower leg's east edge, 49.5 um long, at 1.18 um
+(1.51 um). The 47 south pins keep their 0.768 um pitch and are centred so that
+``core_clk`` lies at half of ``W`` (x = 92.745 um), 27 nm west of the inner
+corner, from x = 75.85 to 111.20 um.
+
+Clock trunk
+~~~~~~~~~~~
+
+The trunk keeps its structure: a root buffer by the south pins, a spine north
+to the inner corner and into the upper leg, and spines west and east along the
+lower leg, with seven taps. The north spine turns at 0.47 ``W`` (87.2 um),
+4 um inside the keep-out of the notch's west edge. The taps follow the units:
+two in the upper leg (by the corner for the scheduler and the configuration,
+and under the input row for the term generator, the mixer and the input
+macros' read clocks), and five along the lower leg (the FIR's delay lines in
+the west, the FIR's pipeline, the middle by the tap macros, east of the FIR
+and east by the summing network). Each of the 25 regional gates is placed at
+its registers and joins the nearest tap, as before.
+
+The root moves 10.3 um east with ``core_clk``, so the run to the east tap
+shortens by about 8 um and the run to the upper tap, now about 134 um through
+the corner, becomes the longest, about 12 um longer than before. At about
+0.3 ps a micron on the sized trunk that adds about 4 ps to the latest gate,
+and the insertion budget of *Clock plan* (326 ps) becomes about 330 ps, under
+the 350 ps limit. The trunk sizing stops at a 10 ps gate window (the layout
+setting), inside the 15 ps balance of *Clock plan* and the 25 ps limit. The
+leaf trees keep release 1.1's 60 ps slew target. The grade built them to
+50 ps after one of its leaves routed at 60.7 ps at TT, so sign-off's clock
+slew at TT is read on the derivative's first routed database.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is release 1.1's, drawn over the new L. The bumps keep their places
+from the die's lower-left corner: ``VDD`` pads at x = 25, 75, 125 and 175 um
+and y = 15, 65 and 115 um, ``VSS`` pads at the same x and y = 40 and 90 um,
+each counted where its centre lies over the block. The new notch drops no
+pad of the lower leg, whose rows lie at y = 15 and 40 um, and the upper leg
+keeps the same six pads as before, with the ``VSS`` pad at (75, 90) um now
+reaching three more M9 straps, east of x = 82 um, that the wider leg adds.
+``scripts/power_sources.py`` regenerates the feed points from the
+derivative's routed database into ``signoff/power_sources_slot2.toml``.
+
+The core is 0.9% smaller and the workload the same. The points farthest from
+their rail's pads are now the upper leg's east side (15 um east of the
+x = 75 um column, against 5 um before) and the lower leg's top rows east of
+the corner, 34 um above the ``VDD`` row. Release 1.1's grid dropped 1.72%
+at release 1.2's 59.6 mW, so the drop is expected near 2% on each rail,
+under the 2.5% that the grid was sized for and the specification's 3%. The
+places to watch are the tap macros and the output macros, whose estimated
+power sits in the lower leg's upper half, and the upper leg's east side.
+
+What placement and global route must show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A run goes on to detailed routing only when:
+
+- the placed design is within the floorplan check's window of the 52.83%
+  start, and each leg's utilization (``scripts/unit_areas.py``) is within 3
+  points of the other;
+- placed setup at SS is met over the whole block and within 20 ps of release
+  1.1's placed figure (layout run 21: +27.9 ps, FIR products +29.8 ps), whose
+  netlist differs only in the scheduler's cones, by class: the FIR products
+  (P10 to P11), the mixer's rotation, the picker's one-cycle loop, the
+  accumulator's read-add-write, the term bus and tap 4 between the legs, and
+  the macros' address and data paths;
+- global routing ends with no overflow on any layer, and the congestion map
+  of the lower leg, whose rows are 11.6 um shorter in height, shows no hot
+  spot between the tap macros and the output macros.
+
+After the clock tree, the gate window (at most 25 ps), the insertion
+(at most 350 ps) and the skew of each domain (at most 80 ps) are read before
+routing. The final utilization must stay within 4 points of the start
+(56.83%). Release 1.1 grew by 2.36 points from its start to its final
+database, and release 1.2's cells would read 56.07% on the new L, so about
+0.8 points remain for the longer wires.
+
+If the floorplan cannot close, the macro places, the corner reserve and the
+unit regions are redesigned first. An RTL change would need a patch on ECO 1
+under the locked testbench, reviewed like ECO 1.

@@ -159,8 +159,9 @@ check_scan_bad: $(SCAN_CELLS)/cells.f
 
 # Bump feed points of the IR-drop analysis, from the routed DEF
 .PHONY: power_sources
+POWER_SOURCES ?= signoff/power_sources.toml
 power_sources: $(PNR_DIR)/final.def
-	$(PYTHON) scripts/power_sources.py $< --output signoff/power_sources.toml
+	$(PYTHON) scripts/power_sources.py $< --output $(POWER_SOURCES)
 
 # Router M1 over the cells' contact cuts, and a one-cell case with the M1 jog that must fail
 .PHONY: check_pin_cuts check_pin_cuts_bad

@@ -1,0 +1,85 @@
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+corner = "SS"
+macro_mw.fakeregfile_128x64 = 2.5
+macro_mw.fakeregfile_64x64 = 2.5
+macro_mw.fakeram_32x46 = 1.2
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["dfe_clk"]
+modes = ["func"]
+period_ns = 2.0345
+uncertainty_ns = [0.008, 0.0611]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.008, 0.600]
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+[[timing.port]]
+name = ["tx_*"]
+modes = ["func"]
+input_ns = [0.0, 0.81]
+
+[[timing.port]]
+name = ["rx_*"]
+modes = ["func"]
+output_ns = [0.0, 1.02]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["func"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[goal]]
+figure = "bench_term_rate_msps"
+min = 983.04
+
+# Second slot: the same block with the notch at 50% of the width by 60% of the height.
+# Outline from the 53% starting utilization of release 1.2's netlist synthesized at 1.0 GHz
+# (8,484.4 um2 of cells after the scan swap and macros): W 185.490 um, H 123.660 um bounding box
+# on the row and site grid; it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 22938.0
