@@ -112,9 +112,12 @@ def route_shapes(tokens, units, widths, vias, special):
                 x = last[0] if values[0] == "*" else int(values[0]) / units
                 y = last[1] if values[1] == "*" else int(values[1]) / units
                 if last is not None:
+                    # A regular wire extends half its width past each end, and a special wire ends flush
                     half = width / 2
-                    shapes.append((layer, min(last[0], x) - half, min(last[1], y) - half,
-                                   max(last[0], x) + half, max(last[1], y) + half))
+                    along_x = special and last[1] == y and last[0] != x
+                    along_y = special and last[0] == x and last[1] != y
+                    shapes.append((layer, min(last[0], x) - (0 if along_x else half), min(last[1], y) - (0 if along_y else half),
+                                   max(last[0], x) + (0 if along_x else half), max(last[1], y) + (0 if along_y else half)))
                 last = (x, y)
                 index = end + 1
             elif word == "RECT":
