@@ -297,7 +297,8 @@ check that covers it.
        precision of 1 fs, which the simulator applies over the bench's own
        1 ps, so the core clock runs at 0.909 ns and ``restart_phase``
        passes there. Built at 1 ps it must still fail on the release phase
-       alone. Sign-off's bench does not take it.
+       alone. Sign-off's runs of the grade take 1 fs from the grade's
+       design file. Sign-off's bench does not take ``restart_phase``.
      - ``make g1_bench``.
 
 Cases of the second slot review

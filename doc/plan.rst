@@ -867,8 +867,11 @@ Testbench at 0.909 ns
    the release phase alone, which shows that the rule sees the period it
    runs at. The runs that slow the core clock set it back to 1.0 ns rather
    than to the plusarg's period, so only the runs without a slowed phase run
-   wholly at the grade's clock. Sign-off's bench takes at most twelve runs
-   and not the four of the ECO 1 review, ``restart_phase`` among them.
+   wholly at the grade's clock. Sign-off takes its time precision from the
+   grade's design file, which gives 1 fs, so its bench, coverage, mutants,
+   gate-level runs and power run the core at 0.909 ns too. Sign-off's bench
+   takes at most twelve runs and not the four of the ECO 1 review,
+   ``restart_phase`` among them.
 
 Second slot
 -----------

@@ -68,7 +68,7 @@
     ],
     "inc": [],
     "data": [],
-    "timescale": "1ns/1ps",
+    "timescale": "1ns/1fs",
     "plusargs": [
       "+test=workload +period_ns=0.909",
       "+test=reset_core +period_ns=0.909",
