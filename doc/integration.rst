@@ -111,6 +111,118 @@ The ``tx_*`` inputs need their data 52 ps earlier at SS than in release 1.2
 release 1.2's are (``make g1_views``). The shift mode's figures are in
 ``build/g1/views/ports/budgets.rst``.
 
+Second slot
+-----------
+
+The derivative is release 1.2 laid out again for a second radio unit ASIC,
+whose decimator takes a narrower and taller notch (*Markeb-IMC plan and
+specification*, section *Second slot*). Its function, clocks, modes, pins and
+pin order, port constraints, power grid and trunk structure are those of
+release 1.2, and its synthesis is release 1.2's. The outline, the notch, the
+pin positions, the placement and routing, the scan order along each chain and
+every timing figure are its own. ``make s2_views`` writes its views to
+``build/s2/views`` with the same files as ``make views``. Use them only for
+the second slot. The figures come from layout run 46 and whole sign-off run
+23.
+
+========================  ========================================================
+figure                    value (layout run 46)
+========================  ========================================================
+bounding box              185.490 by 123.660
+outline                   (0, 0), (0, 123.660), (92.772, 123.660), (92.772, 49.464),
+                          (185.490, 49.464), (185.490, 0)
+notch                     (92.772, 49.464) to (185.490, 123.660), 92.718 by 74.196
+inner corner              (92.772, 49.464)
+halo                      no cell of the block within 2.052 west or 2.214 south of
+                          the notch (placement blockage from (90.720, 47.250))
+========================  ========================================================
+
+Every layer over the notch is free, and the GDS has no shape there on any
+layer of the platform's map. The nearest shapes of the block to the notch
+are 2.052 um on M1, 0.229 um on M2, 0.234 um on M3, 0.096 um on M4, 0.085 um
+on M5, 0.024 um on M6 and M7, 1.864 um on M8 and 1.000 um on M9.
+
+The pins keep their edges and order. What moves for you:
+
+======================  =====  ====================================================
+ports                   edge   position (um)
+======================  =====  ====================================================
+``tx_valid``            west   54.396
+``tx_carrier[0:2]``     west   56.220 to 59.916
+``tx_i[0:15]``          west   61.740 to 89.340
+``tx_q[0:15]``          west   91.164 to 118.764, 1.84 um apart (release 1.2: 1.47)
+``rx_valid``            east   4.572
+``rx_branch[0:1]``      east   5.772 to 6.972
+``rx_i[0:15]``          east   8.124 to 25.932
+``rx_q[0:15]``          east   27.084 to 44.892, 1.19 um apart (release 1.2: 1.51)
+south pins              south  75.756 (``ring_in_valid``) to 111.180 (``scan_out[9]``),
+                               0.768 um apart, in release 1.2's order
+``core_clk``            south  92.748 (release 1.2: 82.380)
+======================  =====  ====================================================
+
+Clock arrivals (earliest early / mean / latest late at the register and
+macro clock pins, from an ideal edge at the clock pin, with the 5% cell
+derate, ps):
+
+============  =====================  =====================  =====================
+clock         SS                     TT                     FF
+============  =====================  =====================  =====================
+``core_clk``  225.0 / 260.7 / 303.4  164.5 / 191.0 / 223.6  130.1 / 151.7 / 178.3
+``dfe_clk``   217.5 / 237.9 / 259.3  160.3 / 176.3 / 193.4  128.0 / 141.3 / 156.7
+``ring_clk``  213.8 / 233.4 / 252.4  155.7 / 170.7 / 184.6  122.0 / 134.0 / 144.9
+``scan_clk``  233.1 / 279.4 / 325.9  169.0 / 203.8 / 238.9  131.6 / 160.5 / 188.6
+============  =====================  =====================  =====================
+
+The mean ``core_clk`` arrival is 9.3 ps later at SS than release 1.2's, so
+balance the decimator's registers against this table. Functional mode ports
+(setup / hold, or latest / earliest clock to output, in ps, as in
+*Port timing*):
+
+==============  =========  ========  =============  =============  =============
+ports           direction  clock     SS             TT             FF
+==============  =========  ========  =============  =============  =============
+``core_rst_n``  input      core_clk  124.0 / --     84.0 / --      65.3 / --
+``dfe_rst_n``   input      dfe_clk   112.7 / --     75.2 / --      58.0 / --
+``ring_in_*``   input      ring_clk  -96.3 / 184.0  -80.1 / 139.6  -65.3 / 113.2
+``ring_rst_n``  input      ring_clk  86.6 / --      57.6 / --      44.7 / --
+``scan_en``     input      core_clk  839.4 / --     569.7 / --     422.9 / --
+``scan_en``     input      dfe_clk   481.7 / --     330.3 / --     243.5 / --
+``scan_en``     input      ring_clk  399.1 / --     267.2 / --     192.9 / --
+``scan_in``     input      core_clk  -79.0 / 205.2  -64.3 / 153.0  -56.0 / 125.4
+``scan_in``     input      dfe_clk   -79.6 / 168.6  -70.5 / 131.6  -66.4 / 112.0
+``scan_in``     input      ring_clk  -93.7 / 167.7  -77.3 / 130.6  -65.9 / 107.9
+``tx_*``        input      dfe_clk   -73.1 / 187.3  -66.9 / 141.7  -59.2 / 118.2
+``ring_out_*``  output     ring_clk  456.1 / 371.9  316.0 / 263.2  235.8 / 199.6
+``rx_*``        output     dfe_clk   450.7 / 349.4  316.3 / 250.4  240.5 / 193.7
+``scan_out``    output     core_clk  588.4 / 428.8  414.5 / 301.2  318.9 / 229.3
+``scan_out``    output     dfe_clk   583.8 / 496.1  406.7 / 352.9  308.6 / 268.1
+``scan_out``    output     ring_clk  501.4 / 429.9  348.8 / 301.9  262.3 / 226.8
+==============  =========  ========  =============  =============  =============
+
+Each model is within 3 ps of the block's own timing (``make s2_views``). The
+shift mode's figures are in ``build/s2/views/ports/budgets.rst``.
+
+The bumps keep release 1.2's places from the die's southwest corner
+(``VDD`` pads at x = 25, 75, 125 and 175 um and y = 15, 65 and 115 um,
+``VSS`` pads at the same x and y = 40 and 90 um, where the pad lies over the
+block). The ``VSS`` pad at (75, 90) um now lands on three more M9 straps of
+the wider upper leg. Sign-off's static drop with these feed points is 2.11%
+on ``VDD``, at ``u_coef_1``, and 1.78% on ``VSS``, at ``u_coef_0``
+(release 1.2: 1.72% and 1.71%).
+
+For the second chip you:
+
+- take the derivative's LEF, outline view, GDS, models, netlist, SPEF and
+  constraints from ``build/s2/views`` and check the decimator's placement
+  against the new notch polygon;
+- join ``core_clk`` at x = 92.748 um and the other south pins at their new
+  positions, which moved 10.3 um east with the inner corner;
+- route ``tx`` to the longer west edge of the upper leg and ``rx`` to the
+  shorter east edge of the lower leg;
+- place the bumps as above, since the feed points were judged there;
+- run scan with the derivative's own chains, which keep their lengths (940
+  flip-flops on each ``core_clk`` chain, 941 on chain 7) but not their order.
+
 Outline and notch
 -----------------
 
@@ -141,21 +253,22 @@ blocks as overlapping.
 Every layer over the notch is free. The final DEF has no wire, via, strap,
 pin or cell of the block there, and the GDS has no shape there on any layer
 of the platform's map. Wires of the block run up to the notch edges, so keep
-each layer's minimum spacing from them. The distances are those of layout
-run 21.
+each layer's minimum spacing from them. The distances are those of release
+1.2's final DEF (layout run 44, which equals run 26), where the ECO's new
+wires come closer to the notch on M2, M3 and V3 than release 1.1's did.
 
 =====  =====================================  =====  =====================================
 layer  nearest block shape to the notch (um)  layer  nearest block shape to the notch (um)
 =====  =====================================  =====  =====================================
-M1     2.043                                  V1     2.061
-M2     0.216                                  V2     0.216
-M3     0.211                                  V3     0.420
+M1     2.052                                  V1     2.061
+M2     0.036                                  V2     0.036
+M3     0.031                                  V3     0.084
 M4     0.084                                  V4     0.084
 M5     0.073                                  V5     0.108
 M6     0.040                                  V6     0.124
 M7     0.060                                  V7     2.624
-M8     0.200                                  V8     1.486
-M9     0.200                                  V9     none on the block
+M8     1.000                                  V8     1.486
+M9     1.000                                  V9     none on the block
 Pad    none on the block
 =====  =====================================  =====  =====================================
 

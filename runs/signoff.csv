@@ -47,3 +47,19 @@ imc_eco1,setup_slack_ns,0.027801
 imc_eco1,synth_cells,41475
 imc_eco1,timed_endpoints,43519
 imc_eco1,wire_length_um,291857
+imc_slot2,bench_term_rate_msps,983.04
+imc_slot2,bench_window_end_ns,49250.5
+imc_slot2,bench_window_start_ns,45083.8
+imc_slot2,cell_area_um2,7102.47
+imc_slot2,core_area_um2,22937.7
+imc_slot2,die_area_um2,22937.7
+imc_slot2,excepted_endpoints,17458
+imc_slot2,exceptions,19
+imc_slot2,hold_slack_ns,0.005227
+imc_slot2,max_delays_ns,23.0345
+imc_slot2,period_ns,1
+imc_slot2,power_mw,59.4694
+imc_slot2,setup_slack_ns,0.026551
+imc_slot2,synth_cells,41475
+imc_slot2,timed_endpoints,43519
+imc_slot2,wire_length_um,282762
