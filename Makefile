@@ -363,7 +363,7 @@ SIGNOFF_STEPS := synth:synth: layout:gds:synth eco1_layout:eco1_layout:layout g1
 	correlate_hold:correlate_hold:layout eco1_checks:eco1_checks:eco1_layout g1_checks:g1_checks:g1_layout \
 	s2_checks:s2_checks:s2_layout \
 	g1_bench:g1_bench: bench_xcheck:bench-xcheck: eco1_xcheck:eco1_xcheck: formal_mutants:formal-mutants: \
-	eco1_formal:eco1_formal:
+	eco1_formal:eco1_formal: eco1_formal_bounded:eco1_formal_bounded_jobs:
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 signoff:

@@ -154,3 +154,98 @@ $(ECO1_PNR)/eco1.png: $(ECO1_PNR)/final.def flow/picture_eco.tcl
 .PHONY: eco1_formal
 eco1_formal: $(ECO1_SRC)/applied
 	FORMAL_RTL=$(abspath $(ECO1_SRC)/rtl) $(MAKE) --no-print-directory formal-mutants
+
+# Mutants 17, 18 and 23 of ECO 1's draw, which are not equivalent (runs/eco-01.rst, Mutants)
+# formal/mN.sby has these tasks. cause is a proof that every output and register of the design and the mutant
+# stay equal until the cause that formal/miter_mN.sv names, and must end DONE (PASS). bmc checks that every
+# output is equal from a reset, and must end DONE (FAIL): the outputs first differ at the step given here,
+# after the cause, as formal/trace_report.py reads from the trace. fixed (23 only) is bmc with the pair sets
+# fixed and no swap, and must fail in the same way. A target that passes thus says that its mutant differs
+# as recorded. None of them proves an equivalence, so they stay out of eco1_formal.
+ECO1_FORMAL_DIR := build/eco1/formal
+ECO1_FORMAL_DIFFER := 17 18 23
+ECO1_FORMAL_CHECKS := 17_bmc 18_bmc 23_bmc 23_fixed
+ECO1_FORMAL_STEP_17 := 11
+ECO1_FORMAL_STEP_18 := 11
+ECO1_FORMAL_STEP_23 := 12
+ECO1_FORMAL_TIMEOUT := 600
+
+# Run task $(3) of $(1).sby in folder $(2), with the work folder and log in $(4); print its result
+define eco1_sby
+(cd $(2) && timeout $(ECO1_FORMAL_TIMEOUT) sby -f -d $(abspath $(4))/$(1)_$(3) $(1).sby $(3) > $(abspath $(4))/$(1)_$(3).log 2>&1); \
+  grep -h "DONE (" $(abspath $(4))/$(1)_$(3).log || tail -n 1 $(abspath $(4))/$(1)_$(3).log
+endef
+
+# True when task $(3) of mutant $(1) in work folder $(2) failed at the recorded step, after the cause
+define eco1_differs
+grep -q "DONE (FAIL" $(2)/m$(1)_$(3).log \
+  && grep -q "failed assertion miter_m$(1)\.ports at .* step $(ECO1_FORMAL_STEP_$(1))$$" $(2)/m$(1)_$(3).log \
+  && $(PYTHON) formal/trace_report.py $(2)/m$(1)_$(3)/engine_0/trace.vcd --expect-step $(ECO1_FORMAL_STEP_$(1)) \
+     > $(2)/m$(1)_$(3)_difference.txt
+endef
+
+# The copies of the design and mutant $(1), and the proof of its cause
+define eco1_formal_cause
+	@mkdir -p $(ECO1_FORMAL_DIR)
+	@FORMAL_RTL=$(abspath $(ECO1_SRC)/rtl) $(PYTHON) formal/mutate.py $(1) $(ECO1_FORMAL_DIR)/rtl_m$(1)
+	@echo "eco1 formal: mutant $(1), task cause (proof)"
+	@$(call eco1_sby,m$(1),formal,cause,$(ECO1_FORMAL_DIR))
+	@grep -q "DONE (PASS" $(ECO1_FORMAL_DIR)/m$(1)_cause.log \
+	  || { echo "eco1 formal: mutant $(1): the cause is not proved"; exit 1; }
+endef
+
+# Task $(2) of mutant $(1), which must end in the recorded counterexample
+define eco1_formal_differ
+	@echo "eco1 formal: mutant $(1), task $(2) (every output equal from a reset; a counterexample is expected)"
+	@$(call eco1_sby,m$(1),formal,$(2),$(ECO1_FORMAL_DIR))
+	@$(call eco1_differs,$(1),$(ECO1_FORMAL_DIR),$(2)) \
+	  || { echo "eco1 formal: mutant $(1), task $(2): the bounded check did not end in the recorded counterexample, outputs first differing at step $(ECO1_FORMAL_STEP_$(1)) after the cause"; \
+	       tail -n 3 $(ECO1_FORMAL_DIR)/m$(1)_$(2)_difference.txt 2>/dev/null; exit 1; }
+	@tail -n 3 $(ECO1_FORMAL_DIR)/m$(1)_$(2)_difference.txt | head -n 2 | sed 's/^/eco1 formal: mutant $(1), task $(2): /'
+	@echo "eco1 formal: mutant $(1), task $(2): DIFFERS at the scheduler's outputs from step $(ECO1_FORMAL_STEP_$(1)), as recorded: not equivalent"
+endef
+
+.PHONY: eco1_formal_bounded eco1_formal_bounded_bad $(addprefix eco1_formal_m,$(ECO1_FORMAL_DIFFER) $(ECO1_FORMAL_CHECKS))
+$(foreach m,$(ECO1_FORMAL_DIFFER),$(eval eco1_formal_m$(m): $(ECO1_SRC)/applied ; $$(call eco1_formal_cause,$(m))))
+$(foreach c,$(ECO1_FORMAL_CHECKS),$(eval eco1_formal_m$(c): eco1_formal_m$(firstword $(subst _, ,$(c))) ; \
+  $$(call eco1_formal_differ,$(firstword $(subst _, ,$(c))),$(lastword $(subst _, ,$(c))))))
+
+eco1_formal_bounded: $(addprefix eco1_formal_m,$(ECO1_FORMAL_CHECKS))
+	@echo "eco1_formal_bounded: mutants $(ECO1_FORMAL_DIFFER) differ from the design as recorded; none is equivalent"
+
+# The checks side by side, as the whole sign-off run calls them
+.PHONY: eco1_formal_bounded_jobs
+eco1_formal_bounded_jobs:
+	$(MAKE) --no-print-directory -j 4 eco1_formal_bounded
+
+# Negative checks. The design itself in the place of mutant 17 must give no counterexample, so that the check
+# above fails on it. Each mutant with a second change beside it (formal/mutate.py, 17bad, 18bad, 23bad)
+# must leave its cause unproved.
+ECO1_FORMAL_BAD := $(ECO1_FORMAL_DIR)/bad
+
+# Write change $(1) in the place of mutant $(2), and a copy of m$(2).sby that reads it, into $(ECO1_FORMAL_BAD)/$(1)
+define eco1_formal_bad_copy
+FORMAL_RTL=$(abspath $(ECO1_SRC)/rtl) $(PYTHON) formal/mutate.py $(1) $(ECO1_FORMAL_BAD)/$(1) --as $(2) && \
+sed -e "s#^\.\./build/eco1/formal/rtl_m$(2)/#$(abspath $(ECO1_FORMAL_BAD)/$(1))/#" -e "s#^\.\./#$(CURDIR)/#" \
+  -e "s#^miter_#$(CURDIR)/formal/miter_#" formal/m$(2).sby > $(ECO1_FORMAL_BAD)/$(1)/m$(2).sby
+endef
+
+eco1_formal_bounded_bad: $(ECO1_SRC)/applied
+	@mkdir -p $(ECO1_FORMAL_BAD)
+	@$(call eco1_formal_bad_copy,same,17)
+	@echo "eco1 formal: the design in the place of mutant 17, task bmc"
+	@$(call eco1_sby,m17,$(ECO1_FORMAL_BAD)/same,bmc,$(ECO1_FORMAL_BAD)/same)
+	@! { $(call eco1_differs,17,$(ECO1_FORMAL_BAD)/same,bmc); } \
+	  || { echo "eco1_formal_bounded_bad: the design itself differs from the design"; exit 1; }
+	@grep -q "DONE (PASS" $(ECO1_FORMAL_BAD)/same/m17_bmc.log \
+	  || { echo "eco1_formal_bounded_bad: the design in the place of mutant 17 was not checked to the end"; exit 1; }
+	@echo "eco1 formal: PASS, the design in the place of mutant 17 is equal to step $(ECO1_FORMAL_STEP_17), and the check of 17 fails on it"
+	@for m in $(ECO1_FORMAL_DIFFER); do \
+	  $(call eco1_formal_bad_copy,$${m}bad,$${m}) || exit 1; \
+	  echo "eco1 formal: mutant $$m with a second change, task cause"; \
+	  $(call eco1_sby,m$${m},$(ECO1_FORMAL_BAD)/$${m}bad,cause,$(ECO1_FORMAL_BAD)/$${m}bad); \
+	  if grep -q "DONE (PASS" $(ECO1_FORMAL_BAD)/$${m}bad/m$${m}_cause.log; then \
+	    echo "eco1_formal_bounded_bad: the cause of $$m is proved on a copy with a second change"; exit 1; fi; \
+	  echo "eco1 formal: PASS, the cause of $$m is not proved with a second change"; \
+	done
+	@echo "eco1_formal_bounded_bad: PASS, each negative check failed as it should"

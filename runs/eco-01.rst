@@ -73,11 +73,131 @@ signoff/imc_eco1.toml --only mutants``): 26 of 30 caught over all modules and
 - 18 (``admit_offset[1]`` stuck at 0 in ``5 < admit_offset``) survives as on
   release 1.1. The full-window case and the slowed restart, which now reach
   offset 7, leave its outputs equal to the design's.
-- 23 (stream 15's level-6 match reads ``offset[13]``) could give stream 15's
-  term the wrong index only while stream 15 waits at a closed index and
-  streams 12 to 14 reach offset 6 before that index retires. An overload
+- 23 (stream 15's level-6 match reads ``offset[13]``) gives stream 15's term
+  the wrong index when stream 15 is not ready at its own offset (it waits at
+  a closed index) while stream 13 is at offset 6, ``base + 6`` is open with
+  pair 7 enabled, and no older term is ready. Only stream 13's offset is
+  read, not those of streams 12 to 14 as first written here. An overload
   phase aimed at it never produced a wrong grant, and no test with an
   expectation from the specification reaches it.
+
+The draw's exact changes were read from ``mutants/mutants.csv`` of the
+grade's recorded sign-off run (whole run 17). That run read the same 18
+patched RTL files (equal SHA-256 in its ``report.json``), and the draw comes
+from the RTL's text, so the draw and its numbers are ECO 1's: the comparison
+``5 >= close_offset`` of ``win_open[5]`` stuck at 0 (17), the
+``5 < admit_offset`` of ``win_admitted[5]`` with bit 1 of ``admit_offset``
+stuck at 0, which ``skip`` reads too (18), and ``offset_is[15][6]`` reading
+``offset[13]`` (23).
+
+Bounded checks of 17, 18 and 23
+-------------------------------
+
+None of the three is equivalent at the scheduler's ports.
+``make eco1_formal_bounded`` (``eco/eco1.mk``) writes each mutant as a copy
+of the patched scheduler (``formal/mutate.py``) and runs the tasks of
+``formal/m17.sby``, ``m18.sby`` and ``m23.sby`` (miters
+``formal/miter_m*.sv``, Yices). ``cause`` is a proof by induction, with no
+assumption, that every output and register of the two stays equal until the
+mutant's cause. ``bmc`` checks every output's equality from a reset in the
+first cycle, with all inputs free after it, and must fail at the step below.
+``fixed`` (23 only) is ``bmc`` with the pair sets fixed and no swap. The
+target checks each result and reads the first difference from the trace
+(``formal/trace_report.py``). It prints DIFFERS for each, and passes only when
+each difference is the recorded one; it is not an equivalence pass, and
+``make eco1_formal`` leaves these mutants out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 17 33 15
+
+   * - no.
+     - cause (task ``cause``: PASS)
+     - first difference
+     - outputs that differ (design / mutant)
+     - time
+   * - 17
+     - the design picks a term of ``base + 5``
+     - step 11 (equal to step 10)
+     - P1 read of stream 2, index 5: ``p1_index`` 5/0, ``ibuf_a0_ren`` and
+       ``ibuf_b0_ren`` 1/0, ``coef2_ce`` 1/0
+     - cause 14 s, bmc 2 min 15 s
+   * - 18
+     - with 6 or 7 indices admitted, the design picks or skips at
+       ``base + 5``
+     - step 11 (equal to step 10)
+     - P1 read of stream 4, index 5, the same outputs as for 17
+     - cause 16 s, bmc 2 min 38 s
+   * - 23
+     - stream 15 ready at level 6 while exactly one of streams 13 and 15 is
+       at offset 6
+     - step 12 (equal to step 11), in bmc and fixed
+     - bmc: stream 8 / stream 15 for index 6 (``coef2_addr`` 24/15); fixed:
+       stream 14 / stream 15 for index 6 (``coef2_addr`` 14/15)
+     - cause 17 s, bmc 7 min 12 s, fixed 4 min 9 s
+
+The steps count from the reset in step 0. The cause is seen one step before
+the ports differ, because the scheduler's outputs are registered. The whole
+target took 7 min 31 s with ``-j 4`` on this machine. Each sby run has a
+timeout of 570 s and ``timeout 600`` around it. The depths (12, 12 and 13
+steps) are the first counterexample plus one. So each bmc also shows that the
+outputs are equal for every input up to the step before, a bounded result and
+not a proof. A deeper bound is out of reach: the last step of each bmc took
+most of its time, and each step took about two to three times as long as the
+one before.
+
+What the traces show:
+
+- 17 and 18: a dfe restart puts the core in RUN at step 4, one index is
+  admitted per step, and at step 10 a stream at offset 5 is the only ready
+  stream. The design issues its term of ``base + 5``; the mutant leaves the
+  cycle empty. That departs from the plan's *Issue* rule at the scheduler's
+  ports, which picks one of the ready streams. The port specification
+  (``doc/interface.rst``) does not show the issue order. The term is late but
+  not lost, so the block's ports would differ only if it missed its index's
+  deadline (``DROP``, a value without the term) or its sample were not
+  retired in time (``LATE``).
+- 23, ``bmc``: stream 15 skips index 4 while stream 13 is at offset 6, and the
+  mutant grants stream 15 the term of index 6. This trace uses pair sets that
+  change from cycle to cycle, which the block never gives. ``fixed`` shows
+  the difference without them.
+- 23, ``fixed``: only pair 7 is enabled. Index 0 closes one step after
+  stream 14 issued it (the frame count jumps), so stream 15 waits at the
+  closed index with stream 14's term still in flight. Stream 14 issues
+  indices 1 to 6, and stream 13 skips to offset 6. At step 11 the mutant
+  grants stream 15 index 6 and moves it past index 0 without a drop. Stream
+  15 would later issue index 6 again, so index 6 would hold its term twice.
+  That breaks the plan's *Issue* and *Summing network* rules, and would be a
+  wrong ``rx`` value at the block's ports. It is not an allowed difference.
+
+The frame count is a free input in all traces. It jumps by millions and back
+between steps, so an index closes a few steps after its admission. In the
+block, frames come one every 16.3 ns.
+
+Negative checks (``make eco1_formal_bounded_bad``, 6 min 27 s):
+
+- The design itself in the place of mutant 17: ``bmc`` ends DONE (PASS) to
+  step 11 (6 min 16 s), so the check of 17 fails on it. This also shows that
+  the copies differ only through the mutant; undefined values don't make
+  them differ.
+- Each mutant with a second change beside it (``win_open[4]`` also 0 for 17,
+  the stuck bit in ``win_admitted[4]`` too for 18, stream 14's level-6 match
+  reading ``offset[12]`` for 23): ``cause`` is not proved (DONE (UNKNOWN),
+  2 to 3 s each).
+
+Still open, with the reason:
+
+- 17 and 18: that a term held back at ``base + 5`` never misses its deadline
+  and no sample is late. At the specified frame pacing a deadline lies 12
+  frames on: about 190 core cycles at 1 ns, and still 36 with the core at
+  5.5 ns. The bounded checks reach 11 steps.
+- 23: whether the block, with frames paced as specified, reaches the
+  ``fixed`` trace's state. That needs stream 15 to miss a deadline while no
+  older term is ready and stream 13 is at offset 6, and it lies beyond the
+  same bound. If it is reached, 23 gives a wrong value, so it matters most of
+  the three.
+- The bounded checks cover the scheduler alone. The three stay survivors of
+  the draw.
 
 Netlist difference
 ------------------
