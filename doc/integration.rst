@@ -121,8 +121,9 @@ pin order, port constraints, power grid and trunk structure are those of
 release 1.2, and its synthesis is release 1.2's. The outline, the notch, the
 pin positions, the placement and routing, the scan order along each chain and
 every timing figure are its own. ``make s2_views`` writes its views to
-``build/s2/views`` with the same files as ``make views``. Use them only for
-the second slot. The figures come from layout run 46 and whole sign-off run
+``build/s2/views`` with the same files as ``make views``, and adds the pin
+order (``imc_pins.cfg``) and the trunk report (``trunk_report.rst``). Use
+them only for the second slot. The figures come from layout run 46 and whole sign-off run
 23.
 
 ========================  ========================================================

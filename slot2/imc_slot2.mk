@@ -31,9 +31,13 @@ s2_units: $(S2_PNR)/3_place.def
 s2_power_sources: $(S2_PNR)/final.def
 	$(MAKE) --no-print-directory power_sources $(S2_LAYOUT) POWER_SOURCES=$(S2_POWER_SOURCES)
 
-# The derivative's views
+# The derivative's views, with its pin order and trunk report beside them
 s2_views:
 	$(MAKE) --no-print-directory views VIEWS_PNR=$(S2_PNR) VIEWS_DIR=$(S2_DIR)/views THREADS=$(THREADS)
+	$(MAKE) --no-print-directory trunk_report $(S2_LAYOUT) CHECKS_DIR=$(S2_CHECKS) TRUNK_REPORT=$(S2_DIR)/views/trunk_report.rst \
+	  THREADS=$(THREADS)
+	cp flow/pins.cfg $(S2_DIR)/views/imc_pins.cfg
+	@echo "s2_views: views, pin order and trunk report in $(S2_DIR)/views"
 
 # The project's own checks on the derivative's database
 s2_checks:
