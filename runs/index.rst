@@ -59,7 +59,9 @@ of the runs that decided something are:
 - `slot2-01.rst`_: the second slot's derivative. Runs 43 to 45 rebuilt
   release 1.1, ECO 1 and the grade on a new machine (their figures equal
   those of runs 21, 26 and 36), and ``runs/final_defs.sha256`` holds their
-  final DEFs' hashes. Run 46 is the derivative's database.
+  final DEFs' hashes. Run 46 is the derivative's database. Runs 47 to 50 are
+  the release run of release 1.4, with the final DEFs of runs 43 to 46 by
+  hash.
 
 .. _place-01.rst: place-01.rst
 .. _place-05.rst: place-05.rst
@@ -135,6 +137,10 @@ run    stage      core_clk  dfe_clk  ring_clk  hold FF   insertion   skew     ov
 44     eco gds    26.9      487.5    484.4     5.2       291.9       40.0     0           0      9,099
 45     grade gds  25.9      483.3    528.8     5.1       288.2       40.4     0           0      9,026
 46     slot2 gds  26.2      510.7    593.4     5.2       306.9       44.9     0           0      8,989
+47     gds        24.8      486.4    448.8     5.2       292.0       40.0     0           0      9,040
+48     eco gds    26.9      487.5    484.4     5.2       291.9       40.0     0           0      9,099
+49     grade gds  25.9      483.3    528.8     5.1       288.2       40.4     0           0      9,026
+50     slot2 gds  26.2      510.7    593.4     5.2       306.9       44.9     0           0      8,989
 =====  =========  ========  =======  ========  ========  ==========  =======  ==========  =====  ==========
 
 Up to run 16 the skew column is the flow's older figure, the spread of the
@@ -175,7 +181,9 @@ Whole sign-off runs
   run (whole run 18) and the release run of release 1.3 (runs 19, 20 and 21,
   SIGNOFF PASS with the release bars for the three configurations).
 - `slot2-01.rst`_: whole runs 22 and 23 on the derivative (run 22 before
-  the record, run 23 recorded in ``runs/signoff.csv``, SIGNOFF PASS).
+  the record, run 23 recorded in ``runs/signoff.csv``, SIGNOFF PASS) and the
+  release run of release 1.4 (runs 24 to 27, SIGNOFF PASS with the release
+  bars for the four configurations).
 
 .. _signoff-02.rst: signoff-02.rst
 .. _signoff-03.rst: signoff-03.rst

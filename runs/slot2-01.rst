@@ -147,6 +147,33 @@ hold at most 0.96 ps better than sign-off's at any end. ``make s2_views``
 wrote the views, with every model within 0.8 ps of the block at SS, TT and
 FF in both modes.
 
+Release run
+-----------
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--release`` ran once from a clean
+checkout of commit 820ae9c beside the folder of the locked limits, with an
+empty ``build/``. It rebuilt release 1.1 (layout run 47), ECO 1 (run 48), the
+grade (run 49) and the derivative (run 50), and ``make check_final_defs``
+read each final DEF equal to the recorded hash of runs 43, 44, 45 and 46.
+It wrote the views of ECO 1, the grade and the derivative, and the
+sign-off command printed SIGNOFF PASS with the release bars for all four
+configurations, each with every locked file unchanged and every recorded
+figure measured:
+
+==========  ===========  ==========  ================  ==============  ============  =============
+whole run   config       layout run  checks passed     setup at SS     hold at FF    IR (VDD, VSS)
+==========  ===========  ==========  ================  ==============  ============  =============
+24          imc          47          29                +26.3 ps        +5.3 ps       1.71%, 1.71%
+25          imc_eco1     48          30                +27.8 ps        +5.2 ps       1.72%, 1.71%
+26          imc_1g1      49          29                +26.3 ps        +5.1 ps       1.83%, 1.82%
+27          imc_slot2    50          29                +26.6 ps        +5.2 ps       2.11%, 1.78%
+==========  ===========  ==========  ================  ==============  ============  =============
+
+Every project check passed on the four databases, with the derivative's
+figures as above, and so did the benches, the four-state checks, the
+mutant proofs and the bounded checks of ECO 1's mutants 17, 18 and 23. The
+run took 4,713 s (78.5 minutes), every step passed.
+
 Not checked
 -----------
 
