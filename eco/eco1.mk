@@ -168,7 +168,10 @@ ECO1_FORMAL_CHECKS := 17_bmc 18_bmc 23_bmc 23_fixed
 ECO1_FORMAL_STEP_17 := 11
 ECO1_FORMAL_STEP_18 := 11
 ECO1_FORMAL_STEP_23 := 12
-ECO1_FORMAL_TIMEOUT := 600
+# Each task's own limit (the .sby files) has room for a machine three to four times slower than the one that
+# recorded the times in the run record (the longest, mutant 23's bmc, took 7 min 12 s there): 1,800 s for bmc and
+# fixed, 900 s for cause, and this outer limit a minute above the longest. A time-out still fails the check.
+ECO1_FORMAL_TIMEOUT := 1860
 
 # Run task $(3) of $(1).sby in folder $(2), with the work folder and log in $(4); print its result
 define eco1_sby
@@ -246,6 +249,8 @@ eco1_formal_bounded_bad: $(ECO1_SRC)/applied
 	  $(call eco1_sby,m$${m},$(ECO1_FORMAL_BAD)/$${m}bad,cause,$(ECO1_FORMAL_BAD)/$${m}bad); \
 	  if grep -q "DONE (PASS" $(ECO1_FORMAL_BAD)/$${m}bad/m$${m}_cause.log; then \
 	    echo "eco1_formal_bounded_bad: the cause of $$m is proved on a copy with a second change"; exit 1; fi; \
+	  grep -q "DONE (FAIL\|DONE (UNKNOWN" $(ECO1_FORMAL_BAD)/$${m}bad/m$${m}_cause.log \
+	    || { echo "eco1_formal_bounded_bad: the check of $$m's cause on a copy with a second change did not end"; exit 1; }; \
 	  echo "eco1 formal: PASS, the cause of $$m is not proved with a second change"; \
 	done
 	@echo "eco1_formal_bounded_bad: PASS, each negative check failed as it should"

@@ -8,10 +8,10 @@ cause
 [options]
 bmc: mode bmc
 bmc: depth 12
-bmc: timeout 570
+bmc: timeout 1800
 cause: mode prove
 cause: depth 4
-cause: timeout 300
+cause: timeout 900
 
 [engines]
 smtbmc yices

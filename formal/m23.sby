@@ -10,13 +10,13 @@ cause
 [options]
 bmc: mode bmc
 bmc: depth 13
-bmc: timeout 570
+bmc: timeout 1800
 fixed: mode bmc
 fixed: depth 13
-fixed: timeout 570
+fixed: timeout 1800
 cause: mode prove
 cause: depth 4
-cause: timeout 300
+cause: timeout 900
 
 [engines]
 smtbmc yices

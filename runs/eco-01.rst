@@ -138,8 +138,18 @@ each difference is the recorded one; it is not an equivalence pass, and
 
 The steps count from the reset in step 0. The cause is seen one step before
 the ports differ, because the scheduler's outputs are registered. The whole
-target took 7 min 31 s with ``-j 4`` on this machine. Each sby run has a
-timeout of 570 s and ``timeout 600`` around it. The depths (12, 12 and 13
+target took 7 min 31 s with ``-j 4`` on this machine. A release run from a
+clean checkout of a785da6 on another machine, which took 161 minutes for the
+whole release run against 78.5 here, hit the first limits (570 s for bmc and
+fixed, ``timeout 600`` around each run) in mutant 23's bmc and fixed, so the
+check failed there. The limits are now 1,800 s for bmc and fixed and 900 s
+for cause, with ``timeout 1860`` around each run: room for a machine three to
+four times slower than this one. Expected times, from this machine: 14 to 17 s
+for each cause, 2 min 15 s and 2 min 38 s for the bmc of 17 and 18, 7 min 12 s
+and 4 min 9 s for 23's bmc and fixed, about 8 minutes for the whole target with
+``-j 4``, and two to three times as long on a machine like the other. A
+time-out still fails the check, and the negative checks fail unless each
+copy's cause ends undecided or with a counterexample. The depths (12, 12 and 13
 steps) are the first counterexample plus one. So each bmc also shows that the
 outputs are equal for every input up to the step before, a bounded result and
 not a proof. A deeper bound is out of reach: the last step of each bmc took
