@@ -1102,3 +1102,191 @@ database, and release 1.2's cells would read 56.07% on the new L, so about
 If the floorplan cannot close, the macro places, the corner reserve and the
 unit regions are redesigned first. An RTL change would need a patch on ECO 1
 under the locked testbench, reviewed like ECO 1.
+
+Power recovery
+--------------
+
+Release 1.5 is release 1.2 with a clock gate in front of each SRAM clock
+pin, enabled only on the edges that carry an access. It drops into release
+1.1's slot in place of release 1.2: the outline, notch, halos, pins and pin
+order, power grid, bumps, trunk, the 25 regional gates and every limit of the
+specification stay as they are, at 1.0 GHz. Its sign-off configuration,
+``signoff/imc_lp1.toml``, includes locked limits that differ from those of
+``imc`` only in one more goal, ``power_mw`` at most 50.0 (sign-off's power at
+the rated load, SS). Releases 1.1 and 1.2, the grade and the second slot are
+rebuilt unchanged.
+
+The RTL change is a patch on ECO 1's patched RTL, ``lp1/lp1_rtl.patch``, which
+make applies after ECO 1's patches into ``build/lp1/src``. The bench is
+release 1.2's (the locked testbench with ECO 1's bench patch), unchanged.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power of release 1.2 at the rated load (the bench's workload run
+on the final netlist, SS) is 59.56 mW. The per-instance figures give the
+macros' share.
+
+===========================  ========  ==========================================
+kind                         mW        of which
+===========================  ========  ==========================================
+macros                       51.97     18.60 fixed estimate (2.5 mW per two-clock
+                                       macro, 1.2 mW per 32x46 macro), 32.21
+                                       clock-pin energy, 1.16 leakage
+clock network                1.44
+sequential                   3.00
+combinational                3.16
+total                        59.56     internal 36.51, switching 3.07, leakage
+                                       1.38
+===========================  ========  ==========================================
+
+The macros' Liberty charges 1.345 pJ on the rising and on the falling edge of
+every clock pin, with or without an access. A ``core_clk`` pin therefore
+burns 2.69 mW and a ``dfe_clk`` pin 1.32 mW. Each two-clock macro reads
+4.15 mW (one pin of each clock and 0.13 mW of leakage), and each 32x46 macro
+2.83 mW. The fixed estimate is added by sign-off for each macro whatever its
+clock does, so it cannot be recovered.
+
+Note that the recovered power rests on that model. A memory that gates its
+own periphery when it is not enabled would save less, because its idle edges
+already cost less than its access edges.
+
+Accesses at the rated load
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the data flow: every ``dfe_clk`` cycle writes one input macro of each
+copy (carriers 0 to 3 into macro 0, 4 to 7 into macro 1), so each write pin
+takes half the edges. Each term read at P1 reads one input macro of each copy,
+chosen by the carrier of x1 and of x2, and one ``u_coef_2`` word, and reads
+the tap macros at P8. Coefficient writes use empty slots. At 983.04 Msps of
+terms nearly every core cycle carries a term, so the coefficient macros are
+busy in almost every cycle, and the input macros share the reads by the
+carriers that the pairs use. Retirement writes each output macro twice a
+frame (the two halves of a word), and the reader reads each twice a frame.
+
+The shares in the table are the bench's own counts on the patched RTL (make
+``lp1_bench``, workload run): in the measurement window at the rated load, and
+over the whole run, which starts with about 39 us of start-up and
+configuration before the pairs are swapped in. Sign-off's power takes the
+whole run.
+
+====================  ========  ============  ============  ============
+pin                   clock     idle edges,   idle edges,   saved over
+                                rated load    whole run     whole run
+====================  ========  ============  ============  ============
+``u_ibuf_*/wclk``     dfe_clk   50.0%         50.0%         0.66 mW each
+``u_ibuf_a0/rclk``    core_clk  44.7%         83.3%         2.24 mW
+``u_ibuf_a1/rclk``    core_clk  57.0%         87.0%         2.34 mW
+``u_ibuf_b0/rclk``    core_clk  44.7%         83.3%         2.24 mW
+``u_ibuf_b1/rclk``    core_clk  57.0%         87.0%         2.34 mW
+``u_coef_*/clk``      core_clk  1.7%          70.2%         1.89 mW each
+``u_obuf_*/wclk``     core_clk  87.7%         87.7%         2.36 mW each
+``u_obuf_*/rclk``     dfe_clk   75.0%         75.1%         0.99 mW each
+====================  ========  ============  ============  ============
+
+An idle edge is one without an access, which the gate removes.
+
+Over the whole run the gates remove 24.2 mW of clock-pin energy, so sign-off's
+power should read about 35.5 mW with the gates' and enable registers' own
+power (about 0.2 mW), well within the goal of 50.0 mW. In steady operation at
+the rated load they remove 15.0 mW (release 1.2's 59.6 mW would become about
+44.8 mW). With half of the pairs disabled, the term rate halves, so the input
+macros' reads and the coefficient macros' accesses halve while the writes and
+the output reads stay. The gates then remove about 21.5 mW in steady
+operation, against 15.0 mW at the rated load, so idle pairs burn no clock-pin
+energy. The project's own figures at both loads, beside release 1.2's, come
+from ``make lp1_power``.
+
+The gates
+~~~~~~~~~
+
+Each of the 15 SRAM clock pins has its own ``imc_clock_gate``
+(``u_sram_gate_<pin>``) at the top of the block, between the domain's clock
+and the macro's wrapper. Their test enable is ``scan_en``, as for the regional
+gates, so every macro takes every edge in shift. Each enable is a register of
+its own that loads on the edge before the access, with the same next state as
+the access register that the macro samples on the next edge. The gate
+therefore passes an edge exactly when the macro reads or writes on it.
+
+==========================  =====  ================================  ======================================
+gates                       clock  enable register                   next state, as the access
+==========================  =====  ================================  ======================================
+``ibuf_{a,b}{0,1}_rclk``    core   ``u_scheduler.en_ibuf_*_rclk``    the P1 read of that macro
+                                                                     (``ibuf_*_ren``), loaded at P0
+``coef0_clk``,              core   ``u_scheduler.en_coef0_clk``,     the P8 tap read or write
+``coef1_clk``                      ``u_scheduler.en_coef1_clk``      (``coef_tap_ce``), loaded at P7
+``coef2_clk``               core   ``u_scheduler.en_coef2_clk``      the P1 word read or write
+                                                                     (``coef2_ce``), loaded at P0
+``obuf{0,1}_wclk``          core   ``u_scheduler.en_obuf*_wclk``     the summing network's write enable,
+                                                                     loaded from ``retire_load0`` or
+                                                                     ``retire_load1`` on the edges that
+                                                                     ``en_sum`` lets through, as it is
+``ibuf_{a,b}{0,1}_wclk``    dfe    ``u_in_writer.en_ibuf_*_wclk``    the writer's ``wen_lo`` or ``wen_hi``
+``obuf{0,1}_rclk``          dfe    ``u_out_reader.en_obuf*_rclk``    the reader's ``ren_0`` or ``ren_1``
+==========================  =====  ================================  ======================================
+
+The ``core_clk`` enables are registered in the scheduler, as the Clock plan
+asks of every gate enable, and the ``dfe_clk`` enables in the writer and the
+reader. All 15 are ungated flops, and the resets clear them with the access
+registers. No access moves by a cycle, so the port timing of the
+specification (``doc/interface.rst``), the latency budget and the 13 cycles
+from buffer read to accumulator write (against the limit of 20) are as in
+release 1.2.
+
+While a macro's clock is stopped, its read data holds the last word read. In
+the macros' models the read data changes only on an edge with a read, in
+release 1.2 as well, so the read data of the gated block equals release 1.2's
+in every cycle. The registers that capture read data in a cycle without a read
+(P2 for the input macros and ``u_coef_2``, P9 for the tap macros, the reader's
+launch register) carry no valid term or sample with it, as in release 1.2.
+
+Each run of the bench checks the gates through simulation-only assertions in
+the top: ``a_<pin>_stopped`` fails when a macro takes an access on an edge
+that its gate stopped, and ``a_<pin>_idle`` when an edge passes a gate without
+an access. Both hold outside shift, once the domain is out of reset. The
+project's bench build binds a monitor (``lp1/sram_gate_monitor.sv``) that
+counts each pin's edges, passed edges and accesses, and ``make lp1_bench``
+gives the share that each gate removed. ``make lp1_gates_bad`` runs copies
+with a gate held open or an enable that drops one kind of access, and each
+must fail on its assertion.
+
+Clock tree and timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree stage places each gate at its macro's clock pin, below the
+macro's own leaf buffer from an ungated tap (or from the ``dfe_clk`` tree),
+and sizes it to ICGx2 in LVT, since an ICGx1 would drive the 25 fF macro pin
+slowly. The gate takes the place of a pad buffer in the macro's branch: the
+stage pads each macro clock pin up to the mean register arrival of its clock,
+measured at the macro pin behind the gate. Insertion thus stays near the mean
+register arrival (about 290 ps against the 350 ps limit), skew within each
+domain keeps the 80 ps limit with the gate's delay in each macro's branch, and
+the macro input pins see the same clock as in release 1.2, so their hold repair
+is as before. The SRAM gates are not regional gates: the trunk, its 25 gates,
+their taps and the 25 ps window are unchanged, and the trunk report lists the
+SRAM gates in a table of their own.
+
+An enable path runs from an ungated register to a gate at the same macro's
+pin, whose clock arrives about a gate's delay ahead of the registers. It has
+most of a cycle (about 850 ps), meets setup at SS and hold at FF with no
+exception, and the project's enable check covers these gates with the
+regional ones. Their next-state logic is that of the access registers, so the
+picker's loop gains at most one load on each of its outputs.
+
+The 15 enable registers are scan flops in the core chains and chain 8. The
+gated share of ``core_clk`` flops falls by the nine new ungated flops, about
+0.1 points below release 1.2's 91.0%.
+
+IR drop at the new power falls with it on the same grid and bumps.
+
+What placement and global route must show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis of the patched RTL gives 6,854.1 um\ :sup:`2` of cells after the
+scan swap, so the block starts at 53.40% on release 1.1's outline (the outline
+derived from this netlist, W 183.87 by H 122.58 um, is only reported). A run
+goes on to the clock tree and routing only when placed setup at SS is met,
+with the FIR products, the picker's loop, the enables of the SRAM gates and
+the macros' address, data and read paths read by class, and global routing
+ends with no overflow. After the tree, each gated macro pin's insertion, the
+skew of each domain and the gate window are read before detailed routing.
