@@ -18,6 +18,7 @@ include $(wildcard scripts/*.mk)
 include $(wildcard eco/*.mk)
 include $(wildcard grade/*.mk)
 include $(wildcard slot2/*.mk)
+include $(wildcard lp1/*.mk)
 
 .PHONY: floorplan scan_swap pdn place timing cts route eco finish gds final_picture picture views check_views_bad compare_ports_bad check_floorplan check_floorplan_test \
 	check_floorplan_final flow_fail_test signoff signoff_run signoff_record ci ci_layout clean FORCE
