@@ -324,6 +324,9 @@ ci:
 	$(MAKE) g1_bench THREADS=$(THREADS)
 	$(SIGNOFF) run signoff/imc_1g1.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-1g1
 	$(SIGNOFF) run signoff/imc_slot2.toml -j $(THREADS) --only lock,design --out build/signoff-ci-s2
+	$(MAKE) lp1_bench THREADS=$(THREADS)
+	$(MAKE) lp1_gate_shares_bad lp1_gates_bad THREADS=$(THREADS)
+	$(SIGNOFF) run signoff/imc_lp1.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-ci-lp1
 	$(MAKE) ci_layout
 
 ci_layout:
@@ -351,19 +354,23 @@ STEP_DIR ?= build/signoff-steps
 SIGNOFF_OUT ?= build/signoff/imc
 # A release run adds --release: nothing may be open, and the figures must lie near runs/signoff.csv
 SIGNOFF_FLAGS ?=
-# Release 1.1 comes first, then ECO 1 on its database, then the 1.1 GHz grade and the second slot's derivative;
-# the hand-off views are ECO 1's.
+# Release 1.1 comes first, then ECO 1 on its database, then the 1.1 GHz grade, the second slot's derivative and
+# the power-recovered block; the hand-off views of release 1.1's slot at 1.0 GHz are ECO 1's and the power-recovered
+# block's.
 SIGNOFF_STEPS := synth:synth: layout:gds:synth eco1_layout:eco1_layout:layout g1_layout:g1_layout: s2_layout:s2_layout: \
-	final_defs:check_final_defs: \
+	lp1_layout:lp1_layout: final_defs:check_final_defs: \
 	views:views:eco1_layout views_bad:check_views_bad:views ports_bad:compare_ports_bad:views \
-	g1_views:g1_views:g1_layout s2_views:s2_views:s2_layout signoff:signoff_run:layout \
+	g1_views:g1_views:g1_layout s2_views:s2_views:s2_layout lp1_views:lp1_views:lp1_layout signoff:signoff_run:layout \
 	eco1_signoff:eco1_signoff_run:eco1_layout g1_signoff:g1_signoff_run:g1_layout s2_signoff:s2_signoff_run:s2_layout \
+	lp1_signoff:lp1_signoff_run:lp1_layout \
 	check_clocks:check_clocks:layout check_shares:check_shares:layout trunk_report:trunk_report:layout \
 	check_scan:check_scan:layout check_floorplan:check_floorplan:layout \
 	check_floorplan_final:check_floorplan_final:layout check_pin_cuts:check_pin_cuts:layout \
 	correlate_hold:correlate_hold:layout eco1_checks:eco1_checks:eco1_layout g1_checks:g1_checks:g1_layout \
-	s2_checks:s2_checks:s2_layout \
-	g1_bench:g1_bench: bench_xcheck:bench-xcheck: eco1_xcheck:eco1_xcheck: formal_mutants:formal-mutants: \
+	s2_checks:s2_checks:s2_layout lp1_checks:lp1_checks:lp1_layout \
+	g1_bench:g1_bench: lp1_bench:lp1_bench: lp1_gate_shares_bad:lp1_gate_shares_bad:lp1_bench lp1_gates_bad:lp1_gates_bad: \
+	bench_xcheck:bench-xcheck: eco1_xcheck:eco1_xcheck: lp1_xcheck:lp1_xcheck: lp1_formal:lp1_formal: \
+	lp1_formal_bad:lp1_formal_bad: formal_mutants:formal-mutants: \
 	eco1_formal:eco1_formal: eco1_formal_bounded:eco1_formal_bounded_jobs:
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 

@@ -1186,16 +1186,26 @@ pin                   clock     idle edges,   idle edges,   saved over
 
 An idle edge is one without an access, which the gate removes.
 
-Over the whole run the gates remove 24.2 mW of clock-pin energy, so sign-off's
-power should read about 35.5 mW with the gates' and enable registers' own
-power (about 0.2 mW), well within the goal of 50.0 mW. In steady operation at
-the rated load they remove 15.0 mW (release 1.2's 59.6 mW would become about
-44.8 mW). With half of the pairs disabled, the term rate halves, so the input
+Sign-off's power averages the whole workload run, of which about 30% is at
+the rated load: the input macros' reads are 16.7% of all edges over the run
+against 55.3% in the window, and the coefficient macros' accesses 29.8%
+against 98.3%. Over the whole run the gates remove 24.2 mW of clock-pin
+energy, so sign-off's power should read about 35.5 mW with the gates' and
+enable registers' own power (about 0.2 mW), well within the goal of 50.0 mW.
+In steady operation at the rated load they remove 15.0 mW of the macros'
+32.2 mW, which leaves 18.6 mW of fixed estimate, 1.2 mW of macro leakage and
+17.3 mW of clock-pin energy, 37.1 mW before the logic. The logic's own power
+in that window is higher than its average over the run, because the pipeline
+and its regional gates idle during the start-up, so the window's figure is
+measured and not derived from the run's average: ``make lp1_power`` gives
+both releases' power over the whole run and in the measurement window, at the
+rated load and with half the pairs idle.
+
+With half of the pairs disabled, the term rate halves, so the input
 macros' reads and the coefficient macros' accesses halve while the writes and
 the output reads stay. The gates then remove about 21.5 mW in steady
 operation, against 15.0 mW at the rated load, so idle pairs burn no clock-pin
-energy. The project's own figures at both loads, beside release 1.2's, come
-from ``make lp1_power``.
+energy.
 
 The gates
 ~~~~~~~~~
@@ -1217,18 +1227,25 @@ gates                       clock  enable register                   next state,
 ``coef1_clk``                      ``u_scheduler.en_coef1_clk``      (``coef_tap_ce``), loaded at P7
 ``coef2_clk``               core   ``u_scheduler.en_coef2_clk``      the P1 word read or write
                                                                      (``coef2_ce``), loaded at P0
-``obuf{0,1}_wclk``          core   ``u_scheduler.en_obuf*_wclk``     the summing network's write enable,
-                                                                     loaded from ``retire_load0`` or
-                                                                     ``retire_load1`` on the edges that
-                                                                     ``en_sum`` lets through, as it is
+``obuf{0,1}_wclk``          core   ``u_scheduler.en_obuf*_wclk``     the summing network's write enable:
+                                                                     ``retire_load0`` or ``retire_load1``,
+                                                                     loaded only while ``en_sum`` is high
 ``ibuf_{a,b}{0,1}_wclk``    dfe    ``u_in_writer.en_ibuf_*_wclk``    the writer's ``wen_lo`` or ``wen_hi``
 ``obuf{0,1}_rclk``          dfe    ``u_out_reader.en_obuf*_rclk``    the reader's ``ren_0`` or ``ren_1``
 ==========================  =====  ================================  ======================================
 
 The ``core_clk`` enables are registered in the scheduler, as the Clock plan
 asks of every gate enable, and the ``dfe_clk`` enables in the writer and the
-reader. All 15 are ungated flops, and the resets clear them with the access
-registers. No access moves by a cycle, so the port timing of the
+reader. All 15 are ungated flops. The output macros' write enable sits in the
+summing network behind the regional gate ``stage_sum``, so it loads only on
+the edges that ``en_sum`` passes. Its copies in the scheduler are ungated
+flops that hold their value while ``en_sum`` is low, so they load on exactly
+the same edges, with the same next state and the same reset. Every other
+access register is an ungated flop whose enable copy has the same next state
+and reset. ``make lp1_formal`` proves by induction, for each of the three
+units with free inputs, that every enable equals its access in every cycle
+after the first two cycles of a reset (every reset of the block lasts
+longer), restarts and flushes included. No access moves by a cycle, so the port timing of the
 specification (``doc/interface.rst``), the latency budget and the 13 cycles
 from buffer read to accumulator write (against the limit of 20) are as in
 release 1.2.

@@ -145,3 +145,45 @@ lp1_signoff_run:
 
 lp1_signoff_record:
 	$(SIGNOFF) run signoff/imc_lp1.toml -j $(THREADS) --record --out build/signoff/imc_lp1-record
+
+# Prove that every SRAM clock gate's enable equals the access that its macro samples on the next edge
+# The scheduler's own assertion is left out of its copy, because the prover's reader takes no property with a
+# deep past value.
+LP1_FORMAL := $(LP1_DIR)/formal
+LP1_FORMAL_TASKS := scheduler writer reader
+LP1_FORMAL_TIMEOUT := 1860
+
+.PHONY: lp1_formal lp1_formal_bad
+lp1_formal: $(LP1_SRC)/applied
+	@mkdir -p $(LP1_FORMAL)/rtl
+	@sed '/^  property term_in_window;/,/^  a_term_in_window: assert property (term_in_window);/d' \
+	  $(LP1_SRC)/rtl/imc_scheduler.sv > $(LP1_FORMAL)/rtl/imc_scheduler.sv
+	@! grep -q "term_in_window" $(LP1_FORMAL)/rtl/imc_scheduler.sv || { echo "lp1_formal: the scheduler's assertion is still in its copy"; exit 1; }
+	@failed=0; for task in $(LP1_FORMAL_TASKS); do \
+	  (cd formal && timeout $(LP1_FORMAL_TIMEOUT) sby -f -d $(abspath $(LP1_FORMAL))/enables_$$task lp1_enables.sby $$task \
+	    > $(abspath $(LP1_FORMAL))/enables_$$task.log 2>&1); \
+	  if grep -q "DONE (PASS" $(LP1_FORMAL)/enables_$$task.log; then echo "lp1_formal: $$task PASS"; \
+	  else echo "lp1_formal: $$task FAIL: $$(grep -h 'DONE (' $(LP1_FORMAL)/enables_$$task.log || tail -n 1 $(LP1_FORMAL)/enables_$$task.log)"; \
+	    failed=$$((failed + 1)); fi; \
+	done; \
+	[ $$failed -eq 0 ] || exit 1; echo "lp1_formal: every enable equals its access after a reset"
+
+# The proof must fail, by a counterexample or a failed induction step on the changed enable, on the copies whose
+# enables drop an output buffer write and an input buffer write
+LP1_FORMAL_BAD := $(LP1_DIR)/formal-bad
+lp1_formal_bad: $(LP1_SRC)/applied
+	@for entry in drop_obuf0_load1:scheduler:en_obuf0_wclk drop_ibuf_b1_write:writer:en_ibuf_b1_wclk; do \
+	  case=$${entry%%:*}; rest=$${entry#*:}; task=$${rest%%:*}; want=$${rest#*:}; dir=$(abspath $(LP1_FORMAL_BAD))/$$case; \
+	  $(PYTHON) scripts/bad_gate_copy.py $$case $(LP1_SRC) $$dir || exit 1; \
+	  sed '/^  property term_in_window;/,/^  a_term_in_window: assert property (term_in_window);/d' \
+	    $$dir/rtl/imc_scheduler.sv > $$dir/imc_scheduler.sv; \
+	  sed -e "s#^\.\./build/lp1/formal/rtl/imc_scheduler.sv#$$dir/imc_scheduler.sv#" -e "s#^\.\./build/lp1/src/rtl/#$$dir/rtl/#" \
+	    -e "s#^lp1_enables.sv#$(CURDIR)/formal/lp1_enables.sv#" formal/lp1_enables.sby > $$dir/lp1_enables.sby; \
+	  (cd $$dir && timeout $(LP1_FORMAL_TIMEOUT) sby -f -d $$dir/enables_$$task lp1_enables.sby $$task > $$dir/enables_$$task.log 2>&1); \
+	  grep -q "DONE (FAIL\|DONE (UNKNOWN" $$dir/enables_$$task.log \
+	    || { echo "lp1_formal_bad: $$case: task $$task did not fail: $$(grep -h 'DONE (' $$dir/enables_$$task.log)"; exit 1; }; \
+	  grep -q "failed assertion lp1_.*_enables.a_$${want}" $$dir/enables_$$task.log \
+	    || { echo "lp1_formal_bad: $$case: task $$task failed, but not on a_$${want}"; exit 1; }; \
+	  echo "lp1_formal_bad: PASS, $$case is not proved in task $$task ($$(grep -h -o 'DONE ([A-Z]*' $$dir/enables_$$task.log | tail -n 1 | sed 's/DONE (//')), on a_$${want}"; \
+	done
+	@echo "lp1_formal_bad: the proof failed on every bad copy"
