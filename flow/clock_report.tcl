@@ -78,14 +78,23 @@ proc report_clocks_built {dir tag} {
       $low $high [expr {$high - $low}]]
   }
   set times {}
+  set sram_times {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $::gate_master} {
+    if {[sram_gate $inst]} {
+      lappend sram_times [get_property [get_pins [list "[$inst getName]/CLK"]] arrival_max_rise]
+    } elseif {[[$inst getMaster] getName] eq $::gate_master} {
       lappend times [get_property [get_pins [list "[$inst getName]/CLK"]] arrival_max_rise]
     }
   }
   set low [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
   puts $handle [format "%-9s %-11s %8d %10.1f %10.1f %10.1f" core_clk gates [llength $times] $low $high [expr {$high - $low}]]
+  if {[llength $sram_times]} {
+    set low [tcl::mathfunc::min {*}$sram_times]
+    set high [tcl::mathfunc::max {*}$sram_times]
+    puts $handle [format "%-9s %-11s %8d %10.1f %10.1f %10.1f" both "SRAM gates" [llength $sram_times] $low $high \
+      [expr {$high - $low}]]
+  }
   close $handle
   report_clock_latency -digits 1 >> $dir/${tag}_clocks.rpt
   puts [exec cat $dir/${tag}_clocks.rpt]

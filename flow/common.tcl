@@ -82,6 +82,11 @@ proc load_stage {odb} {
   set_wire_values
 }
 
+# SRAM clock gates are the gate master's instances that sram_gate_pattern names; builds without it have none
+proc sram_gate {inst} {
+  return [expr {[info exists ::sram_gate_pattern] && [string match $::sram_gate_pattern [$inst getName]]}]
+}
+
 proc macro_instances {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

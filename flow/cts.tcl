@@ -70,6 +70,31 @@ proc nearest_tap {place} {
   return $best
 }
 
+# Place each SRAM clock gate at the clock pin of the macro that it drives
+proc gated_macro_pin {gate} {
+  foreach iterm [[driven_net $gate] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return $iterm
+    }
+  }
+  stop "SRAM clock gate [$gate getName] drives no macro clock pin"
+}
+set sram_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $gate_master && [sram_gate $inst]} {
+    lappend sram_gates $inst
+    lassign [pin_center [gated_macro_pin $inst]] x y
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+  }
+}
+if {[info exists sram_gate_count] && [llength $sram_gates] != $sram_gate_count} {
+  stop "expected $sram_gate_count SRAM clock gates, found [llength $sram_gates]"
+}
+if {[llength $sram_gates]} {
+  puts "SRAM clock gates: [llength $sram_gates], each placed at its macro's clock pin"
+}
+
 # Find the clock roots behind the scan muxes
 foreach domain {core dfe ring} {
   set mux [$block findInst u_${domain}_clock_mux.u_ao22]
@@ -90,7 +115,9 @@ foreach iterm [$root(core) getITerms] {
   }
   set inst [$iterm getInst]
   set master [$inst getMaster]
-  if {[$master getName] eq $gate_master} {
+  if {[$master getName] eq $gate_master && [sram_gate $inst]} {
+    lappend core_macro_pins $iterm
+  } elseif {[$master getName] eq $gate_master} {
     lappend gates $inst
   } elseif {[$master isBlock]} {
     lappend core_macro_pins $iterm
@@ -100,7 +127,7 @@ foreach iterm [$root(core) getITerms] {
 }
 set gate_count 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $gate_master} {
+  if {[[$inst getMaster] getName] eq $gate_master && ![sram_gate $inst]} {
     incr gate_count
   }
 }
@@ -216,10 +243,17 @@ foreach domain {core dfe ring} {
   replace_cell [get_cells u_${domain}_clock_mux.u_ao22] $clock_mux_cell
 }
 
+# Size the SRAM clock gates for their macro's clock pin
+if {[info exists sram_gate_cell]} {
+  foreach gate $sram_gates {
+    replace_cell [get_cells [list [$gate getName]]] $sram_gate_cell
+  }
+}
+
 # Give each dfe_clk macro clock pin its own buffer beside it
 set dfe_macro_pins {}
 foreach iterm [$root(dfe) getITerms] {
-  if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+  if {[$iterm isInputSignal] && ([[[$iterm getInst] getMaster] isBlock] || [sram_gate [$iterm getInst]])} {
     lappend dfe_macro_pins $iterm
   }
 }
@@ -573,15 +607,19 @@ foreach buffer $macro_buffers {
     }
   }
   set pin [sta_pin $iterm]
-  set clock [get_name [lindex [get_property $pin clocks] 0]]
+  set sink $pin
+  if {[sram_gate [$iterm getInst]]} {
+    set sink [sta_pin [gated_macro_pin [$iterm getInst]]]
+  }
+  set clock [get_name [lindex [get_property $sink clocks] 0]]
   set count 0
-  while {[get_property $pin arrival_max_rise] < $mean($clock) - 0.8 * $pad_delay && $count < 8} {
+  while {[get_property $sink arrival_max_rise] < $mean($clock) - 0.8 * $pad_delay && $count < 8} {
     insert_buffer -buffer_cell $pad_cell -load_pins $pin -location [location $buffer] -buffer_name clk_pad -net_name clk_pad
     estimate_parasitics -placement
     incr count
   }
   puts [format "Macro clock pin %s (%s): %.1f ps after %d pad buffers, mean register arrival %.1f ps" \
-    [get_full_name $pin] $clock [get_property $pin arrival_max_rise] $count $mean($clock)]
+    [get_full_name $sink] $clock [get_property $sink arrival_max_rise] $count $mean($clock)]
 }
 detailed_placement
 
