@@ -44,10 +44,15 @@ set_max_fanout 24 [current_design]
 # Build
 set effort [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "high"}]
 set stages [expr {[info exists ::env(SYNTH_STAGES)] ? $::env(SYNTH_STAGES) : ""}]
+# Another draw of the same netlist, where a build names one; the default draw is 0
+set draw {}
+if {[info exists ::env(SYNTH_SEED)] && $::env(SYNTH_SEED) ne ""} {
+    set draw [list -seed $::env(SYNTH_SEED)]
+}
 if {$stages ne ""} {
-    synthesize -effort $effort -stages $stages
+    synthesize -effort $effort -stages $stages {*}$draw
 } else {
-    synthesize -effort $effort
+    synthesize -effort $effort {*}$draw
 }
 
 # Write the netlist and reports

@@ -46,12 +46,18 @@ tools-check:
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) design.json tools/synth.tcl tools/tools.mk
+# The synthesis draw, rewritten only when it changes, so that a folder built from another draw is rebuilt
+SYNTH_SEED ?=
+$(SYNTH_DIR)/seed: FORCE
+	@mkdir -p $(@D)
+	@echo "$(SYNTH_SEED)" > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) design.json tools/synth.tcl tools/tools.mk $(SYNTH_DIR)/seed
 	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synth: TAPS=$(TAPS) into $(SYNTH_DIR)"
 	SYNTH_OUT=$(SYNTH_DIR) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_VT="$(SYNTH_VT)" \
-	SYNTH_STAGES=$(SYNTH_STAGES) TAPS=$(TAPS) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_STAGES=$(SYNTH_STAGES) TAPS=$(TAPS) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SEED=$(SYNTH_SEED) \
 		$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
