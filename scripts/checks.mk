@@ -17,14 +17,14 @@ SCAN_CELLS := $(CHECKS_DIR)/cells
 SCAN_MACROS := $(wildcard macros/*.sv)
 
 .PHONY: check_clocks check_clocks_bad check_shares check_shares_bad trunk_report check_scan check_scan_bad scan_cells \
-	check_gate_enables check_gate_enables_bad enable_spef
+	check_gate_enables check_gate_enables_bad enable_spef check_clocks_sram_bad check_shares_sram_bad check_gate_enables_sram_bad
 
 # Run the clock checks on $(1), writing into $(2)
 define clock_checks
 	@rm -f $(2)/clock_figures.txt
 	@mkdir -p $(2)
-	@CHECK_DB=$(1) CHECK_OUT=$(2) CHECK_SPEF=$(CLOCK_SPEF) PNR_DIR=$(2) SDC=$(SDC) THREADS=$(CHECK_THREADS) \
-	  $(CHECK_PNR_RUN) scripts/clock_checks.tcl > $(2)/clocks.log 2>&1; status=$$?; \
+	@CHECK_DB=$(1) CHECK_OUT=$(2) CHECK_SPEF=$(CLOCK_SPEF) PNR_DIR=$(2) SDC=$(SDC) PNR_SETTINGS=$(PNR_SETTINGS) \
+	  THREADS=$(CHECK_THREADS) $(CHECK_PNR_RUN) scripts/clock_checks.tcl > $(2)/clocks.log 2>&1; status=$$?; \
 	  grep -v -E '$(CHECK_PNR_NOISE)' $(2)/clocks.log; exit $$status
 endef
 
@@ -34,8 +34,8 @@ check_clocks:
 # One gate behind six extra buffers must fail the gate window
 check_clocks_bad:
 	@mkdir -p $(CHECKS_DIR)/bad
-	@CHECK_DB=$(CLOCK_DB) BAD_DB=$(CHECKS_DIR)/bad/clocks_bad.odb PNR_DIR=$(CHECKS_DIR)/bad THREADS=$(CHECK_THREADS) \
-	  $(CHECK_PNR_RUN) scripts/clock_bad.tcl > $(CHECKS_DIR)/bad/clock_bad.log 2>&1 \
+	@CHECK_DB=$(CLOCK_DB) BAD_DB=$(CHECKS_DIR)/bad/clocks_bad.odb PNR_DIR=$(CHECKS_DIR)/bad PNR_SETTINGS=$(PNR_SETTINGS) \
+	  THREADS=$(CHECK_THREADS) $(CHECK_PNR_RUN) scripts/clock_bad.tcl > $(CHECKS_DIR)/bad/clock_bad.log 2>&1 \
 	  || { tail -5 $(CHECKS_DIR)/bad/clock_bad.log; exit 1; }
 	@grep "^bad case" $(CHECKS_DIR)/bad/clock_bad.log
 	@! $(MAKE) --no-print-directory check_clocks CLOCK_DB=$(CHECKS_DIR)/bad/clocks_bad.odb CLOCK_SPEF= \
@@ -43,8 +43,32 @@ check_clocks_bad:
 	@grep -q "^FAIL gate arrival window" $(CHECKS_DIR)/clocks/clocks_bad/clocks.log
 	@echo "check_clocks_bad: PASS, the clock checks failed on the delayed gate"
 
+# Builds with SRAM clock gates only. A dfe_clk SRAM gate behind six extra buffers must fail the gated pins'
+# insertion delay and the dfe_clk skew alone, and settings that ask for one SRAM gate more must fail the gate count alone.
+SRAM_BAD := $(CHECKS_DIR)/bad/sram
+SRAM_BAD_GATE := u_sram_gate_obuf0_rclk.u_icg
+check_clocks_sram_bad:
+	@grep -q -s "sram_gate_pattern" $(PNR_SETTINGS) /dev/null \
+	  || { echo "check_clocks_sram_bad: the settings ($(PNR_SETTINGS)) name no SRAM clock gates"; exit 1; }
+	@mkdir -p $(SRAM_BAD)
+	@CHECK_DB=$(CLOCK_DB) BAD_DB=$(SRAM_BAD)/delayed.odb BAD_GATE=$(SRAM_BAD_GATE) PNR_DIR=$(SRAM_BAD) \
+	  PNR_SETTINGS=$(PNR_SETTINGS) THREADS=$(CHECK_THREADS) $(CHECK_PNR_RUN) scripts/clock_bad.tcl > $(SRAM_BAD)/delayed.log 2>&1 \
+	  || { tail -5 $(SRAM_BAD)/delayed.log; exit 1; }
+	@grep "^bad case" $(SRAM_BAD)/delayed.log
+	@! $(MAKE) --no-print-directory check_clocks CLOCK_DB=$(SRAM_BAD)/delayed.odb CLOCK_SPEF= CLOCK_OUT=$(SRAM_BAD)/delayed \
+	  || { echo "check_clocks_sram_bad: the delayed SRAM gate was not caught"; exit 1; }
+	@test "$$(grep '^FAIL' $(SRAM_BAD)/delayed/clocks.log | cut -d: -f1 | sort | tr '\n' ,)" \
+	  = "FAIL dfe_clk skew,FAIL gated SRAM pin insertion delay," \
+	  || { echo "check_clocks_sram_bad: the delayed SRAM gate failed other checks"; exit 1; }
+	@cat $(PNR_SETTINGS) tests/cases/clocks_bad/sram_gate_count.tcl > $(SRAM_BAD)/count_settings.tcl
+	@! $(MAKE) --no-print-directory check_clocks PNR_SETTINGS=$(SRAM_BAD)/count_settings.tcl CLOCK_OUT=$(SRAM_BAD)/count \
+	  || { echo "check_clocks_sram_bad: the SRAM gate count was not caught"; exit 1; }
+	@test "$$(grep '^FAIL' $(SRAM_BAD)/count/clocks.log | cut -d: -f1)" = "FAIL SRAM clock gates" \
+	  || { echo "check_clocks_sram_bad: the SRAM gate count failed other checks"; exit 1; }
+	@echo "check_clocks_sram_bad: PASS, the clock checks failed on the delayed SRAM gate and on the SRAM gate count"
+
 check_shares:
-	$(PYTHON) scripts/share_checks.py --netlist $(SHARE_NETLIST)
+	$(PYTHON) scripts/share_checks.py --netlist $(SHARE_NETLIST) --settings flow/settings.tcl $(PNR_SETTINGS)
 
 # A small netlist with few gated flops and many SLVT cells must fail both shares
 check_shares_bad:
@@ -55,6 +79,16 @@ check_shares_bad:
 	@grep -q "^FAIL gated share" $(CHECKS_DIR)/shares_bad.log
 	@grep -q "^FAIL SLVT share" $(CHECKS_DIR)/shares_bad.log
 	@echo "check_shares_bad: PASS, both shares failed on the bad netlist"
+
+# A flip-flop behind an SRAM clock gate must fail that check alone, with nine of ten flops behind a regional gate
+check_shares_sram_bad:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/share_checks.py --netlist tests/cases/shares_bad/sram_gate.v --settings tests/cases/shares_bad/sram_gate.tcl \
+	  > $(CHECKS_DIR)/shares_sram_bad.log 2>&1; status=$$?; cat $(CHECKS_DIR)/shares_sram_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "check_shares_sram_bad: the flop behind the SRAM gate passed"; exit 1; fi
+	@test "$$(grep '^FAIL' $(CHECKS_DIR)/shares_sram_bad.log | cut -d: -f1)" = "FAIL SRAM gate loads" \
+	  || { echo "check_shares_sram_bad: the netlist failed other checks"; exit 1; }
+	@echo "check_shares_sram_bad: PASS, the check failed on the flop behind the SRAM gate alone"
 
 # Extract the routed wires as the sign-off timing does, again once the DEF is newer.
 # The DEF is no prerequisite: the layout rules would rebuild the whole database behind it.
@@ -74,7 +108,7 @@ define enable_run
 	@mkdir -p $(ENABLE_OUT)
 	@rm -f $(ENABLE_OUT)/enables_$(1).txt $(ENABLE_OUT)/enables_$(1).status
 	@CHECK_DB=$(ENABLE_DB) CHECK_SPEF=$(ENABLE_SPEF) CHECK_OUT=$(ENABLE_OUT) ENABLE_CORNER=$(1) PNR_DIR=$(ENABLE_OUT) \
-	  SDC=$(SDC) THREADS=$(CHECK_THREADS) $(CHECK_PNR_RUN) scripts/gate_enables.tcl > $(ENABLE_OUT)/enables_$(1).log 2>&1; \
+	  SDC=$(SDC) PNR_SETTINGS=$(PNR_SETTINGS) THREADS=$(CHECK_THREADS) $(CHECK_PNR_RUN) scripts/gate_enables.tcl > $(ENABLE_OUT)/enables_$(1).log 2>&1; \
 	  echo $$? > $(ENABLE_OUT)/enables_$(1).status; grep -v -E '$(CHECK_PNR_NOISE)' $(ENABLE_OUT)/enables_$(1).log || true
 endef
 
@@ -113,12 +147,33 @@ check_gate_enables_bad: enable_spef
 	done
 	@echo "check_gate_enables_bad: PASS, the check failed on the false path and on the AND gate, each at that gate alone"
 
+# Builds with SRAM clock gates only: an AND gate before one dfe_clk SRAM gate's ENA must fail that gate alone
+check_gate_enables_sram_bad: enable_spef
+	@grep -q -s "sram_gate_pattern" $(PNR_SETTINGS) /dev/null \
+	  || { echo "check_gate_enables_sram_bad: the settings ($(PNR_SETTINGS)) name no SRAM clock gates"; exit 1; }
+	@mkdir -p $(ENABLE_BAD)
+	@CHECK_DB=$(ENABLE_DB) BAD_DB=$(ENABLE_BAD)/sram_logic_gate.odb BAD_DEF=$(ENABLE_BAD)/sram_logic_gate.def PNR_DIR=$(ENABLE_BAD) \
+	  THREADS=$(CHECK_THREADS) $(CHECK_PNR_RUN) tests/cases/enables_bad/sram_logic_gate.tcl > $(ENABLE_BAD)/sram_logic_gate.log 2>&1 \
+	  || { tail -5 $(ENABLE_BAD)/sram_logic_gate.log; exit 1; }
+	@grep "^bad case" $(ENABLE_BAD)/sram_logic_gate.log
+	@! $(MAKE) --no-print-directory check_gate_enables ENABLE_DB=$(ENABLE_BAD)/sram_logic_gate.odb \
+	  ENABLE_DEF=$(ENABLE_BAD)/sram_logic_gate.def ENABLE_OUT=$(ENABLE_BAD)/sram_logic_gate ENABLE_SPEF=$(ENABLE_BAD)/sram_logic_gate.spef \
+	  || { echo "check_gate_enables_sram_bad: the AND gate was not caught"; exit 1; }
+	@for corner in SS FF; do \
+	  grep -q -x -F "enables: FAIL at $$corner (1 of 15 SRAM gates: u_sram_gate_obuf0_rclk.u_icg)" \
+	    $(ENABLE_BAD)/sram_logic_gate/enables_$$corner.log \
+	  && grep -q -F "FAIL u_sram_gate_obuf0_rclk.u_icg: logic between register and ENA: bad_enable_and (AND2x2_ASAP7_75t_R)" \
+	    $(ENABLE_BAD)/sram_logic_gate/enables_$$corner.log \
+	  || { echo "check_gate_enables_sram_bad: the AND gate failed at $$corner for another reason"; exit 1; }; \
+	done
+	@echo "check_gate_enables_sram_bad: PASS, the check failed on the AND gate before the SRAM gate, at that gate alone"
+
 # The report is written even where a figure misses; the target then fails
 trunk_report:
 	-@$(MAKE) --no-print-directory check_clocks
 	-@$(MAKE) --no-print-directory check_gate_enables
 	@test -f $(CLOCK_OUT)/clock_figures.txt || { echo "trunk_report: the clock checks wrote no figures"; exit 1; }
-	$(PYTHON) scripts/share_checks.py --netlist $(CLOCK_OUT)/checked.v \
+	$(PYTHON) scripts/share_checks.py --netlist $(CLOCK_OUT)/checked.v --settings flow/settings.tcl $(PNR_SETTINGS) \
 	  --clock-figures $(CLOCK_OUT)/clock_figures.txt --trunk-report $(TRUNK_REPORT) \
 	  --enable-figures $(ENABLE_OUT) --enable-spef $(ENABLE_SPEF)
 

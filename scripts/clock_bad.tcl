@@ -1,4 +1,4 @@
-# Bad clock case: one regional gate behind a buffer chain
+# Bad clock case: one clock gate behind a buffer chain
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 
@@ -11,10 +11,14 @@ read_views
 read_db $database
 set block [ord::get_db_block]
 
-# Pick the first regional gate by name
+# Pick the gate that BAD_GATE names, else the first regional gate by name
+set chosen [expr {[info exists ::env(BAD_GATE)] ? $::env(BAD_GATE) : ""}]
 set gates {}
 foreach inst [$block getInsts] {
-  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {$chosen ne "" && [regexp {^ICG} $master] && [string map {\\ {}} [$inst getName]] eq $chosen} {
+    lappend gates $inst
+  } elseif {$chosen eq "" && [regexp {^ICG} $master] && ![sram_gate $inst]} {
     lappend gates $inst
   }
 }

@@ -106,6 +106,35 @@ proc driver_path {iterm} {
   return $path
 }
 
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Clock pins that a net reaches through buffers
+proc clock_loads {net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend found {*}[clock_loads [output_net $inst]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
 # Deepest driver that every path shares
 proc common_point {iterms} {
   set shared ""
@@ -161,6 +190,7 @@ verdict "clock tree built" [expr {$widest > 0 && $widest <= $direct_fanout_limit
   "largest direct fanout $widest" "at most $direct_fanout_limit pins, else no tree stands"
 
 # Collect the clock pins of each domain, flip-flops and SRAMs, from the port behind each
+# A gate's own clock pin, regional or SRAM, is no sink. The pins behind the gate are, traced through it.
 foreach clock $domains {
   set sinks($clock) {}
 }
@@ -244,10 +274,15 @@ foreach clock $domains {
 }
 
 # Window of the arrivals at the regional gates' clock pins
+# The SRAM clock gates (sram_gate_pattern) sit at their macros below ungated taps, so they are kept out.
 set gate_pins {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^ICG} $master]} {
+  if {[regexp {^ICG} $master] && [sram_gate $inst]} {
+    lappend sram_gates $inst
+    dict incr sram_masters $master
+  } elseif {[regexp {^ICG} $master]} {
     lappend gate_pins [$inst findITerm CLK]
     dict incr gate_masters $master
   }
@@ -282,6 +317,69 @@ if {[llength $gate_pins]} {
   verdict "gate arrival window" [expr {$window <= $window_limit}] [format "%.1f ps" $window] [format "%.0f ps" $window_limit]
 } else {
   verdict "gate arrival window" 0 "no gates" [format "%.0f ps" $window_limit]
+}
+
+# Check each SRAM clock gate and the one macro clock pin behind it
+if {[info exists sram_gate_pattern]} {
+  puts "clocks: [llength $sram_gates] SRAM clock gates ($sram_gate_pattern), by cell:\
+    [expr {[info exists sram_masters] ? $sram_masters : {none}}]"
+  set faults {}
+  if {![info exists sram_gate_count]} {
+    lappend faults "the settings give sram_gate_pattern without sram_gate_count"
+  } elseif {[llength $sram_gates] != $sram_gate_count} {
+    lappend faults "[llength $sram_gates] SRAM clock gates found, sram_gate_count is $sram_gate_count"
+  }
+  set gated_pins {}
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $sram_gates] {
+    set name [string map {\\ {}} [$inst getName]]
+    set clock_pin [$inst findITerm CLK]
+    set clock_late [late $clock_pin]
+    set root [lindex [driver_path $clock_pin] 0]
+    set clock none
+    if {[lindex $root 0] eq "port" && [lindex $root 1] in $domains} {
+      set clock [lindex $root 1]
+    }
+    set loads [clock_loads [output_net $inst]]
+    set macro_pins {}
+    foreach iterm $loads {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_pins $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [llength $macro_pins] != 1} {
+      lappend faults "$name drives [llength $loads] clock pins, [llength $macro_pins] of them on SRAMs"
+      puts [format "  %-32s %-8s clock pin late %6.1f ps, %d clock pins behind it" $name $clock $clock_late [llength $loads]]
+      continue
+    }
+    set macro_pin [lindex $macro_pins 0]
+    if {$clock eq "none" || $macro_pin ni $sinks($clock)} {
+      lappend faults "[pin_name $macro_pin] behind $name reaches no functional clock port"
+    }
+    set macro_late [late $macro_pin]
+    lappend gated_pins $macro_pin
+    puts [format "  %-32s %-8s clock pin late %6.1f ps  %-24s late %6.1f ps" $name $clock $clock_late \
+      [pin_name $macro_pin] $macro_late]
+    puts $figures [format "sram_gate %s %s %.1f %s %.1f" $name $clock $clock_late [pin_name $macro_pin] $macro_late]
+  }
+  foreach fault $faults {
+    puts "clocks: $fault"
+  }
+  set count_text [expr {[info exists sram_gate_count] ? "exactly $sram_gate_count" : "sram_gate_count"}]
+  verdict "SRAM clock gates" [expr {![llength $faults]}] "[llength $sram_gates] found, [llength $faults] faults" \
+    "$count_text, each on one SRAM clock pin"
+
+  # Hold the gated pins of every domain to the insertion limit
+  set worst 0.0
+  set worst_pin ""
+  foreach iterm $gated_pins {
+    if {[late $iterm] > $worst} {
+      set worst [late $iterm]
+      set worst_pin [pin_name $iterm]
+    }
+  }
+  puts [format "clocks: latest gated SRAM pin arrival %.1f ps at %s" $worst $worst_pin]
+  verdict "gated SRAM pin insertion delay" [expr {[llength $gated_pins] > 0 && $worst <= $insertion_limit}] \
+    [format "%.1f ps over %d pins" $worst [llength $gated_pins]] [format "%.0f ps" $insertion_limit]
 }
 close $figures
 write_verilog $out_dir/checked.v

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] .. flow corners.tcl]
 set gate_count_expected 25
 set enable_clock core_clk
 set scheduler u_scheduler
+set sram_enable_units {u_scheduler u_in_writer u_out_reader}
 
 # Check, path delay and capture arrival of each corner. Setup captures on the early clock and hold on the late one.
 set checks {SS {setup max min_rise} FF {hold min max_rise}}
@@ -59,7 +60,6 @@ reread_constraints
 puts "enables: $corner libraries only, $database, parasitics from $spef"
 puts "enables: constraints $::env(SDC) with the tree built and propagated clocks; $role check at $corner"
 set block [ord::get_db_block]
-set period [get_property [get_clocks $enable_clock] period]
 
 # Name helpers, without the escapes of the database
 proc name_of {object} {
@@ -91,6 +91,26 @@ proc enable_source {iterm} {
     set iterm [$inst findITerm A]
   }
   return [list NULL "a chain deeper than 16 cells" $chain]
+}
+
+# First clock gate above a clock pin, through buffers and inverters
+proc gate_above {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      return ""
+    }
+    set inst [[$net getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      return [name_of $inst]
+    }
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      return ""
+    }
+    set iterm [$inst findITerm A]
+  }
+  return ""
 }
 
 # Record each exception with the objects that it names under each option
@@ -149,8 +169,7 @@ interp delete $reader
 puts "enables: [llength $exceptions] exceptions and disabled arcs in the constraints as read"
 
 # Find the exceptions that match a path from the register through the chain into the gate's ENA
-proc touching {register chain gate path_pins nets masters} {
-  global enable_clock
+proc touching {register chain gate path_pins nets masters enable_clock} {
   set cells [concat [list $register] $chain [list $gate]]
   set starts [list clock:$enable_clock inst:$register]
   foreach pin $path_pins {
@@ -194,28 +213,57 @@ proc touching {register chain gate path_pins nets masters} {
   return $found
 }
 
-# Collect the regional gates by name
+# Collect the regional gates and the SRAM clock gates by name
 set gates {}
+set sram_gates {}
 foreach inst [$block getInsts] {
-  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+  if {[regexp {^ICG} [[$inst getMaster] getName]] && [sram_gate $inst]} {
+    lappend sram_gates $inst
+  } elseif {[regexp {^ICG} [[$inst getMaster] getName]]} {
     lappend gates $inst
   }
 }
 set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
+set sram_gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $sram_gates]
 puts "enables: [llength $gates] regional gates"
 set failures {}
+set sram_failures {}
 if {[llength $gates] != $gate_count_expected} {
   puts "FAIL gate enables: [llength $gates] regional gates found, $gate_count_expected expected"
   lappend failures "gate count"
+}
+if {[info exists sram_gate_pattern]} {
+  puts "enables: [llength $sram_gates] SRAM clock gates ($sram_gate_pattern), each timed on its own clock"
+  if {![info exists sram_gate_count]} {
+    puts "FAIL gate enables: the settings give sram_gate_pattern without sram_gate_count"
+    lappend sram_failures "SRAM gate count"
+  } elseif {[llength $sram_gates] != $sram_gate_count} {
+    puts "FAIL gate enables: [llength $sram_gates] SRAM clock gates found, sram_gate_count is $sram_gate_count"
+    lappend sram_failures "SRAM gate count"
+  }
 }
 
 # Check each gate's enable
 set figures [open $out_dir/enables_$corner.new w]
 puts $figures [join {gate register between check slack capture_clock gate_clock faults} "\t"]
-foreach gate $gates {
+foreach gate [concat $gates $sram_gates] {
   set gate_name [name_of $gate]
   set faults {}
   set enable [$gate findITerm ENA]
+  set is_sram [sram_gate $gate]
+
+  # Take the gate's clock: core_clk for a regional gate, the clock on the clock pin for an SRAM gate
+  set clock $enable_clock
+  if {$is_sram} {
+    set clocks [get_property [sta::db_to_sta_pin [$gate findITerm CLK]] clocks]
+    set clock [expr {[llength $clocks] ? [get_name [lindex $clocks 0]] : "none"}]
+  }
+  if {$clock eq "none"} {
+    lappend faults "no clock reaches the gate's clock pin"
+    set period 0.0
+  } else {
+    set period [get_property [get_clocks $clock] period]
+  }
 
   # Trace the enable back to its register
   lassign [enable_source $enable] source source_text chain
@@ -227,7 +275,15 @@ foreach gate $gates {
   } elseif {[[[$source getInst] getMaster] isSequential] && ![regexp {^ICG} [[[$source getInst] getMaster] getName]]} {
     set register [name_of [$source getInst]]
     lappend masters [[[$source getInst] getMaster] getName]
-    if {![string match $scheduler.* $register]} {
+    if {$is_sram} {
+      if {[lindex [split $register .] 0] ni $sram_enable_units} {
+        lappend faults "register $register lies outside [join $sram_enable_units {, }]"
+      }
+      set above [gate_above [[$source getInst] findITerm CLK]]
+      if {$above ne ""} {
+        lappend faults "register $register is behind clock gate $above"
+      }
+    } elseif {![string match $scheduler.* $register]} {
       lappend faults "register $register lies outside $scheduler"
     }
     if {[info exists register_gate($register)]} {
@@ -272,7 +328,7 @@ foreach gate $gates {
     if {$kind ni {library clock-gating} || [$end check_role] ne $role} {
       lappend faults "ENA is timed as $check, not as a $role check on the gate"
     }
-    if {[get_name [$end startpoint_clock]] ne $enable_clock || [get_name [$end target_clk]] ne $enable_clock} {
+    if {[get_name [$end startpoint_clock]] ne $clock || [get_name [$end target_clk]] ne $clock} {
       lappend faults "the path runs from [get_name [$end startpoint_clock]] to [get_name [$end target_clk]]"
     }
     if {abs($edge - $expected_edge) > 0.01} {
@@ -300,17 +356,20 @@ foreach gate $gates {
 
   # Look for exceptions on the traced path and on the timed one
   set nets [lmap iterm [concat [lmap inst $chain {$inst findITerm A}] [list $enable]] {name_of [$iterm getNet]}]
-  foreach hit [touching $register [lmap inst $chain {name_of $inst}] $gate_name [concat $traced_pins $path_pins] $nets $masters] {
+  foreach hit [touching $register [lmap inst $chain {name_of $inst}] $gate_name [concat $traced_pins $path_pins] $nets $masters \
+      $clock] {
     lappend faults "exception on the path: $hit"
   }
 
   set verdict [expr {[llength $faults] ? "FAIL" : "PASS"}]
-  puts [format "%s %-30s from %-32s via %-30s %s %s ps, gate clock %s ps" \
-    $verdict $gate_name $register $between_text $role $slack $capture]
+  puts [format "%s %-30s from %-32s via %-30s %s %s ps, gate clock %s ps%s" \
+    $verdict $gate_name $register $between_text $role $slack $capture [expr {$is_sram ? " ($clock)" : ""}]]
   foreach fault $faults {
     puts "FAIL $gate_name: $fault"
   }
-  if {[llength $faults]} {
+  if {[llength $faults] && $is_sram} {
+    lappend sram_failures $gate_name
+  } elseif {[llength $faults]} {
     lappend failures $gate_name
   }
   puts $figures [join [list $gate_name $register $between_text $check $slack $capture $gate_clock [join $faults "; "]] "\t"]
@@ -318,9 +377,21 @@ foreach gate $gates {
 close $figures
 file rename -force $out_dir/enables_$corner.new $out_dir/enables_$corner.txt
 
-if {[llength $failures]} {
-  puts "enables: FAIL at $corner ([llength $failures] of [llength $gates] gates: [join $failures {, }])"
+# Name the failed regional gates, then the failed SRAM gates
+set parts {}
+if {[llength $failures] || ![llength $sram_failures]} {
+  lappend parts "[llength $failures] of [llength $gates] gates: [join $failures {, }]"
+}
+if {[llength $sram_failures]} {
+  lappend parts "[llength $sram_failures] of [llength $sram_gates] SRAM gates: [join $sram_failures {, }]"
+}
+if {[llength $failures] || [llength $sram_failures]} {
+  puts "enables: FAIL at $corner ([join $parts {; }])"
   exit 1
+}
+if {[info exists sram_gate_pattern]} {
+  puts "enables: PASS at $corner, every $role check of the [llength $gates] regional and [llength $sram_gates] SRAM gate enables"
+  exit 0
 }
 puts "enables: PASS at $corner, every $role check of the [llength $gates] gate enables"
 exit 0

@@ -2,6 +2,7 @@
 # Gated and SLVT shares of a netlist
 
 import argparse
+import fnmatch
 import glob
 import os
 import re
@@ -21,6 +22,34 @@ FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
+
+
+def read_settings(paths):
+    # Plain "set name value" lines of the layout settings, each file over the ones before
+    values = {}
+    for path in paths:
+        if not os.path.exists(path):
+            raise SystemExit(f"FAIL settings {path} are missing")
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+                if match:
+                    values[match.group(1)] = match.group(2).strip("{}\"")
+    return values
+
+
+class SramGates:
+    # The SRAM clock gates are the clock gates that sram_gate_pattern names; without it there are none
+    def __init__(self, settings):
+        self.pattern = settings.get("sram_gate_pattern")
+        count = settings.get("sram_gate_count")
+        self.count = int(count) if count is not None else None
+
+    def __bool__(self):
+        return self.pattern is not None
+
+    def match(self, name):
+        return self.pattern is not None and fnmatch.fnmatchcase(name, self.pattern)
 
 
 def lef_directions(paths):
@@ -233,16 +262,16 @@ def flop_domains(netlist):
     return traced, lost
 
 
-def gated_share(netlist, traced, lost):
+def gated_share(netlist, traced, lost, sram=SramGates({})):
     core = [name for name, (domain, _) in traced.items() if domain == "core_clk"]
-    gated = [name for name in core if traced[name][1]]
+    gated = [name for name in core if any(not sram.match(gate) for gate in traced[name][1])]
     by_domain = {}
     for domain, _ in traced.values():
         by_domain[domain] = by_domain.get(domain, 0) + 1
     print("shares: flip-flops by domain: " + ", ".join(f"{d} {n}" for d, n in sorted(by_domain.items())))
     gate_loads = {}
     for name in gated:
-        gate = traced[name][1][-1]
+        gate = [gate for gate in traced[name][1] if not sram.match(gate)][-1]
         gate_loads[gate] = gate_loads.get(gate, 0) + 1
     print(f"shares: {len(gate_loads)} clock gates carry core_clk flip-flops")
     for gate, count in sorted(gate_loads.items()):
@@ -271,8 +300,49 @@ def slvt_share(netlist):
     return (slvt / counted if counted else None), slvt, counted
 
 
-def macro_clock_drivers(netlist, traced):
+def sram_gate_feeds(netlist, sram):
+    # How each SRAM clock gate takes its clock: domain, leaf buffer, what the leaf hangs on, pads, faults
+    feeds = {}
+    for name, (master, pins) in sorted(netlist.cells.items()):
+        if not GATE.match(master) or not sram.match(name):
+            continue
+        domain, gates, path = netlist.trace_clock(pins.get("CLK"))
+        faults = []
+        if domain is None:
+            faults.append(f"clock reaches no clock mux ({' <- '.join(path)})")
+        if gates:
+            faults.append(f"clock passes {', '.join(gates)}")
+        # The clock tree stage names each macro clock pin's leaf buffer clk_macro_* and each tap driver clk_tap_*
+        buffers = [driver for driver in path if driver in netlist.cells and BUFFER.match(netlist.cells[driver][0])]
+        leaf = next((driver for driver in buffers if driver.startswith("clk_macro_")), buffers[0] if buffers else "-")
+        pads = buffers.index(leaf) if leaf in buffers else 0
+        above = path[path.index(leaf) + 1:] if leaf in path else []
+        tap = next((driver for driver in above if driver.startswith("clk_tap_")), None)
+        if tap:
+            source = f"tap {tap}"
+        elif above:
+            source = f"{domain or '-'} tree, {above[0]}"
+        else:
+            source = "-"
+        # The leaf and any pad below it must each drive one pin alone
+        for driver in buffers[:pads + 1]:
+            net = netlist.resolve(netlist.cells[driver][1].get("Y", ""))
+            count = len(netlist.loads.get(net, []))
+            if count != 1:
+                faults.append(f"{driver} drives {count} pins")
+        if leaf == "-":
+            faults.append("no buffer drives its clock pin")
+        output = netlist.resolve(pins.get("GCLK", ""))
+        loads = netlist.loads.get(output, [])
+        feeds[name] = {"domain": domain or "-", "master": master, "leaf": leaf,
+                       "leaf_cell": netlist.cells[leaf][0] if leaf in netlist.cells else "-",
+                       "source": source, "pads": pads, "loads": loads, "faults": faults}
+    return feeds
+
+
+def macro_clock_drivers(netlist, traced, sram=SramGates({}), feeds=None):
     # Driver of each SRAM clock pin, and whether a gate lies between it and its mux
+    # A pin behind its own SRAM gate is good when that gate takes its clock from an ungated one-pin leaf.
     rows = []
     for name, (master, pins) in sorted(netlist.cells.items()):
         if not master.startswith("fake"):
@@ -287,6 +357,9 @@ def macro_clock_drivers(netlist, traced):
                 driver_master = netlist.cells[driver][0]
             domain, gates, _ = netlist.trace_clock(pins[pin])
             good = domain is not None and not gates and BUFFER.match(driver_master) is not None
+            if sram and gates == [driver] and sram.match(driver):
+                feed = (feeds or {}).get(driver, {})
+                good = domain is not None and not feed.get("faults", ["not traced"]) and len(feed["loads"]) == 1
             rows.append((name, pin, domain or "-", driver, driver_master, ",".join(gates) or "none", good))
     return rows
 
@@ -301,7 +374,7 @@ def verdict(failures, label, value, limit, good, detail):
 
 
 def read_clock_figures(path):
-    figures = {"gates": []}
+    figures = {"gates": [], "sram_gates": []}
     if not os.path.exists(path):
         raise SystemExit(f"FAIL clock figures {path} are missing; run the clock checks first")
     with open(path) as handle:
@@ -311,6 +384,8 @@ def read_clock_figures(path):
                 continue
             if words[0] == "gate":
                 figures["gates"].append(words[1:])
+            elif words[0] == "sram_gate":
+                figures["sram_gates"].append(words[1:])
             else:
                 figures[words[0]] = " ".join(words[1:])
     for key in ("database", "parasitics", "gate_window", "gate_earliest", "gate_latest"):
@@ -359,33 +434,102 @@ def table(headings, rows):
     return "\n".join(lines)
 
 
-def write_trunk_report(path, netlist, figures, share, gated, core, drivers, enables):
+def enable_rows(setup, hold):
+    rows = []
+    for gate in sorted(setup, key=lambda name: float(setup[name]["slack"]) if setup[name]["slack"] != "-" else -1e9):
+        late = hold.get(gate, {})
+        rows.append((gate, f"``{setup[gate]['register']}``", f"``{setup[gate]['between']}``",
+                     setup[gate]["slack"], setup[gate]["capture"], late.get("slack", "-"), late.get("capture", "-"),
+                     f"{setup[gate]['check']}, {late.get('check', '-')}"))
+    return rows
+
+
+def worst(rows):
+    timed = [row for row in rows.values() if row["slack"] != "-"]
+    untimed = [row["gate"] for row in rows.values() if row["slack"] == "-"]
+    if untimed or not timed:
+        return f"not timed ({', '.join(untimed) or 'no gates'})"
+    row = min(timed, key=lambda row: float(row["slack"]))
+    return f"{float(row['slack']):.1f} ps ({row['gate']})"
+
+
+def sram_section(figures, feeds, setup, hold, faults):
+    # The SRAM clock gates, their feeds and their enables, apart from the regional gates
+    arrivals = {row[0]: row[1:] for row in figures["sram_gates"]}
+    rows = []
+    for gate in sorted(set(arrivals) | set(feeds)):
+        clock, clock_late, pin, pin_late = arrivals.get(gate, ("-", "-", "-", "-"))
+        feed = feeds.get(gate, {})
+        rows.append((gate, pin, clock, feed.get("master", "-"), feed.get("leaf", "-"), feed.get("leaf_cell", "-"),
+                     feed.get("source", "-"), feed.get("pads", "-"), clock_late, pin_late))
+    if faults:
+        enable_verdict = "The check found these faults:\n\n" + "\n".join(f"- {fault}" for fault in faults)
+    else:
+        enable_verdict = ("Every enable comes from a register of its own through buffers and inverters only,\n"
+                          "and no exception of the constraints touches these paths.")
+    return f"""
+SRAM clock gates
+----------------
+
+Each SRAM clock pin has a clock gate of its own, placed at the pin. The gate
+takes its clock from a leaf buffer that drives nothing else, on an ungated
+tap of the ``core_clk`` trunk or on the ``dfe_clk`` tree, with the pad
+buffers that the clock tree put between the leaf and the gate. These gates
+are not regional gates and stay out of the gate window above. Arrivals are
+late, at SS, in ps from the clock port of the gate's own domain.
+
+{table(("gate", "macro pin", "clock", "cell", "leaf buffer", "leaf cell", "fed from", "pads", "gate clock",
+        "macro pin"), rows)}
+
+Each SRAM gate enable runs from its register in ``u_scheduler``,
+``u_in_writer`` or ``u_out_reader`` to the ENA pin, and is timed as the
+regional gate enables are, on the gate's own clock.
+
+{enable_verdict}
+
+{table(("gate", "enable register", "between", "setup SS", "clock SS", "hold FF", "clock FF", "check"),
+       enable_rows(setup, hold))}
+"""
+
+
+def write_trunk_report(path, netlist, figures, share, gated, core, drivers, enables, sram=SramGates({}), feeds=None):
     window = float(figures["gate_window"])
     gate_rows = [(name, f"{float(early):.1f}", f"{float(late):.1f}") for name, early, late in
                  sorted(figures["gates"], key=lambda row: float(row[2]))]
     sram_rows = [(name, pin, domain, driver, master, gates, "yes" if good else "NO")
                  for name, pin, domain, driver, master, gates, good in drivers]
-    setup, hold = enables["SS"], enables["FF"]
-    enable_rows = []
-    for gate in sorted(setup, key=lambda name: float(setup[name]["slack"]) if setup[name]["slack"] != "-" else -1e9):
-        late = hold.get(gate, {})
-        enable_rows.append((gate, f"``{setup[gate]['register']}``", f"``{setup[gate]['between']}``",
-                            setup[gate]["slack"], setup[gate]["capture"], late.get("slack", "-"), late.get("capture", "-"),
-                            f"{setup[gate]['check']}, {late.get('check', '-')}"))
-
-    if enables["faults"]:
-        enable_verdict = "The check found these faults:\n\n" + "\n".join(f"- {fault}" for fault in enables["faults"])
+    setup = {gate: row for gate, row in enables["SS"].items() if not sram.match(gate)}
+    hold = {gate: row for gate, row in enables["FF"].items() if not sram.match(gate)}
+    faults = [fault for fault in enables["faults"] if not sram.match(fault.split(" at ")[0])]
+    if faults:
+        enable_verdict = "The check found these faults:\n\n" + "\n".join(f"- {fault}" for fault in faults)
     else:
         enable_verdict = ("Every enable comes from a register of ``u_scheduler`` through buffers and inverters\n"
                           "only, and no exception of the constraints touches these paths.")
 
-    def worst(rows):
-        timed = [row for row in rows.values() if row["slack"] != "-"]
-        untimed = [row["gate"] for row in rows.values() if row["slack"] == "-"]
-        if untimed or not timed:
-            return f"not timed ({', '.join(untimed) or 'no gates'})"
-        row = min(timed, key=lambda row: float(row["slack"]))
-        return f"{float(row['slack']):.1f} ps ({row['gate']})"
+    summary = [
+        ("gate clock arrivals, late latest less early earliest", f"{window:.1f} ps", "25 ps"),
+        ("core_clk flip-flops behind a clock gate", f"{100 * share:.1f}% ({gated} of {core})", "at least 90%"),
+        ("SRAM clock pins on an ungated leaf buffer", f"{sum(row[6] for row in drivers)} of {len(drivers)}", "all"),
+        ("gate enable setup at SS, worst", worst(setup), "0 ps"),
+        ("gate enable hold at FF, worst", worst(hold), "0 ps"),
+    ]
+    extra = ""
+    fed_heading = "ungated buffer"
+    if sram:
+        fed_heading = "ungated buffer or own gate"
+        sram_setup = {gate: row for gate, row in enables["SS"].items() if sram.match(gate)}
+        sram_hold = {gate: row for gate, row in enables["FF"].items() if sram.match(gate)}
+        sram_faults = [fault for fault in enables["faults"] if sram.match(fault.split(" at ")[0])]
+        summary[2] = ("SRAM clock pins on an ungated leaf buffer or their own SRAM gate",
+                      f"{sum(row[6] for row in drivers)} of {len(drivers)}", "all")
+        summary += [
+            ("SRAM clock gates, each driving one pin",
+             f"{sum(len(feed['loads']) == 1 for feed in feeds.values())} of {len(feeds)}", f"exactly {sram.count}"),
+            ("SRAM gate enable setup at SS, worst", worst(sram_setup), "0 ps"),
+            ("SRAM gate enable hold at FF, worst", worst(sram_hold), "0 ps"),
+        ]
+        extra = sram_section(figures, feeds, sram_setup, sram_hold, sram_faults)
     text = f"""Clock trunk of imc
 ==================
 
@@ -398,13 +542,7 @@ constraints.
 Summary
 -------
 
-{table(("figure", "value", "limit"), [
-        ("gate clock arrivals, late latest less early earliest", f"{window:.1f} ps", "25 ps"),
-        ("core_clk flip-flops behind a clock gate", f"{100 * share:.1f}% ({gated} of {core})", "at least 90%"),
-        ("SRAM clock pins on an ungated leaf buffer", f"{sum(row[6] for row in drivers)} of {len(drivers)}", "all"),
-        ("gate enable setup at SS, worst", worst(setup), "0 ps"),
-        ("gate enable hold at FF, worst", worst(hold), "0 ps"),
-    ])}
+{table(("figure", "value", "limit"), summary)}
 
 The window is the latest late arrival less the earliest early arrival, with
 the derate on the path that all gates share ({figures.get('gate_common', '-')})
@@ -432,12 +570,13 @@ ps.
 
 {enable_verdict}
 
-{table(("gate", "enable register", "between", "setup SS", "clock SS", "hold FF", "clock FF", "check"), enable_rows)}
-
+{table(("gate", "enable register", "between", "setup SS", "clock SS", "hold FF", "clock FF", "check"),
+       enable_rows(setup, hold))}
+{extra}
 SRAM clock pins
 ---------------
 
-{table(("macro", "pin", "clock", "driver", "cell", "gates passed", "ungated buffer"), sram_rows)}
+{table(("macro", "pin", "clock", "driver", "cell", "gates passed", fed_heading), sram_rows)}
 """
     with open(path, "w") as handle:
         handle.write(text)
@@ -447,23 +586,37 @@ SRAM clock pins
 def main():
     parser = argparse.ArgumentParser(description="Gated-flop and SLVT shares of a netlist")
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--settings", nargs="+", default=[],
+                        help="layout settings, each over the ones before, for sram_gate_pattern and sram_gate_count")
     parser.add_argument("--clock-figures", help="figures file of the clock checks, for the trunk report")
     parser.add_argument("--trunk-report", help="write the trunk report here")
     parser.add_argument("--enable-figures", help="folder of the gate enable checks, for the trunk report")
     parser.add_argument("--enable-spef", default="-", help="parasitics that the gate enable checks read")
     args = parser.parse_args()
 
+    sram = SramGates(read_settings(args.settings))
     netlist = load(args.netlist)
     failures = []
 
     # Trace every flip-flop's clock pin to its mux
     traced, lost = flop_domains(netlist)
-    share, gated, core = gated_share(netlist, traced, lost)
+    share, gated, core = gated_share(netlist, traced, lost, sram)
     if lost:
         failures.append("clock tracing")
         print(f"FAIL clock tracing: {len(lost)} flip-flops reach no clock mux (limit none)")
     verdict(failures, "gated share", share, "at least 90%", share is not None and share >= GATED_MIN,
             f"{100 * (share or 0):.1f}% of {core} core_clk flip-flops behind a clock gate ({gated})")
+
+    # Check that no flip-flop sits behind an SRAM clock gate
+    feeds = {}
+    if sram:
+        feeds = sram_gate_feeds(netlist, sram)
+        behind = sorted(name for name, (_, gates) in traced.items() if any(sram.match(gate) for gate in gates))
+        print(f"shares: {len(feeds)} SRAM clock gates ({sram.pattern}), {len(behind)} flip-flops behind them")
+        for name in behind[:5]:
+            print(f"  {name} behind {', '.join(gate for gate in traced[name][1] if sram.match(gate))}")
+        verdict(failures, "SRAM gate loads", len(feeds) or None, "none", not behind,
+                f"{len(behind)} flip-flops behind {len(feeds)} SRAM clock gates")
 
     # Count SLVT instances over the standard cells
     print("shares: SLVT rule: instances of *_ASAP7_75t_SL over all standard-cell instances of the netlist, "
@@ -474,12 +627,22 @@ def main():
 
     # Check the driver of every SRAM clock pin and write the trunk report
     if args.trunk_report:
-        drivers = macro_clock_drivers(netlist, traced)
+        drivers = macro_clock_drivers(netlist, traced, sram, feeds)
         for name, pin, domain, driver, master, gates, good in drivers:
             print(f"  {name}/{pin}: {domain}, driven by {driver} ({master}), gates passed: {gates}")
         bad = [row for row in drivers if not row[6]]
-        verdict(failures, "SRAM clock drivers", len(drivers) or None, "every SRAM clock pin on an ungated buffer",
-                len(drivers) > 0 and not bad, f"{len(drivers) - len(bad)} of {len(drivers)} pins on an ungated buffer")
+        if sram:
+            for gate, feed in feeds.items():
+                print(f"  {gate}: {feed['domain']}, leaf {feed['leaf']} ({feed['leaf_cell']}) on {feed['source']}, "
+                      f"{feed['pads']} pads, {len(feed['loads'])} pins behind it")
+                for fault in feed["faults"]:
+                    print(f"  SRAM gate fault: {gate}: {fault}")
+            verdict(failures, "SRAM clock drivers", len(drivers) or None,
+                    "every SRAM clock pin on an ungated buffer or on its own SRAM gate fed by an ungated one-pin leaf",
+                    len(drivers) > 0 and not bad, f"{len(drivers) - len(bad)} of {len(drivers)} pins fed as they should be")
+        else:
+            verdict(failures, "SRAM clock drivers", len(drivers) or None, "every SRAM clock pin on an ungated buffer",
+                    len(drivers) > 0 and not bad, f"{len(drivers) - len(bad)} of {len(drivers)} pins on an ungated buffer")
         figures = read_clock_figures(args.clock_figures or "")
         window = float(figures["gate_window"])
         verdict(failures, "gate arrival window", window, "25 ps", window <= 25.0,
@@ -493,7 +656,7 @@ def main():
         verdict(failures, "gate enables", len(gates) or None,
                 "a scheduler register, no logic, no exception, slack at least 0",
                 len(gates) > 0 and not enable_faults, f"{len(enable_faults)} faults over {len(gates)} gates at SS and FF")
-        write_trunk_report(args.trunk_report, netlist, figures, share or 0.0, gated, core, drivers, enables)
+        write_trunk_report(args.trunk_report, netlist, figures, share or 0.0, gated, core, drivers, enables, sram, feeds)
 
     if failures:
         print(f"shares: FAIL ({', '.join(failures)})")
