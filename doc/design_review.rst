@@ -391,3 +391,121 @@ whole sign-off run 22 judged it.
      - The plan states that the macro placer moves each origin to the
        0.048 um M4 track step, and the figures are corrected.
      - ``make check_floorplan`` (macro places on the tracks).
+
+Cases of the power recovery review
+----------------------------------
+
+The plan of release 1.5 (in the plan, *Power recovery*) was reviewed against
+the specification and its limits alone. The review's report was cut off after
+its first two cases (P1 and P2), so the same brief was given once more on the
+plan as P2's fix had left it, with a shorter report (R1 to R9). Each case
+changed the plan's text, the design's checks or the build, and each names
+the run or check that covers it. Layout run 51 is the first layout from the
+default synthesis draw, layout run 52 the one from draw 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1, R1
+     - The goal was shown only as sign-off's average over the whole
+       workload run, about 70% of which is start-up with the pipeline idle.
+       At the rated load the plan gave no figure.
+     - high
+     - The plan states what sign-off averages, derives the macros' part at
+       the rated load (37.1 mW before logic) and takes the window's figure
+       from a measurement, not from the run's average.
+     - Sign-off ``power`` (goal 50.0 mW); ``make lp1_power``, which gives
+       both releases' power over the run and in the measurement window.
+   * - P2
+     - The output macros' write enable loads only on edges that ``en_sum``
+       passes. Read as an ungated copy that loads on every edge, the
+       scheduler's enable would drop a write or stop an edge with an access.
+     - high
+     - The copies hold while ``en_sum`` is low, so they load on the same
+       edges with the same next state and reset. The plan says so in the
+       table and the text.
+     - ``make lp1_formal`` (scheduler task, with the write enable loaded as
+       its regional gate lets it), ``a_obuf*_wclk_*`` in every bench run,
+       ``lp1_formal_bad`` and ``lp1_gates_bad`` (a copy that drops
+       ``retire_load1``).
+   * - R2
+     - The start of 53.40% on release 1.1's fixed outline lies over the
+       specification's 53%, and the 164.6 um\ :sup:`2` of growth over
+       release 1.2's synthesis was unexplained.
+     - high
+     - The growth is synthesis's draw (the new cells are about
+       10 um\ :sup:`2`). Of draws 0 to 3, draw 3 rates best by period times
+       area and is laid out, with a start of 52.72%.
+     - The floorplan's own measure and ``make check_floorplan`` on layout
+       run 52.
+   * - R3
+     - Sign-off's gate window might count the 15 SRAM gates, whose clock
+       pins arrive about 80 ps after the regional gates'.
+     - medium
+     - Sign-off has no gate-window check. The project's clock check counts
+       and windows the 25 regional gates alone, lists the SRAM gates apart
+       and holds each gated macro pin to the insertion and skew limits.
+       Before that change it read 40 gates and an 83.4 ps window on layout
+       run 51.
+     - ``make check_clocks`` and ``check_clocks_sram_bad``.
+   * - R4
+     - The proof takes each unit alone, so the equality of the output
+       macros' enable with the summing network's write enable rests on a
+       model of that register.
+     - medium
+     - The model is the summing network's register with ``en_sum`` as its
+       clock enable, which is what its regional gate makes of it.
+       ``retire_load0`` and ``retire_load1`` are scheduler outputs, and
+       ``coef_tap_ce`` is a scheduler register, so no other case crosses a
+       unit.
+     - ``make lp1_formal``; the bench's ``a_obuf*_wclk_*`` assertions, which
+       read the summing network's own register in every run.
+   * - R5
+     - The plan did not show that the bench reaches every gate's cases, and
+       the assertions cannot see a wrong access, a glitch or a hold miss.
+     - medium
+     - The plan maps the bench's runs to the cases. A wrong access is the
+       bench's own check; glitches and hold are timing's.
+     - Every bench run; the monitor's counts (``make lp1_bench``); sign-off
+       ``gatesim``, ``slack`` (hold in both modes at SS, TT and FF) and
+       ``clocks``.
+   * - R6
+     - The macros' branches are padded at SS alone, so hold at the macro
+       input pins at FF may move with the gate's delay.
+     - medium
+     - Hold is repaired after the tree and on the routed database at every
+       corner, as for release 1.2, and read by class.
+     - Sign-off ``slack`` on whole run 28 (hold +5.1 ps FF) and on the
+       recorded run; ``make correlate_hold``.
+   * - R7
+     - In scan capture the gates follow chain values, and the assertions
+       are disabled only in shift.
+     - low
+     - The plan states that the assertions judge functional operation,
+       which is all that the bench runs, and that the gates take
+       ``scan_en`` as their test enable like the regional gates.
+     - ``make check_scan`` (shift through every chain of the routed
+       netlist); sign-off ``crossings`` and ``slack`` in shift mode.
+   * - R8
+     - Synthesis could merge each enable register with its access
+       register, and the power engine could miss the saving behind buffers
+       after a gate.
+     - low
+     - Synthesis keeps every register as written; the netlist holds the 15
+       enable registers. Sign-off's activity comes from a simulation of the
+       final netlist, so the gated nets carry their own toggles.
+     - ``make lp1_checks`` (``check_gate_enables``: 15 SRAM gate enables);
+       sign-off ``power`` (35.3 mW on whole run 28).
+   * - R9
+     - The Clock plan still said the SRAM pins stay ungated, the power
+       table's clock-pin figure read 32.21 mW for 32.18, and the half-load
+       claim ignored the carriers of the remaining pairs.
+     - low
+     - Corrected.
+     - The plan.

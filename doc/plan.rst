@@ -395,8 +395,10 @@ gates                       registers behind them                           enab
 Each enable is registered in the scheduler, one register for each gate, and
 loads from the pick pipeline a cycle ahead. Scheduler state, synchronizers,
 reset logic and the enable registers stay ungated. The SRAMs' clock pins hang
-on their own leaf buffers from ungated taps, because a gated leaf would skip
-the read or write edge of an isolated term or of a coefficient write.
+on their own leaf buffers from ungated taps, because a regional gate's leaf
+would skip the read or write edge of an isolated term or of a coefficient
+write. Release 1.5 puts a gate of each pin's own below that leaf buffer,
+enabled by the pin's accesses alone (*Power recovery*).
 
 Insertion budget (late arrival at SS with the 5% derate): clock pin and mux
 42 ps, trunk 131 ps, gate 42 ps, leaf tree 110 ps, total 326 ps against the
@@ -1131,13 +1133,14 @@ macros' share.
 kind                         mW        of which
 ===========================  ========  ==========================================
 macros                       51.97     18.60 fixed estimate (2.5 mW per two-clock
-                                       macro, 1.2 mW per 32x46 macro), 32.21
-                                       clock-pin energy, 1.16 leakage
+                                       macro, 1.2 mW per 32x46 macro), 32.18
+                                       internal (clock-pin energy), 1.16
+                                       leakage, 0.03 switching
 clock network                1.44
 sequential                   3.00
 combinational                3.16
-total                        59.56     internal 36.51, switching 3.07, leakage
-                                       1.38
+total                        59.56     Liberty's internal 36.51, switching 3.07
+                                       and leakage 1.38, and the fixed estimate
 ===========================  ========  ==========================================
 
 The macros' Liberty charges 1.345 pJ on the rising and on the falling edge of
@@ -1204,8 +1207,8 @@ rated load and with half the pairs idle.
 With half of the pairs disabled, the term rate halves, so the input
 macros' reads and the coefficient macros' accesses halve while the writes and
 the output reads stay. The gates then remove about 21.5 mW in steady
-operation, against 15.0 mW at the rated load, so idle pairs burn no clock-pin
-energy.
+operation, against 15.0 mW at the rated load. The input macros' share of
+that depends on which carriers the remaining pairs use.
 
 The gates
 ~~~~~~~~~
@@ -1260,7 +1263,15 @@ launch register) carry no valid term or sample with it, as in release 1.2.
 Each run of the bench checks the gates through simulation-only assertions in
 the top: ``a_<pin>_stopped`` fails when a macro takes an access on an edge
 that its gate stopped, and ``a_<pin>_idle`` when an edge passes a gate without
-an access. Both hold outside shift, once the domain is out of reset. The
+an access. Both hold outside shift, once the domain is out of reset. They
+judge functional operation, which is all that the bench runs: in scan
+capture the gates and the access registers hold chain values, and the gates
+then follow their enables as the regional gates do. The bench's runs reach
+every gate. Input writes and output reads run in every run, reads and
+retirements in every run with traffic, coefficient writes in ``coef`` and
+``enable``, core resets under traffic in ``reset_core``, restarts with terms
+in flight in ``reset_dfe``, ``restart_busy`` and ``restart_hold``, and
+isolated terms where a run disables pairs (``enable``). The
 project's bench build binds a monitor (``lp1/sram_gate_monitor.sv``) that
 counts each pin's edges, passed edges and accesses, and ``make lp1_bench``
 gives the share that each gate removed. ``make lp1_gates_bad`` runs copies
@@ -1299,9 +1310,17 @@ IR drop at the new power falls with it on the same grid and bumps.
 What placement and global route must show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Synthesis of the patched RTL gives 6,854.1 um\ :sup:`2` of cells after the
-scan swap, so the block starts at 53.40% on release 1.1's outline (the outline
-derived from this netlist, W 183.87 by H 122.58 um, is only reported). A run
+Synthesis of the patched RTL with the script's default draw gave
+7,995.5 um\ :sup:`2`, 164.6 um\ :sup:`2` over release 1.2's synthesis, of which
+the 15 gates and 15 registers are about 10 um\ :sup:`2`, and started at 53.40%
+on release 1.1's outline, over the specification's 53%. The rest is the draw:
+synthesis takes its cells in an order that any change of the text redraws,
+which moves the area by about 2% either way. Draws 1 to 3 gave 7,889.9,
+7,846.5 and 7,885.7 um\ :sup:`2`, 28, 41 and 18 ps short of the clock by
+synthesis's estimate. Draw 3 rates best by period times area, as synthesis
+rates its own tries, and is the one laid out: 6,744.2 um\ :sup:`2` of cells
+after the scan swap, a start of 52.72% on release 1.1's outline (the outline
+derived from this netlist is only reported, as for the grade). A run
 goes on to the clock tree and routing only when placed setup at SS is met,
 with the FIR products, the picker's loop, the enables of the SRAM gates and
 the macros' address, data and read paths read by class, and global routing

@@ -105,9 +105,14 @@ lp1_gates_bad: $(LP1_SRC)/applied
 lp1_xcheck: $(LP1_SRC)/applied
 	$(MAKE) --no-print-directory bench-xcheck BENCH_DIR=$(LP1_DIR)/bench BENCH_RTL="$(LP1_BENCH_RTL)"
 
-# Synthesize the power-recovered RTL with the same script
+# Synthesize the power-recovered RTL with the same script, from draw 3
+# The default draw read 7,995.5 um2, 164.6 um2 over release 1.2's, and started at 53.40% on release 1.1's outline.
+# Of draws 0 to 3, draw 3 rates best by period times area, as synthesis rates its own tries: 7,885.7 um2 and 18 ps
+# short of the clock by its estimate (draw 0: 7,995.5 um2, 29 ps; 1: 7,889.9, 28 ps; 2: 7,846.5, 41 ps).
+LP1_SYNTH_SEED := 3
 lp1_synth: $(LP1_SRC)/applied
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(LP1_SYNTH_DIR) RTL_FILES="$(LP1_RTL)" SYNTH_THREADS=$(THREADS)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(LP1_SYNTH_DIR) RTL_FILES="$(LP1_RTL)" SYNTH_THREADS=$(THREADS) \
+	  SYNTH_SEED=$(LP1_SYNTH_SEED)
 
 # Lay out the power-recovered synthesis with release 1.1's stage scripts and its own settings
 lp1_layout: lp1_synth
@@ -127,8 +132,8 @@ lp1_views:
 
 # The project's own checks on the power-recovered database
 lp1_checks:
-	@failed=0; for target in check_clocks check_shares trunk_report check_scan check_gate_enables check_floorplan \
-	  check_floorplan_final check_pin_cuts correlate_hold; do \
+	@failed=0; for target in check_clocks check_clocks_sram_bad check_shares check_shares_sram_bad trunk_report check_scan \
+	  check_gate_enables check_gate_enables_sram_bad check_floorplan check_floorplan_final check_pin_cuts correlate_hold; do \
 	  echo "lp1: $$target"; \
 	  $(MAKE) --no-print-directory $$target $(LP1_LAYOUT) CHECKS_DIR=$(LP1_CHECKS) \
 	    SIGNOFF_TIMING=$(LP1_SIGNOFF_OUT)/timing THREADS=$(THREADS) || { echo "lp1: $$target FAIL"; failed=$$((failed + 1)); }; \
@@ -187,3 +192,11 @@ lp1_formal_bad: $(LP1_SRC)/applied
 	  echo "lp1_formal_bad: PASS, $$case is not proved in task $$task ($$(grep -h -o 'DONE ([A-Z]*' $$dir/enables_$$task.log | tail -n 1 | sed 's/DONE (//')), on a_$${want}"; \
 	done
 	@echo "lp1_formal_bad: the proof failed on every bad copy"
+
+# Placement picture with the SRAM clock gates and their enable registers marked
+.PHONY: lp1_picture
+lp1_picture: $(LP1_PNR)/gates.png
+$(LP1_PNR)/gates.png: $(LP1_PNR)/final.def flow/picture_gates.tcl
+	PICTURE=$@ DEF=$< PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+		$(PICTURE_TOOL) -threads $(THREADS) -no_splash -exit flow/picture_gates.tcl > $(LP1_PNR)/logs/gates_picture.log 2>&1 \
+		|| { tail -20 $(LP1_PNR)/logs/gates_picture.log; exit 1; }
