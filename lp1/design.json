@@ -80,7 +80,7 @@
       "+test=overload",
       "+test=order",
       "+test=random +seed=11",
-      "+test=random +seed=23",
+      "+test=skip_seven",
       "+test=window"
     ]
   },

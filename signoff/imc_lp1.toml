@@ -2,9 +2,6 @@ include = ["signoff/imc_lp1.limits.toml", "signoff/power_sources.toml"]
 name = "imc_lp1"
 design = "lp1/design.json"
 
-# The mutants' equivalence proofs of the gate enables take longer than the default time-out on this block
-patience = 4
-
 # The build folders; a run on a saved copy of a build names its own with -D
 [vars]
 synth_dir = "build/lp1/synth"
