@@ -367,6 +367,18 @@ def main():
             frontier = relays
         return None
 
+    def reaches_port(net, index):
+        """Whether a scan_out buffer's output reaches its port, through repair buffers alone"""
+        for _ in range(8):
+            if net == f"scan_out_{index}_net":
+                return True
+            relays = [instances[name][1].get("Y") for name, pin in loads.get(net, [])
+                      if pin == "A" and instances[name][0].startswith(("BUF", "HB"))]
+            if len(relays) != 1 or len(loads.get(net, [])) != 1:
+                return False
+            net = relays[0]
+        return False
+
     domain = {}
     for name, pins in flops.items():
         seen = sorted(clocks_of(pins.get("CLK", "")))
@@ -382,7 +394,7 @@ def main():
         while step and step[0] == "flop" and len(chain) <= len(flops):
             chain.append(step[1])
             step = next_in_chain(flops[step[1]].get("QN"), index)
-        out = bool(step) and step[0] == "out" and instances[step[1]][1].get("Y") == f"scan_out_{index}_net"
+        out = bool(step) and step[0] == "out" and reaches_port(instances[step[1]][1].get("Y"), index)
         domains = {domain.get(name) for name in chain}
         last = chain[-1] if chain else None
         source = source_of(flops[last].get("D", "")) if last else None
