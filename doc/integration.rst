@@ -224,6 +224,115 @@ For the second chip you:
 - run scan with the derivative's own chains, which keep their lengths (940
   flip-flops on each ``core_clk`` chain, 941 on chain 7) but not their order.
 
+Power recovery (release 1.5)
+----------------------------
+
+Release 1.5 is release 1.2 with a clock gate in front of each of the 15 SRAM
+clock pins, enabled only on the edges on which its macro reads or writes
+(*Markeb-IMC plan and specification*, section *Power recovery*). It drops into
+release 1.1's slot in place of release 1.2. Nothing changes at the ports,
+the pins and their order, the outline, the notch and its halo, the power grid
+and the bumps: the abstract's size and all 120 of its pin shapes, the supplies'
+included, equal release 1.2's. The function at the ports is release 1.2's, cycle for cycle.
+Inside, the placement, routing, scan order and every timing figure are its
+own. ``make lp1_views`` writes its views to ``build/lp1/views`` with the same
+files as ``make views``, the pin order (``imc_pins.cfg``) and the trunk
+report with the SRAM gates (``trunk_report.rst``). The figures come from
+layout run 52 and whole sign-off run 29.
+
+What changed inside:
+
+- 15 clock gates (``u_sram_gate_<pin>``), each at its macro's clock pin below
+  that macro's leaf buffer, with ``scan_en`` as the test enable, so every
+  macro takes every edge in shift.
+- 15 enable registers, ungated, on the scan chains: nine on ``core_clk`` in
+  the scheduler and six on ``dfe_clk`` in the writer and the reader.
+- The block has 46,378 standard cells (release 1.2: 46,974), from its own
+  synthesis.
+
+For your power budget, at SS with the specification's fixed estimates for
+the macros (18.6 mW of the total):
+
+==============================================  =========  =========================
+load                                            power      source
+==============================================  =========  =========================
+the bench's workload run (sign-off's figure)    35.3 mW    whole sign-off run 29
+release 1.2 on the same run                     59.6 mW    whole sign-off run 25
+==============================================  =========  =========================
+
+Sign-off's figure averages the whole workload run, of which about 70% is
+start-up and configuration with the pipeline idle. ``make lp1_power`` gives
+the project's own figures for both releases in the run's measurement window
+at the rated load and with half the pairs idle (*Power recovery* in the
+plan). Note that these savings rest on the kit's SRAM models, which charge a
+clock pin's full energy on every edge, with or without an access. A memory
+that gates its own periphery when it is not enabled would save less.
+
+Clock arrivals (earliest early / mean / latest late at the register and
+macro clock pins, from an ideal edge at the clock pin, with the 5% cell
+derate, ps):
+
+============  =====================  =====================  =====================
+clock         SS                     TT                     FF
+============  =====================  =====================  =====================
+``core_clk``  209.8 / 254.1 / 288.2  153.1 / 186.6 / 210.7  120.7 / 148.7 / 168.4
+``dfe_clk``   210.3 / 229.8 / 248.4  155.2 / 171.3 / 186.5  124.3 / 138.3 / 151.3
+``ring_clk``  209.2 / 227.7 / 246.6  152.8 / 166.0 / 179.6  120.0 / 130.2 / 140.6
+``scan_clk``  228.8 / 272.9 / 310.9  166.2 / 199.5 / 226.2  129.8 / 157.5 / 178.8
+============  =====================  =====================  =====================
+
+The mean ``core_clk`` arrival is 2.7 ps later at SS than release 1.2's
+(*Clocks*). Functional mode ports (setup / hold, or latest / earliest clock
+to output, in ps, as in *Port timing*):
+
+==============  =========  ========  =============  =============  =============
+ports           direction  clock     SS             TT             FF
+==============  =========  ========  =============  =============  =============
+``core_rst_n``  input      core_clk  129.3 / --     84.7 / --      63.3 / --
+``dfe_rst_n``   input      dfe_clk   97.1 / --      66.4 / --      49.1 / --
+``ring_in_*``   input      ring_clk  -78.0 / 170.5  -65.3 / 131.3  -54.4 / 105.8
+``ring_rst_n``  input      ring_clk  87.0 / --      58.1 / --      44.8 / --
+``scan_en``     input      core_clk  803.4 / --     565.0 / --     435.9 / --
+``scan_en``     input      dfe_clk   582.2 / --     397.2 / --     301.4 / --
+``scan_en``     input      ring_clk  451.7 / --     321.7 / --     248.6 / --
+``scan_in``     input      core_clk  -71.3 / 211.1  -64.2 / 152.5  -60.5 / 121.8
+``scan_in``     input      dfe_clk   -89.6 / 159.5  -79.6 / 130.7  -71.2 / 113.3
+``scan_in``     input      ring_clk  -87.5 / 162.9  -72.5 / 126.6  -62.5 / 104.8
+``tx_*``        input      dfe_clk   -64.6 / 174.7  -61.4 / 137.7  -56.5 / 113.6
+``ring_out_*``  output     ring_clk  450.3 / 364.8  310.8 / 257.6  231.5 / 195.3
+``rx_*``        output     dfe_clk   490.6 / 340.4  341.7 / 245.0  257.6 / 190.7
+``scan_out``    output     core_clk  592.2 / 428.2  418.1 / 303.0  321.7 / 232.1
+``scan_out``    output     dfe_clk   580.1 / 495.4  407.6 / 354.3  311.9 / 270.5
+``scan_out``    output     ring_clk  445.8 / 380.2  311.1 / 267.2  233.7 / 202.2
+==============  =========  ========  =============  =============  =============
+
+Each model is within 0.75 ps of the block's own timing (``make lp1_views``).
+The shift mode's figures are in ``build/lp1/views/ports/budgets.rst``.
+
+Fed from the same bumps, sign-off's static drop at the new power is 0.95% on
+``VDD``, at ``u_coef_1.u_macro``, and 0.97% on ``VSS``, at
+``u_ibuf_b0.u_macro`` (release 1.2: 1.72% and 1.71%). The scan chains keep
+their ports and domains, with new lengths and order:
+
+=====  ============  ======  ==============
+chain  domain        flops   polarity
+=====  ============  ======  ==============
+0-2    ``core_clk``  941     inverting
+3      ``core_clk``  942     not inverting
+4-6    ``core_clk``  941     inverting
+7      ``core_clk``  942     not inverting
+8      ``dfe_clk``   457     inverting
+9      ``ring_clk``  290     not inverting
+=====  ============  ======  ==============
+
+To take release 1.5 in place of release 1.2 you:
+
+- replace the views with those of ``build/lp1/views``;
+- balance the decimator's registers against the clock table above;
+- load the new chain lengths into the test program;
+- budget 35.3 mW at the workload, and take the window figures of
+  ``make lp1_power`` for the rated load and half load.
+
 Outline and notch
 -----------------
 

@@ -62,6 +62,9 @@ of the runs that decided something are:
   final DEFs' hashes. Run 46 is the derivative's database. Runs 47 to 50 are
   the release run of release 1.4, with the final DEFs of runs 43 to 46 by
   hash.
+- `lp1-01.rst`_: the power-recovered block of release 1.5. Run 51 is its
+  first layout, from synthesis's default draw, and run 52, from draw 3, is
+  its database.
 
 .. _place-01.rst: place-01.rst
 .. _place-05.rst: place-05.rst
@@ -75,6 +78,7 @@ of the runs that decided something are:
 .. _eco-01.rst: eco-01.rst
 .. _grade-01.rst: grade-01.rst
 .. _slot2-01.rst: slot2-01.rst
+.. _lp1-01.rst: lp1-01.rst
 
 Clock tree and routing runs
 ---------------------------
@@ -141,6 +145,8 @@ run    stage      core_clk  dfe_clk  ring_clk  hold FF   insertion   skew     ov
 48     eco gds    26.9      487.5    484.4     5.2       291.9       40.0     0           0      9,099
 49     grade gds  25.9      483.3    528.8     5.1       288.2       40.4     0           0      9,026
 50     slot2 gds  26.2      510.7    593.4     5.2       306.9       44.9     0           0      8,989
+51     lp1 gds    32.6      491.2    582.3     5.1       299.9       39.1     0           0      9,160
+52     lp1 gds    21.3      410.3    540.6     5.4       292.4       40.4     0           0      9,067
 =====  =========  ========  =======  ========  ========  ==========  =======  ==========  =====  ==========
 
 Up to run 16 the skew column is the flow's older figure, the spread of the
@@ -184,6 +190,9 @@ Whole sign-off runs
   the record, run 23 recorded in ``runs/signoff.csv``, SIGNOFF PASS) and the
   release run of release 1.4 (runs 24 to 27, SIGNOFF PASS with the release
   bars for the four configurations).
+- `lp1-01.rst`_: whole runs 28 to 30 on the power-recovered block (run 28
+  on layout run 51 failed the mutants, run 29 on layout run 52 passed all but
+  the record, run 30 recorded in ``runs/signoff.csv``).
 
 .. _signoff-02.rst: signoff-02.rst
 .. _signoff-03.rst: signoff-03.rst

@@ -47,6 +47,22 @@ imc_eco1,setup_slack_ns,0.027801
 imc_eco1,synth_cells,41475
 imc_eco1,timed_endpoints,43519
 imc_eco1,wire_length_um,291857
+imc_lp1,bench_term_rate_msps,983.04
+imc_lp1,bench_window_end_ns,49250.5
+imc_lp1,bench_window_start_ns,45083.8
+imc_lp1,cell_area_um2,7176.28
+imc_lp1,core_area_um2,22340.6
+imc_lp1,die_area_um2,22340.6
+imc_lp1,excepted_endpoints,17518
+imc_lp1,exceptions,19
+imc_lp1,hold_slack_ns,0.004684
+imc_lp1,max_delays_ns,23.0345
+imc_lp1,period_ns,1
+imc_lp1,power_mw,35.2811
+imc_lp1,setup_slack_ns,0.024627
+imc_lp1,synth_cells,42034
+imc_lp1,timed_endpoints,43639
+imc_lp1,wire_length_um,293654
 imc_slot2,bench_term_rate_msps,983.04
 imc_slot2,bench_window_end_ns,49250.5
 imc_slot2,bench_window_start_ns,45083.8
