@@ -420,8 +420,9 @@ default synthesis draw, layout run 52 the one from draw 3.
      - The plan states what sign-off averages, derives the macros' part at
        the rated load (37.1 mW before logic) and takes the window's figure
        from a measurement, not from the run's average.
-     - Sign-off ``power`` (goal 50.0 mW); ``make lp1_power``, which gives
-       both releases' power over the run and in the measurement window.
+     - Sign-off ``power``: 35.3 mW on whole run 30. ``make lp1_power``:
+       55.8 mW in the window at the rated load (release 1.2: 70.8 mW), over
+       the goal, so the case stands and the item is open in the README.
    * - P2
      - The output macros' write enable loads only on edges that ``en_sum``
        passes. Read as an ungated copy that loads on every edge, the

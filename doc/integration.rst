@@ -253,18 +253,21 @@ What changed inside:
 For your power budget, at SS with the specification's fixed estimates for
 the macros (18.6 mW of the total):
 
-==============================================  =========  =========================
-load                                            power      source
-==============================================  =========  =========================
-the bench's workload run (sign-off's figure)    35.3 mW    whole sign-off run 29
-release 1.2 on the same run                     59.6 mW    whole sign-off run 25
-==============================================  =========  =========================
+=================================================  ===========  ===========  ========================
+load                                               release 1.5  release 1.2  source
+=================================================  ===========  ===========  ========================
+rated load, the workload's measurement window      55.8 mW      70.8 mW      ``make lp1_power``
+half the pairs idle (pairs 0 to 3), its window     41.8 mW      63.4 mW      ``make lp1_power``
+the whole workload run (sign-off's figure)         35.3 mW      59.6 mW      whole sign-off runs 30
+                                                                             and 25
+=================================================  ===========  ===========  ========================
 
-Sign-off's figure averages the whole workload run, of which about 70% is
-start-up and configuration with the pipeline idle. ``make lp1_power`` gives
-the project's own figures for both releases in the run's measurement window
-at the rated load and with half the pairs idle (*Power recovery* in the
-plan). Note that these savings rest on the kit's SRAM models, which charge a
+Budget from the window figures. Sign-off's figure averages the whole workload
+run, of which about 70% is start-up and configuration with the pipeline idle,
+so it understates the rated load. The project's figures come from gate-level
+runs of each final netlist with its parasitics at SS, and read sign-off's
+figure within 0.03% over the whole run. The gates save 15.0 mW at the rated
+load and 21.6 mW with half the pairs idle. Note that these savings rest on the kit's SRAM models, which charge a
 clock pin's full energy on every edge, with or without an access. A memory
 that gates its own periphery when it is not enabled would save less.
 
@@ -330,8 +333,7 @@ To take release 1.5 in place of release 1.2 you:
 - replace the views with those of ``build/lp1/views``;
 - balance the decimator's registers against the clock table above;
 - load the new chain lengths into the test program;
-- budget 35.3 mW at the workload, and take the window figures of
-  ``make lp1_power`` for the rated load and half load.
+- budget 55.8 mW at the rated load and 41.8 mW with half the pairs idle.
 
 Outline and notch
 -----------------

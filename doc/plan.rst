@@ -1210,6 +1210,27 @@ the output reads stay. The gates then remove about 21.5 mW in steady
 operation, against 15.0 mW at the rated load. The input macros' share of
 that depends on which carriers the remaining pairs use.
 
+Measured by ``make lp1_power`` on the final layouts (layout runs 48 and 52):
+
+========================================  ===========  ===========  ========
+span of the workload run                  release 1.2  release 1.5  saved
+========================================  ===========  ===========  ========
+whole run, rated load (sign-off's span)   59.6 mW      35.3 mW      24.3 mW
+window, rated load                        70.8 mW      55.8 mW      15.0 mW
+window, half the pairs idle (0 to 3)      63.4 mW      41.8 mW      21.6 mW
+========================================  ===========  ===========  ========
+
+The savings are those counted above. At the rated load, though, release 1.2
+draws 70.8 mW, not the whole run's 59.6 mW, so release 1.5 reads 55.8 mW in
+the window, over the goal of 50.0 mW, while sign-off's ``power_mw`` (the
+whole run) reads 35.3 mW and meets it. What remains in the window is the
+fixed estimate (18.6 mW), the coefficient macros (7.9 mW, busy on 98.3% of
+the edges, which no gate of its own pin can remove), the input macros' reads
+(5.3 mW), their writes and the output macros (4.0 mW), the leakage (1.4 mW)
+and the logic at full rate (18.7 mW). Getting under 50.0 mW there would take
+fewer accesses or less logic power, not only fewer idle edges: a change of
+release 1.2's RTL beyond this release's gates.
+
 The gates
 ~~~~~~~~~
 

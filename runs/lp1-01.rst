@@ -140,6 +140,30 @@ database, which read the same 59.56 mW. The gates took 24.2 mW of clock-pin
 energy out of the macros' figure, as the plan counted. Sign-off's power averages the whole workload run, of which
 about 70% is start-up (the plan, *Accesses at the rated load*).
 
+Power at the rated load
+-----------------------
+
+``make lp1_power`` simulates each final netlist's bench with an activity
+dump, and times the power with the final parasitics at SS, adding the
+specification's fixed estimates for the macros. Over the whole workload run
+it reads release 1.2 at 59.57 mW (sign-off 59.56 mW) and release 1.5 at
+35.29 mW (sign-off 35.28 mW).
+
+=========================================  ===========  ===========
+span                                       release 1.2  release 1.5
+=========================================  ===========  ===========
+whole workload run, rated load             59.6 mW      35.3 mW
+measurement window, rated load             70.8 mW      55.8 mW
+measurement window, pairs 0 to 3 alone     63.4 mW      41.8 mW
+SRAM clock pins in the rated window        32.1 mW      17.2 mW
+=========================================  ===========  ===========
+
+The gates save what the plan counted (15.0 mW in the rated window, 21.6 mW
+at half load), but the rated window draws more than the run's average, which
+is mostly start-up. Release 1.5 therefore misses the goal of 50.0 mW in the
+rated window, while sign-off's ``power_mw`` meets it. The coefficient macros
+take 2.64 of their 2.69 mW each there, since nearly every cycle reads them.
+
 Checks of the project
 ---------------------
 
