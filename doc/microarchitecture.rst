@@ -181,3 +181,29 @@ then written with ``d[m] = w[m - 1]``, and ``w`` goes on to the products.
 An enable register, like every control register, takes its reset value under
 ``rst``. The gate enables reset to 1 so that the reset reaches the gated
 registers (design review, DR-4).
+
+SRAM clock gates (release 1.5)
+------------------------------
+
+Release 1.5's patch (``lp1/lp1_rtl.patch``) puts one ``imc_clock_gate`` at
+the top in front of each SRAM clock pin (``u_sram_gate_<pin>``, with
+``scan_en`` as the test enable) and adds one output to a unit for each gate's
+enable. Each enable is an ungated register with the next state and reset of
+the access it lets through, so it loads on the edge before that access.
+
+==================  ================================================  ==============================
+unit                enable outputs                                    next state of
+==================  ================================================  ==============================
+``imc_scheduler``   ``en_ibuf_{a0,a1,b0,b1}_rclk``                    ``ibuf_*_ren``
+``imc_scheduler``   ``en_coef0_clk``, ``en_coef1_clk``                ``coef_tap_ce``
+``imc_scheduler``   ``en_coef2_clk``                                  ``coef2_ce``
+``imc_scheduler``   ``en_obuf0_wclk``, ``en_obuf1_wclk``              the summing network's write
+                                                                      enable, held while ``en_sum``
+                                                                      is low
+``imc_in_writer``   ``en_ibuf_a0_wclk``, ``en_ibuf_b0_wclk``          ``wen_lo``
+``imc_in_writer``   ``en_ibuf_a1_wclk``, ``en_ibuf_b1_wclk``          ``wen_hi``
+``imc_out_reader``  ``en_obuf0_rclk``, ``en_obuf1_rclk``              ``ren_0``, ``ren_1``
+==================  ================================================  ==============================
+
+The enables reset to 0, as their accesses do. The wrappers and the macros'
+own ports are unchanged.
