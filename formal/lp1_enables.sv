@@ -1,10 +1,4 @@
 // SRAM clock gate enables against their accesses
-//
-// Each top below wraps one unit with free inputs, from a reset in the first two cycles, and asserts
-// in every later cycle that each SRAM clock gate's enable equals the access that its macro samples on
-// the next edge. Two cycles, because the first reset edge sets en_sum, and only the second loads the
-// summing network's write enable; every reset of the block lasts far longer. The output macros' write enable lives in the summing network, on its regional gate
-// (en_sum); write_en below is that register as the gate lets it load.
 
 module lp1_scheduler_enables (
   input  logic clk,
@@ -78,6 +72,7 @@ module lp1_scheduler_enables (
 
   imc_scheduler dut (.*);
 
+  // Load the summing network's write enable as its regional gate lets it
   logic write_en;
 
   always_ff @(posedge clk) begin
@@ -100,6 +95,8 @@ module lp1_scheduler_enables (
     end
   end
 
+  // Hold the reset for the first two cycles: the first reset edge sets en_sum, and only the second
+  // loads the write enable. Every reset of the block lasts far longer.
   always_comb begin
     if (cycles != 2'd2) begin
       assume (rst);
@@ -154,6 +151,8 @@ module lp1_in_writer_enables (
     end
   end
 
+  // Hold the reset for the first two cycles: the first reset edge sets en_sum, and only the second
+  // loads the write enable. Every reset of the block lasts far longer.
   always_comb begin
     if (cycles != 2'd2) begin
       assume (rst);
@@ -202,6 +201,8 @@ module lp1_out_reader_enables (
     end
   end
 
+  // Hold the reset for the first two cycles: the first reset edge sets en_sum, and only the second
+  // loads the write enable. Every reset of the block lasts far longer.
   always_comb begin
     if (cycles != 2'd2) begin
       assume (rst);

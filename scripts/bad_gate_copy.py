@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Write a bad copy of release 1.5's RTL for the SRAM clock gate checks.
-
-Each case changes one line of the patched RTL: a gate held open, or a gate enable that drops one kind of
-access. make lp1_gates_bad runs the named bench run on each copy, which must fail on the named assertion.
-
-  bad_gate_copy.py --list                   print the cases, one line each: case, run, assertion
-  bad_gate_copy.py CASE SRC DEST            copy SRC's rtl, macros and sim to DEST with CASE's change
-"""
+"""Bad copies of the RTL for the SRAM clock gate checks"""
 import shutil
 import sys
 from pathlib import Path
@@ -39,7 +32,7 @@ def main(argv):
             print(case, run, assertion)
         return 0
     if len(argv) != 4 or argv[1] not in CASES:
-        sys.stderr.write(__doc__)
+        sys.stderr.write("usage: bad_gate_copy.py --list | CASE SRC DEST\n")
         return 2
     case, src, dest = argv[1], Path(argv[2]), Path(argv[3])
     name, old, new, _, _ = CASES[case]

@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Read the SRAM clock gate monitor's lines from bench logs of release 1.5.
-
-Every log must hold one line for each of the 15 gated pins, and in every run no edge may pass a gate without an
-access and no access may fall on a stopped edge. The table gives, for the rated-load run, each pin's ungated
-edges, passed edges, accesses and the share of edges that its gate removed. Exit 1 on a missing or unparsed
-line, or on any idle pass or stopped access.
-
-  gate_shares.py LOG... --rated WORKLOAD_LOG --out TABLE
-"""
+"""SRAM clock gate shares from bench logs"""
 import argparse
 import re
 import sys
