@@ -64,7 +64,8 @@ of the runs that decided something are:
   hash.
 - `lp1-01.rst`_: the power-recovered block of release 1.5. Run 51 is its
   first layout, from synthesis's default draw, and run 52, from draw 3, is
-  its database.
+  its database. Runs 53 to 57 are the release run of release 1.5, with the
+  final DEFs of runs 43 to 46 and 52 by hash.
 
 .. _place-01.rst: place-01.rst
 .. _place-05.rst: place-05.rst
@@ -147,6 +148,11 @@ run    stage      core_clk  dfe_clk  ring_clk  hold FF   insertion   skew     ov
 50     slot2 gds  26.2      510.7    593.4     5.2       306.9       44.9     0           0      8,989
 51     lp1 gds    32.6      491.2    582.3     5.1       299.9       39.1     0           0      9,160
 52     lp1 gds    21.3      410.3    540.6     5.4       292.4       40.4     0           0      9,067
+53     gds        24.8      486.4    448.8     5.2       292.0       40.0     0           0      9,040
+54     eco gds    26.9      487.5    484.4     5.2       291.9       40.0     0           0      9,099
+55     grade gds  25.9      483.3    528.8     5.1       288.2       40.4     0           0      9,026
+56     slot2 gds  26.2      510.7    593.4     5.2       306.9       44.9     0           0      8,989
+57     lp1 gds    21.3      410.3    540.6     5.4       292.4       40.4     0           0      9,067
 =====  =========  ========  =======  ========  ========  ==========  =======  ==========  =====  ==========
 
 Up to run 16 the skew column is the flow's older figure, the spread of the
@@ -192,7 +198,9 @@ Whole sign-off runs
   bars for the four configurations).
 - `lp1-01.rst`_: whole runs 28 to 30 on the power-recovered block (run 28
   on layout run 51 failed the mutants, run 29 on layout run 52 passed all but
-  the record, run 30 recorded in ``runs/signoff.csv``).
+  the record, run 30 recorded in ``runs/signoff.csv``) and the release run of
+  release 1.5 (runs 31 to 35, SIGNOFF PASS with the release bars for the five
+  configurations).
 
 .. _signoff-02.rst: signoff-02.rst
 .. _signoff-03.rst: signoff-03.rst

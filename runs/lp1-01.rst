@@ -186,3 +186,30 @@ The bench's 16 runs pass on the patched RTL with the monitor bound in, with
 no edge through a gate without an access and no access on a stopped edge
 (``make lp1_bench``), and ``make lp1_formal`` proves every enable equal to
 its access. The views (``make lp1_views``) match the block within 0.75 ps.
+
+Release run
+-----------
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--release`` ran once from a clean
+checkout of commit c4970f4 beside the locked limits, with an empty
+``build/``. It rebuilt release 1.1 (layout run 53), ECO 1 on it (54), the
+grade (55), the second slot (56) and release 1.5 (57), and ``make
+check_final_defs`` read each final DEF equal by hash to its recorded run (43,
+44, 45, 46 and 52). The sign-off command printed SIGNOFF PASS with the
+release bars for all five configurations:
+
+.. code-block:: text
+
+   SIGNOFF PASS imc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS imc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS imc_1g1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS imc_slot2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS imc_lp1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+These are whole runs 31 to 35. Release 1.5's figures in run 35 equal those
+of run 30 (power 35.28 mW, setup +24.6 ps, hold +4.7 ps, IR 0.97%). Every
+project check of the run passed on all five databases, with the benches,
+the four-state checks, the gate checks and their bad copies, the proof of
+the gate enables and the mutants' proofs and bounded checks. Every step
+passed, in 104.8 minutes (6,286 s); ECO 1's bounded checks took about 10
+minutes of it, within their new limits.
