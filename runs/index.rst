@@ -200,7 +200,8 @@ Whole sign-off runs
   on layout run 51 failed the mutants, run 29 on layout run 52 passed all but
   the record, run 30 recorded in ``runs/signoff.csv``) and the release run of
   release 1.5 (runs 31 to 35, SIGNOFF PASS with the release bars for the five
-  configurations).
+  configurations), and run 36 of ``imc_lp1`` with the release bars and the
+  project's pending row (SIGNOFF PASS).
 
 .. _signoff-02.rst: signoff-02.rst
 .. _signoff-03.rst: signoff-03.rst
