@@ -397,8 +397,8 @@ Cases of the power recovery review
 
 The plan of release 1.5 (in the plan, *Power recovery*) was reviewed against
 the specification and its limits alone. The review's report was cut off after
-its first two cases (P1 and P2), so the same brief was given once more on the
-plan as P2's fix had left it, with a shorter report (R1 to R9). Each case
+its first two cases (P1 and P2), so the review ran once more, on the plan as
+P2's fix had left it and with a shorter report (R1 to R9). Each case
 changed the plan's text, the design's checks or the build, and each names
 the run or check that covers it. Layout run 51 is the first layout from the
 default synthesis draw, layout run 52 the one from draw 3.
