@@ -92,7 +92,8 @@ byte  content
       ``0xC1`` error (unknown operation or address, or a write to a
       read-only register)
 1     register address of the request
-2-4   read data for a read, the request's data for a write, or zero
+2-4   read data of a done read, the request's data of a done write, zero
+      with ``0xC0`` and ``0xC1``
 ====  ===================================================================
 
 A response begins at most 40 ``ring_clk`` cycles after the last byte of its
@@ -112,10 +113,14 @@ address    name              access  content
 0x01       ``STATUS``        R, W1C  sticky bits 0 ``FRAME``, 1 ``DROP`` and 2
                                      ``LATE``, which a write of 1 clears, and
                                      read-only bits 3 ``SWAP_BUSY`` and 4
-                                     ``ACTIVE_SET``, which ignore writes
+                                     ``ACTIVE_SET``, which ignore writes;
+                                     ``ACTIVE_SET`` changes when the swap is
+                                     carried out, while indices before ``S``
+                                     keep the old set
 0x02       ``SWAP``          W       any write requests a swap
 0x03       ``SWAP_INDEX``    R       index from which the last swap took effect
 0x04       ``FRAME_COUNT``   R       the core's count of complete input frames
+                                     since ``dfe_rst_n``, which alone resets it
 0x05       ``COMMIT``        W       bits 3:0 name a stream; writes the staged
                                      coefficients into that stream's shadow entry
 0x10-0x17  ``PAIR_SHADOW``   R, W    pair ``p`` = address - 0x10, with bit 0
@@ -131,9 +136,11 @@ address    name              access  content
 All registers reset to zero, except ``ID``. ``PAIR_*``, ``STATUS``,
 ``SWAP_INDEX`` and the active set are in the core and are reset by
 ``core_rst_n``. The staging registers are in the ring node and are reset by
-``ring_rst_n``. A read of a staging register is answered by the ring node
-alone, even while the core is in reset. The coefficient SRAMs have no reset
-and cannot be read back over the ring.
+``ring_rst_n``. A staging register, read or written, is answered by the ring
+node alone, even while the core is in reset. Every request except an unknown
+operation and a staging register access goes to the core, so ``ID`` and
+unlisted addresses are answered ``0xC0`` while the core's flag is up. The
+coefficient SRAMs have no reset and cannot be read back over the ring.
 
 Bits that a register does not define read as zero and are ignored on write.
 A read of a write-only register (``SWAP``, ``COMMIT``) answers ``0x82`` with

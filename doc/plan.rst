@@ -235,7 +235,10 @@ the word in its first cycle is missing or is not carrier 0, or when it does not
 carry each of the eight carriers exactly once. A carrier missing from a frame
 keeps its older buffer contents at that index, and the outputs that use that
 sample are undefined for ``TAPS`` indices. The writer does not realign on its
-own, and only a ``dfe_rst_n`` finds frame 0 again.
+own, and only a ``dfe_rst_n`` finds frame 0 again. A frame cut short by
+``dfe_rst_n`` does not set ``FRAME``, and an error in a frame whose last word
+is taken on or after the first edge that samples ``dfe_rst_n`` low may not
+set it.
 
 Resets
 ------
@@ -246,8 +249,10 @@ synchronous reset. The synchronizer samples the pin with two flip-flops and
 drives the domain's reset and its status flag (the flag tells the other
 domains that this one is not running).
 
-- When the synchronized pin falls, the flag rises and the domain's logic is
-  held in reset from the next edge. The toggles and Gray pointers that the
+- The flag and the domain's reset rise on the second edge after the first
+  edge that samples the pin low, and the domain's registers take their reset
+  values from the edge after it. An output may still be launched on that
+  second edge. The toggles and Gray pointers that the
   domain sends to others are cleared only ``W`` cycles later. ``W`` cycles of
   the sender's clock must last at least two cycles of its slowest receiver
   plus the crossing bound of one ``core_clk`` period, so that the receiver's
@@ -310,6 +315,11 @@ clock         period        drives                           reset
 ``ring_clk``  20 ns         ring node, coefficient staging   ``ring_rst_n``
 ``scan_clk``  10 ns         all three domains in shift       none
 ============  ============  ===============================  =======================
+
+``core_clk`` runs at its rated period (1.000 ns, or 0.909 ns for the 1.1 GHz
+grade). A slower ``core_clk``, of at most 4.5 ns, is allowed only for up to 24
+frames after a restart, and in that time terms may drop (``DROP``) and
+samples may leave as zero (``LATE``).
 
 ``dfe_clk`` and ``ring_clk`` are asynchronous to ``core_clk`` and to each
 other. Every crossing uses one of these schemes:
