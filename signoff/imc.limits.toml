@@ -15,6 +15,11 @@ macro_mw.fakeregfile_128x64 = 2.5
 macro_mw.fakeregfile_64x64 = 2.5
 macro_mw.fakeram_32x46 = 1.2
 
+# Power, and the IR drop at that power, at the rated load: the workload run's measurement window,
+# not its start-up and configuration
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
