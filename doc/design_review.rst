@@ -510,3 +510,63 @@ default synthesis draw, layout run 52 the one from draw 3.
      - low
      - Corrected.
      - The plan.
+
+Cases of the ring mend review
+-----------------------------
+
+The change of *Ring requests around a reset* (in the plan) was reviewed
+against the interface specification, the plan and the patched RTL of release
+1.2 and release 1.5. The review drove its own bench of about 1,000 trials
+(commits and ``STATUS`` reads against core resets from 40 ns before to 220 ns
+after the last byte, ``SWAP`` and ``STATUS`` against ``2W`` restarts, a ring
+reset inside a core reset, power-up with every reset asserted, the core at
+1.0 and 0.909 ns) and found every request answered once, in time and with the
+right code, and every commit written whole or not at all. The same bench
+failed 18 of 120 trials on the RTL before the change. It sent no transmit
+traffic, so it did not reach M1 or look at ``rx``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A ``SWAP`` decoded in the two core cycles before the core's flag
+       rises at a ``dfe_rst_n`` restart is carried out, and ``SWAP_INDEX``
+       then reads the old window's admit index instead of 0, the first index
+       admitted after the restart. The defect is older than the change
+       (ECO 1's restart path) and is found by reasoning only.
+     - medium
+     - None in this change, which mends only who answers a request. Listed
+       as open in the README.
+     - Nothing yet.
+   * - M2
+     - The commit's token chain and the tap macros' enables (and release
+       1.5's two tap SRAM gate enables) are unknown at power-up until the
+       chain flushes, about eight cycles into the first reset.
+     - low
+     - The plan states it. The coefficient SRAMs have no reset and are
+       undefined at power-up anyway.
+     - ``make eco1_xcheck`` and ``make lp1_xcheck`` (control outputs known
+       after reset).
+   * - M3
+     - The plan miscounted the commit's writes (seven cycles apart, the last
+       eight after the start, the answer nine cycles earlier than before),
+       left out that ``W`` must be at least 8 for the commit, that the
+       refusal in reset can come on the first reset edge, the flag's
+       two-cycle lag, the exceptions to the receivers' rule and the crossing
+       table, and gave the core flag's width at one clock only.
+     - low
+     - Corrected in the plan.
+     - The plan.
+   * - M4
+     - ``W`` = 4 for ``dfe_clk`` (8.1 ns) is less than two cycles plus the
+       crossing bound of a core at 4.5 ns (13.5 ns), which the plan allows
+       for 24 frames after a restart. The rule is older than the change.
+     - low
+     - None in this change. Listed as open in the README.
+     - Nothing yet.

@@ -101,6 +101,15 @@ request, except that a write held by a swap in progress (see *Conflicts*) is
 answered once it has been carried out. Bytes that arrive while a request is
 outstanding are ignored.
 
+The ring node answers a staging register access and an unknown operation
+itself. It passes every other request to the core, which answers each one
+exactly once, also around a reset: done when it carried the request out,
+``0xC0`` with nothing done when the core's flag was up as the request reached
+it or when a core reset met the request first. A ``COMMIT`` is carried out
+whole or not at all. Once its write has begun it completes, through a core
+reset too, and is answered ``0x81``. A ``ring_rst_n`` drops the response of
+the outstanding request, whatever the core did with it.
+
 Registers
 ---------
 
@@ -137,10 +146,9 @@ All registers reset to zero, except ``ID``. ``PAIR_*``, ``STATUS``,
 ``SWAP_INDEX`` and the active set are in the core and are reset by
 ``core_rst_n``. The staging registers are in the ring node and are reset by
 ``ring_rst_n``. A staging register, read or written, is answered by the ring
-node alone, even while the core is in reset. Every request except an unknown
-operation and a staging register access goes to the core, so ``ID`` and
-unlisted addresses are answered ``0xC0`` while the core's flag is up. The
-coefficient SRAMs have no reset and cannot be read back over the ring.
+node alone, even while the core is in reset. ``ID`` and unlisted addresses
+go to the core like every other request, so they are answered ``0xC0`` while
+the core's flag is up. The coefficient SRAMs have no reset and cannot be read back over the ring.
 
 Bits that a register does not define read as zero and are ignored on write.
 A read of a write-only register (``SWAP``, ``COMMIT``) answers ``0x82`` with
@@ -196,6 +204,9 @@ outstanding
 a request that reaches the core while   answered ``0xC0`` refused, nothing done
 the core's flag is up, or is pending
 at a core reset
+a ``COMMIT`` and a core reset           written whole and answered ``0x81`` if its
+                                        write began before the reset, else
+                                        answered ``0xC0`` with nothing written
 a ``STATUS`` clear and a new event in   the event wins and the bit stays set
 the same cycle
 ======================================  ===========================================

@@ -121,7 +121,7 @@ unit (domain)       inputs                                    outputs
                     ``ring_in_valid``, ``ack_tgl``,           ``req_op[1:0]``, ``req_addr[7:0]``,
                     ``ack_code[7:0]``, ``ack_data[23:0]``,    ``req_data[23:0]``,
                     ``core_flag`` (from the core,             ``stage_taps[109:0]`` (tap ``m`` at
-                    unsynchronized)                           ``[22m+21:22m]``),
+                    unsynchronized; release 1.1 only)         ``[22m+21:22m]``),
                                                               ``stage_word[23:0]``,
                                                               ``stage_branch[1:0]``
 ==================  ========================================  ====================================
@@ -130,9 +130,11 @@ The writer's ``locked``, ``frame_index`` and ``slot`` give ``(k, c)`` of the
 current edge ``E(k, c)`` to the reader.
 
 The ring node holds every ``req_*`` and ``stage_*`` output while a request is
-outstanding. It answers requests to the staging registers locally. A request
-for a core register is refused at once while the core's flag is seen up, and
-is refused if the flag rises while it waits.
+outstanding. It answers requests to the staging registers locally. In release
+1.1, a request for a core register is refused at once while the core's flag
+is seen up, and is refused if the flag rises while it waits. The
+configurations that ship answer it as *Ring requests around a reset* below
+describes.
 
 Core units
 ----------
@@ -207,3 +209,33 @@ unit                enable outputs                                    next state
 
 The enables reset to 0, as their accesses do. The wrappers and the macros'
 own ports are unchanged.
+
+Ring requests around a reset
+----------------------------
+
+Every configuration that ships takes a further patch (``eco/ring_rtl.patch``,
+and ``lp1/ring_lp1.patch`` for release 1.5's gate enables) on its patched RTL.
+
+==================  ======================================================================
+unit                change
+==================  ======================================================================
+``imc_ring_node``   no ``core_flag`` input and no synchronizer for it; a core request is
+                    always sent to the core, and the ring node answers it only with the
+                    core's ack
+``imc_config``      no ``clear`` input; ``IDLE`` takes a request once settled and while
+                    the ring's flag is down; ``DECODE`` goes to ``REFUSE`` when the
+                    core's flag is up, and ``REFUSE`` answers ``0xC0``; ``WAIT`` answers
+                    a commit on ``commit_start``; in reset, an unanswered request is
+                    refused once ``en_config`` is high; ``ack_tgl``, ``ack_code`` and
+                    ``ack_data`` have no reset, and ``ack_tgl`` and ``req_last`` follow
+                    the request toggle while the ring's flag is up
+``imc_scheduler``   ``commit_done`` becomes ``commit_start`` (``commit_go``), which is low
+                    in reset; ``tok_commit`` shrinks to seven stages and, with
+                    ``coef_tap_ce`` and ``coef_tap_we``, is cleared by ``clear``
+                    instead of ``rst``; reads through ``coef_tap_ce`` still stop in
+                    reset
+==================  ======================================================================
+
+In release 1.5, ``en_coef0_clk`` and ``en_coef1_clk`` take ``coef_tap_ce``'s
+new next state and clear, so they still equal it in every cycle.
+

@@ -258,7 +258,8 @@ domains that this one is not running).
   plus the crossing bound of one ``core_clk`` period, so that the receiver's
   synchronizer holds the flag before a cleared toggle or pointer can reach it.
   ``W`` is 64 for ``core_clk`` (64 ns, or 58.2 ns at 0.909 ns, against 41 ns
-  for ``ring_clk``), 4 for ``dfe_clk`` (8.1 ns against 3 ns for
+  for ``ring_clk`` in release 1.1, whose ack toggle is cleared, and 5.1 ns for
+  ``dfe_clk`` from *Ring requests around a reset* on), 4 for ``dfe_clk`` (8.1 ns against 3 ns for
   ``core_clk``) and 4 for ``ring_clk`` (80 ns against 3 ns).
 - The reset is held for at least ``2W`` cycles. It ends, and the flag falls,
   on the third edge after the first edge that samples the pin high, or when
@@ -267,7 +268,10 @@ domains that this one is not running).
   forced on, so the reset reaches every gated register.
 
 A receiver ignores a partner's toggles and pointers while the partner's flag
-is up and for three of its own cycles after its own reset. It copies them into
+is up and for three of its own cycles after its own reset. The ring node of
+the configurations that ship is the exception: it reads no flag of the core
+and acts on the core's ack toggle at any time (see *Ring requests around a
+reset*). It copies them into
 its last-seen registers in that time, and acts on nothing.
 
 Effect of each reset alone, with the other domains running:
@@ -285,7 +289,8 @@ Effect of each reset alone, with the other domains running:
    cleared. Every pair is then disabled, set 0 is active and the status bits
    are zero. The coefficient SRAMs keep their contents. A ring request pending
    at the core reset, and every request that reaches the core while its flag
-   is up, is answered as refused. The reader emits zeros while the core's flag
+   is up, is answered as refused (by the core itself in every configuration
+   that ships, see *Ring requests around a reset*). The reader emits zeros while the core's flag
    is up. After the reset the core takes ``F`` once its synchronizer has
    settled, sets ``base`` to ``F`` rounded down to even, loads the retire
    pointer with it, holds it for 64 cycles and only then drops its flag, so
@@ -331,7 +336,9 @@ frame count ``F``, dfe to core         24-bit Gray code, two-flop synchronizers
 retire pointer, core to dfe            24-bit Gray code, two-flop synchronizers
 framing and late events, dfe to core   toggles, two-flop synchronizers
 ring request and response              toggles, data held and qualified by them
-reset flags, each pair of domains      two-flop synchronizers
+reset flags, each pair of domains      two-flop synchronizers (in the
+                                       configurations that ship, no core flag
+                                       goes to ``ring_clk``)
 SRAM data                              inside the two-clock macros, ordered by
                                        the pointers
 =====================================  ========================================
@@ -1357,3 +1364,103 @@ with the FIR products, the picker's loop, the enables of the SRAM gates and
 the macros' address, data and read paths read by class, and global routing
 ends with no overflow. After the tree, each gated macro pin's insertion, the
 skew of each domain and the gate window are read before detailed routing.
+
+Ring requests around a reset
+----------------------------
+
+Every configuration that ships (release 1.2, the 1.1 GHz grade, the second
+slot and release 1.5) takes a further patch on its patched RTL that settles
+who answers a ring request when a reset meets it. Release 1.1's RTL and the
+earlier patches are unchanged.
+
+Before the change, the outcome of a request was decided in two places. The
+request sequencer in the core carried out or dropped a request by its own
+flag, and the ring node chose ``0xC0`` from its own two-flop view of that
+flag. A ``dfe_rst_n`` restart of ``2W`` raises the core's flag for about
+18 ns, less than one ``ring_clk`` cycle, so the ring node could miss it and
+wait for an answer that never came. The ring node's view also lags the core's
+by two to three ring cycles, so a request could be carried out and answered
+``0xC0``. A ``COMMIT`` writes ``u_coef_2`` at P1 and ``u_coef_0`` and
+``u_coef_1`` seven cycles later, so a core reset between the two writes left
+a torn entry.
+
+Who answers
+   The ring node answers a staging register access and an unknown operation
+   itself. It passes every other request to the core and waits for the
+   core's answer. It never refuses on its own and no longer reads the core's
+   flag. The core's sequencer answers every request that it is sent, exactly
+   once, and the answer says what it did. A request carried out is answered
+   with its own code. A request that meets the core's flag when it is
+   decoded is answered ``0xC0`` one cycle later, with nothing done. The
+   decision to carry out or refuse is taken in one cycle, by the same logic
+   that acts on it.
+
+Core reset
+   The sequencer's state returns to idle, but the answer path keeps running.
+   From the first reset edge on which the configuration's clock gate is open
+   (the first, if the gate was armed for an answer, else the second, since
+   the gate's enable is forced on in reset), every request that has been sent
+   and not answered is refused, and so is every request that arrives during
+   the reset. A request answered on the last edge before the reset stays
+   answered, since the ack toggle has no reset. A cleared toggle would read
+   as an answer at the ring node, so the toggle is never cleared. While the
+   ring node is itself in reset (its flag is up in the core), the core drops
+   requests, and its ack toggle and last-seen copy follow the request toggle,
+   so that both sides agree when the ring node starts again.
+``COMMIT``
+   A commit starts on the edge on which its token enters the pipeline, and
+   only on an edge outside reset. It is answered ``0x81`` on that edge,
+   because nothing stops it afterwards: the token chain and the tap macros'
+   enables are cleared by the core's clear, ``W`` cycles after the reset
+   rises, not by its reset, so the P8 write follows the P1 write seven cycles
+   later whether or not a reset has come in between. The last write lands
+   eight cycles after the commit starts, so ``W`` must be at least 8; it is 64.
+   A commit that has not started when the reset comes is refused and writes
+   nothing. Release 1.5's two SRAM gate enables of the tap macros follow the
+   same rule. At power-up these registers are unknown until about eight
+   cycles into the first reset, when the chain has flushed, so the tap macros
+   can take one write of undefined data then; their contents are undefined at
+   power-up anyway.
+``dfe_rst_n``
+   The core's flag rises two core cycles after the core first sees the sample
+   clock domain's flag and falls two cycles after it stops seeing it.
+   Requests that the sequencer decodes while the flag is up are refused, as
+   above. A commit in progress completes, as before.
+``ring_rst_n``
+   Unchanged: the response of an outstanding request is dropped. The core
+   drops a request that it has not yet decoded or holds behind a swap, and
+   still carries out one that it is already executing.
+
+The core's flag is now read only by the reader, on ``dfe_clk``. During a
+restart the sample clock domain's flag is up for at least ``2W`` = 8
+``dfe_clk`` cycles (16.3 ns), so the core's flag lasts at least 16
+``core_clk`` cycles (17 cycles, 15.5 ns, at 0.909 ns, and 3 cycles, 13.5 ns,
+with the core at 4.5 ns), over six ``dfe_clk`` cycles in every case. After a
+core reset it lasts at least ``2W`` cycles. The core's toggles and pointers that a reset clears (the retire
+pointer) go to ``dfe_clk`` alone, so ``W`` = 64 needs only two ``dfe_clk``
+cycles plus the crossing bound (5.1 ns).
+
+A refusal is answered one cycle after the request is decoded, as a carried
+out request is, and the commit's answer comes nine cycles earlier than
+before, so every response still begins well inside 40 ``ring_clk`` cycles. The commit's last write ends eight core cycles
+after its answer, long before the master can send its next request. The change adds no register to the data path.
+In the ring node the flag's two-flop synchronizer and its copy are removed. In
+the sequencer the ``ACK`` state becomes the refusal state, and the commit's
+token chain loses its last stage.
+
+Three directed runs of the project's testbench cover the change, each failing
+on the RTL without it: a ``STATUS`` read with ``dfe_rst_n`` low for exactly
+``2W`` starting 28 to 36 ns after the last byte (0.2 ns steps); ``SWAP``,
+``PAIR_SHADOW``, a ``STATUS`` clear and ``COMMIT`` with ``dfe_rst_n`` falling
+from 10 ns before to 60 ns after the last byte (1 ns steps), each checked by
+reading back what was done; and ``COMMIT`` with ``core_rst_n`` falling 30 to
+70 ns after the last byte, checked through ``rx``.
+
+Release 1.2 is no longer an ECO on release 1.1's database. Its patched RTL is
+synthesized and laid out anew on release 1.1's outline with release 1.1's
+stage scripts, as the grade and the second slot are. Synthesis of the patched
+RTL gave 6,688.8 um\ :sup:`2` of cells after the scan swap, a start of 52.38%
+on release 1.1's outline. The grade, the second slot and release 1.5 are laid
+out again with their own settings. A run goes on to the clock tree and routing
+only when placed setup at SS is met and global routing ends with no overflow,
+as before.

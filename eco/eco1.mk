@@ -1,21 +1,19 @@
-# ECO 1 on release 1.1
+# Release 1.2: ECO 1 and the ring mend on release 1.1's RTL
 
 ECO1_DIR := build/eco1
 ECO1_SRC := $(ECO1_DIR)/src
-ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_bench.patch
+ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_bench.patch eco/ring_rtl.patch eco/ring_bench.patch
 ECO1_TREES := rtl tb model macros sim
 ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 ECO1_BENCH_RTL := $(addprefix $(ECO1_SRC)/,$(wildcard rtl/*.sv) $(wildcard macros/*.sv) sim/asap7_cells.sv)
 ECO1_BENCH_SOURCES := $(ECO1_SRC)/model/imc_model_pkg.sv $(ECO1_SRC)/tb/imc_tb.sv
 ECO1_SYNTH := $(ECO1_DIR)/synth/imc.v
-ECO1_CONES := $(ECO1_DIR)/cones
 ECO1_PNR := $(ECO1_DIR)/pnr
 ECO1_CHECKS := $(ECO1_DIR)/checks
 ECO1_SIGNOFF_OUT ?= build/signoff/imc_eco1
 
-# The frozen start: release 1.1's routed database, its parasitics and its synthesized netlist
-ECO1_START_PNR ?= build/pnr
-ECO1_START_NETLIST ?= build/synth/imc.v
+# Release 1.2's layout variables, passed to every layout and check rule
+ECO1_LAYOUT := PNR_DIR=$(ECO1_PNR) NETLIST=$(ECO1_SYNTH) SDC=constraints/func.sdc PNR_SETTINGS=flow/settings_eco1.tcl
 
 # Bench runs of the ECO: the frozen runs and the ECO's own
 # Sign-off's bench takes at most twelve runs, so the four runs of the ECO review are the project's alone.
@@ -25,10 +23,15 @@ BENCH_ARGS_skip_seven := +test=skip_seven
 BENCH_ARGS_restart_phase := +test=restart_phase
 BENCH_ARGS_restart_busy := +test=restart_busy
 BENCH_ARGS_restart_hold := +test=restart_hold
-ECO1_BENCH_RUNS := $(BENCH_RUNS) $(ECO1_NEW_RUNS)
+# The ring mend's runs: ring requests around a dfe restart and a core reset
+RING_RUNS := ring_restart_status ring_restart_write ring_reset_commit
+BENCH_ARGS_ring_restart_status := +test=ring_restart_status
+BENCH_ARGS_ring_restart_write := +test=ring_restart_write
+BENCH_ARGS_ring_reset_commit := +test=ring_reset_commit
+ECO1_BENCH_RUNS := $(BENCH_RUNS) $(ECO1_NEW_RUNS) $(RING_RUNS)
 
-.PHONY: eco1_src eco1_bench eco1_bench_frozen eco1_synth eco1_cones eco1_layout eco1_checks eco1_signoff_run \
-	eco1_signoff_record
+.PHONY: eco1_src eco1_bench eco1_bench_frozen eco1_synth eco1_layout eco1_place eco1_checks eco1_signoff_run \
+	eco1_signoff_record ring_bench_unmended
 
 # Copy the frozen sources and apply the patches
 # The patched tree is made aside and only files whose content differs are copied over, so that
@@ -67,42 +70,52 @@ eco1_bench_frozen: $(ECO1_SRC)/applied
 	-$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO1_DIR)/bench-frozen BENCH_RTL="$(wildcard rtl/*.sv) $(wildcard macros/*.sv) sim/asap7_cells.sv" \
 	  BENCH_SOURCES="$(ECO1_BENCH_SOURCES)" BENCH_RUNS="$(ECO1_BENCH_RUNS)" BENCH_THREADS=$(THREADS)
 
+# Run the ring mend's runs on the RTL without the mend, release 1.2's and release 1.5's; every run must fail
+# with failing cases counted, and a run that does not get that far fails the target.
+RING_UNMENDED := build/ring-unmended
+RING_UNMENDED_PATCHES_rel12 := eco/eco1_rtl.patch eco/eco1_bench.patch eco/ring_bench.patch
+RING_UNMENDED_PATCHES_rel15 := $(RING_UNMENDED_PATCHES_rel12) lp1/lp1_rtl.patch
+ring_bench_unmended:
+	@for tree in rel12 rel15; do \
+	  src=$(RING_UNMENDED)/$$tree/src; rm -rf $$src; mkdir -p $$src; cp -r $(ECO1_TREES) $$src/; \
+	  patches="$(RING_UNMENDED_PATCHES_rel12)"; [ $$tree = rel15 ] && patches="$(RING_UNMENDED_PATCHES_rel15)"; \
+	  for patch in $$patches; do \
+	    patch -p1 --batch --forward --no-backup-if-mismatch -d $$src < $$patch > /dev/null \
+	      || { echo "ring_bench_unmended: $$patch does not apply"; exit 1; }; \
+	  done; \
+	  echo "ring_bench_unmended: $$tree without the mend"; \
+	  $(MAKE) --no-print-directory bench BENCH_DIR=$(RING_UNMENDED)/$$tree/bench \
+	    BENCH_RTL="$$(echo $$src/rtl/*.sv $$src/macros/*.sv) $$src/sim/asap7_cells.sv" \
+	    BENCH_SOURCES="$$src/model/imc_model_pkg.sv $$src/tb/imc_tb.sv" BENCH_RUNS="$(RING_RUNS)" \
+	    BENCH_THREADS=$(THREADS) > $(RING_UNMENDED)/$$tree/make.log 2>&1; \
+	  for run in $(RING_RUNS); do \
+	    log=$(RING_UNMENDED)/$$tree/bench/$$run.log; \
+	    line=$$(grep -h -o "$$run: [0-9]* of [0-9]* cases failed" $$log 2>/dev/null); \
+	    if grep -q "^BENCH FAIL" $$log 2>/dev/null && [ -n "$$line" ] && [ "$${line#$$run: 0 }" = "$$line" ]; then \
+	      echo "ring_bench_unmended: $$tree $$line, as it must"; \
+	    else echo "ring_bench_unmended: $$tree $$run did not fail with counted cases ($${line:-no count})"; exit 1; fi; \
+	  done; \
+	done
+	@echo "ring_bench_unmended: PASS, every ring run fails on the RTL without the mend"
+
 # Synthesize the patched RTL with the same script
 eco1_synth: $(ECO1_SRC)/applied
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_DIR)/synth RTL_FILES="$(ECO1_RTL)" SYNTH_THREADS=$(THREADS)
 
-# Compare the two netlists register by register and write the new cones as layout edits
-eco1_cones: $(ECO1_CONES)/edits.tcl
+# Lay out the patched RTL with release 1.1's stage scripts on release 1.1's outline
+eco1_layout: eco1_synth
+	$(MAKE) --no-print-directory gds final_picture $(ECO1_LAYOUT) THREADS=$(THREADS)
 
-$(ECO1_CONES)/cones.hash: eco1_synth FORCE
-	$(call stamp,$(ECO1_START_NETLIST) $(ECO1_SYNTH) scripts/eco_cones.py)
-$(ECO1_CONES)/edits.tcl: $(ECO1_CONES)/cones.hash
-	$(PYTHON) scripts/eco_cones.py --old $(ECO1_START_NETLIST) --new $(ECO1_SYNTH) --prefix u_scheduler. \
-	  --platform $(FLOW_HOME)/platforms/asap7 --work $(ECO1_CONES) --tcl $@ --report $(ECO1_CONES)/difference.json
+# Place only, for judging a run at placement
+eco1_place: eco1_synth
+	$(MAKE) --no-print-directory timing picture $(ECO1_LAYOUT) THREADS=$(THREADS)
 
-# The layout stage of the ECO, used by the layout rules when PNR_ECO is set
-ifneq ($(PNR_ECO),)
-export ECO_START := $(ECO1_START_PNR)/final.odb
-export ECO_START_SPEF := $(ECO1_START_PNR)/final.spef
-export ECO_EDITS := $(ECO1_CONES)/edits.tcl
-
-$(PNR_DIR)/route.hash: FORCE
-	$(call stamp,$(ECO_START) $(ECO_START_SPEF) $(ECO_EDITS) $(SDC) $(COMMON) $(CLOCK_FLOW) flow/eco1.tcl)
-$(PNR_DIR)/5_route.odb: $(PNR_DIR)/route.hash
-	$(call pnr_run,eco1)
-endif
-
-# Route the ECO and finish it
-eco1_layout: eco1_cones
-	$(MAKE) --no-print-directory gds final_picture PNR_DIR=$(ECO1_PNR) PNR_ECO=1 THREADS=$(THREADS)
-	$(MAKE) --no-print-directory eco1_picture THREADS=$(THREADS)
-
-# The project's own checks on the ECO's database
+# The project's own checks on release 1.2's database
 eco1_checks:
-	@failed=0; for target in eco1_frozen_check eco1_frozen_check_bad check_clocks check_shares trunk_report check_scan \
-	  check_floorplan_final check_pin_cuts correlate_hold; do \
+	@failed=0; for target in check_clocks check_shares trunk_report check_scan check_floorplan check_floorplan_final \
+	  check_pin_cuts correlate_hold; do \
 	  echo "eco1: $$target"; \
-	  $(MAKE) --no-print-directory $$target PNR_DIR=$(ECO1_PNR) PNR_ECO=1 CHECKS_DIR=$(ECO1_CHECKS) \
+	  $(MAKE) --no-print-directory $$target $(ECO1_LAYOUT) CHECKS_DIR=$(ECO1_CHECKS) \
 	    SIGNOFF_TIMING=$(ECO1_SIGNOFF_OUT)/timing THREADS=$(THREADS) || { echo "eco1: $$target FAIL"; failed=$$((failed + 1)); }; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "eco1_checks: $$failed check(s) failed"; exit 1; fi; echo "eco1_checks: every check passed"
@@ -123,37 +136,11 @@ eco1_signoff_record:
 eco1_xcheck: $(ECO1_SRC)/applied
 	$(MAKE) --no-print-directory bench-xcheck BENCH_DIR=$(ECO1_DIR)/bench BENCH_RTL="$(ECO1_BENCH_RTL)"
 
-# The frozen-layout exceptions: write them from the layout, or hold the committed list to it
-ECO1_FROZEN := signoff/imc_eco1_frozen.toml
-ECO1_FROZEN_ARGS = --removed $(ECO1_PNR)/reports/eco1_removed.txt --difference $(ECO1_CONES)/difference.json
-.PHONY: eco1_frozen_list eco1_frozen_check eco1_frozen_check_bad
-eco1_frozen_list:
-	$(PYTHON) scripts/eco_frozen.py $(ECO1_FROZEN_ARGS) --output $(ECO1_FROZEN)
-
-eco1_frozen_check:
-	$(PYTHON) scripts/eco_frozen.py $(ECO1_FROZEN_ARGS) --output $(ECO1_FROZEN) --check
-
-# A list that lacks one removed cell must fail the comparison
-eco1_frozen_check_bad:
-	@mkdir -p $(ECO1_CHECKS)
-	@awk 'BEGIN {dropped = 0} /^  "_[0-9]+_",$$/ && !dropped {dropped = 1; next} {print}' $(ECO1_FROZEN) > $(ECO1_CHECKS)/frozen_bad.toml
-	@! $(PYTHON) scripts/eco_frozen.py $(ECO1_FROZEN_ARGS) --output $(ECO1_CHECKS)/frozen_bad.toml --check \
-	  || { echo "eco1_frozen_check_bad: a list without one removed cell passed"; exit 1; }
-	@echo "eco1_frozen_check_bad: PASS, the list without one removed cell failed"
-
-# Placement picture with the ECO's cells marked
-.PHONY: eco1_picture
-eco1_picture: $(ECO1_PNR)/eco1.png
-$(ECO1_PNR)/eco1.png: $(ECO1_PNR)/final.def flow/picture_eco.tcl
-	PICTURE=$@ DEF=$< PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
-		$(PICTURE_TOOL) -threads $(THREADS) -no_splash -exit flow/picture_eco.tcl > $(ECO1_PNR)/logs/eco1_picture.log 2>&1 \
-		|| { tail -20 $(ECO1_PNR)/logs/eco1_picture.log; exit 1; }
-
-# The equivalence proofs of the three mutants that survive on release 1.1, on the patched RTL.
-# ECO 1's draw numbers them 19, 93 and 96; the proofs keep release 1.1's numbers.
+# The equivalence proofs of the three mutants that survive on release 1.1, on the patched RTL, with the miters
+# for its ports. ECO 1's draw numbers them 19, 93 and 96; the proofs keep release 1.1's numbers.
 .PHONY: eco1_formal
 eco1_formal: $(ECO1_SRC)/applied
-	FORMAL_RTL=$(abspath $(ECO1_SRC)/rtl) $(MAKE) --no-print-directory formal-mutants
+	FORMAL_RTL=$(abspath $(ECO1_SRC)/rtl) $(MAKE) --no-print-directory formal-mutants FORMAL_SBY_DIR=formal/ring
 
 # Mutants 17, 18 and 23 of ECO 1's draw, which are not equivalent (runs/eco-01.rst, Mutants)
 # formal/mN.sby has these tasks. cause is a proof that every output and register of the design and the mutant

@@ -23,7 +23,7 @@ module lp1_scheduler_enables (
   logic dfe_seen;
   logic restarting;
   logic drop_event;
-  logic commit_done;
+  logic commit_start;
   logic core_flag;
   logic p1_x1_upper;
   logic p1_x2_upper;

@@ -36,7 +36,7 @@ module miter_m18 (
   logic a_dfe_seen, b_dfe_seen;
   logic a_restarting, b_restarting;
   logic a_drop_event, b_drop_event;
-  logic a_commit_done, b_commit_done;
+  logic a_commit_start, b_commit_start;
   logic a_core_flag, b_core_flag;
   logic a_p1_x1_upper, b_p1_x1_upper;
   logic a_p1_x2_upper, b_p1_x2_upper;
@@ -96,7 +96,7 @@ module miter_m18 (
     .dfe_seen(a_dfe_seen),
     .restarting(a_restarting),
     .drop_event(a_drop_event),
-    .commit_done(a_commit_done),
+    .commit_start(a_commit_start),
     .core_flag(a_core_flag),
     .p1_x1_upper(a_p1_x1_upper),
     .p1_x2_upper(a_p1_x2_upper),
@@ -156,7 +156,7 @@ module miter_m18 (
     .dfe_seen(b_dfe_seen),
     .restarting(b_restarting),
     .drop_event(b_drop_event),
-    .commit_done(b_commit_done),
+    .commit_start(b_commit_start),
     .core_flag(b_core_flag),
     .p1_x1_upper(b_p1_x1_upper),
     .p1_x2_upper(b_p1_x2_upper),
@@ -213,14 +213,14 @@ module miter_m18 (
   logic ports_equal;
   always @(*) begin
     ports_equal = ({a_frame_count, a_base_index, a_admit_index, a_dfe_seen, a_restarting, a_drop_event,
-                    a_commit_done, a_core_flag, a_p1_x1_upper, a_p1_x2_upper, a_p1_half, a_p1_index,
+                    a_commit_start, a_core_flag, a_p1_x1_upper, a_p1_x2_upper, a_p1_half, a_p1_index,
                     a_ibuf_a_raddr, a_ibuf_b_raddr, a_ibuf_a0_ren, a_ibuf_a1_ren, a_ibuf_b0_ren, a_ibuf_b1_ren,
                     a_coef2_ce, a_coef2_we, a_coef2_addr, a_coef_tap_ce, a_coef_tap_we, a_coef_tap_addr,
                     a_p9_stream, a_p9_gap, a_p14_term, a_p13_add, a_p13_slot, a_flush, a_retire_capture,
                     a_retire_slot, a_retire_load0, a_retire_load1, a_retire_index, a_retire_gray, a_en_term,
                     a_en_mix, a_en_fir, a_en_state, a_en_sum, a_en_acc, a_en_config}
                    == {b_frame_count, b_base_index, b_admit_index, b_dfe_seen, b_restarting, b_drop_event,
-                    b_commit_done, b_core_flag, b_p1_x1_upper, b_p1_x2_upper, b_p1_half, b_p1_index,
+                    b_commit_start, b_core_flag, b_p1_x1_upper, b_p1_x2_upper, b_p1_half, b_p1_index,
                     b_ibuf_a_raddr, b_ibuf_b_raddr, b_ibuf_a0_ren, b_ibuf_a1_ren, b_ibuf_b0_ren, b_ibuf_b1_ren,
                     b_coef2_ce, b_coef2_we, b_coef2_addr, b_coef_tap_ce, b_coef_tap_we, b_coef_tap_addr,
                     b_p9_stream, b_p9_gap, b_p14_term, b_p13_add, b_p13_slot, b_flush, b_retire_capture,

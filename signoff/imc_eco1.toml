@@ -1,4 +1,4 @@
-include = ["signoff/imc.limits.toml", "signoff/power_sources.toml", "signoff/imc_eco1_frozen.toml"]
+include = ["signoff/imc.limits.toml", "signoff/power_sources.toml"]
 name = "imc_eco1"
 design = "eco/design.json"
 
@@ -61,7 +61,7 @@ reason = "event and handshake toggles: framing and late events into the core, th
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_scheduler.core_flag*", "u_dfe_reset.flag*", "u_ring_reset.flag*"]
-reason = "each domain's not-running flag, seen by the other domains (the core's flag registers its reset flag or its restart)"
+reason = "each domain's not-running flag: the core's (its reset flag or its restart, up for at least 16 core_clk cycles) into the reader, the sample clock domain's and the ring's into the core"
 
 [[crossing]]
 scheme = "qualified"
@@ -81,30 +81,3 @@ modes = ["func"]
 reason = "test controls, held low in functional operation"
 
 # Power: the bump feed points are in signoff/power_sources.toml, generated from the routed DEF
-
-# ECO 1 starts from release 1.1's final layout
-[frozen]
-start = "build/pnr/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 1 replaces the next-state cones of the scheduler registers whose function changed, which removes the old cones' gates, and adds the fourth offset bits, which join the clock tree; the exceptions in signoff/imc_eco1_frozen.toml name exactly these cells"
-
-# Bounds on the frozen figures, from the netlist difference in the plan (ECO 1)
-# Added: the 3,736 gates and 16 registers of the new cones, and at most a fifth more for the repair's buffers
-[[goal]]
-figure = "cells_added"
-max = 4500
-
-# Removed: no more than the 3,717 gates that the old cones of the changed registers held in synthesis
-[[goal]]
-figure = "cells_removed"
-max = 3717
-
-# Moved: none, because every old cell is locked while the new ones are placed
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# Rerouted: each added cell's output net and at most one more net per cell for its inputs and the removed gates
-[[goal]]
-figure = "nets_rerouted"
-max = 9000

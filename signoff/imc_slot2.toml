@@ -62,7 +62,7 @@ reason = "event and handshake toggles: framing and late events into the core, th
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_scheduler.core_flag*", "u_dfe_reset.flag*", "u_ring_reset.flag*"]
-reason = "each domain's not-running flag, seen by the other domains (the core's flag registers its reset flag or its restart)"
+reason = "each domain's not-running flag: the core's (its reset flag or its restart, up for at least 16 core_clk cycles) into the reader, the sample clock domain's and the ring's into the core"
 
 [[crossing]]
 scheme = "qualified"
