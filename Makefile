@@ -39,8 +39,6 @@ PNR_READ_ONLY ?= $(if $(filter $(abspath build)/%,$(abspath $(PNR_DIR))),,1)
 
 ifeq ($(PNR_READ_ONLY),)
 # Stages
-# A functional ECO (PNR_ECO set) starts from a routed database instead: its own rules in eco/ build 5_route.odb.
-ifeq ($(PNR_ECO),)
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan_swap: $(PNR_DIR)/1_scan_swap.odb
 pdn: $(PNR_DIR)/2_pdn.odb
@@ -72,7 +70,6 @@ $(PNR_DIR)/timing.hash: $(PNR_DIR)/3_place.odb FORCE
 	$(call stamp,$< $(SDC) $(COMMON) flow/timing.tcl)
 $(REPORT_DIR)/summary.rpt: $(PNR_DIR)/timing.hash
 	$(call pnr_run,timing)
-endif
 
 # Clock tree, routing, the routed repair, fill and GDS
 HOLD_ENDS := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(REPORT_DIR)/final_$(mode)_hold_ends_$(corner).rpt))
@@ -85,7 +82,6 @@ gds: $(PNR_DIR)/final.gds $(FINAL_TIMING)
 
 CLOCK_FLOW := flow/corners.tcl flow/clock_report.tcl flow/routing.tcl
 
-ifeq ($(PNR_ECO),)
 $(PNR_DIR)/cts.hash: $(PNR_DIR)/3_place.odb FORCE
 	$(call stamp,$< $(SDC) $(COMMON) $(CLOCK_FLOW) flow/cts.tcl)
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/cts.hash
@@ -96,7 +92,6 @@ $(PNR_DIR)/route.hash: $(PNR_DIR)/4_cts.odb FORCE
 	$(call stamp,$< $(SDC) $(COMMON) $(CLOCK_FLOW) flow/route.tcl)
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/route.hash
 	$(call pnr_run,route)
-endif
 $(PNR_DIR)/5_route.def: $(PNR_DIR)/5_route.odb
 
 # Routed timing reads the parasitics that OpenROAD extracts from each routed DEF
@@ -154,7 +149,7 @@ $(PICTURE): $(PNR_DIR)/picture.hash
 endif
 
 # Hand-off views of the routed block
-# The hand-off design is ECO 1, whose layout rules are in eco/; VIEWS_PNR=build/pnr gives release 1.1's views.
+# The hand-off design is release 1.2, whose layout rules are in eco/; VIEWS_PNR=build/pnr gives release 1.1's views.
 VIEWS_PNR ?= $(ECO1_PNR)
 VIEWS_DIR ?= build/views
 VIEWS_DB ?= $(VIEWS_PNR)/final.odb
@@ -304,7 +299,7 @@ check_floorplan_final: $(PNR_DIR)/final.def
 FAIL_DIR := build/pnr-fail
 flow_fail_test: $(NETLIST)
 	@mkdir -p $(FAIL_DIR)
-	@! $(MAKE) --no-print-directory floorplan PNR_DIR=$(FAIL_DIR)/macro PNR_SETTINGS=tests/cases/flow_bad/macro_in_notch.tcl \
+	@! $(MAKE) --no-print-directory floorplan PNR_DIR=$(FAIL_DIR)/macro PNR_SETTINGS="$(PNR_SETTINGS) tests/cases/flow_bad/macro_in_notch.tcl" \
 		|| { echo "flow_fail_test: a macro in the notch was not caught"; exit 1; }
 	@grep -q "reaches into the notch" $(FAIL_DIR)/macro/logs/floorplan.log
 	@cat $(SDC) tests/cases/flow_bad/unmatched.sdc > $(FAIL_DIR)/unmatched.sdc
@@ -329,18 +324,21 @@ ci:
 	$(SIGNOFF) run signoff/imc_lp1.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-ci-lp1
 	$(MAKE) ci_layout
 
+# The layout steps run on release 1.5, the release that ships with the most of its own: its synthesis, placement,
+# the placed netlist's equivalence with its RTL and sign-off's early run, then the floorplan checks and their failing cases.
+LP1_EARLY := signoff/imc_lp1.toml -j $(THREADS) --early $(LP1_PNR)/3_place.def --out build/signoff-early
 ci_layout:
-	$(MAKE) synth SYNTH_THREADS=$(THREADS)
-	$(MAKE) timing
-	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/3_place.v EQUIV_SCAN=1 SYNTH_THREADS=$(THREADS)
-	$(SIGNOFF) run signoff/imc.toml -j $(THREADS) --early $(PNR_DIR)/3_place.def --out build/signoff-early \
-		> $(EARLY_LOG) 2>&1 || { cat $(EARLY_LOG); exit 1; }
+	$(MAKE) lp1_synth THREADS=$(THREADS)
+	$(MAKE) timing $(LP1_LAYOUT) THREADS=$(THREADS)
+	$(MAKE) equiv EQUIV_NETLIST=$(LP1_PNR)/3_place.v EQUIV_SCAN=1 SYNTH_DIR=$(LP1_SYNTH_DIR) RTL_FILES="$(LP1_RTL)" \
+		SYNTH_THREADS=$(THREADS)
+	$(SIGNOFF) run $(LP1_EARLY) > $(EARLY_LOG) 2>&1 || { cat $(EARLY_LOG); exit 1; }
 	@cat $(EARLY_LOG)
 	@! grep -qE "^(FAIL|ERROR)" $(EARLY_LOG)
-	$(MAKE) check_floorplan
-	$(MAKE) check_floorplan_test
-	$(MAKE) flow_fail_test
-	$(MAKE) check_pin_cuts_bad
+	$(MAKE) check_floorplan $(LP1_LAYOUT)
+	$(MAKE) check_floorplan_test $(LP1_LAYOUT) CHECKS_DIR=$(LP1_CHECKS)
+	$(MAKE) flow_fail_test $(LP1_LAYOUT)
+	$(MAKE) check_pin_cuts_bad CHECKS_DIR=$(LP1_CHECKS)
 	$(MAKE) correlate_hold_bad
 
 # The final DEFs of the recorded layout runs, by hash
@@ -354,10 +352,10 @@ STEP_DIR ?= build/signoff-steps
 SIGNOFF_OUT ?= build/signoff/imc
 # A release run adds --release: nothing may be open, and the figures must lie near runs/signoff.csv
 SIGNOFF_FLAGS ?=
-# Release 1.1 comes first, then ECO 1 on its database, then the 1.1 GHz grade, the second slot's derivative and
-# the power-recovered block; the hand-off views of release 1.1's slot at 1.0 GHz are ECO 1's and the power-recovered
-# block's.
-SIGNOFF_STEPS := synth:synth: layout:gds:synth eco1_layout:eco1_layout:layout g1_layout:g1_layout: s2_layout:s2_layout: \
+# Release 1.1 comes first, then release 1.2, the 1.1 GHz grade, the second slot's derivative and the
+# power-recovered block, each laid out from its patched RTL; the hand-off views of release 1.1's slot at 1.0 GHz are
+# release 1.2's and the power-recovered block's.
+SIGNOFF_STEPS := synth:synth: layout:gds:synth eco1_layout:eco1_layout: g1_layout:g1_layout: s2_layout:s2_layout: \
 	lp1_layout:lp1_layout: final_defs:check_final_defs: \
 	views:views:eco1_layout views_bad:check_views_bad:views ports_bad:compare_ports_bad:views \
 	g1_views:g1_views:g1_layout s2_views:s2_views:s2_layout lp1_views:lp1_views:lp1_layout signoff:signoff_run:layout \
@@ -368,7 +366,8 @@ SIGNOFF_STEPS := synth:synth: layout:gds:synth eco1_layout:eco1_layout:layout g1
 	check_floorplan_final:check_floorplan_final:layout check_pin_cuts:check_pin_cuts:layout \
 	correlate_hold:correlate_hold:layout eco1_checks:eco1_checks:eco1_layout g1_checks:g1_checks:g1_layout \
 	s2_checks:s2_checks:s2_layout lp1_checks:lp1_checks:lp1_layout \
-	g1_bench:g1_bench: lp1_bench:lp1_bench: lp1_gate_shares_bad:lp1_gate_shares_bad:lp1_bench lp1_gates_bad:lp1_gates_bad: \
+	eco1_bench:eco1_bench: ring_bench_unmended:ring_bench_unmended: g1_bench:g1_bench: lp1_bench:lp1_bench: \
+	lp1_gate_shares_bad:lp1_gate_shares_bad:lp1_bench lp1_gates_bad:lp1_gates_bad: \
 	bench_xcheck:bench-xcheck: eco1_xcheck:eco1_xcheck: lp1_xcheck:lp1_xcheck: lp1_formal:lp1_formal: \
 	lp1_formal_bad:lp1_formal_bad: formal_mutants:formal-mutants: \
 	eco1_formal:eco1_formal: eco1_formal_bounded:eco1_formal_bounded_jobs:
