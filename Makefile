@@ -296,10 +296,12 @@ check_floorplan_final: $(PNR_DIR)/final.def
 		else echo "check_floorplan_final: FAIL"; exit 1; fi
 
 # The floorplan stage must stop on a macro in the notch and on a constraint that names nothing
+# The macro case reads the configuration's own settings with the bad macro place after them.
 FAIL_DIR := build/pnr-fail
 flow_fail_test: $(NETLIST)
 	@mkdir -p $(FAIL_DIR)
-	@! $(MAKE) --no-print-directory floorplan PNR_DIR=$(FAIL_DIR)/macro PNR_SETTINGS="$(PNR_SETTINGS) tests/cases/flow_bad/macro_in_notch.tcl" \
+	@cat $(PNR_SETTINGS) tests/cases/flow_bad/macro_in_notch.tcl > $(FAIL_DIR)/macro_in_notch.tcl
+	@! $(MAKE) --no-print-directory floorplan PNR_DIR=$(FAIL_DIR)/macro PNR_SETTINGS=$(FAIL_DIR)/macro_in_notch.tcl \
 		|| { echo "flow_fail_test: a macro in the notch was not caught"; exit 1; }
 	@grep -q "reaches into the notch" $(FAIL_DIR)/macro/logs/floorplan.log
 	@cat $(SDC) tests/cases/flow_bad/unmatched.sdc > $(FAIL_DIR)/unmatched.sdc
@@ -320,7 +322,7 @@ ci:
 	$(SIGNOFF) run signoff/imc_1g1.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-1g1
 	$(SIGNOFF) run signoff/imc_slot2.toml -j $(THREADS) --only lock,design --out build/signoff-ci-s2
 	$(MAKE) lp1_bench THREADS=$(THREADS)
-	$(MAKE) lp1_gate_shares_bad lp1_gates_bad THREADS=$(THREADS)
+	$(MAKE) lp1_gate_shares_bad lp1_gates_bad ring_bench_unmended THREADS=$(THREADS)
 	$(SIGNOFF) run signoff/imc_lp1.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-ci-lp1
 	$(MAKE) ci_layout
 
