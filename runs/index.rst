@@ -66,6 +66,12 @@ of the runs that decided something are:
   first layout, from synthesis's default draw, and run 52, from draw 3, is
   its database. Runs 53 to 57 are the release run of release 1.5, with the
   final DEFs of runs 43 to 46 and 52 by hash.
+- `ring-01.rst`_: the ring mend in every configuration that ships. Run 58
+  rebuilt release 1.1 on a new machine (final DEF equal to run 43's by hash).
+  Run 59 is release 1.2, laid out anew from its mended RTL on release 1.1's
+  outline, and runs 60 to 62 are the grade, the second slot and release 1.5,
+  each from its mended netlist; ``runs/final_defs.sha256`` holds the hashes
+  of runs 58 to 62.
 
 .. _place-01.rst: place-01.rst
 .. _place-05.rst: place-05.rst
@@ -80,6 +86,7 @@ of the runs that decided something are:
 .. _grade-01.rst: grade-01.rst
 .. _slot2-01.rst: slot2-01.rst
 .. _lp1-01.rst: lp1-01.rst
+.. _ring-01.rst: ring-01.rst
 
 Clock tree and routing runs
 ---------------------------
@@ -153,6 +160,11 @@ run    stage      core_clk  dfe_clk  ring_clk  hold FF   insertion   skew     ov
 55     grade gds  25.9      483.3    528.8     5.1       288.2       40.4     0           0      9,026
 56     slot2 gds  26.2      510.7    593.4     5.2       306.9       44.9     0           0      8,989
 57     lp1 gds    21.3      410.3    540.6     5.4       292.4       40.4     0           0      9,067
+58     gds        24.8      486.4    448.8     5.2       292.0       40.0     0           0      9,040
+59     gds        20.0      493.2    584.3     5.2       301.8       42.0     0           0      9,002
+60     grade gds  17.4      514.1    589.8     5.2       309.4       45.2     0           0      9,066
+61     slot2 gds  18.9      547.8    579.9     5.1       308.3       41.5     0           0      8,997
+62     lp1 gds    20.5      503.0    635.4     5.0       299.6       36.0     0           0      9,079
 =====  =========  ========  =======  ========  ========  ==========  =======  ==========  =====  ==========
 
 Up to run 16 the skew column is the flow's older figure, the spread of the
@@ -202,6 +214,11 @@ Whole sign-off runs
   release 1.5 (runs 31 to 35, SIGNOFF PASS with the release bars for the five
   configurations), and run 36 of ``imc_lp1`` with the release bars and the
   project's pending row (SIGNOFF PASS).
+- `ring-01.rst`_: whole run 37 on release 1.2 laid out anew (failed only the
+  frozen comparison and the ECO's bounds, taken out since, and the record),
+  and the recorded runs with the window's power: 38 (``imc_eco1``), 39
+  (``imc``), 40 (``imc_1g1``) and 41 (``imc_slot2``), SIGNOFF PASS, and 42
+  (``imc_lp1``), which failed its power goal alone, now pending.
 
 .. _signoff-02.rst: signoff-02.rst
 .. _signoff-03.rst: signoff-03.rst
