@@ -7,42 +7,87 @@ takes the notch at the northeast corner, and the two blocks share one
 ``core_clk`` root. These notes give you what you need to place the block,
 join its pins, clocks and supplies, and time it in the radio unit.
 
-The hand-off design is release 1.2, which is ECO 1 on the layout of release
-1.1 (see *ECO 1* below). Every figure names its source. The outline, notch,
-pins, power grid and clock trunk are release 1.1's, because ECO 1 keeps them
-(sign-off's frozen check reads no change to ports, pins, pin order or
-outline, and no cell of release 1.1 moved). Those figures come from the final
-database of layout run 21, which the release runs of releases 1.1 and 1.2
-rebuilt with the same final DEF. Clock, port and scan figures come from layout run 26, the
-final database of ECO 1 (rebuilt as run 28 by the release run of release
-1.2, with the same final DEF), and from ``make views`` on it, at SS (0.63 V,
-100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). Sign-off figures of release
-1.1 come from whole sign-off run 9, and those of ECO 1 from whole sign-off
-run 13. Figures that rest on the SRAM macros' typical-only views are marked
-as estimates.
+The hand-off design is release 1.2, which is release 1.1's RTL with ECO 1 and
+the ring mend (see *ECO 1* and *Ring requests around a reset* below). It is
+synthesized and laid out anew in release 1.1's slot with release 1.1's stage
+scripts, so the outline, notch, pins and pin order, power grid, bumps and
+clock trunk are release 1.1's, while the placement, routing, cells, scan
+chains and every timing figure are its own. Every figure names its source.
+Figures of release 1.2 come from layout run 59, from ``make views`` on its
+final database at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C),
+and from whole sign-off run 38. Figures of release 1.1 come from layout
+run 58, whose final DEF equals the one it was signed off with, and from whole
+sign-off run 39. Figures that rest on the SRAM macros' typical-only views are
+marked as estimates.
+
+Whole sign-off runs 38 to 41 printed SIGNOFF PASS for release 1.2, release
+1.1, the 1.1 GHz grade and the second slot. Run 42 failed release 1.5's power
+goal alone (see *Power recovery (release 1.5)*). That goal is now listed as
+pending, and with it sign-off reads release 1.5 as open rather than failed
+(SIGNOFF OPEN, whole run 43), every other check passing. Sign-off now takes power, and the
+static drop at that power, over the workload run's measurement window at the
+rated load (45,083.8 to 49,250.5 ns of the run).
+
+Every project check passed on release 1.1 and the grade. On release 1.2,
+release 1.5 and the second slot the comparison of the flow's final hold
+figures with sign-off's failed, and every other check passed. That check lets
+the flow read an end at most 1 ps better than sign-off, and in shift mode the
+flow reads some ends up to 1.02 ps better on release 1.2 (FF), 1.07 ps on
+release 1.5 (FF) and 1.63 ps on the second slot (TT). Those ends keep at
+least 12.6, 9.5 and 14.4 ps of hold slack at sign-off, and sign-off's hold
+figures are the ones that count.
 
 ECO 1
 -----
 
 ECO 1 changes the core scheduler alone, so that a stream can issue every
 admitted index of its window and a dfe restart runs without a hold (*Markeb-IMC
-plan and specification*, section *ECO 1: every admitted index issues*). Nothing
-changes at the ports. For integration it means:
+plan and specification*, section *ECO 1: every admitted index issues*). It
+was first built as an ECO on release 1.1's database. Release 1.2 now carries
+ECO 1 and the ring mend in its RTL and is synthesized and laid out as a block
+of its own, on release 1.1's outline with release 1.1's stage scripts and its
+own settings (``flow/settings_eco1.tcl``). Nothing changes at the ports. For
+integration it means:
 
-- The same outline, pins and pin order, power grid and clock trunk as release
-  1.1. The abstract and outline view are rebuilt from the new database and
-  match the old ones.
-- 16 flip-flops are added on the ``core_clk`` tree, and 3,388 gates of the old
-  scheduler logic are replaced by 3,736 gates and their repair buffers. The
-  block has 46,974 standard cells (release 1.1: 46,317).
-- Each ``core_clk`` chain takes two of the new flops, so chains 0 to 6 hold
-  940 flops and chain 7 holds 941 (see *Scan*).
-- Port timing moves only where the ECO's placement and repair touched the
-  scan paths and the scan enable tree. The setup figures of ``scan_en`` fall
-  by up to 36 ps, the latest clock to output of ``scan_out`` rises by up to
-  17 ps (to 588.0 ps against ``dfe_clk`` at SS) and the hold of ``scan_in``
-  falls by up to 17 ps. Every other port moves by under 1 ps, and the clock
-  arrivals by under 1.1 ps (*Port timing*, *Clocks*).
+- The same outline, notch, pins and pin order, power grid, bumps and clock
+  trunk as release 1.1. Every signal pin of the final DEF of layout run 59
+  lies where release 1.1's lies, and the power straps from M2 to M9 are the
+  same.
+- Its own placement, routing and cells. The block has 45,926 standard cells
+  and 8,258 registers (release 1.1: 46,317 and 8,246).
+- Its own scan order and chain lengths. Every ``core_clk`` chain holds 940
+  flip-flops and the ``ring_clk`` chain 287 (release 1.1: 938, 939 on
+  chain 7, and 290), so chains 7 and 9 change their polarity (see *Scan*).
+- Its own timing. The clock arrivals, port budgets and models are new
+  (*Clocks*, *Port timing*), and views written from an earlier database of
+  release 1.2 do not match this block. Replace all of them.
+
+Ring requests around a reset
+----------------------------
+
+Every build that ships (release 1.2, the 1.1 GHz grade, the second slot and
+release 1.5) carries a further change of the RTL that settles who answers a
+ring request when a reset meets it (*Markeb-IMC plan and specification*,
+section *Ring requests around a reset*). The responses now follow the rule of
+the *Markeb-IMC interface specification*, section *Register ring*, and its
+row in *Conflicts* for a ``COMMIT`` at a core reset:
+
+- The ring node answers a staging register access and an unknown operation
+  itself, and passes every other request to the core.
+- The core answers each request it is sent exactly once. A request carried
+  out is answered with its own code, and a request that met the core's flag
+  or a core reset first is answered ``0xC0`` with nothing done.
+- A ``COMMIT`` is carried out whole or not at all. Once its write has begun
+  it completes, through a core reset too, and is answered ``0x81``.
+- A ``ring_rst_n`` still drops the response of the outstanding request.
+
+Your host therefore no longer sees a lost response after a short
+``dfe_rst_n`` restart, a ``0xC0`` for a write that was carried out, or a torn
+coefficient entry after a core reset. A ``0xC0`` always means that nothing
+was done, so the request can be sent again. Every response still begins
+within 40 ``ring_clk`` cycles of its request's last byte, except for a write
+held by a swap in progress. Nothing changes at the pins, the pin order, the outline or the power
+grid. Release 1.1 does not carry the change.
 
 1.1 GHz grade
 -------------
@@ -55,61 +100,67 @@ trunk are those of release 1.2, and so are the ports' function and the scan
 chains by domain. ``make g1_views`` writes its views to ``build/g1/views``
 with the same files as ``make views``, and ``func.sdc`` there is the grade's
 (``constraints/func_1g1.sdc``). Use the grade's views only with the grade's
-clock. For integration it means:
+clock. The figures come from layout run 60 and whole sign-off run 40. For
+integration it means:
 
 - The placement, routing and cells differ from release 1.2, because the grade
-  is synthesized and laid out again. It has 45,975 standard cells, 4,525 of
-  them SLVT (9.8%), and its fill has SLVT filler cells beside the RVT and LVT
+  is synthesized and laid out again. It has 46,342 standard cells, 4,067 of
+  them SLVT (8.8%), and its fill has SLVT filler cells beside the RVT and LVT
   ones.
-- The ``core_clk`` chains hold 940 flip-flops each (941 in chain 7), as in
-  release 1.2, but the order of the flops along each chain differs.
+- The ``core_clk`` chains hold 940 flip-flops each, the ``dfe_clk`` chain 451
+  and the ``ring_clk`` chain 287, as in release 1.2, but the order of the
+  flops along each chain differs.
 - The constraints of ``func.sdc`` that follow from the core period change
   with it: the crossings to and from ``core_clk``, ``core_rst_n`` and
   ``scan_en`` are bounded by 909 ps, and the core chains' scan ports take
   363.6 ps outside. ``dfe_clk``, ``ring_clk``, their ports and the shift mode
   are unchanged.
+- Sign-off's power at the grade's rated load is 74.7 mW, and its static drop
+  1.98% on ``VDD``, at ``u_coef_1.u_macro``, and 2.05% on ``VSS``, at
+  ``u_coef_0.u_macro``.
 
-Clock arrivals of the grade (layout run 36, earliest early / mean / latest
-late at the register and macro clock pins, with the 5% cell derate, ps):
+Clock arrivals of the grade (earliest early / mean / latest late at the
+register and macro clock pins, with the 5% cell derate, ps):
 
 ============  =====================  =====================  =====================
 clock         SS                     TT                     FF
 ============  =====================  =====================  =====================
-``core_clk``  212.7 / 249.2 / 284.5  155.4 / 183.1 / 209.0  122.7 / 146.0 / 166.8
-``dfe_clk``   203.8 / 222.3 / 242.4  150.2 / 164.0 / 179.3  119.0 / 130.8 / 143.7
-``ring_clk``  207.8 / 226.8 / 245.7  152.2 / 165.9 / 180.0  120.1 / 130.8 / 141.9
-``scan_clk``  227.7 / 273.0 / 313.0  166.4 / 199.0 / 228.0  130.7 / 157.0 / 179.9
+``core_clk``  224.2 / 267.4 / 304.7  162.7 / 196.5 / 225.1  127.7 / 156.9 / 179.7
+``dfe_clk``   228.9 / 249.4 / 279.9  170.4 / 185.7 / 204.9  136.3 / 148.9 / 163.3
+``ring_clk``  224.2 / 243.0 / 262.3  163.9 / 177.5 / 191.6  129.0 / 139.7 / 150.8
+``scan_clk``  248.3 / 291.9 / 333.4  178.9 / 213.0 / 244.3  139.5 / 168.3 / 192.8
 ============  =====================  =====================  =====================
 
-Functional mode ports of the grade (layout run 36, setup / hold, or latest /
-earliest clock to output, in ps, as in *Port timing*):
+Functional mode ports of the grade (setup / hold, or latest / earliest clock
+to output, in ps, as in *Port timing*):
 
-==============  =========  ========  =============  =============  =============
-ports           direction  clock     SS             TT             FF
-==============  =========  ========  =============  =============  =============
-``core_rst_n``  input      core_clk  107.7 / --     71.2 / --      54.7 / --
-``dfe_rst_n``   input      dfe_clk   107.5 / --     70.0 / --      51.7 / --
-``ring_in_*``   input      ring_clk  -69.6 / 172.0  -61.6 / 133.2  -53.5 / 108.1
-``ring_rst_n``  input      ring_clk  97.5 / --      64.6 / --      48.6 / --
-``scan_en``     input      core_clk  664.3 / --     455.4 / --     336.9 / --
-``scan_en``     input      dfe_clk   418.7 / --     302.5 / --     234.3 / --
-``scan_en``     input      ring_clk  373.3 / --     259.1 / --     192.0 / --
-``scan_in``     input      core_clk  -0.2 / 199.7   -16.3 / 147.0  -26.0 / 117.5
-``scan_in``     input      dfe_clk   -89.0 / 164.6  -70.8 / 124.6  -61.7 / 103.6
-``scan_in``     input      ring_clk  -80.0 / 155.6  -69.2 / 122.7  -60.4 / 103.1
-``tx_*``        input      dfe_clk   -7.2 / 172.3   -18.1 / 132.0  -23.4 / 111.0
-``ring_out_*``  output     ring_clk  463.4 / 359.9  320.8 / 253.9  239.4 / 193.3
-``rx_*``        output     dfe_clk   475.4 / 334.3  327.7 / 237.8  244.7 / 182.7
-``scan_out``    output     core_clk  582.4 / 431.1  407.6 / 304.6  313.4 / 232.6
-``scan_out``    output     dfe_clk   562.4 / 487.4  395.7 / 343.5  301.8 / 261.7
-``scan_out``    output     ring_clk  482.3 / 417.9  335.3 / 290.8  251.7 / 218.5
-==============  =========  ========  =============  =============  =============
+==============  =========  ========  ==============  =============  =============
+ports           direction  clock     SS              TT             FF
+==============  =========  ========  ==============  =============  =============
+``core_rst_n``  input      core_clk  144.6 / --      95.2 / --      68.1 / --
+``dfe_rst_n``   input      dfe_clk   132.5 / --      85.8 / --      64.1 / --
+``ring_in_*``   input      ring_clk  -83.1 / 191.7   -71.3 / 146.1  -60.5 / 118.6
+``ring_rst_n``  input      ring_clk  91.2 / --       59.8 / --      44.4 / --
+``scan_en``     input      core_clk  670.5 / --      454.4 / --     340.7 / --
+``scan_en``     input      dfe_clk   387.4 / --      265.2 / --     203.1 / --
+``scan_en``     input      ring_clk  311.7 / --      214.6 / --     159.7 / --
+``scan_in``     input      core_clk  -75.9 / 220.7   -67.8 / 158.8  -63.0 / 129.3
+``scan_in``     input      dfe_clk   -108.5 / 187.7  -89.4 / 146.8  -78.6 / 121.4
+``scan_in``     input      ring_clk  -89.3 / 178.0   -75.2 / 135.4  -67.4 / 111.9
+``tx_*``        input      dfe_clk   -87.7 / 194.0   -79.2 / 151.4  -70.7 / 126.8
+``ring_out_*``  output     ring_clk  514.9 / 397.2   354.1 / 280.9  263.2 / 213.0
+``rx_*``        output     dfe_clk   570.4 / 363.9   396.5 / 260.4  297.9 / 201.1
+``scan_out``    output     core_clk  583.7 / 436.2   419.5 / 308.5  327.1 / 236.9
+``scan_out``    output     dfe_clk   629.6 / 545.4   447.6 / 386.9  343.4 / 296.6
+``scan_out``    output     ring_clk  533.9 / 454.0   370.9 / 318.9  278.2 / 240.1
+==============  =========  ========  ==============  =============  =============
 
-The ``tx_*`` inputs need their data 52 ps earlier at SS than in release 1.2
-(7.2 ps after the edge, against 59.1 ps after it), still far inside the
-0.81 ns outside delay. The grade's port budgets and models are checked as
-release 1.2's are (``make g1_views``). The shift mode's figures are in
-``build/g1/views/ports/budgets.rst``.
+The ``rx_*`` outputs of the grade settle 116 ps later at SS than those of
+release 1.2 (570.4 ps after the edge, against 454.6 ps), and sign-off
+run 40 meets the 1.02 ns outside delay with them. The grade's port budgets
+and models are checked as release 1.2's are (``make g1_views``), and each
+model is within 0.63 ps of the block's own timing. The shift mode's figures
+are in ``build/g1/views/ports/budgets.rst``.
 
 Second slot
 -----------
@@ -123,11 +174,11 @@ pin positions, the placement and routing, the scan order along each chain and
 every timing figure are its own. ``make s2_views`` writes its views to
 ``build/s2/views`` with the same files as ``make views``, and adds the pin
 order (``imc_pins.cfg``) and the trunk report (``trunk_report.rst``). Use
-them only for the second slot. The figures come from layout run 46 and whole sign-off run
-23.
+them only for the second slot. The figures come from layout run 61 and whole
+sign-off run 41.
 
 ========================  ========================================================
-figure                    value (layout run 46)
+figure                    value (layout run 61)
 ========================  ========================================================
 bounding box              185.490 by 123.660
 outline                   (0, 0), (0, 123.660), (92.772, 123.660), (92.772, 49.464),
@@ -140,8 +191,8 @@ halo                      no cell of the block within 2.052 west or 2.214 south 
 
 Every layer over the notch is free, and the GDS has no shape there on any
 layer of the platform's map. The nearest shapes of the block to the notch
-are 2.052 um on M1, 0.229 um on M2, 0.234 um on M3, 0.096 um on M4, 0.085 um
-on M5, 0.024 um on M6 and M7, 1.864 um on M8 and 1.000 um on M9.
+are 2.052 um on M1, 0.045 um on M2, 0.040 um on M3, 0.096 um on M4, 0.077 um
+on M5, 0.024 um on M6, 0.068 um on M7, 1.864 um on M8 and 1.000 um on M9.
 
 The pins keep their edges and order. What moves for you:
 
@@ -151,13 +202,16 @@ ports                   edge   position (um)
 ``tx_valid``            west   54.396
 ``tx_carrier[0:2]``     west   56.220 to 59.916
 ``tx_i[0:15]``          west   61.740 to 89.340
-``tx_q[0:15]``          west   91.164 to 118.764, 1.84 um apart (release 1.2: 1.47)
+``tx_q[0:15]``          west   91.164 to 118.764, 1.84 um apart on average
+                               (release 1.2: 1.48)
 ``rx_valid``            east   4.572
 ``rx_branch[0:1]``      east   5.772 to 6.972
 ``rx_i[0:15]``          east   8.124 to 25.932
-``rx_q[0:15]``          east   27.084 to 44.892, 1.19 um apart (release 1.2: 1.51)
+``rx_q[0:15]``          east   27.084 to 44.892, 1.19 um apart on average
+                               (release 1.2: 1.51)
 south pins              south  75.756 (``ring_in_valid``) to 111.180 (``scan_out[9]``),
-                               0.768 um apart, in release 1.2's order
+                               0.672 to 0.864 um apart (most 0.768), in release
+                               1.2's order
 ``core_clk``            south  92.748 (release 1.2: 82.380)
 ======================  =====  ====================================================
 
@@ -168,13 +222,13 @@ derate, ps):
 ============  =====================  =====================  =====================
 clock         SS                     TT                     FF
 ============  =====================  =====================  =====================
-``core_clk``  225.0 / 260.7 / 303.4  164.5 / 191.0 / 223.6  130.1 / 151.7 / 178.3
-``dfe_clk``   217.5 / 237.9 / 259.3  160.3 / 176.3 / 193.4  128.0 / 141.3 / 156.7
-``ring_clk``  213.8 / 233.4 / 252.4  155.7 / 170.7 / 184.6  122.0 / 134.0 / 144.9
-``scan_clk``  233.1 / 279.4 / 325.9  169.0 / 203.8 / 238.9  131.6 / 160.5 / 188.6
+``core_clk``  228.6 / 263.3 / 304.0  168.1 / 193.6 / 224.9  132.3 / 154.4 / 180.2
+``dfe_clk``   216.6 / 235.8 / 255.4  160.1 / 176.3 / 192.7  126.4 / 142.9 / 157.3
+``ring_clk``  217.5 / 237.9 / 257.1  158.1 / 173.7 / 187.8  123.7 / 136.4 / 147.5
+``scan_clk``  235.9 / 281.7 / 326.4  171.4 / 206.2 / 240.2  133.3 / 163.1 / 190.4
 ============  =====================  =====================  =====================
 
-The mean ``core_clk`` arrival is 9.3 ps later at SS than release 1.2's, so
+The mean ``core_clk`` arrival is 3.4 ps later at SS than release 1.2's, so
 balance the decimator's registers against this table. Functional mode ports
 (setup / hold, or latest / earliest clock to output, in ps, as in
 *Port timing*):
@@ -182,34 +236,35 @@ balance the decimator's registers against this table. Functional mode ports
 ==============  =========  ========  =============  =============  =============
 ports           direction  clock     SS             TT             FF
 ==============  =========  ========  =============  =============  =============
-``core_rst_n``  input      core_clk  124.0 / --     84.0 / --      65.3 / --
-``dfe_rst_n``   input      dfe_clk   112.7 / --     75.2 / --      58.0 / --
-``ring_in_*``   input      ring_clk  -96.3 / 184.0  -80.1 / 139.6  -65.3 / 113.2
-``ring_rst_n``  input      ring_clk  86.6 / --      57.6 / --      44.7 / --
-``scan_en``     input      core_clk  839.4 / --     569.7 / --     422.9 / --
-``scan_en``     input      dfe_clk   481.7 / --     330.3 / --     243.5 / --
-``scan_en``     input      ring_clk  399.1 / --     267.2 / --     192.9 / --
-``scan_in``     input      core_clk  -79.0 / 205.2  -64.3 / 153.0  -56.0 / 125.4
-``scan_in``     input      dfe_clk   -79.6 / 168.6  -70.5 / 131.6  -66.4 / 112.0
-``scan_in``     input      ring_clk  -93.7 / 167.7  -77.3 / 130.6  -65.9 / 107.9
-``tx_*``        input      dfe_clk   -73.1 / 187.3  -66.9 / 141.7  -59.2 / 118.2
-``ring_out_*``  output     ring_clk  456.1 / 371.9  316.0 / 263.2  235.8 / 199.6
-``rx_*``        output     dfe_clk   450.7 / 349.4  316.3 / 250.4  240.5 / 193.7
-``scan_out``    output     core_clk  588.4 / 428.8  414.5 / 301.2  318.9 / 229.3
-``scan_out``    output     dfe_clk   583.8 / 496.1  406.7 / 352.9  308.6 / 268.1
-``scan_out``    output     ring_clk  501.4 / 429.9  348.8 / 301.9  262.3 / 226.8
+``core_rst_n``  input      core_clk  141.5 / --     92.1 / --      68.7 / --
+``dfe_rst_n``   input      dfe_clk   119.6 / --     80.8 / --      62.8 / --
+``ring_in_*``   input      ring_clk  -93.9 / 190.9  -77.6 / 141.9  -63.2 / 114.3
+``ring_rst_n``  input      ring_clk  86.6 / --      57.6 / --      44.8 / --
+``scan_en``     input      core_clk  865.0 / --     570.9 / --     416.1 / --
+``scan_en``     input      dfe_clk   444.5 / --     322.9 / --     251.5 / --
+``scan_en``     input      ring_clk  412.5 / --     275.0 / --     201.4 / --
+``scan_in``     input      core_clk  -94.9 / 203.1  -75.9 / 153.0  -65.3 / 126.3
+``scan_in``     input      dfe_clk   -84.1 / 171.4  -72.9 / 132.8  -67.6 / 112.2
+``scan_in``     input      ring_clk  -97.1 / 171.6  -79.7 / 133.3  -67.9 / 110.3
+``tx_*``        input      dfe_clk   -77.1 / 173.3  -70.7 / 137.5  -62.5 / 119.8
+``ring_out_*``  output     ring_clk  482.2 / 374.4  332.8 / 263.2  247.7 / 199.4
+``rx_*``        output     dfe_clk   447.7 / 346.2  313.3 / 247.7  238.1 / 191.5
+``scan_out``    output     core_clk  604.4 / 406.8  430.5 / 286.2  332.9 / 218.2
+``scan_out``    output     dfe_clk   577.7 / 492.3  405.4 / 351.5  310.1 / 268.6
+``scan_out``    output     ring_clk  519.2 / 444.3  360.9 / 313.2  270.8 / 236.0
 ==============  =========  ========  =============  =============  =============
 
-Each model is within 3 ps of the block's own timing (``make s2_views``). The
-shift mode's figures are in ``build/s2/views/ports/budgets.rst``.
+Each model is within 0.74 ps of the block's own timing (``make s2_views``).
+The shift mode's figures are in ``build/s2/views/ports/budgets.rst``.
 
 The bumps keep release 1.2's places from the die's southwest corner
 (``VDD`` pads at x = 25, 75, 125 and 175 um and y = 15, 65 and 115 um,
 ``VSS`` pads at the same x and y = 40 and 90 um, where the pad lies over the
-block). The ``VSS`` pad at (75, 90) um now lands on three more M9 straps of
-the wider upper leg. Sign-off's static drop with these feed points is 2.11%
-on ``VDD``, at ``u_coef_1``, and 1.78% on ``VSS``, at ``u_coef_0``
-(release 1.2: 1.72% and 1.71%).
+block). The ``VSS`` pad at (75, 90) um covers three M9 straps of the wider
+upper leg, where release 1.2's covers two. Sign-off's power at the rated
+load is 70.7 mW, and its static drop with these feed points is 2.19% on
+``VDD``, at ``u_coef_1.u_macro``, and 1.91% on ``VSS``, at
+``u_coef_0.u_macro`` (release 1.2: 1.85% and 1.92%).
 
 For the second chip you:
 
@@ -217,12 +272,13 @@ For the second chip you:
   constraints from ``build/s2/views`` and check the decimator's placement
   against the new notch polygon;
 - join ``core_clk`` at x = 92.748 um and the other south pins at their new
-  positions, which moved 10.3 um east with the inner corner;
+  positions, which moved about 10.3 um east with the inner corner;
 - route ``tx`` to the longer west edge of the upper leg and ``rx`` to the
   shorter east edge of the lower leg;
 - place the bumps as above, since the feed points were judged there;
-- run scan with the derivative's own chains, which keep their lengths (940
-  flip-flops on each ``core_clk`` chain, 941 on chain 7) but not their order.
+- run scan with the derivative's own chains, which have release 1.2's
+  lengths (940 flip-flops on each ``core_clk`` chain, 451 on chain 8 and
+  287 on chain 9) but not its order.
 
 Power recovery (release 1.5)
 ----------------------------
@@ -232,13 +288,14 @@ clock pins, enabled only on the edges on which its macro reads or writes
 (*Markeb-IMC plan and specification*, section *Power recovery*). It drops into
 release 1.1's slot in place of release 1.2. Nothing changes at the ports,
 the pins and their order, the outline, the notch and its halo, the power grid
-and the bumps: the abstract's size and all 120 of its pin shapes, the supplies'
-included, equal release 1.2's. The function at the ports is release 1.2's, cycle for cycle.
-Inside, the placement, routing, scan order and every timing figure are its
-own. ``make lp1_views`` writes its views to ``build/lp1/views`` with the same
-files as ``make views``, the pin order (``imc_pins.cfg``) and the trunk
-report with the SRAM gates (``trunk_report.rst``). The figures come from
-layout run 52 and whole sign-off run 29.
+and the bumps. The abstract has release 1.2's size, and all 120 of its pins,
+the supplies' included, have release 1.2's shapes. The function at the ports
+is release 1.2's, cycle for cycle. Inside, the placement, routing, scan order
+and every timing figure are its own. ``make lp1_views`` writes its views to
+``build/lp1/views`` with the same files as ``make views``, the pin order
+(``imc_pins.cfg``) and the trunk report with the SRAM gates
+(``trunk_report.rst``). The figures come from layout run 62 and whole
+sign-off run 42.
 
 What changed inside:
 
@@ -247,27 +304,31 @@ What changed inside:
   macro takes every edge in shift.
 - 15 enable registers, ungated, on the scan chains: nine on ``core_clk`` in
   the scheduler and six on ``dfe_clk`` in the writer and the reader.
-- The block has 46,378 standard cells (release 1.2: 46,974), from its own
+- The block has 46,641 standard cells (release 1.2: 45,926), from its own
   synthesis.
 
-For your power budget, at SS with the specification's fixed estimates for
-the macros (18.6 mW of the total):
+Sign-off's power is taken over the workload run's measurement window at the
+rated load, so its figures are the ones to budget. At SS, with the
+specification's fixed estimates for the macros (18.6 mW of the total), in
+mW:
 
-=================================================  ===========  ===========  ========================
-load                                               release 1.5  release 1.2  source
-=================================================  ===========  ===========  ========================
-rated load, the workload's measurement window      55.8 mW      70.8 mW      ``make lp1_power``
-half the pairs idle (pairs 0 to 3), its window     41.8 mW      63.4 mW      ``make lp1_power``
-the whole workload run (sign-off's figure)         35.3 mW      59.6 mW      whole sign-off runs 30
-                                                                             and 25
-=================================================  ===========  ===========  ========================
+======================  ===========  ===========
+kind                    release 1.5  release 1.2
+======================  ===========  ===========
+macros                  37.08        52.06
+clock network           2.28         2.29
+sequential              7.00         7.03
+combinational           9.25         9.26
+total                   55.62        70.64
+======================  ===========  ===========
 
-Budget from the window figures. Sign-off's figure averages the whole workload
-run, of which about 70% is start-up and configuration with the pipeline idle,
-so it understates the rated load. The project's figures come from gate-level
-runs of each final netlist with its parasitics at SS, and read sign-off's
-figure within 0.03% over the whole run. The gates save 15.0 mW at the rated
-load and 21.6 mW with half the pairs idle. Note that these savings rest on the kit's SRAM models, which charge a
+The figures come from whole sign-off runs 42 and 38. The gates save 15.0 mW
+at the rated load, all of it in the macros. Release 1.5 misses the
+specification's goal of 50.0 mW at the rated load by 5.6 mW, and that goal
+stays open. With half the pairs idle, the project's gate-level run of each
+final netlist (``make lp1_power``, within 0.1% of sign-off at the rated load)
+reads 41.7 mW for release 1.5 and 63.3 mW for release 1.2 over the same
+window. Note that the saving rests on the kit's SRAM models, which charge a
 clock pin's full energy on every edge, with or without an access. A memory
 that gates its own periphery when it is not enabled would save less.
 
@@ -278,54 +339,52 @@ derate, ps):
 ============  =====================  =====================  =====================
 clock         SS                     TT                     FF
 ============  =====================  =====================  =====================
-``core_clk``  209.8 / 254.1 / 288.2  153.1 / 186.6 / 210.7  120.7 / 148.7 / 168.4
-``dfe_clk``   210.3 / 229.8 / 248.4  155.2 / 171.3 / 186.5  124.3 / 138.3 / 151.3
-``ring_clk``  209.2 / 227.7 / 246.6  152.8 / 166.0 / 179.6  120.0 / 130.2 / 140.6
-``scan_clk``  228.8 / 272.9 / 310.9  166.2 / 199.5 / 226.2  129.8 / 157.5 / 178.8
+``core_clk``  223.7 / 260.4 / 295.2  159.8 / 191.4 / 217.0  123.7 / 152.9 / 173.3
+``dfe_clk``   218.1 / 237.2 / 257.7  160.9 / 176.0 / 190.7  128.6 / 141.4 / 153.6
+``ring_clk``  222.8 / 242.4 / 261.9  161.8 / 176.2 / 190.7  126.9 / 138.2 / 149.7
+``scan_clk``  237.0 / 279.0 / 317.3  172.8 / 204.1 / 232.0  133.1 / 161.6 / 183.4
 ============  =====================  =====================  =====================
 
-The mean ``core_clk`` arrival is 2.7 ps later at SS than release 1.2's
+The mean ``core_clk`` arrival is 0.5 ps later at SS than release 1.2's
 (*Clocks*). Functional mode ports (setup / hold, or latest / earliest clock
 to output, in ps, as in *Port timing*):
 
 ==============  =========  ========  =============  =============  =============
 ports           direction  clock     SS             TT             FF
 ==============  =========  ========  =============  =============  =============
-``core_rst_n``  input      core_clk  129.3 / --     84.7 / --      63.3 / --
-``dfe_rst_n``   input      dfe_clk   97.1 / --      66.4 / --      49.1 / --
-``ring_in_*``   input      ring_clk  -78.0 / 170.5  -65.3 / 131.3  -54.4 / 105.8
-``ring_rst_n``  input      ring_clk  87.0 / --      58.1 / --      44.8 / --
-``scan_en``     input      core_clk  803.4 / --     565.0 / --     435.9 / --
-``scan_en``     input      dfe_clk   582.2 / --     397.2 / --     301.4 / --
-``scan_en``     input      ring_clk  451.7 / --     321.7 / --     248.6 / --
-``scan_in``     input      core_clk  -71.3 / 211.1  -64.2 / 152.5  -60.5 / 121.8
-``scan_in``     input      dfe_clk   -89.6 / 159.5  -79.6 / 130.7  -71.2 / 113.3
-``scan_in``     input      ring_clk  -87.5 / 162.9  -72.5 / 126.6  -62.5 / 104.8
-``tx_*``        input      dfe_clk   -64.6 / 174.7  -61.4 / 137.7  -56.5 / 113.6
-``ring_out_*``  output     ring_clk  450.3 / 364.8  310.8 / 257.6  231.5 / 195.3
-``rx_*``        output     dfe_clk   490.6 / 340.4  341.7 / 245.0  257.6 / 190.7
-``scan_out``    output     core_clk  592.2 / 428.2  418.1 / 303.0  321.7 / 232.1
-``scan_out``    output     dfe_clk   580.1 / 495.4  407.6 / 354.3  311.9 / 270.5
-``scan_out``    output     ring_clk  445.8 / 380.2  311.1 / 267.2  233.7 / 202.2
+``core_rst_n``  input      core_clk  133.6 / --     91.1 / --      67.2 / --
+``dfe_rst_n``   input      dfe_clk   115.9 / --     76.8 / --      59.2 / --
+``ring_in_*``   input      ring_clk  -79.2 / 192.1  -67.8 / 145.6  -58.2 / 116.5
+``ring_rst_n``  input      ring_clk  104.0 / --     68.8 / --      52.1 / --
+``scan_en``     input      core_clk  725.9 / --     490.7 / --     366.9 / --
+``scan_en``     input      dfe_clk   461.3 / --     315.9 / --     238.7 / --
+``scan_en``     input      ring_clk  328.3 / --     228.0 / --     173.0 / --
+``scan_in``     input      core_clk  -81.0 / 197.7  -68.6 / 147.6  -61.9 / 121.9
+``scan_in``     input      dfe_clk   -97.5 / 180.1  -75.8 / 132.5  -64.4 / 108.3
+``scan_in``     input      ring_clk  -94.9 / 175.8  -75.1 / 133.2  -65.0 / 109.0
+``tx_*``        input      dfe_clk   -66.5 / 185.2  -63.9 / 143.5  -58.4 / 120.3
+``ring_out_*``  output     ring_clk  498.6 / 381.2  344.8 / 269.3  257.6 / 204.9
+``rx_*``        output     dfe_clk   555.9 / 350.5  384.6 / 249.8  286.8 / 192.6
+``scan_out``    output     core_clk  615.1 / 415.3  434.6 / 293.5  337.9 / 224.9
+``scan_out``    output     dfe_clk   555.2 / 474.5  390.3 / 339.3  298.9 / 260.4
+``scan_out``    output     ring_clk  543.3 / 461.8  376.2 / 325.3  282.4 / 244.9
 ==============  =========  ========  =============  =============  =============
 
-Each model is within 0.75 ps of the block's own timing (``make lp1_views``).
+Each model is within 0.77 ps of the block's own timing (``make lp1_views``).
 The shift mode's figures are in ``build/lp1/views/ports/budgets.rst``.
 
-Fed from the same bumps, sign-off's static drop at the new power is 0.95% on
-``VDD``, at ``u_coef_1.u_macro``, and 0.97% on ``VSS``, at
-``u_ibuf_b0.u_macro`` (release 1.2: 1.72% and 1.71%). The scan chains keep
+Fed from the same bumps, sign-off's static drop at the rated load is 1.76%
+on ``VDD``, at ``u_coef_1.u_macro``, and 1.83% on ``VSS``, at
+``u_coef_0.u_macro`` (release 1.2: 1.85% and 1.92%). The scan chains keep
 their ports and domains, with new lengths and order:
 
 =====  ============  ======  ==============
 chain  domain        flops   polarity
 =====  ============  ======  ==============
-0-2    ``core_clk``  941     inverting
-3      ``core_clk``  942     not inverting
-4-6    ``core_clk``  941     inverting
+0-6    ``core_clk``  941     inverting
 7      ``core_clk``  942     not inverting
 8      ``dfe_clk``   457     inverting
-9      ``ring_clk``  290     not inverting
+9      ``ring_clk``  287     inverting
 =====  ============  ======  ==============
 
 To take release 1.5 in place of release 1.2 you:
@@ -333,18 +392,19 @@ To take release 1.5 in place of release 1.2 you:
 - replace the views with those of ``build/lp1/views``;
 - balance the decimator's registers against the clock table above;
 - load the new chain lengths into the test program;
-- budget 55.8 mW at the rated load and 41.8 mW with half the pairs idle.
+- budget 55.6 mW at the rated load.
 
 Outline and notch
 -----------------
 
 The outline is derived from the specification's starting utilization of 53%
 and never grows (*Markeb-IMC plan and specification*, section *Floorplan*).
-Release 1.1 shrank it from release 1.0's 186.354 by 124.200 um; the pin order
-is unchanged. Coordinates are in um from the block's southwest corner.
+Release 1.1 shrank it from release 1.0's 186.354 by 124.200 um, and the pin
+order stayed as it was. Release 1.2 keeps release 1.1's outline. Coordinates
+are in um from the block's southwest corner.
 
 ========================  ========================================================
-figure                    value (layout run 21)
+figure                    value (layout run 59)
 ========================  ========================================================
 bounding box              183.060 by 122.040
 outline                   (0, 0), (0, 122.040), (82.404, 122.040), (82.404, 61.020),
@@ -366,8 +426,7 @@ Every layer over the notch is free. The final DEF has no wire, via, strap,
 pin or cell of the block there, and the GDS has no shape there on any layer
 of the platform's map. Wires of the block run up to the notch edges, so keep
 each layer's minimum spacing from them. The distances are those of release
-1.2's final DEF (layout run 44, which equals run 26), where the ECO's new
-wires come closer to the notch on M2, M3 and V3 than release 1.1's did.
+1.2's final DEF (layout run 59), as its outline view gives them.
 
 =====  =====================================  =====  =====================================
 layer  nearest block shape to the notch (um)  layer  nearest block shape to the notch (um)
@@ -375,9 +434,9 @@ layer  nearest block shape to the notch (um)  layer  nearest block shape to the 
 M1     2.052                                  V1     2.061
 M2     0.036                                  V2     0.036
 M3     0.031                                  V3     0.084
-M4     0.084                                  V4     0.084
-M5     0.073                                  V5     0.108
-M6     0.040                                  V6     0.124
+M4     0.084                                  V4     0.108
+M5     0.108                                  V5     0.124
+M6     0.060                                  V6     0.124
 M7     0.060                                  V7     2.624
 M8     1.000                                  V8     1.486
 M9     1.000                                  V9     none on the block
@@ -395,10 +454,11 @@ Pins
 
 Every signal pin sits on the edge and in the order that the pin order file
 (``flow/pins.cfg``) gives. Pins on the west and east edges are on M4, spread
-along their leg 1.440 to 1.488 um apart on the track grid, and pins on the
+along their leg 1.440 to 1.536 um apart on the track grid, and pins on the
 south edge on M5, 0.768 um apart, centred below the inner corner. The position
-is the pin's centre along its edge in the final DEF of layout run 21, in y on
-the west and east edges and in x on the south edge.
+is the pin's centre along its edge in the final DEF of layout run 59, in y on
+the west and east edges and in x on the south edge. Each pin has the same
+position in release 1.1's final DEF (layout run 58).
 
 ======================  =====  =====  ================================  ==================
 port                    edge   order  clock                             position (um)
@@ -447,23 +507,25 @@ arrival is the skew inside the block. The specification allows at most
 The table gives the earliest early arrival, the mean of the flops' midway
 arrivals and the latest late arrival at the register and macro clock pins,
 from an ideal edge at the clock pin and with the constraints' 5% cell derate
-(layout run 26).
+(layout run 59, ``build/views/ports/``).
 
 ============  =======================  =======================  =======================
 clock         SS (ps)                  TT (ps)                  FF (ps)
 ============  =======================  =======================  =======================
-``core_clk``  216.1 / 251.4 / 288.3    157.9 / 183.6 / 211.4    124.8 / 145.6 / 169.3
-``dfe_clk``   207.9 / 229.3 / 260.7    157.2 / 173.0 / 192.1    126.6 / 140.6 / 154.8
-              (latest an estimate)
-``ring_clk``  210.6 / 229.3 / 248.2    154.3 / 168.0 / 181.6    121.5 / 132.4 / 143.0
-``scan_clk``  227.2 / 270.2 / 310.7    167.4 / 196.7 / 226.7    131.0 / 154.8 / 179.5
+``core_clk``  222.2 / 260.0 / 297.8    162.0 / 190.9 / 218.2    127.8 / 152.3 / 173.7
+              (earliest an estimate)   (earliest an estimate)   (earliest an estimate)
+``dfe_clk``   212.5 / 234.9 / 264.7    157.6 / 174.8 / 193.2    125.5 / 140.5 / 155.0
+              (latest an estimate)     (latest an estimate)
+``ring_clk``  221.6 / 241.0 / 260.9    161.4 / 175.4 / 189.9    126.8 / 137.7 / 149.0
+``scan_clk``  232.4 / 279.4 / 320.9    171.2 / 204.1 / 233.8    135.4 / 161.3 / 184.2
 ============  =======================  =======================  =======================
 
-The latest ``dfe_clk`` arrival at SS is at the read clock of ``u_obuf_0``
-(the flow's final clock report), whose pin load comes from the macro's typical
-view; the other corners were not traced. With the constraints' BUFx4 driver
-on the pin, whole sign-off run 9 reads the mean ``core_clk`` arrival 3.5 ps
-later at SS (254.8 ps), 2.1 ps at TT and 1.4 ps at FF.
+The earliest ``core_clk`` arrival is at the clock pin of ``u_coef_2``, and
+the latest ``dfe_clk`` arrival at SS and TT at the read clock of
+``u_obuf_1``. Both pin loads come from the macros' typical views. With the
+constraints' BUFx4 driver on the pin, whole sign-off run 38 reads the mean
+``core_clk`` arrival 3.7 ps later at SS (263.7 ps), 2.3 ps at TT and 1.5 ps
+at FF.
 
 Port timing
 -----------
@@ -486,7 +548,7 @@ ports           clock         outside delay (max)    load and driver
 ==============  ============  =====================  ======================
 
 The tables below give what the routed block needs at its pins in each mode
-(layout run 26). For an input, setup is how long before the capturing edge
+(layout run 59). For an input, setup is how long before the capturing edge
 at the block's clock pin the data must arrive (a negative figure is after
 that edge), and hold is how long after that edge it must stay. For an output, the
 figures are the latest and earliest clock to output from the launching edge
@@ -498,22 +560,22 @@ Functional mode (setup / hold, or latest / earliest clock to output, in ps):
 ==============  =========  ========  =============  =============  =============
 ports           direction  clock     SS             TT             FF
 ==============  =========  ========  =============  =============  =============
-``core_rst_n``  input      core_clk  131.6 / --     87.3 / --      65.9 / --
-``dfe_rst_n``   input      dfe_clk   115.6 / --     76.0 / --      57.7 / --
-``ring_in_*``   input      ring_clk  -79.5 / 172.6  -68.4 / 133.5  -56.4 / 110.3
-``ring_rst_n``  input      ring_clk  100.2 / --     66.1 / --      50.8 / --
-``scan_en``     input      core_clk  773.1 / --     517.5 / --     382.2 / --
-``scan_en``     input      dfe_clk   505.0 / --     351.1 / --     267.8 / --
-``scan_en``     input      ring_clk  507.9 / --     354.5 / --     267.4 / --
-``scan_in``     input      core_clk  -70.9 / 193.2  -63.8 / 141.7  -56.1 / 117.5
-``scan_in``     input      dfe_clk   -96.4 / 175.8  -81.1 / 136.5  -72.3 / 115.3
-``scan_in``     input      ring_clk  -88.4 / 163.4  -73.7 / 127.8  -63.7 / 106.6
-``tx_*``        input      dfe_clk   -59.1 / 164.3  -61.1 / 134.9  -58.3 / 117.1
-``ring_out_*``  output     ring_clk  471.1 / 386.4  327.3 / 272.5  245.3 / 206.2
-``rx_*``        output     dfe_clk   493.8 / 338.6  346.6 / 244.6  262.5 / 190.3
-``scan_out``    output     core_clk  642.1 / 415.6  453.9 / 291.8  348.8 / 221.6
-``scan_out``    output     dfe_clk   588.0 / 505.2  418.1 / 362.4  323.1 / 279.0
-``scan_out``    output     ring_clk  458.7 / 393.0  321.7 / 276.7  242.6 / 209.7
+``core_rst_n``  input      core_clk  118.8 / --     80.6 / --      60.2 / --
+``dfe_rst_n``   input      dfe_clk   110.6 / --     76.0 / --      58.0 / --
+``ring_in_*``   input      ring_clk  -92.8 / 189.8  -77.5 / 143.7  -64.8 / 116.0
+``ring_rst_n``  input      ring_clk  103.6 / --     68.8 / --      52.8 / --
+``scan_en``     input      core_clk  682.3 / --     462.4 / --     347.6 / --
+``scan_en``     input      dfe_clk   499.3 / --     344.6 / --     260.7 / --
+``scan_en``     input      ring_clk  408.1 / --     280.9 / --     207.3 / --
+``scan_in``     input      core_clk  -86.3 / 201.9  -73.9 / 152.2  -63.9 / 125.3
+``scan_in``     input      dfe_clk   -87.7 / 175.1  -73.7 / 134.2  -67.1 / 111.9
+``scan_in``     input      ring_clk  -90.9 / 179.8  -75.2 / 135.6  -66.8 / 111.3
+``tx_*``        input      dfe_clk   -88.4 / 176.9  -77.3 / 137.9  -65.9 / 116.5
+``ring_out_*``  output     ring_clk  493.9 / 405.4  341.3 / 285.4  255.0 / 215.9
+``rx_*``        output     dfe_clk   454.6 / 345.8  316.4 / 246.9  239.1 / 190.5
+``scan_out``    output     core_clk  612.6 / 427.4  435.8 / 299.6  337.2 / 227.6
+``scan_out``    output     dfe_clk   595.0 / 504.3  416.1 / 360.2  316.3 / 274.2
+``scan_out``    output     ring_clk  518.2 / 441.0  360.8 / 310.2  270.9 / 234.1
 ==============  =========  ========  =============  =============  =============
 
 The three resets and ``scan_en`` are asynchronous in functional mode. Each
@@ -528,21 +590,21 @@ Shift mode (every port against ``scan_clk``):
 ==============  =========  ========  ==============  ==============  =============
 ports           direction  clock     SS              TT              FF
 ==============  =========  ========  ==============  ==============  =============
-``core_rst_n``  input      scan_clk  -118.5 / 206.0  -96.7 / 157.3   -80.6 / 128.1
-``dfe_rst_n``   input      scan_clk  -114.8 / 198.3  -95.2 / 152.0   -79.3 / 124.7
-``ring_in_*``   input      scan_clk  -98.7 / 194.9   -81.5 / 148.6   -65.9 / 120.5
-``ring_rst_n``  input      scan_clk  -130.7 / 206.9  -102.7 / 157.2  -81.7 / 127.0
-``scan_in``     input      scan_clk  -90.1 / 215.6   -77.0 / 156.9   -65.6 / 127.7
-``tx_*``        input      scan_clk  -78.3 / 186.7   -74.3 / 150.1   -67.9 / 127.4
-``ring_out_*``  output     scan_clk  493.4 / 405.6   342.4 / 285.6   255.5 / 215.7
-``rx_*``        output     scan_clk  516.2 / 357.9   361.8 / 257.9   272.8 / 199.9
-``scan_out``    output     scan_clk  664.5 / 412.2   469.1 / 289.8   359.1 / 219.2
+``core_rst_n``  input      scan_clk  -130.8 / 219.8  -102.5 / 165.5  -85.2 / 131.4
+``dfe_rst_n``   input      scan_clk  -124.9 / 208.1  -98.7 / 157.4   -82.1 / 128.7
+``ring_in_*``   input      scan_clk  -112.8 / 213.0  -91.2 / 159.4   -74.7 / 126.7
+``ring_rst_n``  input      scan_clk  -138.3 / 223.2  -106.5 / 164.9  -84.4 / 129.1
+``scan_in``     input      scan_clk  -106.1 / 225.1  -87.3 / 167.9   -73.6 / 135.8
+``tx_*``        input      scan_clk  -108.3 / 200.0  -90.9 / 153.6   -75.7 / 127.0
+``ring_out_*``  output     scan_clk  517.1 / 425.4   357.0 / 299.1   265.6 / 225.8
+``rx_*``        output     scan_clk  477.7 / 365.7   332.1 / 260.6   249.7 / 200.4
+``scan_out``    output     scan_clk  635.7 / 447.2   451.4 / 313.2   347.7 / 237.4
 ==============  =========  ========  ==============  ==============  =============
 
-In shift mode ``core_rst_n`` needs the longest hold at FF, where it must stay
-stable for 128.1 ps after the ``scan_clk`` edge at the pin (``scan_in``
-127.7 ps, ``ring_rst_n`` 127.0 ps). With the shift constraints' minimum input
-delay of 0 and the BUFx4 driver, whole sign-off run 13 meets hold on every
+In shift mode ``scan_in`` needs the longest hold at FF, where it must stay
+stable for 135.8 ps after the ``scan_clk`` edge at the pin (``core_rst_n``
+131.4 ps, ``ring_rst_n`` 129.1 ps). With the shift constraints' minimum input
+delay of 0 and the BUFx4 driver, whole sign-off run 38 meets hold on every
 input in shift mode at all three corners. Its least hold slack in shift mode
 is 5.2 ps at FF, between two flops, so every input has at least that.
 
@@ -587,9 +649,9 @@ regional clock gate is held open by its test enable. Each chain holds the
 flops of one functional domain, from ``scan_in[i]`` to ``scan_out[i]``. The
 scan flops have only an inverting output, so a chain of odd length inverts.
 The lengths come from the scan check (``make eco1_checks``) on the netlist of
-layout run 26, which also shifted a pattern through every chain in the
-simulator and passed. ECO 1 added two flops to each ``core_clk`` chain, each
-before the flop of that chain nearest to it, so the chains stay balanced.
+layout run 59, which also shifted a pattern through every chain in the
+simulator and passed. The 7,520 ``core_clk`` flops are spread evenly, 940 on
+each chain.
 
 =====  ============  ======  ==============
 chain  domain        flops   polarity
@@ -601,9 +663,9 @@ chain  domain        flops   polarity
 4      ``core_clk``  940     not inverting
 5      ``core_clk``  940     not inverting
 6      ``core_clk``  940     not inverting
-7      ``core_clk``  941     inverting
+7      ``core_clk``  940     not inverting
 8      ``dfe_clk``   451     inverting
-9      ``ring_clk``  290     not inverting
+9      ``ring_clk``  287     inverting
 =====  ============  ======  ==============
 
 Power
@@ -627,32 +689,35 @@ VSS     (25, 40), (75, 40), (125, 40), (175, 40), (25, 90), (75, 90)
 ======  ================================================================
 
 The specification allows a static drop of 3% on each rail, and the plan
-keeps 2.5% of it for the block. Fed from these bumps, the block drops the
-figures below at SS with a 0.63 V supply (whole sign-off run 9). Both are
-estimates, because the macros draw 52.0 mW of the 59.5 mW in total and their
-power comes from typical views. Your grid up to the bump pads may take the
-rest of the 3%, which is 1.28% on VDD and 1.28% on VSS.
+keeps 2.5% of it for the block. Sign-off takes the block's power over the
+workload run's measurement window at the rated load, 70.6 mW at SS, and the
+drop at that power. Fed from these bumps, the block drops the figures below
+at SS with a 0.63 V supply (whole sign-off run 38). Both are estimates,
+because the macros draw 52.1 mW of the 70.6 mW and their power comes from
+typical views. Your grid up to the bump pads may take the rest of the 3%,
+which is 1.15% on VDD and 1.08% on VSS.
 
 ======  ==================  ============================================
 rail    static drop         worst node
 ======  ==================  ============================================
-VDD     1.71% (10.8 mV)     ``u_coef_1.u_macro`` at (109.690, 38.640)
-VSS     1.71% (10.8 mV)     ``u_coef_0.u_macro`` at (109.690, 20.304)
+VDD     1.85% (11.7 mV)     ``u_coef_1.u_macro`` at (109.690, 38.640)
+VSS     1.92% (12.1 mV)     ``u_coef_0.u_macro`` at (109.690, 20.304)
 ======  ==================  ============================================
 
 Clock trunk
 -----------
 
 ``core_clk`` drives a planned trunk from its clock mux to 25 regional clock
-gates and to the ungated taps. The trunk report (``make trunk_report``) of
-layout run 21 gives, at SS with the derates of the functional constraints:
+gates and to the ungated taps. The trunk report of layout run 59
+(``build/eco1/pnr/trunk_report.rst``, written by ``make eco1_checks``)
+gives, at SS with the derates of the functional constraints:
 
 ====================================================  ====================  ============
-figure                                                layout run 21         limit
+figure                                                layout run 59         limit
 ====================================================  ====================  ============
-gate clock arrivals, late latest less early earliest  18.7 ps               25 ps
-gate clock arrivals, late only                        8.3 ps                none
-``core_clk`` flip-flops behind a clock gate           91.2% (6846 of 7505)  at least 90%
+gate clock arrivals, late latest less early earliest  17.5 ps               25 ps
+gate clock arrivals, late only                        7.7 ps                none
+``core_clk`` flip-flops behind a clock gate           91.0% (6846 of 7520)  at least 90%
 SRAM clock pins on an ungated leaf buffer             15 of 15              all
 ====================================================  ====================  ============
 
@@ -661,21 +726,21 @@ Each SRAM clock pin hangs on its own BUFx4f leaf buffer of an ungated tap:
 =================  ====  ============  ====================================
 macro              pin   clock         driver
 =================  ====  ============  ====================================
-``u_coef_0``       clk   ``core_clk``  ``clk_pad3100``
-``u_coef_1``       clk   ``core_clk``  ``clk_pad3092``
-``u_coef_2``       clk   ``core_clk``  ``clk_pad3084``
-``u_ibuf_a0``      wclk  ``dfe_clk``   ``clk_macro_u_ibuf_a0_u_macro_wclk2987``
-``u_ibuf_a0``      rclk  ``core_clk``  ``clk_pad3076``
-``u_ibuf_a1``      wclk  ``dfe_clk``   ``clk_macro_u_ibuf_a1_u_macro_wclk2986``
-``u_ibuf_a1``      rclk  ``core_clk``  ``clk_pad3070``
-``u_ibuf_b0``      wclk  ``dfe_clk``   ``clk_macro_u_ibuf_b0_u_macro_wclk2985``
-``u_ibuf_b0``      rclk  ``core_clk``  ``clk_pad3064``
-``u_ibuf_b1``      wclk  ``dfe_clk``   ``clk_macro_u_ibuf_b1_u_macro_wclk2984``
-``u_ibuf_b1``      rclk  ``core_clk``  ``clk_pad3058``
-``u_obuf_0``       wclk  ``core_clk``  ``clk_pad3108``
-``u_obuf_0``       rclk  ``dfe_clk``   ``clk_macro_u_obuf_0_u_macro_rclk2983``
-``u_obuf_1``       wclk  ``core_clk``  ``clk_pad3116``
-``u_obuf_1``       rclk  ``dfe_clk``   ``clk_macro_u_obuf_1_u_macro_rclk2982``
+``u_coef_0``       clk   ``core_clk``  ``clk_pad3132``
+``u_coef_1``       clk   ``core_clk``  ``clk_pad3122``
+``u_coef_2``       clk   ``core_clk``  ``clk_pad3112``
+``u_ibuf_a0``      wclk  ``dfe_clk``   ``clk_macro_u_ibuf_a0_u_macro_wclk2981``
+``u_ibuf_a0``      rclk  ``core_clk``  ``clk_pad3104``
+``u_ibuf_a1``      wclk  ``dfe_clk``   ``clk_macro_u_ibuf_a1_u_macro_wclk2980``
+``u_ibuf_a1``      rclk  ``core_clk``  ``clk_pad3096``
+``u_ibuf_b0``      wclk  ``dfe_clk``   ``clk_macro_u_ibuf_b0_u_macro_wclk2979``
+``u_ibuf_b0``      rclk  ``core_clk``  ``clk_pad3088``
+``u_ibuf_b1``      wclk  ``dfe_clk``   ``clk_macro_u_ibuf_b1_u_macro_wclk2978``
+``u_ibuf_b1``      rclk  ``core_clk``  ``clk_pad3080``
+``u_obuf_0``       wclk  ``core_clk``  ``clk_pad3140``
+``u_obuf_0``       rclk  ``dfe_clk``   ``clk_macro_u_obuf_0_u_macro_rclk2977``
+``u_obuf_1``       wclk  ``core_clk``  ``clk_pad3148``
+``u_obuf_1``       rclk  ``dfe_clk``   ``clk_macro_u_obuf_1_u_macro_rclk2976``
 =================  ====  ============  ====================================
 
 Gate enable registers
@@ -688,29 +753,30 @@ No exception of the constraints touches these paths, and the timer checks
 them with the setup and hold arcs of the ICG cell. Setup is timed at SS and
 hold at FF, on the final parasitics and with propagated clocks. The capture
 clock is the arrival at the gate's own clock pin, from the ``core_clk``
-port. The worst of the 25 enables in layout run 21, in ps:
+port. The worst of the 25 enables in layout run 59, in ps:
 
-=============  =================================  ===================================  ===========  =====  =============
-check          gate                               enable register                      inverter     slack  capture clock
-=============  =================================  ===================================  ===========  =====  =============
-setup at SS    ``u_fir.u_gate_fir.u_icg``         ``u_scheduler.en_fir$_DFF_P_``       ``_46880_``  534.5  119.4 (early)
-hold at FF     ``u_fir.u_gate_state[9].u_icg``    ``u_scheduler.en_state[9]$_DFF_P_``  ``_46890_``  116.8  86.2 (late)
-=============  =================================  ===================================  ===========  =====  =============
+=============  =================================  ====================================  ===========  =====  =============
+check          gate                               enable register                       inverter     slack  capture clock
+=============  =================================  ====================================  ===========  =====  =============
+setup at SS    ``u_fir.u_gate_state[10].u_icg``   ``u_scheduler.en_state[10]$_DFF_P_``  ``_46051_``  564.9  117.4 (early)
+hold at FF     ``u_summing.u_gate_acc[0].u_icg``  ``u_scheduler.en_acc[0]$_DFF_P_``     ``_46039_``  114.8  83.0 (late)
+=============  =================================  ====================================  ===========  =====  =============
 
-The trunk report (``make trunk_report``) lists every gate with its enable
-register, inverter, slacks and capture clocks in a table of 25 rows.
+The trunk report lists every gate with its enable register, inverter, slacks
+and capture clocks in a table of 25 rows.
 
 Views
 -----
 
 ``make views`` builds the hand-off views from the routed database into
 ``build/views/`` and checks them. None is committed. The routed database is
-ECO 1's ``build/eco1/pnr/final.odb``, which ``make eco1_layout`` rebuilds on
-release 1.1's ``build/pnr/final.odb``. To take the views from another routed
-database, give its folder, for example ``make views VIEWS_PNR=build/pnr`` for
-release 1.1 or ``VIEWS_PNR=/path/to/pnr`` for a finished run elsewhere, which
-make only reads. The views of layout run 26 were built from that run's final
-database, whose DEF is the one that whole sign-off run 13 read.
+release 1.2's ``build/eco1/pnr/final.odb``, which ``make eco1_layout`` builds
+from release 1.2's own synthesis on release 1.1's outline. To take the views
+from another routed database, give its folder, for example
+``make views VIEWS_PNR=build/pnr`` for release 1.1 or
+``VIEWS_PNR=/path/to/pnr`` for a finished run elsewhere, which make only
+reads. The views of layout run 59 were built from that run's final database,
+whose DEF is the one that whole sign-off run 38 read.
 
 =================================  ==================================================
 view                               content
@@ -735,9 +801,8 @@ view                               content
 =================================  ==================================================
 
 The parasitics come from OpenROAD's extractor with the platform's rules and
-cut resistances, which sign-off uses too. On layout run 21 the SPEF equals
-sign-off's (whole run 9) line for line, apart from the date in its header. The router's own extraction reads 11% more net
-capacitance, and models written on it were 4 to 18 ps off.
+cut resistances, which sign-off uses too. On layout run 59 the SPEF equals
+sign-off's (whole run 38) line for line, apart from the date in its header.
 
 Using the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -757,8 +822,8 @@ voltage and temperature are that corner's. The library is named
 - The functional model's setup arcs on ``core_rst_n``, ``dfe_rst_n``,
   ``ring_rst_n`` and ``scan_en`` state the path-delay budget with the clock's
   latency left out (see *Port timing*). The model writer had subtracted that
-  latency, which made those arcs 213 to 220 ps too loose at SS on layout
-  run 20, so the views write the measured budgets into them.
+  latency, which made those arcs 214 to 231 ps too loose at SS on layout
+  run 59, so the views write the measured budgets into them.
 - The shift model holds ``scan_mode`` and ``scan_en`` at 1. Its arcs relate
   to ``scan_clk`` only, and the functional clock pins carry none.
 - The models state the ports only. The clock-to-clock exceptions of the
@@ -773,25 +838,26 @@ every figure with the model's. The figures are the setup and hold of each
 input against each clock, the latest and earliest clock to output of each
 output at 4 fF, and the earliest and latest insertion of each clock. A
 figure more than 3 ps off, or a model arc that the block does not time,
-fails the views. The worst differences on layout run 26, model less block,
+fails the views. The worst differences on layout run 59, model less block,
 in ps:
 
 ==========  =======  =====  =====  ================  ================  =========  =========
 model       figures  setup  hold   clock to output,  clock to output,  insertion  insertion
                                    latest            earliest          latest     earliest
 ==========  =======  =====  =====  ================  ================  =========  =========
-func, SS    230      +0.01  +0.00  +0.59             -0.04             -0.01      +0.00
-func, TT    230      +0.00  +0.00  +0.68             -0.03             +0.01      -0.00
-func, FF    230      +0.00  +0.00  +0.61             -0.05             +0.00      -0.01
-shift, SS   226      -0.01  +0.00  +0.70             -0.07             +0.00      +0.00
-shift, TT   226      +0.01  +0.00  +0.35             -0.03             -0.01      -0.00
-shift, FF   226      -0.01  +0.00  +0.49             -0.06             -0.00      +0.00
+func, SS    230      +0.00  +0.00  +0.62             -0.03             +0.00      -0.00
+func, TT    230      +0.00  +0.00  +0.72             -0.03             +0.00      +0.01
+func, FF    230      +0.01  +0.00  +0.55             -0.05             -0.01      -0.01
+shift, SS   226      -0.01  +0.00  +0.74             -0.05             +0.00      -0.00
+shift, TT   226      +0.01  +0.00  +0.40             -0.03             +0.01      -0.00
+shift, FF   226      +0.01  +0.00  +0.45             -0.06             -0.00      -0.00
 ==========  =======  =====  =====  ================  ================  =========  =========
 
 The only differences above 0.1 ps are on the latest clock to output, where
-the model is up to 0.70 ps late (``scan_out[2]`` in shift mode at SS). The
-model's load index steps from the pin's own 0.08 fF to 5.76 fF, and its
-interpolation to 4 fF reads slightly high. The tables of every figure are in
+the model is up to 0.74 ps late (``scan_out[5]`` in shift mode at SS). The
+model's load index steps from the pin's own capacitance (0.045 fF on
+``scan_out[5]``) to 5.76 fF, and its interpolation to 4 fF reads slightly
+high. The tables of every figure are in
 ``build/views/ports/``.
 
 Checks of the views
@@ -806,4 +872,6 @@ that matches the DEF. ``make check_views_bad`` gives it an outline view whose
 notch starts at the halo's corner, and it must fail on the outline alone.
 ``make compare_ports_bad`` compares the functional SS model as written,
 before its budget arcs, with the block, and it must fail on the six
-path-delay arcs alone. Both pass on layout run 21.
+path-delay arcs alone. On the views of layout run 59 the view check fails
+on the notch corners alone, and the comparison on the six path-delay arcs
+alone (6 of 233 figures).

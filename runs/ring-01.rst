@@ -119,8 +119,8 @@ shows 1 and 96 caught by the RTL's assertions.
 Project checks
 --------------
 
-Every project check passed on release 1.1 (run 58), the grade (run 60) and
-the second slot (run 61). On release 1.2 (run 59) and release 1.5 (run 62)
+Every project check passed on release 1.1 (run 58) and the grade (run 60).
+On release 1.2 (run 59), the second slot (run 61) and release 1.5 (run 62)
 the hold comparison failed, and every other check passed.
 
 =====================================  ========  ========  ========  ========  ========
@@ -130,24 +130,29 @@ check                                  58        59        60        61        6
 skew ``core_clk`` (ps)                 40.0      42.0      45.2      41.5      36.0
 gate window (ps)                       18.7      17.5      17.9      17.6      17.8
 gated share                            91.2%     91.0%     91.0%     91.0%     90.9%
-hold, flow better than sign-off (ps)   0.95      1.02      0.98      0.93      1.07
+hold, flow better than sign-off (ps)   0.95      1.02      0.98      1.63      1.07
 =====================================  ========  ========  ========  ========  ========
 
 ``correlate_hold`` holds the flow's final hold at every end within 20 ps of
-failing to at most 1 ps better than sign-off's. On every database the ends
-nearest that tolerance are SRAM input pins, where the flow reads 0.9 to
-1.07 ps better than sign-off; on runs 59 and 62 some pass it, in shift mode
-at FF::
+failing to at most 1 ps better than sign-off's. It failed on three databases::
 
-    correlate_hold: FAIL shift FF: flow at most 1.02 ps better than sign-off over 3114 ends under 20 ps, 0 ends over 1 ps worse; worst flow 5.23 ps, worst sign-off 5.19 ps
-    correlate_hold: FAIL shift FF: flow at most 1.07 ps better than sign-off over 3267 ends under 20 ps, 0 ends over 1 ps worse; worst flow 5.03 ps, worst sign-off 4.95 ps
+    run 59: correlate_hold: FAIL shift FF: flow at most 1.02 ps better than sign-off over 3114 ends under 20 ps, 0 ends over 1 ps worse; worst flow 5.23 ps, worst sign-off 5.19 ps
+    run 61: correlate_hold: FAIL shift TT: flow at most 1.63 ps better than sign-off over 158 ends under 20 ps, 0 ends over 1 ps worse; worst flow 11.16 ps, worst sign-off 11.15 ps
+    run 62: correlate_hold: FAIL shift FF: flow at most 1.07 ps better than sign-off over 3267 ends under 20 ps, 0 ends over 1 ps worse; worst flow 5.03 ps, worst sign-off 4.95 ps
 
-The ends are the write data pins of ``u_coef_2`` (40 of them on run 59), with
-12.6 ps of hold slack or more at sign-off. The two analyses read the same
-parasitics (the total capacitance of every net is equal in the flow's and
-sign-off's SPEF) and the same constraints, and the flow's path to
-``u_coef_2.u_macro/wd_in[23]`` credits 1.97 ps of clock reconvergence
-pessimism; where the other 1 ps comes from inside sign-off's timing was not
+On runs 59 and 62 the ends over the tolerance are write data pins of
+``u_coef_2`` (13 and 27 of them), with 12.6 and 9.6 ps of hold slack or more
+at sign-off; on every database the SRAM input pins read 0.9 ps or more better
+in the flow at FF. The two analyses read the same parasitics (the total
+capacitance of every net is equal in the flow's and sign-off's SPEF) and the
+same constraints, and the flow's path to ``u_coef_2.u_macro/wd_in[23]``
+credits 1.97 ps of clock reconvergence pessimism; where the other 1 ps comes
+from inside sign-off's timing was not traced. On run 61 the four ends over
+the tolerance are a scan chain's first flops and ``u_ring_reset.s1``, ends of
+input ports, with 14.4 ps or more at sign-off. The port budgets take the
+register nearest the mean clock arrival as their reference, and a 1.6 ps
+difference of that reference gave the same figure there before (layout run
+21, ``flow/hold_ends.tcl``); whether that is the cause on run 61 was not
 traced. The check stays as it is, and fails.
 
 What was not run

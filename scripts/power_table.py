@@ -4,8 +4,9 @@
 
 Each case folder (DIR/RELEASE/LOAD) holds the timer's reports of the whole run and of the measurement window,
 the dumps that they read and the bench's log. The total adds the fixed estimate of each macro master, taken
-from the release's sign-off limits ([power] macro_mw), to the timer's figure. The whole run at the rated load
-is set beside the release's recorded sign-off power (power_mw in the record of sign-off figures). Exit 1 on a
+from the release's sign-off limits ([power] macro_mw), to the timer's figure. The measurement window at the
+rated load, over which the limits have sign-off average its power, is set beside the release's recorded
+sign-off power (power_mw in the record of sign-off figures). Exit 1 on a
 missing or unparsed figure, a count of macros or clock pins other than in every case, or a calibrated
 release whose rated figure misses sign-off's by more than the tolerance. The table is written only when every
 check passes, and printed when one fails.
@@ -176,7 +177,7 @@ def main():
     with open(args.signoff) as handle:
         recorded = {row["name"]: float(row["value"]) for row in csv.DictReader(handle) if row["figure"] == "power_mw"}
     rated = args.loads[0]
-    lines += ["", "Rated load, whole run, against sign-off (%s)" % args.signoff, ""]
+    lines += ["", "Rated load, measurement window, against sign-off (%s)" % args.signoff, ""]
     if args.calibrate not in [label for _, label, _, _ in args.release]:
         problems.append("no release %s to calibrate" % args.calibrate)
     for _, label, _, design in args.release:
@@ -187,7 +188,7 @@ def main():
         if case is None:
             problems.append("no rated figure of %s to set beside sign-off's %.2f mW" % (label, recorded[design]))
             continue
-        total = case["spans"]["whole"]["total"]
+        total = case["spans"]["window"]["total"]
         share = (total - recorded[design]) / recorded[design] * 100.0
         held = label == args.calibrate
         lines.append("%-8s %8.2f mW, sign-off %8.2f mW (%s), %+.2f%%%s" % (
