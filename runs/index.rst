@@ -71,7 +71,8 @@ of the runs that decided something are:
   Run 59 is release 1.2, laid out anew from its mended RTL on release 1.1's
   outline, and runs 60 to 62 are the grade, the second slot and release 1.5,
   each from its mended netlist; ``runs/final_defs.sha256`` holds the hashes
-  of runs 58 to 62.
+  of runs 58 to 62. Runs 63 to 67 are the release run of this state, with
+  the final DEFs of runs 58 to 62 by hash.
 
 .. _place-01.rst: place-01.rst
 .. _place-05.rst: place-05.rst
@@ -165,6 +166,11 @@ run    stage      core_clk  dfe_clk  ring_clk  hold FF   insertion   skew     ov
 60     grade gds  17.4      514.1    589.8     5.2       309.4       45.2     0           0      9,066
 61     slot2 gds  18.9      547.8    579.9     5.1       308.3       41.5     0           0      8,997
 62     lp1 gds    20.5      503.0    635.4     5.0       299.6       36.0     0           0      9,079
+63     gds        24.8      486.4    448.8     5.2       292.0       40.0     0           0      9,040
+64     gds        20.0      493.2    584.3     5.2       301.8       42.0     0           0      9,002
+65     grade gds  17.4      514.1    589.8     5.2       309.4       45.2     0           0      9,066
+66     slot2 gds  18.9      547.8    579.9     5.1       308.3       41.5     0           0      8,997
+67     lp1 gds    20.5      503.0    635.4     5.0       299.6       36.0     0           0      9,079
 =====  =========  ========  =======  ========  ========  ==========  =======  ==========  =====  ==========
 
 Up to run 16 the skew column is the flow's older figure, the spread of the
@@ -218,7 +224,10 @@ Whole sign-off runs
   frozen comparison and the ECO's bounds, taken out since, and the record),
   and the recorded runs with the window's power: 38 (``imc_eco1``), 39
   (``imc``), 40 (``imc_1g1``) and 41 (``imc_slot2``), SIGNOFF PASS, and 42
-  (``imc_lp1``), which failed its power goal alone, now pending.
+  (``imc_lp1``), which failed its power goal alone, now pending, and 43, the
+  same with the pending row (SIGNOFF OPEN); and the release run of this state
+  (runs 44 to 47 SIGNOFF PASS with the release bars, run 48 of ``imc_lp1``
+  SIGNOFF OPEN).
 
 .. _signoff-02.rst: signoff-02.rst
 .. _signoff-03.rst: signoff-03.rst
