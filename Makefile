@@ -322,7 +322,7 @@ ci:
 	$(SIGNOFF) run signoff/imc_1g1.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-1g1
 	$(SIGNOFF) run signoff/imc_slot2.toml -j $(THREADS) --only lock,design --out build/signoff-ci-s2
 	$(MAKE) lp1_bench THREADS=$(THREADS)
-	$(MAKE) lp1_gate_shares_bad lp1_gates_bad ring_bench_unmended THREADS=$(THREADS)
+	$(MAKE) lp1_gate_shares_bad lp1_gates_bad ring_bench_unmended swap_bench_unmended THREADS=$(THREADS)
 	$(SIGNOFF) run signoff/imc_lp1.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-ci-lp1
 	$(MAKE) ci_layout
 
@@ -368,7 +368,7 @@ SIGNOFF_STEPS := synth:synth: layout:gds:synth eco1_layout:eco1_layout: g1_layou
 	check_floorplan_final:check_floorplan_final:layout check_pin_cuts:check_pin_cuts:layout \
 	correlate_hold:correlate_hold:layout eco1_checks:eco1_checks:eco1_layout g1_checks:g1_checks:g1_layout \
 	s2_checks:s2_checks:s2_layout lp1_checks:lp1_checks:lp1_layout \
-	eco1_bench:eco1_bench: ring_bench_unmended:ring_bench_unmended: g1_bench:g1_bench: lp1_bench:lp1_bench: \
+	eco1_bench:eco1_bench: ring_bench_unmended:ring_bench_unmended: swap_bench_unmended:swap_bench_unmended: g1_bench:g1_bench: lp1_bench:lp1_bench: \
 	lp1_gate_shares_bad:lp1_gate_shares_bad:lp1_bench lp1_gates_bad:lp1_gates_bad: \
 	bench_xcheck:bench-xcheck: eco1_xcheck:eco1_xcheck: lp1_xcheck:lp1_xcheck: lp1_formal:lp1_formal: \
 	lp1_formal_bad:lp1_formal_bad: formal_mutants:formal-mutants: \

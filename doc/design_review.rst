@@ -539,11 +539,15 @@ traffic, so it did not reach M1 or look at ``rx``.
        rises at a ``dfe_rst_n`` restart is carried out, and ``SWAP_INDEX``
        then reads the old window's admit index instead of 0, the first index
        admitted after the restart. The defect is older than the change
-       (ECO 1's restart path) and is found by reasoning only.
+       (ECO 1's restart path). The wider form: a swap carried out before a
+       restart whose index the flushed window never admits keeps that index.
      - medium
-     - None in this change, which mends only who answers a request. Listed
-       as open in the README.
-     - Nothing yet.
+     - ``eco/swap_rtl.patch`` (plan, *Swap index across a restart*):
+       ``SWAP_INDEX`` reads 0 when a restart comes before the swap's index
+       is admitted, or when the swap is carried out during a restart.
+     - Bench run ``swap_restart`` (``dfe_rst_n`` 20 to 90 ns after the
+       ``SWAP``'s last byte); ``make swap_bench_unmended`` shows it failing
+       without the fix.
    * - M2
      - The commit's token chain and the tap macros' enables (and release
        1.5's two tap SRAM gate enables) are unknown at power-up until the

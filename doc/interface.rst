@@ -168,7 +168,9 @@ Swap
    A swap takes effect at index ``S``, the next index that the core admits
    after the swap request reaches it. Every index from ``S`` on uses the new
    active set (pair table, taps, words and branches); every earlier index keeps
-   the old one. ``SWAP_INDEX`` reads ``S``. ``SWAP_BUSY`` stays high until
+   the old one. ``SWAP_INDEX`` reads ``S``. When a ``dfe_rst_n`` restart
+   discards the window before ``S`` is admitted, the swap takes effect at the
+   new run's first index, and ``S`` is 0. ``SWAP_BUSY`` stays high until
    every index before ``S`` has retired. After a swap the shadow set holds the
    contents of the set that was active before it.
 

@@ -239,3 +239,12 @@ unit                change
 In release 1.5, ``en_coef0_clk`` and ``en_coef1_clk`` take ``coef_tap_ce``'s
 new next state and clear, so they still equal it in every cycle.
 
+
+Swap index across a restart
+---------------------------
+
+Every configuration that ships takes ``eco/swap_rtl.patch`` after the ring
+mend. ``imc_config`` gains ``swap_wait`` and ``swap_lost`` on the ungated core
+clock (plan, *Swap index across a restart*); a read of ``SWAP_INDEX`` returns 0
+while ``swap_lost`` is high. ``swap_index`` stays on the configuration's gated
+clock, and no port changes.

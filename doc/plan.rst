@@ -1464,3 +1464,49 @@ on release 1.1's outline. The grade, the second slot and release 1.5 are laid
 out again with their own settings. A run goes on to the clock tree and routing
 only when placed setup at SS is met and global routing ends with no overflow,
 as before.
+
+Swap index across a restart
+---------------------------
+
+Every configuration that ships takes one more patch on its patched RTL
+(``eco/swap_rtl.patch``) so that ``SWAP_INDEX`` reads the index from which a
+swap took effect at every offset from a ``dfe_rst_n`` restart. Release 1.1's
+RTL and the earlier patches are unchanged.
+
+The sequencer loads ``SWAP_INDEX`` with the window's next index to admit when
+it carries out a swap. Index ``n`` is admitted only once frame ``n | 1`` is
+complete, so a swap waits up to one frame for its index. A restart that comes
+in that time flushes the window before the index is admitted, and the new run
+starts at index 0 with the new set: ``S`` is then 0, but ``SWAP_INDEX`` kept
+the discarded index. A swap carried out in the cycles after the sample clock
+domain's flag first reaches the core, before the core's flag rises, loaded the
+flushed window's base, an index the old run had already admitted. Both cases
+showed with ``dfe_rst_n`` falling from about 34 to 54 ns after the swap's last
+byte.
+
+The sequencer now keeps two bits beside ``SWAP_INDEX``, on the ungated core
+clock:
+
+- ``swap_wait`` rises when a swap is carried out outside a restart, and falls
+  when the window's next index to admit moves past ``SWAP_INDEX``, which only
+  an admission does outside a restart;
+- ``swap_lost`` rises when a restart comes while ``swap_wait`` is high, or
+  when the swap is carried out during a restart, and falls with the next swap.
+
+While ``swap_lost`` is high, ``SWAP_INDEX`` reads 0. Both bits reset with the
+core. Admission and the restart cannot meet in one cycle, since the window
+admits only while the sample clock domain's flag is down, so ``swap_wait``
+falls before a later restart can see it. The change adds two registers and a
+24-bit AND on the read path, and nothing to the data path.
+
+A directed run of the project's testbench covers it, failing on the RTL
+without the change: with transmit traffic, a ``SWAP`` with ``dfe_rst_n``
+falling 20 to 90 ns after its last byte (1 ns steps), then a read of
+``SWAP_INDEX`` once the new run has started, checked against the frames that
+were complete before the restart.
+
+Synthesis of the mended RTL gives 6,697.5 um\ :sup:`2` of cells after the
+scan swap for release 1.2 and the second slot, 6,685.9 um\ :sup:`2` for the
+grade and 6,712.0 um\ :sup:`2` for release 1.5: starts of 52.43%, 52.89%,
+52.36% and 52.52% on their outlines, each laid out again with its own
+settings.

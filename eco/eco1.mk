@@ -1,8 +1,9 @@
-# Release 1.2: ECO 1 and the ring mend on release 1.1's RTL
+# Release 1.2: ECO 1, the ring mend and the swap index mend on release 1.1's RTL
 
 ECO1_DIR := build/eco1
 ECO1_SRC := $(ECO1_DIR)/src
-ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_bench.patch eco/ring_rtl.patch eco/ring_bench.patch
+ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_bench.patch eco/ring_rtl.patch eco/ring_bench.patch eco/swap_rtl.patch \
+	eco/swap_bench.patch
 ECO1_TREES := rtl tb model macros sim
 ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 ECO1_BENCH_RTL := $(addprefix $(ECO1_SRC)/,$(wildcard rtl/*.sv) $(wildcard macros/*.sv) sim/asap7_cells.sv)
@@ -28,10 +29,13 @@ RING_RUNS := ring_restart_status ring_restart_write ring_reset_commit
 BENCH_ARGS_ring_restart_status := +test=ring_restart_status
 BENCH_ARGS_ring_restart_write := +test=ring_restart_write
 BENCH_ARGS_ring_reset_commit := +test=ring_reset_commit
-ECO1_BENCH_RUNS := $(BENCH_RUNS) $(ECO1_NEW_RUNS) $(RING_RUNS)
+# The swap index mend's run: a dfe restart at every offset from a swap
+SWAP_RUNS := swap_restart
+BENCH_ARGS_swap_restart := +test=swap_restart
+ECO1_BENCH_RUNS := $(BENCH_RUNS) $(ECO1_NEW_RUNS) $(RING_RUNS) $(SWAP_RUNS)
 
 .PHONY: eco1_src eco1_bench eco1_bench_frozen eco1_synth eco1_layout eco1_place eco1_checks eco1_signoff_run \
-	eco1_signoff_record ring_bench_unmended
+	eco1_signoff_record ring_bench_unmended swap_bench_unmended
 
 # Copy the frozen sources and apply the patches
 # The patched tree is made aside and only files whose content differs are copied over, so that
@@ -70,33 +74,45 @@ eco1_bench_frozen: $(ECO1_SRC)/applied
 	-$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO1_DIR)/bench-frozen BENCH_RTL="$(wildcard rtl/*.sv) $(wildcard macros/*.sv) sim/asap7_cells.sv" \
 	  BENCH_SOURCES="$(ECO1_BENCH_SOURCES)" BENCH_RUNS="$(ECO1_BENCH_RUNS)" BENCH_THREADS=$(THREADS)
 
-# Run the ring mend's runs on the RTL without the mend, release 1.2's and release 1.5's; every run must fail
-# with failing cases counted, and a run that does not get that far fails the target.
-RING_UNMENDED := build/ring-unmended
+# Run a mend's runs on release 1.2's and release 1.5's RTL without that mend; every run must fail with failing
+# cases counted, and a run that does not get that far fails the target.
+# $(1) target, $(2) release 1.2's patches, $(3) release 1.5's patches, $(4) runs, $(5) what the runs test
+define unmended_bench
+	@for tree in rel12 rel15; do \
+	  src=build/$(1)/$$tree/src; rm -rf $$src; mkdir -p $$src; cp -r $(ECO1_TREES) $$src/; \
+	  patches="$(2)"; [ $$tree = rel15 ] && patches="$(3)"; \
+	  for patch in $$patches; do \
+	    patch -p1 --batch --forward --no-backup-if-mismatch -d $$src < $$patch > /dev/null \
+	      || { echo "$(1): $$patch does not apply"; exit 1; }; \
+	  done; \
+	  echo "$(1): $$tree without the mend"; \
+	  $(MAKE) --no-print-directory bench BENCH_DIR=build/$(1)/$$tree/bench \
+	    BENCH_RTL="$$(echo $$src/rtl/*.sv $$src/macros/*.sv) $$src/sim/asap7_cells.sv" \
+	    BENCH_SOURCES="$$src/model/imc_model_pkg.sv $$src/tb/imc_tb.sv" BENCH_RUNS="$(4)" \
+	    BENCH_THREADS=$(THREADS) > build/$(1)/$$tree/make.log 2>&1; \
+	  for run in $(4); do \
+	    log=build/$(1)/$$tree/bench/$$run.log; \
+	    line=$$(grep -h -o "$$run: [0-9]* of [0-9]* cases failed" $$log 2>/dev/null); \
+	    if grep -q "^BENCH FAIL" $$log 2>/dev/null && [ -n "$$line" ] && [ "$${line#$$run: 0 }" = "$$line" ]; then \
+	      echo "$(1): $$tree $$line, as it must"; \
+	    else echo "$(1): $$tree $$run did not fail with counted cases ($${line:-no count})"; exit 1; fi; \
+	  done; \
+	done
+	@echo "$(1): PASS, every $(5) run fails on the RTL without the mend"
+endef
+
+# The ring mend's runs without the ring mend
 RING_UNMENDED_PATCHES_rel12 := eco/eco1_rtl.patch eco/eco1_bench.patch eco/ring_bench.patch
 RING_UNMENDED_PATCHES_rel15 := $(RING_UNMENDED_PATCHES_rel12) lp1/lp1_rtl.patch
 ring_bench_unmended:
-	@for tree in rel12 rel15; do \
-	  src=$(RING_UNMENDED)/$$tree/src; rm -rf $$src; mkdir -p $$src; cp -r $(ECO1_TREES) $$src/; \
-	  patches="$(RING_UNMENDED_PATCHES_rel12)"; [ $$tree = rel15 ] && patches="$(RING_UNMENDED_PATCHES_rel15)"; \
-	  for patch in $$patches; do \
-	    patch -p1 --batch --forward --no-backup-if-mismatch -d $$src < $$patch > /dev/null \
-	      || { echo "ring_bench_unmended: $$patch does not apply"; exit 1; }; \
-	  done; \
-	  echo "ring_bench_unmended: $$tree without the mend"; \
-	  $(MAKE) --no-print-directory bench BENCH_DIR=$(RING_UNMENDED)/$$tree/bench \
-	    BENCH_RTL="$$(echo $$src/rtl/*.sv $$src/macros/*.sv) $$src/sim/asap7_cells.sv" \
-	    BENCH_SOURCES="$$src/model/imc_model_pkg.sv $$src/tb/imc_tb.sv" BENCH_RUNS="$(RING_RUNS)" \
-	    BENCH_THREADS=$(THREADS) > $(RING_UNMENDED)/$$tree/make.log 2>&1; \
-	  for run in $(RING_RUNS); do \
-	    log=$(RING_UNMENDED)/$$tree/bench/$$run.log; \
-	    line=$$(grep -h -o "$$run: [0-9]* of [0-9]* cases failed" $$log 2>/dev/null); \
-	    if grep -q "^BENCH FAIL" $$log 2>/dev/null && [ -n "$$line" ] && [ "$${line#$$run: 0 }" = "$$line" ]; then \
-	      echo "ring_bench_unmended: $$tree $$line, as it must"; \
-	    else echo "ring_bench_unmended: $$tree $$run did not fail with counted cases ($${line:-no count})"; exit 1; fi; \
-	  done; \
-	done
-	@echo "ring_bench_unmended: PASS, every ring run fails on the RTL without the mend"
+	$(call unmended_bench,ring_bench_unmended,$(RING_UNMENDED_PATCHES_rel12),$(RING_UNMENDED_PATCHES_rel15),$(RING_RUNS),ring)
+
+# The swap index mend's run without the swap index mend
+SWAP_UNMENDED_PATCHES_rel12 := eco/eco1_rtl.patch eco/eco1_bench.patch eco/ring_rtl.patch eco/ring_bench.patch \
+	eco/swap_bench.patch
+SWAP_UNMENDED_PATCHES_rel15 := $(SWAP_UNMENDED_PATCHES_rel12) lp1/lp1_rtl.patch lp1/ring_lp1.patch
+swap_bench_unmended:
+	$(call unmended_bench,swap_bench_unmended,$(SWAP_UNMENDED_PATCHES_rel12),$(SWAP_UNMENDED_PATCHES_rel15),$(SWAP_RUNS),swap index)
 
 # Synthesize the patched RTL with the same script
 eco1_synth: $(ECO1_SRC)/applied

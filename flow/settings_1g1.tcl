@@ -3,8 +3,8 @@
 # outline
 # The grade drops into release 1.1's slot, so the outline is the recorded one, whatever the netlist derives.
 set outline_from_netlist 0
-# 6,673.0 um2 of cells after the scan swap (no taps) and 1,796.0 um2 of macros over the 16,198.6 um2 L core
-set start_utilization 0.5228
+# 6,685.9 um2 of cells after the scan swap (no taps) and 1,796.0 um2 of macros over the 16,198.6 um2 L core
+set start_utilization 0.5236
 
 # placement
 # Repairs may also take SLVT cells, within the specification's share.

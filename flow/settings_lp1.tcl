@@ -3,8 +3,8 @@
 # outline
 # The power-recovered block drops into release 1.1's slot, so the outline is the recorded one.
 set outline_from_netlist 0
-# 6,749.8 um2 of cells after the scan swap (no taps) and 1,796.0 um2 of macros over the 16,198.6 um2 L core
-set start_utilization 0.5276
+# 6,712.0 um2 of cells after the scan swap (no taps) and 1,796.0 um2 of macros over the 16,198.6 um2 L core
+set start_utilization 0.5252
 
 # clock tree
 # Each SRAM clock pin has its own gate, placed at the pin below a leaf buffer of an ungated tap. The gates

@@ -5,8 +5,8 @@ set notch_width_share 0.5
 set notch_height_share 0.6
 # Outline (W, H) derived from release 1.2's netlist at 53% with this notch, and recorded
 set outline {185.490 123.660}
-# 6,688.8 um2 of cells after the scan swap (no taps) and 1,796.0 um2 of macros over the 16,058.4 um2 L core
-set start_utilization 0.5284
+# 6,697.5 um2 of cells after the scan swap (no taps) and 1,796.0 um2 of macros over the 16,058.4 um2 L core
+set start_utilization 0.5289
 
 # macros
 # u_coef_2 stands in the upper leg with the scheduler and the mixer, north-west of the inner corner.
