@@ -73,7 +73,7 @@ $(REPORT_DIR)/summary.rpt: $(PNR_DIR)/timing.hash
 
 # Clock tree, routing, the routed repair, fill and GDS
 HOLD_ENDS := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(REPORT_DIR)/final_$(mode)_hold_ends_$(corner).rpt))
-FINAL_TIMING := $(REPORT_DIR)/final_func_timing.rpt $(REPORT_DIR)/final_shift_timing.rpt $(HOLD_ENDS)
+FINAL_TIMING := $(REPORT_DIR)/final_func_timing.rpt $(REPORT_DIR)/final_shift_timing.rpt hold_ends
 cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_route.odb
 eco: $(PNR_DIR)/5_shift.odb
@@ -116,8 +116,8 @@ $(PNR_DIR)/final.odb: $(PNR_DIR)/finish.hash
 $(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb
 
 # Final timing in both modes on the final SPEF
-$(PNR_DIR)/report.hash: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef FORCE
-	$(call stamp,$(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(SDC) constraints/shift.sdc $(COMMON) $(CLOCK_FLOW) \
+$(PNR_DIR)/report.hash: $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.spef FORCE
+	$(call stamp,$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.spef $(SDC) constraints/shift.sdc $(COMMON) $(CLOCK_FLOW) \
 		flow/report.tcl flow/report_shift.tcl flow/hold_ends.tcl flow/one_corner.tcl)
 $(REPORT_DIR)/final_func_timing.rpt: $(PNR_DIR)/report.hash
 	$(call pnr_run,report)
@@ -125,6 +125,13 @@ $(REPORT_DIR)/final_shift_timing.rpt: $(PNR_DIR)/report.hash
 	$(call pnr_run,report_shift)
 
 # Hold at every end, one corner to a session as sign-off times it
+# The six sessions are independent and take a minute or two each in the open timer, so they run three at a time
+# with the threads shared out among them.
+HOLD_JOBS := 3
+HOLD_THREADS = $(shell echo $$(( $(THREADS) > $(HOLD_JOBS) ? $(THREADS) / $(HOLD_JOBS) : 1 )))
+.PHONY: hold_ends
+hold_ends: $(PNR_DIR)/report.hash
+	@$(MAKE) --no-print-directory -j$(HOLD_JOBS) $(HOLD_ENDS) THREADS=$(HOLD_THREADS)
 $(REPORT_DIR)/final_func_hold_ends_%.rpt: $(PNR_DIR)/report.hash
 	$(call hold_ends_run,func,$*,$(SDC))
 $(REPORT_DIR)/final_shift_hold_ends_%.rpt: $(PNR_DIR)/report.hash
