@@ -3,6 +3,7 @@
 PNR ?= laypnr
 PICTURE_TOOL ?= openroad
 SPEF_TOOL ?= openroad
+HOLD_TOOL ?= openroad
 GDS_TOOL ?= klayout
 
 # Run flow/STAGE.tcl into $(PNR_DIR)/logs/STAGE.log; constraint lines that match nothing fail the stage
@@ -18,11 +19,15 @@ endef
 
 # Write the hold ends of the final layout in one mode at one corner, in a session with only that corner's views:
 # $(1) mode, $(2) corner (ss, tt or ff), $(3) SDC
+# They are timed in openroad, as sign-off times them. laypnr loads the driver of each SRAM clock pin (25 fF behind
+# about 90 ohms of vias and wire) with 8% less effective capacitance than OpenSTA, which read every SRAM input up to
+# 1.07 ps better than sign-off at FF, and its small differences elsewhere moved the port budgets' reference register,
+# which read input ports 1.6 ps better at TT (layout runs 59, 61 and 62).
 define hold_ends_run
 	@mkdir -p $(PNR_DIR)/logs $(REPORT_DIR)
 	@echo "layout: hold ends, $(1) mode at $(2)"
 	@PNR_DIR=$(PNR_DIR) REPORT_DIR=$(REPORT_DIR) HOLD_MODE=$(1) HOLD_CORNER=$(2) SDC=$(3) THREADS=$(THREADS) \
-		PNR_SETTINGS=$(PNR_SETTINGS) $(PNR) -threads $(THREADS) -no_splash -exit flow/hold_ends.tcl \
+		PNR_SETTINGS=$(PNR_SETTINGS) $(HOLD_TOOL) -threads $(THREADS) -no_splash -exit flow/hold_ends.tcl \
 		> $(PNR_DIR)/logs/hold_ends_$(1)_$(2).log 2>&1 \
 		|| { grep -E "ERROR|Error" $(PNR_DIR)/logs/hold_ends_$(1)_$(2).log | head -20; tail -5 $(PNR_DIR)/logs/hold_ends_$(1)_$(2).log; exit 1; }
 	@! grep -E "^\[WARNING STA-[0-9]+\].*(not found|matches nothing|no match)" $(PNR_DIR)/logs/hold_ends_$(1)_$(2).log \
