@@ -73,6 +73,13 @@ of the runs that decided something are:
   each from its mended netlist; ``runs/final_defs.sha256`` holds the hashes
   of runs 58 to 62. Runs 63 to 67 are the release run of this state, with
   the final DEFs of runs 58 to 62 by hash.
+- `swap-01.rst`_: the swap index mend in every configuration that ships.
+  Runs 68 to 70 rebuilt runs 59, 61 and 62 on a new machine (final DEFs
+  equal by hash), on which the hold comparison was traced. Runs 71 to 74
+  stopped at the floorplan on the recorded starting utilization. Runs 75 to
+  78 are release 1.2, the grade, the second slot and release 1.5 laid out
+  from their mended netlists; ``runs/final_defs.sha256`` holds the hashes of
+  runs 58 and 75 to 78.
 
 .. _place-01.rst: place-01.rst
 .. _place-05.rst: place-05.rst
@@ -88,6 +95,7 @@ of the runs that decided something are:
 .. _slot2-01.rst: slot2-01.rst
 .. _lp1-01.rst: lp1-01.rst
 .. _ring-01.rst: ring-01.rst
+.. _swap-01.rst: swap-01.rst
 
 Clock tree and routing runs
 ---------------------------
@@ -171,6 +179,17 @@ run    stage      core_clk  dfe_clk  ring_clk  hold FF   insertion   skew     ov
 65     grade gds  17.4      514.1    589.8     5.2       309.4       45.2     0           0      9,066
 66     slot2 gds  18.9      547.8    579.9     5.1       308.3       41.5     0           0      8,997
 67     lp1 gds    20.5      503.0    635.4     5.0       299.6       36.0     0           0      9,079
+68     gds        20.0      493.2    584.3     5.2       301.8       42.0     0           0      9,002
+69     slot2 gds  18.9      547.8    579.9     5.1       308.3       41.5     0           0      8,997
+70     lp1 gds    20.5      503.0    635.4     5.0       299.6       36.0     0           0      9,079
+71     floorplan  not run   not run  not run   not run   not built   --       not run     --     --
+72     floorplan  not run   not run  not run   not run   not built   --       not run     --     --
+73     floorplan  not run   not run  not run   not run   not built   --       not run     --     --
+74     floorplan  not run   not run  not run   not run   not built   --       not run     --     --
+75     gds        20.1      475.9    551.8     5.1       298.8       34.1     0           0      9,013
+76     grade gds  18.4      496.4    477.9     5.2       292.9       44.0     0           0      8,998
+77     slot2 gds  19.4      544.5    583.2     5.2       305.8       39.8     0           0      9,011
+78     lp1 gds    24.2      553.2    632.4     5.1       294.9       30.9     0           0      9,018
 =====  =========  ========  =======  ========  ========  ==========  =======  ==========  =====  ==========
 
 Up to run 16 the skew column is the flow's older figure, the spread of the
@@ -228,6 +247,9 @@ Whole sign-off runs
   same with the pending row (SIGNOFF OPEN); and the release run of this state
   (runs 44 to 47 SIGNOFF PASS with the release bars, run 48 of ``imc_lp1``
   SIGNOFF OPEN).
+- `swap-01.rst`_: the recorded runs of the swap index mend: 49
+  (``imc_eco1``), 50 (``imc_1g1``) and 51 (``imc_slot2``), SIGNOFF PASS,
+  and 52 (``imc_lp1``), SIGNOFF OPEN with its power goal the one open item.
 
 .. _signoff-02.rst: signoff-02.rst
 .. _signoff-03.rst: signoff-03.rst
