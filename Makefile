@@ -279,7 +279,9 @@ check_floorplan: $(PNR_DIR)/3_place.def
 		--pins flow/pins.cfg --netlist $(PNR_DIR)/3_place.v
 
 # The second case is the placed design less the summing network's cells, which must fail on utilization alone.
-# The third is release 1.0's placed design on its larger outline, which must fail on the outline and utilization.
+# The third is release 1.0's placed design on its larger outline, which must fail on the outline and utilization
+# recorded for release 1.1, its successor on that slot. A derivative's own start figure can lie closer to release
+# 1.0's: release 1.5's recorded start of 52.52% is 0.42 points above it, inside the window.
 check_floorplan_test: $(PNR_DIR)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --expect-fail outline,utilization,notch,corner,pins,macros,layers,scan \
 		--def tests/cases/floorplan_bad/bad.def --settings tests/cases/floorplan_bad/settings.tcl --pins flow/pins.cfg \
@@ -289,7 +291,7 @@ check_floorplan_test: $(PNR_DIR)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --expect-fail utilization --def $(CHECKS_DIR)/utilization_bad.def \
 		--settings flow/settings.tcl $(PNR_SETTINGS) --pins flow/pins.cfg --netlist $(PNR_DIR)/3_place.v
 	$(PYTHON) scripts/check_floorplan.py --expect-fail outline,utilization --def tests/cases/outline_bad/place_1_0.def.gz \
-		--settings flow/settings.tcl $(PNR_SETTINGS) --pins flow/pins.cfg --netlist $(PNR_DIR)/3_place.v
+		--settings flow/settings.tcl --pins flow/pins.cfg --netlist $(PNR_DIR)/3_place.v
 
 # The final DEF has no density limit at the inner corner: the finish stage drops it once placement is done.
 # Any other failure, or no verdict, fails the target.
