@@ -141,7 +141,7 @@ def route_shapes(tokens, units, widths, vias, special):
     return shapes
 
 
-def net_shapes(text, section, units, widths, vias):
+def net_shapes(text, section, units, widths, vias, rules=None):
     block = re.search(r"^" + section + r" \d+ ;(.*?)^END " + section, text, re.M | re.S)
     if not block:
         raise ValueError(f"no {section} section")
@@ -149,8 +149,15 @@ def net_shapes(text, section, units, widths, vias):
     for statement in block.group(1).split(";\n"):
         if "+ ROUTED" not in statement and "+ FIXED" not in statement and "+ COVER" not in statement:
             continue
+        # A net of a non-default rule is drawn at that rule's widths, every other net at the LEF's
+        net_widths = widths
+        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", statement)
+        if rule and not special:
+            if rule.group(1) not in (rules or {}):
+                raise ValueError(f"net rule {rule.group(1)} is not in NONDEFAULTRULES")
+            net_widths = {**widths, **rules[rule.group(1)]}
         tokens = statement.split() + [";"]
-        for shape in route_shapes(tokens, units, widths, vias, special):
+        for shape in route_shapes(tokens, units, net_widths, vias, special):
             yield shape
         for layer, x0, y0, x1, y1 in re.findall(r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement):
             yield (layer, int(x0) / units, int(y0) / units, int(x1) / units, int(y1) / units)
@@ -254,17 +261,19 @@ def main():
     text = open(args.def_file).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     widths, lef_vias, sizes = read_lef(args.lef)
-    # Take the widest rule of each layer, so that wires of the trunk's rule are not drawn too narrow
-    rules = re.search(r"^NONDEFAULTRULES.*?^END NONDEFAULTRULES", text, re.M | re.S)
-    for layer, width in re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", rules.group(0) if rules else ""):
-        widths[layer] = max(widths.get(layer, 0.0), int(width) / units)
+    # Widths of each non-default rule, such as the trunk's
+    rules = {}
+    block = re.search(r"^NONDEFAULTRULES.*?^END NONDEFAULTRULES", text, re.M | re.S)
+    for rule in re.split(r"^\s*- ", block.group(0) if block else "", flags=re.M)[1:]:
+        name = rule.split()[0]
+        rules[name] = {layer: int(width) / units for layer, width in re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", rule)}
     vias = {**lef_vias, **def_vias(text, units)}
     print(f"outline_view: notch {notch} of {args.def_file}")
 
     # Measure every shape of the block against the notch, by layer
     layers = {layer: {"shapes": 0, "in_notch": 0, "nearest": None} for layer in LAYERS}
     sources = (("special wiring", net_shapes(text, "SPECIALNETS", units, widths, vias)),
-               ("signal wiring", net_shapes(text, "NETS", units, widths, vias)),
+               ("signal wiring", net_shapes(text, "NETS", units, widths, vias, rules)),
                ("pins", pin_shapes(text, units)))
     for label, shapes in sources:
         count = 0
