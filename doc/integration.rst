@@ -7,35 +7,39 @@ takes the notch at the northeast corner, and the two blocks share one
 ``core_clk`` root. These notes give you what you need to place the block,
 join its pins, clocks and supplies, and time it in the radio unit.
 
-The hand-off design is release 1.2, which is release 1.1's RTL with ECO 1 and
-the ring mend (see *ECO 1* and *Ring requests around a reset* below). It is
-synthesized and laid out anew in release 1.1's slot with release 1.1's stage
-scripts, so the outline, notch, pins and pin order, power grid, bumps and
-clock trunk are release 1.1's, while the placement, routing, cells, scan
-chains and every timing figure are its own. Every figure names its source.
-Figures of release 1.2 come from layout run 59, from ``make views`` on its
-final database at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C),
-and from whole sign-off run 38. Figures of release 1.1 come from layout
+The hand-off design is release 1.2, which is release 1.1's RTL with ECO 1,
+the ring mend and the swap index mend (see *ECO 1* and *Ring requests around
+a reset* below). It is synthesized and laid out anew in release 1.1's slot
+with release 1.1's stage scripts, so the outline, notch, pins and pin order,
+power grid, bumps and clock trunk are release 1.1's, while the placement,
+routing, cells, scan chains and every timing figure are its own. Every figure
+names its source. Figures of release 1.2 come from layout run 75, from
+``make views`` on its final database at SS (0.63 V, 100 C), TT (0.7 V, 25 C)
+and FF (0.77 V, 0 C), and from whole sign-off run 49. Figures of release 1.1 come from layout
 run 58, whose final DEF equals the one it was signed off with, and from whole
 sign-off run 39. Figures that rest on the SRAM macros' typical-only views are
 marked as estimates.
 
-Whole sign-off runs 38 to 41 printed SIGNOFF PASS for release 1.2, release
-1.1, the 1.1 GHz grade and the second slot. Run 42 failed release 1.5's power
-goal alone (see *Power recovery (release 1.5)*). That goal is now listed as
-pending, and with it sign-off reads release 1.5 as open rather than failed
-(SIGNOFF OPEN, whole run 43), every other check passing. Sign-off now takes power, and the
-static drop at that power, over the workload run's measurement window at the
-rated load (45,083.8 to 49,250.5 ns of the run).
+Whole sign-off runs 49, 50 and 51 printed SIGNOFF PASS for release 1.2, the
+1.1 GHz grade and the second slot, as run 39 did for release 1.1. Run 52
+printed SIGNOFF OPEN for release 1.5. Its one open item is the power goal,
+55.71 mW against 50.0 mW (see *Power recovery (release 1.5)*), which is
+listed as pending, and every other check passed. Sign-off now takes power,
+and the static drop at that power, over the workload run's measurement
+window at the rated load (45,083.8 to 49,250.5 ns of the run).
 
-Every project check passed on release 1.1 and the grade. On release 1.2,
-release 1.5 and the second slot the comparison of the flow's final hold
-figures with sign-off's failed, and every other check passed. That check lets
-the flow read an end at most 1 ps better than sign-off, and in shift mode the
-flow reads some ends up to 1.02 ps better on release 1.2 (FF), 1.07 ps on
-release 1.5 (FF) and 1.63 ps on the second slot (TT). Those ends keep at
-least 12.6, 9.5 and 14.4 ps of hold slack at sign-off, and sign-off's hold
-figures are the ones that count.
+Every project check passed on release 1.1, and on release 1.2, the grade,
+the second slot and release 1.5 in layout runs 75 to 78. The flow now times
+its final hold ends in the open timer that sign-off uses, so the comparison
+of its hold figures with sign-off's passes on layout runs 75 to 78 with a
+difference of 0.00 ps. It used to fail on release 1.2, release 1.5 and the
+second slot because of the layout tool's timer. That timer loads the driver
+of each SRAM clock pin with 23.1 fF of effective capacitance where OpenSTA
+takes 25.2 fF, so its capture clock at the macros came about 0.85 ps early at
+FF. At the second slot's port ends it also took a different reference
+register for the port budgets, which moved those ends by 1.49 ps. The hold
+repairs still run in the layout tool, whose view reads the SRAM inputs up to
+about 1 ps better than sign-off, inside their 5 ps hold margin.
 
 ECO 1
 -----
@@ -44,20 +48,21 @@ ECO 1 changes the core scheduler alone, so that a stream can issue every
 admitted index of its window and a dfe restart runs without a hold (*Markeb-IMC
 plan and specification*, section *ECO 1: every admitted index issues*). It
 was first built as an ECO on release 1.1's database. Release 1.2 now carries
-ECO 1 and the ring mend in its RTL and is synthesized and laid out as a block
-of its own, on release 1.1's outline with release 1.1's stage scripts and its
-own settings (``flow/settings_eco1.tcl``). Nothing changes at the ports. For
-integration it means:
+ECO 1, the ring mend and the swap index mend in its RTL and is synthesized
+and laid out as a block of its own, on release 1.1's outline with release
+1.1's stage scripts and its own settings (``flow/settings_eco1.tcl``).
+Nothing changes at the ports. For integration it means:
 
 - The same outline, notch, pins and pin order, power grid, bumps and clock
-  trunk as release 1.1. Every signal pin of the final DEF of layout run 59
+  trunk as release 1.1. Every signal pin of the final DEF of layout run 75
   lies where release 1.1's lies, and the power straps from M2 to M9 are the
   same.
-- Its own placement, routing and cells. The block has 45,926 standard cells
-  and 8,258 registers (release 1.1: 46,317 and 8,246).
-- Its own scan order and chain lengths. Every ``core_clk`` chain holds 940
-  flip-flops and the ``ring_clk`` chain 287 (release 1.1: 938, 939 on
-  chain 7, and 290), so chains 7 and 9 change their polarity (see *Scan*).
+- Its own placement, routing and cells. The block has 45,885 standard cells
+  and 8,260 registers (release 1.1: 46,317 and 8,246).
+- Its own scan order and chain lengths. The ``core_clk`` chains hold 940
+  flip-flops, 941 on chains 3 and 7, and the ``ring_clk`` chain 287
+  (release 1.1: 938, 939 on chain 7, and 290), so chains 3 and 9 change
+  their polarity (see *Scan*).
 - Its own timing. The clock arrivals, port budgets and models are new
   (*Clocks*, *Port timing*), and views written from an earlier database of
   release 1.2 do not match this block. Replace all of them.
@@ -86,8 +91,14 @@ Your host therefore no longer sees a lost response after a short
 coefficient entry after a core reset. A ``0xC0`` always means that nothing
 was done, so the request can be sent again. Every response still begins
 within 40 ``ring_clk`` cycles of its request's last byte, except for a write
-held by a swap in progress. Nothing changes at the pins, the pin order, the outline or the power
-grid. Release 1.1 does not carry the change.
+held by a swap in progress.
+
+The same builds also mend the swap index. When a ``dfe_rst_n`` restart
+discards the window before the swap's first index is admitted, the swap takes
+effect at the new run's first index and ``SWAP_INDEX`` reads 0, where it used
+to keep the discarded index (*Markeb-IMC interface specification*, section
+*Swap*). Neither change touches the pins, the pin order, the outline or the
+power grid, and release 1.1 carries neither.
 
 1.1 GHz grade
 -------------
@@ -100,23 +111,23 @@ trunk are those of release 1.2, and so are the ports' function and the scan
 chains by domain. ``make g1_views`` writes its views to ``build/g1/views``
 with the same files as ``make views``, and ``func.sdc`` there is the grade's
 (``constraints/func_1g1.sdc``). Use the grade's views only with the grade's
-clock. The figures come from layout run 60 and whole sign-off run 40. For
+clock. The figures come from layout run 76 and whole sign-off run 50. For
 integration it means:
 
 - The placement, routing and cells differ from release 1.2, because the grade
-  is synthesized and laid out again. It has 46,342 standard cells, 4,067 of
-  them SLVT (8.8%), and its fill has SLVT filler cells beside the RVT and LVT
+  is synthesized and laid out again. It has 45,891 standard cells, 3,709 of
+  them SLVT (8.1%), and its fill has SLVT filler cells beside the RVT and LVT
   ones.
-- The ``core_clk`` chains hold 940 flip-flops each, the ``dfe_clk`` chain 451
-  and the ``ring_clk`` chain 287, as in release 1.2, but the order of the
-  flops along each chain differs.
+- The ``core_clk`` chains hold 940 flip-flops, 941 on chains 3 and 7, the
+  ``dfe_clk`` chain 451 and the ``ring_clk`` chain 287, as in release 1.2,
+  but the order of the flops along each chain differs.
 - The constraints of ``func.sdc`` that follow from the core period change
   with it: the crossings to and from ``core_clk``, ``core_rst_n`` and
   ``scan_en`` are bounded by 909 ps, and the core chains' scan ports take
   363.6 ps outside. ``dfe_clk``, ``ring_clk``, their ports and the shift mode
   are unchanged.
-- Sign-off's power at the grade's rated load is 74.7 mW, and its static drop
-  1.98% on ``VDD``, at ``u_coef_1.u_macro``, and 2.05% on ``VSS``, at
+- Sign-off's power at the grade's rated load is 74.4 mW, and its static drop
+  1.91% on ``VDD``, at ``u_coef_1.u_macro``, and 1.99% on ``VSS``, at
   ``u_coef_0.u_macro``.
 
 Clock arrivals of the grade (earliest early / mean / latest late at the
@@ -125,41 +136,44 @@ register and macro clock pins, with the 5% cell derate, ps):
 ============  =====================  =====================  =====================
 clock         SS                     TT                     FF
 ============  =====================  =====================  =====================
-``core_clk``  224.2 / 267.4 / 304.7  162.7 / 196.5 / 225.1  127.7 / 156.9 / 179.7
-``dfe_clk``   228.9 / 249.4 / 279.9  170.4 / 185.7 / 204.9  136.3 / 148.9 / 163.3
-``ring_clk``  224.2 / 243.0 / 262.3  163.9 / 177.5 / 191.6  129.0 / 139.7 / 150.8
-``scan_clk``  248.3 / 291.9 / 333.4  178.9 / 213.0 / 244.3  139.5 / 168.3 / 192.8
+``core_clk``  212.3 / 252.1 / 289.1  154.4 / 185.3 / 212.3  121.5 / 148.1 / 169.2
+``dfe_clk``   202.2 / 220.8 / 239.8  149.5 / 164.6 / 179.5  119.3 / 132.6 / 145.3
+``ring_clk``  215.6 / 235.4 / 255.5  157.5 / 172.2 / 186.9  124.1 / 135.7 / 147.3
+``scan_clk``  221.2 / 270.3 / 311.3  162.6 / 197.8 / 227.4  128.8 / 156.6 / 179.3
 ============  =====================  =====================  =====================
+
+The earliest ``core_clk`` arrival is at the clock pin of ``u_coef_2`` at every
+corner, so it is an estimate.
 
 Functional mode ports of the grade (setup / hold, or latest / earliest clock
 to output, in ps, as in *Port timing*):
 
-==============  =========  ========  ==============  =============  =============
-ports           direction  clock     SS              TT             FF
-==============  =========  ========  ==============  =============  =============
-``core_rst_n``  input      core_clk  144.6 / --      95.2 / --      68.1 / --
-``dfe_rst_n``   input      dfe_clk   132.5 / --      85.8 / --      64.1 / --
-``ring_in_*``   input      ring_clk  -83.1 / 191.7   -71.3 / 146.1  -60.5 / 118.6
-``ring_rst_n``  input      ring_clk  91.2 / --       59.8 / --      44.4 / --
-``scan_en``     input      core_clk  670.5 / --      454.4 / --     340.7 / --
-``scan_en``     input      dfe_clk   387.4 / --      265.2 / --     203.1 / --
-``scan_en``     input      ring_clk  311.7 / --      214.6 / --     159.7 / --
-``scan_in``     input      core_clk  -75.9 / 220.7   -67.8 / 158.8  -63.0 / 129.3
-``scan_in``     input      dfe_clk   -108.5 / 187.7  -89.4 / 146.8  -78.6 / 121.4
-``scan_in``     input      ring_clk  -89.3 / 178.0   -75.2 / 135.4  -67.4 / 111.9
-``tx_*``        input      dfe_clk   -87.7 / 194.0   -79.2 / 151.4  -70.7 / 126.8
-``ring_out_*``  output     ring_clk  514.9 / 397.2   354.1 / 280.9  263.2 / 213.0
-``rx_*``        output     dfe_clk   570.4 / 363.9   396.5 / 260.4  297.9 / 201.1
-``scan_out``    output     core_clk  583.7 / 436.2   419.5 / 308.5  327.1 / 236.9
-``scan_out``    output     dfe_clk   629.6 / 545.4   447.6 / 386.9  343.4 / 296.6
-``scan_out``    output     ring_clk  533.9 / 454.0   370.9 / 318.9  278.2 / 240.1
-==============  =========  ========  ==============  =============  =============
+==============  =========  ========  =============  =============  =============
+ports           direction  clock     SS             TT             FF
+==============  =========  ========  =============  =============  =============
+``core_rst_n``  input      core_clk  111.9 / --     73.8 / --      56.3 / --
+``dfe_rst_n``   input      dfe_clk   95.9 / --      64.4 / --      47.9 / --
+``ring_in_*``   input      ring_clk  -78.6 / 187.8  -68.8 / 140.9  -58.6 / 113.2
+``ring_rst_n``  input      ring_clk  104.9 / --     69.9 / --      52.5 / --
+``scan_en``     input      core_clk  683.3 / --     465.3 / --     350.0 / --
+``scan_en``     input      dfe_clk   405.7 / --     289.0 / --     222.1 / --
+``scan_en``     input      ring_clk  424.2 / --     304.4 / --     234.6 / --
+``scan_in``     input      core_clk  -8.3 / 205.4   -27.1 / 149.4  -37.8 / 119.2
+``scan_in``     input      dfe_clk   -88.3 / 157.6  -73.5 / 124.4  -64.5 / 104.8
+``scan_in``     input      ring_clk  -88.0 / 164.2  -73.6 / 128.2  -64.0 / 106.9
+``tx_*``        input      dfe_clk   -75.3 / 177.3  -66.7 / 134.3  -60.4 / 112.2
+``ring_out_*``  output     ring_clk  524.0 / 386.4  359.9 / 274.2  265.9 / 208.7
+``rx_*``        output     dfe_clk   442.8 / 329.6  309.4 / 236.5  234.6 / 183.4
+``scan_out``    output     core_clk  663.9 / 415.8  473.6 / 294.5  363.1 / 226.0
+``scan_out``    output     dfe_clk   633.6 / 539.5  441.3 / 381.8  334.1 / 289.2
+``scan_out``    output     ring_clk  464.3 / 398.6  326.1 / 280.4  246.2 / 212.9
+==============  =========  ========  =============  =============  =============
 
-The ``rx_*`` outputs of the grade settle 116 ps later at SS than those of
-release 1.2 (570.4 ps after the edge, against 454.6 ps), and sign-off
-run 40 meets the 1.02 ns outside delay with them. The grade's port budgets
+The ``rx_*`` outputs of the grade settle 96 ps earlier at SS than those of
+release 1.2 (442.8 ps after the edge, against 539.1 ps), and sign-off
+run 50 meets the 1.02 ns outside delay with them. The grade's port budgets
 and models are checked as release 1.2's are (``make g1_views``), and each
-model is within 0.63 ps of the block's own timing. The shift mode's figures
+model is within 0.85 ps of the block's own timing. The shift mode's figures
 are in ``build/g1/views/ports/budgets.rst``.
 
 Second slot
@@ -174,11 +188,11 @@ pin positions, the placement and routing, the scan order along each chain and
 every timing figure are its own. ``make s2_views`` writes its views to
 ``build/s2/views`` with the same files as ``make views``, and adds the pin
 order (``imc_pins.cfg``) and the trunk report (``trunk_report.rst``). Use
-them only for the second slot. The figures come from layout run 61 and whole
-sign-off run 41.
+them only for the second slot. The figures come from layout run 77 and whole
+sign-off run 51.
 
 ========================  ========================================================
-figure                    value (layout run 61)
+figure                    value (layout run 77)
 ========================  ========================================================
 bounding box              185.490 by 123.660
 outline                   (0, 0), (0, 123.660), (92.772, 123.660), (92.772, 49.464),
@@ -191,8 +205,8 @@ halo                      no cell of the block within 2.052 west or 2.214 south 
 
 Every layer over the notch is free, and the GDS has no shape there on any
 layer of the platform's map. The nearest shapes of the block to the notch
-are 2.052 um on M1, 0.045 um on M2, 0.040 um on M3, 0.096 um on M4, 0.077 um
-on M5, 0.024 um on M6, 0.068 um on M7, 1.864 um on M8 and 1.000 um on M9.
+are 2.052 um on M1, 0.045 um on M2, 0.040 um on M3, 0.079 um on M4, 0.076 um
+on M5, 0.088 um on M6, 0.132 um on M7, 1.864 um on M8 and 1.000 um on M9.
 
 The pins keep their edges and order. What moves for you:
 
@@ -222,39 +236,41 @@ derate, ps):
 ============  =====================  =====================  =====================
 clock         SS                     TT                     FF
 ============  =====================  =====================  =====================
-``core_clk``  228.6 / 263.3 / 304.0  168.1 / 193.6 / 224.9  132.3 / 154.4 / 180.2
-``dfe_clk``   216.6 / 235.8 / 255.4  160.1 / 176.3 / 192.7  126.4 / 142.9 / 157.3
-``ring_clk``  217.5 / 237.9 / 257.1  158.1 / 173.7 / 187.8  123.7 / 136.4 / 147.5
-``scan_clk``  235.9 / 281.7 / 326.4  171.4 / 206.2 / 240.2  133.3 / 163.1 / 190.4
+``core_clk``  228.6 / 262.6 / 302.2  166.6 / 193.2 / 224.4  131.4 / 154.2 / 180.1
+``dfe_clk``   215.6 / 235.5 / 265.7  159.9 / 174.8 / 193.9  127.6 / 139.9 / 155.1
+``ring_clk``  222.2 / 241.6 / 260.9  162.1 / 176.3 / 190.3  127.1 / 138.4 / 149.4
+``scan_clk``  234.9 / 281.2 / 324.7  173.2 / 205.9 / 239.7  136.7 / 162.8 / 190.4
 ============  =====================  =====================  =====================
 
-The mean ``core_clk`` arrival is 3.4 ps later at SS than release 1.2's, so
-balance the decimator's registers against this table. Functional mode ports
-(setup / hold, or latest / earliest clock to output, in ps, as in
-*Port timing*):
+The earliest ``core_clk`` arrival at SS (the clock pin of ``u_coef_0``) and
+the latest ``dfe_clk`` arrival at SS and TT (the read clock of ``u_obuf_0``)
+are estimates. The mean ``core_clk`` arrival is 4.2 ps later at SS than
+release 1.2's, so balance the decimator's registers against this table.
+Functional mode ports (setup / hold, or latest / earliest clock to output, in
+ps, as in *Port timing*):
 
-==============  =========  ========  =============  =============  =============
-ports           direction  clock     SS             TT             FF
-==============  =========  ========  =============  =============  =============
-``core_rst_n``  input      core_clk  141.5 / --     92.1 / --      68.7 / --
-``dfe_rst_n``   input      dfe_clk   119.6 / --     80.8 / --      62.8 / --
-``ring_in_*``   input      ring_clk  -93.9 / 190.9  -77.6 / 141.9  -63.2 / 114.3
-``ring_rst_n``  input      ring_clk  86.6 / --      57.6 / --      44.8 / --
-``scan_en``     input      core_clk  865.0 / --     570.9 / --     416.1 / --
-``scan_en``     input      dfe_clk   444.5 / --     322.9 / --     251.5 / --
-``scan_en``     input      ring_clk  412.5 / --     275.0 / --     201.4 / --
-``scan_in``     input      core_clk  -94.9 / 203.1  -75.9 / 153.0  -65.3 / 126.3
-``scan_in``     input      dfe_clk   -84.1 / 171.4  -72.9 / 132.8  -67.6 / 112.2
-``scan_in``     input      ring_clk  -97.1 / 171.6  -79.7 / 133.3  -67.9 / 110.3
-``tx_*``        input      dfe_clk   -77.1 / 173.3  -70.7 / 137.5  -62.5 / 119.8
-``ring_out_*``  output     ring_clk  482.2 / 374.4  332.8 / 263.2  247.7 / 199.4
-``rx_*``        output     dfe_clk   447.7 / 346.2  313.3 / 247.7  238.1 / 191.5
-``scan_out``    output     core_clk  604.4 / 406.8  430.5 / 286.2  332.9 / 218.2
-``scan_out``    output     dfe_clk   577.7 / 492.3  405.4 / 351.5  310.1 / 268.6
-``scan_out``    output     ring_clk  519.2 / 444.3  360.9 / 313.2  270.8 / 236.0
-==============  =========  ========  =============  =============  =============
+==============  =========  ========  ==============  =============  =============
+ports           direction  clock     SS              TT             FF
+==============  =========  ========  ==============  =============  =============
+``core_rst_n``  input      core_clk  131.5 / --      87.5 / --      65.3 / --
+``dfe_rst_n``   input      dfe_clk   98.4 / --       70.0 / --      55.4 / --
+``ring_in_*``   input      ring_clk  -87.0 / 187.7   -72.7 / 141.2  -60.6 / 113.1
+``ring_rst_n``  input      ring_clk  99.1 / --       66.0 / --      50.3 / --
+``scan_en``     input      core_clk  855.9 / --      580.9 / --     436.0 / --
+``scan_en``     input      dfe_clk   447.9 / --      314.5 / --     239.8 / --
+``scan_en``     input      ring_clk  409.2 / --      275.2 / --     204.8 / --
+``scan_in``     input      core_clk  -91.4 / 205.6   -74.9 / 153.1  -67.9 / 125.1
+``scan_in``     input      dfe_clk   -69.1 / 160.6   -63.6 / 125.5  -61.5 / 107.0
+``scan_in``     input      ring_clk  -103.1 / 176.5  -85.0 / 137.1  -71.4 / 113.6
+``tx_*``        input      dfe_clk   -82.6 / 195.3   -71.3 / 144.4  -61.3 / 117.5
+``ring_out_*``  output     ring_clk  484.7 / 381.7   335.6 / 269.4  250.3 / 204.3
+``rx_*``        output     dfe_clk   536.2 / 347.3   372.0 / 249.0  277.6 / 192.4
+``scan_out``    output     core_clk  612.8 / 431.9   443.1 / 303.1  345.0 / 229.8
+``scan_out``    output     dfe_clk   576.7 / 490.3   405.9 / 351.3  309.6 / 268.8
+``scan_out``    output     ring_clk  512.6 / 439.7   358.6 / 311.6  271.9 / 235.9
+==============  =========  ========  ==============  =============  =============
 
-Each model is within 0.74 ps of the block's own timing (``make s2_views``).
+Each model is within 0.77 ps of the block's own timing (``make s2_views``).
 The shift mode's figures are in ``build/s2/views/ports/budgets.rst``.
 
 The bumps keep release 1.2's places from the die's southwest corner
@@ -262,9 +278,9 @@ The bumps keep release 1.2's places from the die's southwest corner
 ``VSS`` pads at the same x and y = 40 and 90 um, where the pad lies over the
 block). The ``VSS`` pad at (75, 90) um covers three M9 straps of the wider
 upper leg, where release 1.2's covers two. Sign-off's power at the rated
-load is 70.7 mW, and its static drop with these feed points is 2.19% on
+load is 70.7 mW, and its static drop with these feed points is 2.21% on
 ``VDD``, at ``u_coef_1.u_macro``, and 1.91% on ``VSS``, at
-``u_coef_0.u_macro`` (release 1.2: 1.85% and 1.92%).
+``u_coef_0.u_macro`` (release 1.2: 1.80% and 1.87%).
 
 For the second chip you:
 
@@ -277,8 +293,8 @@ For the second chip you:
   shorter east edge of the lower leg;
 - place the bumps as above, since the feed points were judged there;
 - run scan with the derivative's own chains, which have release 1.2's
-  lengths (940 flip-flops on each ``core_clk`` chain, 451 on chain 8 and
-  287 on chain 9) but not its order.
+  lengths (940 flip-flops on each ``core_clk`` chain but 941 on chains 3
+  and 7, 451 on chain 8 and 287 on chain 9) but not its order.
 
 Power recovery (release 1.5)
 ----------------------------
@@ -294,8 +310,8 @@ is release 1.2's, cycle for cycle. Inside, the placement, routing, scan order
 and every timing figure are its own. ``make lp1_views`` writes its views to
 ``build/lp1/views`` with the same files as ``make views``, the pin order
 (``imc_pins.cfg``) and the trunk report with the SRAM gates
-(``trunk_report.rst``). The figures come from layout run 62 and whole
-sign-off run 42.
+(``trunk_report.rst``). The figures come from layout run 78 and whole
+sign-off run 52.
 
 What changed inside:
 
@@ -304,7 +320,7 @@ What changed inside:
   macro takes every edge in shift.
 - 15 enable registers, ungated, on the scan chains: nine on ``core_clk`` in
   the scheduler and six on ``dfe_clk`` in the writer and the reader.
-- The block has 46,641 standard cells (release 1.2: 45,926), from its own
+- The block has 45,732 standard cells (release 1.2: 45,885), from its own
   synthesis.
 
 Sign-off's power is taken over the workload run's measurement window at the
@@ -315,22 +331,23 @@ mW:
 ======================  ===========  ===========
 kind                    release 1.5  release 1.2
 ======================  ===========  ===========
-macros                  37.08        52.06
-clock network           2.28         2.29
-sequential              7.00         7.03
-combinational           9.25         9.26
-total                   55.62        70.64
+macros                  37.14        52.06
+clock network           2.34         2.34
+sequential              7.02         7.00
+combinational           9.20         9.13
+total                   55.71        70.53
 ======================  ===========  ===========
 
-The figures come from whole sign-off runs 42 and 38. The gates save 15.0 mW
-at the rated load, all of it in the macros. Release 1.5 misses the
-specification's goal of 50.0 mW at the rated load by 5.6 mW, and that goal
-stays open. With half the pairs idle, the project's gate-level run of each
-final netlist (``make lp1_power``, within 0.1% of sign-off at the rated load)
-reads 41.7 mW for release 1.5 and 63.3 mW for release 1.2 over the same
-window. Note that the saving rests on the kit's SRAM models, which charge a
-clock pin's full energy on every edge, with or without an access. A memory
-that gates its own periphery when it is not enabled would save less.
+The figures come from whole sign-off runs 52 and 49. The gates save 14.8 mW
+at the rated load. The macros draw 14.9 mW less, and the rest of the block
+0.1 mW more. Release 1.5 misses the specification's goal of 50.0 mW at the
+rated load by 5.7 mW, and that goal stays open. With half the pairs idle, the
+project's gate-level run of each final netlist (``make lp1_power``, within
+0.1% of sign-off at the rated load) reads 41.8 mW for release 1.5 and 63.3 mW
+for release 1.2 over the same window. Note that the saving rests on the kit's
+SRAM models, which charge a clock pin's full energy on every edge, with or
+without an access. A memory that gates its own periphery when it is not
+enabled would save less.
 
 Clock arrivals (earliest early / mean / latest late at the register and
 macro clock pins, from an ideal edge at the clock pin, with the 5% cell
@@ -339,60 +356,62 @@ derate, ps):
 ============  =====================  =====================  =====================
 clock         SS                     TT                     FF
 ============  =====================  =====================  =====================
-``core_clk``  223.7 / 260.4 / 295.2  159.8 / 191.4 / 217.0  123.7 / 152.9 / 173.3
-``dfe_clk``   218.1 / 237.2 / 257.7  160.9 / 176.0 / 190.7  128.6 / 141.4 / 153.6
-``ring_clk``  222.8 / 242.4 / 261.9  161.8 / 176.2 / 190.7  126.9 / 138.2 / 149.7
-``scan_clk``  237.0 / 279.0 / 317.3  172.8 / 204.1 / 232.0  133.1 / 161.6 / 183.4
+``core_clk``  223.2 / 257.9 / 291.1  161.8 / 189.5 / 212.4  126.0 / 151.1 / 169.6
+``dfe_clk``   215.2 / 237.3 / 258.0  160.1 / 178.1 / 193.3  129.6 / 144.9 / 157.6
+``ring_clk``  210.5 / 229.1 / 247.7  153.5 / 166.9 / 180.2  120.5 / 130.8 / 141.1
+``scan_clk``  229.6 / 276.5 / 313.6  166.6 / 202.3 / 227.7  129.9 / 160.0 / 179.9
 ============  =====================  =====================  =====================
 
-The mean ``core_clk`` arrival is 0.5 ps later at SS than release 1.2's
-(*Clocks*). Functional mode ports (setup / hold, or latest / earliest clock
-to output, in ps, as in *Port timing*):
+The earliest ``core_clk`` arrival at TT and FF (the clock pin of
+``u_coef_0``) and the latest ``dfe_clk`` arrival at SS (the read clock of
+``u_obuf_1``) are estimates. The mean ``core_clk`` arrival is 0.5 ps earlier
+at SS than release 1.2's (*Clocks*). Functional mode ports (setup / hold, or
+latest / earliest clock to output, in ps, as in *Port timing*):
 
 ==============  =========  ========  =============  =============  =============
 ports           direction  clock     SS             TT             FF
 ==============  =========  ========  =============  =============  =============
-``core_rst_n``  input      core_clk  133.6 / --     91.1 / --      67.2 / --
-``dfe_rst_n``   input      dfe_clk   115.9 / --     76.8 / --      59.2 / --
-``ring_in_*``   input      ring_clk  -79.2 / 192.1  -67.8 / 145.6  -58.2 / 116.5
-``ring_rst_n``  input      ring_clk  104.0 / --     68.8 / --      52.1 / --
-``scan_en``     input      core_clk  725.9 / --     490.7 / --     366.9 / --
-``scan_en``     input      dfe_clk   461.3 / --     315.9 / --     238.7 / --
-``scan_en``     input      ring_clk  328.3 / --     228.0 / --     173.0 / --
-``scan_in``     input      core_clk  -81.0 / 197.7  -68.6 / 147.6  -61.9 / 121.9
-``scan_in``     input      dfe_clk   -97.5 / 180.1  -75.8 / 132.5  -64.4 / 108.3
-``scan_in``     input      ring_clk  -94.9 / 175.8  -75.1 / 133.2  -65.0 / 109.0
-``tx_*``        input      dfe_clk   -66.5 / 185.2  -63.9 / 143.5  -58.4 / 120.3
-``ring_out_*``  output     ring_clk  498.6 / 381.2  344.8 / 269.3  257.6 / 204.9
-``rx_*``        output     dfe_clk   555.9 / 350.5  384.6 / 249.8  286.8 / 192.6
-``scan_out``    output     core_clk  615.1 / 415.3  434.6 / 293.5  337.9 / 224.9
-``scan_out``    output     dfe_clk   555.2 / 474.5  390.3 / 339.3  298.9 / 260.4
-``scan_out``    output     ring_clk  543.3 / 461.8  376.2 / 325.3  282.4 / 244.9
+``core_rst_n``  input      core_clk  117.8 / --     79.0 / --      58.8 / --
+``dfe_rst_n``   input      dfe_clk   107.7 / --     71.8 / --      54.9 / --
+``ring_in_*``   input      ring_clk  -74.8 / 175.7  -64.5 / 134.8  -54.2 / 108.0
+``ring_rst_n``  input      ring_clk  80.2 / --      53.5 / --      40.7 / --
+``scan_en``     input      core_clk  766.1 / --     527.8 / --     392.7 / --
+``scan_en``     input      dfe_clk   423.1 / --     289.0 / --     216.9 / --
+``scan_en``     input      ring_clk  343.9 / --     234.6 / --     174.1 / --
+``scan_in``     input      core_clk  -72.5 / 200.7  -66.2 / 149.5  -61.8 / 122.6
+``scan_in``     input      dfe_clk   -95.5 / 165.3  -81.8 / 132.4  -72.4 / 114.5
+``scan_in``     input      ring_clk  -90.3 / 164.8  -75.3 / 127.9  -63.8 / 105.7
+``tx_*``        input      dfe_clk   -83.2 / 192.5  -73.8 / 147.9  -67.9 / 123.3
+``ring_out_*``  output     ring_clk  468.8 / 361.1  324.2 / 254.6  241.7 / 193.4
+``rx_*``        output     dfe_clk   511.6 / 345.2  355.6 / 249.4  268.6 / 195.2
+``scan_out``    output     core_clk  608.8 / 432.8  429.9 / 306.0  331.4 / 234.0
+``scan_out``    output     dfe_clk   593.5 / 504.3  418.1 / 362.9  321.9 / 278.8
+``scan_out``    output     ring_clk  453.3 / 388.4  316.7 / 272.6  237.8 / 206.0
 ==============  =========  ========  =============  =============  =============
 
-Each model is within 0.77 ps of the block's own timing (``make lp1_views``).
+Each model is within 0.76 ps of the block's own timing (``make lp1_views``).
 The shift mode's figures are in ``build/lp1/views/ports/budgets.rst``.
 
-Fed from the same bumps, sign-off's static drop at the rated load is 1.76%
-on ``VDD``, at ``u_coef_1.u_macro``, and 1.83% on ``VSS``, at
-``u_coef_0.u_macro`` (release 1.2: 1.85% and 1.92%). The scan chains keep
+Fed from the same bumps, sign-off's static drop at the rated load is 1.66%
+on ``VDD``, at ``u_coef_1.u_macro``, and 1.75% on ``VSS``, at
+``u_coef_0.u_macro`` (release 1.2: 1.80% and 1.87%). The scan chains keep
 their ports and domains, with new lengths and order:
 
-=====  ============  ======  ==============
-chain  domain        flops   polarity
-=====  ============  ======  ==============
-0-6    ``core_clk``  941     inverting
-7      ``core_clk``  942     not inverting
-8      ``dfe_clk``   457     inverting
-9      ``ring_clk``  287     inverting
-=====  ============  ======  ==============
+=============  ============  ======  ==============
+chain          domain        flops   polarity
+=============  ============  ======  ==============
+0, 1, 3, 4, 6  ``core_clk``  941     inverting
+2, 5, 7        ``core_clk``  942     not inverting
+8              ``dfe_clk``   457     inverting
+9              ``ring_clk``  287     inverting
+=============  ============  ======  ==============
 
 To take release 1.5 in place of release 1.2 you:
 
 - replace the views with those of ``build/lp1/views``;
 - balance the decimator's registers against the clock table above;
 - load the new chain lengths into the test program;
-- budget 55.6 mW at the rated load.
+- budget 55.7 mW at the rated load.
 
 Outline and notch
 -----------------
@@ -404,7 +423,7 @@ order stayed as it was. Release 1.2 keeps release 1.1's outline. Coordinates
 are in um from the block's southwest corner.
 
 ========================  ========================================================
-figure                    value (layout run 59)
+figure                    value (layout run 75)
 ========================  ========================================================
 bounding box              183.060 by 122.040
 outline                   (0, 0), (0, 122.040), (82.404, 122.040), (82.404, 61.020),
@@ -426,7 +445,7 @@ Every layer over the notch is free. The final DEF has no wire, via, strap,
 pin or cell of the block there, and the GDS has no shape there on any layer
 of the platform's map. Wires of the block run up to the notch edges, so keep
 each layer's minimum spacing from them. The distances are those of release
-1.2's final DEF (layout run 59), as its outline view gives them.
+1.2's final DEF (layout run 75), as its outline view gives them.
 
 =====  =====================================  =====  =====================================
 layer  nearest block shape to the notch (um)  layer  nearest block shape to the notch (um)
@@ -434,14 +453,17 @@ layer  nearest block shape to the notch (um)  layer  nearest block shape to the 
 M1     2.052                                  V1     2.061
 M2     0.036                                  V2     0.036
 M3     0.031                                  V3     0.084
-M4     0.084                                  V4     0.108
-M5     0.108                                  V5     0.124
-M6     0.060                                  V6     0.124
-M7     0.060                                  V7     2.624
+M4     0.084                                  V4     0.084
+M5     0.073                                  V5     0.085
+M6     0.078                                  V6     0.124
+M7     0.113                                  V7     2.624
 M8     1.000                                  V8     1.486
 M9     1.000                                  V9     none on the block
 Pad    none on the block
 =====  =====================================  =====  =====================================
+
+The outline view draws each wire at its own width: the clock trunk's nets at
+their rule's 0.160 um on M6 and M7, every other net at the LEF's width.
 
 The DEF of the block blocks every layer over the notch for its own router.
 The abstract and the outline view leave those blockages out. The GDS carries
@@ -456,7 +478,7 @@ Every signal pin sits on the edge and in the order that the pin order file
 (``flow/pins.cfg``) gives. Pins on the west and east edges are on M4, spread
 along their leg 1.440 to 1.536 um apart on the track grid, and pins on the
 south edge on M5, 0.768 um apart, centred below the inner corner. The position
-is the pin's centre along its edge in the final DEF of layout run 59, in y on
+is the pin's centre along its edge in the final DEF of layout run 75, in y on
 the west and east edges and in x on the south edge. Each pin has the same
 position in release 1.1's final DEF (layout run 58).
 
@@ -507,25 +529,22 @@ arrival is the skew inside the block. The specification allows at most
 The table gives the earliest early arrival, the mean of the flops' midway
 arrivals and the latest late arrival at the register and macro clock pins,
 from an ideal edge at the clock pin and with the constraints' 5% cell derate
-(layout run 59, ``build/views/ports/``).
+(layout run 75, ``build/views/ports/``).
 
 ============  =======================  =======================  =======================
 clock         SS (ps)                  TT (ps)                  FF (ps)
 ============  =======================  =======================  =======================
-``core_clk``  222.2 / 260.0 / 297.8    162.0 / 190.9 / 218.2    127.8 / 152.3 / 173.7
-              (earliest an estimate)   (earliest an estimate)   (earliest an estimate)
-``dfe_clk``   212.5 / 234.9 / 264.7    157.6 / 174.8 / 193.2    125.5 / 140.5 / 155.0
-              (latest an estimate)     (latest an estimate)
-``ring_clk``  221.6 / 241.0 / 260.9    161.4 / 175.4 / 189.9    126.8 / 137.7 / 149.0
-``scan_clk``  232.4 / 279.4 / 320.9    171.2 / 204.1 / 233.8    135.4 / 161.3 / 184.2
+``core_clk``  220.2 / 258.4 / 294.4    161.0 / 189.4 / 215.6    126.9 / 150.6 / 172.3
+``dfe_clk``   216.3 / 238.6 / 265.3    158.9 / 176.2 / 194.7    126.2 / 140.7 / 157.0
+              (latest an estimate)
+``ring_clk``  219.4 / 238.6 / 257.6    159.7 / 173.3 / 187.0    125.4 / 135.9 / 146.5
+``scan_clk``  235.2 / 276.9 / 316.4    171.9 / 202.1 / 230.6    134.8 / 159.3 / 182.3
 ============  =======================  =======================  =======================
 
-The earliest ``core_clk`` arrival is at the clock pin of ``u_coef_2``, and
-the latest ``dfe_clk`` arrival at SS and TT at the read clock of
-``u_obuf_1``. Both pin loads come from the macros' typical views. With the
-constraints' BUFx4 driver on the pin, whole sign-off run 38 reads the mean
-``core_clk`` arrival 3.7 ps later at SS (263.7 ps), 2.3 ps at TT and 1.5 ps
-at FF.
+The latest ``dfe_clk`` arrival at SS is at the read clock of ``u_obuf_1``,
+whose pin load comes from the macro's typical view. With the constraints'
+BUFx4 driver on the pin, whole sign-off run 49 reads the mean ``core_clk``
+arrival 4.1 ps later at SS (262.5 ps), 2.5 ps at TT and 1.7 ps at FF.
 
 Port timing
 -----------
@@ -548,7 +567,7 @@ ports           clock         outside delay (max)    load and driver
 ==============  ============  =====================  ======================
 
 The tables below give what the routed block needs at its pins in each mode
-(layout run 59). For an input, setup is how long before the capturing edge
+(layout run 75). For an input, setup is how long before the capturing edge
 at the block's clock pin the data must arrive (a negative figure is after
 that edge), and hold is how long after that edge it must stay. For an output, the
 figures are the latest and earliest clock to output from the launching edge
@@ -557,26 +576,26 @@ clock uncertainty, and with the 5% cell derate.
 
 Functional mode (setup / hold, or latest / earliest clock to output, in ps):
 
-==============  =========  ========  =============  =============  =============
-ports           direction  clock     SS             TT             FF
-==============  =========  ========  =============  =============  =============
-``core_rst_n``  input      core_clk  118.8 / --     80.6 / --      60.2 / --
-``dfe_rst_n``   input      dfe_clk   110.6 / --     76.0 / --      58.0 / --
-``ring_in_*``   input      ring_clk  -92.8 / 189.8  -77.5 / 143.7  -64.8 / 116.0
-``ring_rst_n``  input      ring_clk  103.6 / --     68.8 / --      52.8 / --
-``scan_en``     input      core_clk  682.3 / --     462.4 / --     347.6 / --
-``scan_en``     input      dfe_clk   499.3 / --     344.6 / --     260.7 / --
-``scan_en``     input      ring_clk  408.1 / --     280.9 / --     207.3 / --
-``scan_in``     input      core_clk  -86.3 / 201.9  -73.9 / 152.2  -63.9 / 125.3
-``scan_in``     input      dfe_clk   -87.7 / 175.1  -73.7 / 134.2  -67.1 / 111.9
-``scan_in``     input      ring_clk  -90.9 / 179.8  -75.2 / 135.6  -66.8 / 111.3
-``tx_*``        input      dfe_clk   -88.4 / 176.9  -77.3 / 137.9  -65.9 / 116.5
-``ring_out_*``  output     ring_clk  493.9 / 405.4  341.3 / 285.4  255.0 / 215.9
-``rx_*``        output     dfe_clk   454.6 / 345.8  316.4 / 246.9  239.1 / 190.5
-``scan_out``    output     core_clk  612.6 / 427.4  435.8 / 299.6  337.2 / 227.6
-``scan_out``    output     dfe_clk   595.0 / 504.3  416.1 / 360.2  316.3 / 274.2
-``scan_out``    output     ring_clk  518.2 / 441.0  360.8 / 310.2  270.9 / 234.1
-==============  =========  ========  =============  =============  =============
+==============  =========  ========  ==============  =============  =============
+ports           direction  clock     SS              TT             FF
+==============  =========  ========  ==============  =============  =============
+``core_rst_n``  input      core_clk  127.5 / --      86.5 / --      64.4 / --
+``dfe_rst_n``   input      dfe_clk   122.4 / --      83.1 / --      63.4 / --
+``ring_in_*``   input      ring_clk  -83.8 / 193.0   -70.5 / 143.6  -57.3 / 115.0
+``ring_rst_n``  input      ring_clk  104.2 / --      69.3 / --      53.7 / --
+``scan_en``     input      core_clk  781.8 / --      531.4 / --     399.1 / --
+``scan_en``     input      dfe_clk   516.5 / --      352.2 / --     267.6 / --
+``scan_en``     input      ring_clk  440.7 / --      301.8 / --     228.8 / --
+``scan_in``     input      core_clk  -62.4 / 199.4   -59.8 / 147.9  -59.7 / 121.7
+``scan_in``     input      dfe_clk   -114.2 / 197.4  -88.9 / 145.9  -75.3 / 118.8
+``scan_in``     input      ring_clk  -104.6 / 182.9  -81.8 / 138.1  -69.1 / 112.7
+``tx_*``        input      dfe_clk   -79.3 / 206.4   -67.2 / 151.5  -59.5 / 122.4
+``ring_out_*``  output     ring_clk  495.1 / 390.8   342.2 / 275.6  255.9 / 208.6
+``rx_*``        output     dfe_clk   539.1 / 346.2   373.9 / 246.3  280.0 / 189.2
+``scan_out``    output     core_clk  632.0 / 395.7   443.2 / 283.3  339.9 / 220.1
+``scan_out``    output     dfe_clk   586.7 / 500.0   410.3 / 357.2  311.9 / 272.1
+``scan_out``    output     ring_clk  472.2 / 405.5   329.0 / 283.7  246.8 / 214.0
+==============  =========  ========  ==============  =============  =============
 
 The three resets and ``scan_en`` are asynchronous in functional mode. Each
 is bounded by the period of the domain it reaches, from the pin and with the
@@ -590,23 +609,23 @@ Shift mode (every port against ``scan_clk``):
 ==============  =========  ========  ==============  ==============  =============
 ports           direction  clock     SS              TT              FF
 ==============  =========  ========  ==============  ==============  =============
-``core_rst_n``  input      scan_clk  -130.8 / 219.8  -102.5 / 165.5  -85.2 / 131.4
-``dfe_rst_n``   input      scan_clk  -124.9 / 208.1  -98.7 / 157.4   -82.1 / 128.7
-``ring_in_*``   input      scan_clk  -112.8 / 213.0  -91.2 / 159.4   -74.7 / 126.7
-``ring_rst_n``  input      scan_clk  -138.3 / 223.2  -106.5 / 164.9  -84.4 / 129.1
-``scan_in``     input      scan_clk  -106.1 / 225.1  -87.3 / 167.9   -73.6 / 135.8
-``tx_*``        input      scan_clk  -108.3 / 200.0  -90.9 / 153.6   -75.7 / 127.0
-``ring_out_*``  output     scan_clk  517.1 / 425.4   357.0 / 299.1   265.6 / 225.8
-``rx_*``        output     scan_clk  477.7 / 365.7   332.1 / 260.6   249.7 / 200.4
-``scan_out``    output     scan_clk  635.7 / 447.2   451.4 / 313.2   347.7 / 237.4
+``core_rst_n``  input      scan_clk  -125.6 / 205.5  -100.8 / 159.9  -84.9 / 129.6
+``dfe_rst_n``   input      scan_clk  -116.7 / 193.2  -92.5 / 149.3   -75.8 / 122.6
+``ring_in_*``   input      scan_clk  -102.6 / 214.9  -83.5 / 158.6   -66.7 / 125.0
+``ring_rst_n``  input      scan_clk  -135.1 / 215.5  -104.3 / 160.2  -82.1 / 127.6
+``scan_in``     input      scan_clk  -81.1 / 221.4   -72.7 / 162.9   -69.0 / 131.7
+``tx_*``        input      scan_clk  -98.2 / 228.3   -80.2 / 166.4   -68.9 / 132.4
+``ring_out_*``  output     scan_clk  517.0 / 409.6   357.2 / 288.6   266.0 / 218.0
+``rx_*``        output     scan_clk  560.9 / 365.1   388.8 / 259.3   290.0 / 198.5
+``scan_out``    output     scan_clk  654.0 / 414.4   458.1 / 296.3   349.9 / 223.4
 ==============  =========  ========  ==============  ==============  =============
 
-In shift mode ``scan_in`` needs the longest hold at FF, where it must stay
-stable for 135.8 ps after the ``scan_clk`` edge at the pin (``core_rst_n``
-131.4 ps, ``ring_rst_n`` 129.1 ps). With the shift constraints' minimum input
-delay of 0 and the BUFx4 driver, whole sign-off run 38 meets hold on every
+In shift mode ``tx_*`` needs the longest hold at FF, where it must stay
+stable for 132.4 ps after the ``scan_clk`` edge at the pin (``scan_in``
+131.7 ps, ``core_rst_n`` 129.6 ps). With the shift constraints' minimum input
+delay of 0 and the BUFx4 driver, whole sign-off run 49 meets hold on every
 input in shift mode at all three corners. Its least hold slack in shift mode
-is 5.2 ps at FF, between two flops, so every input has at least that.
+is 4.9 ps at FF, between two flops, so every input has at least that.
 
 Resets
 ------
@@ -649,9 +668,9 @@ regional clock gate is held open by its test enable. Each chain holds the
 flops of one functional domain, from ``scan_in[i]`` to ``scan_out[i]``. The
 scan flops have only an inverting output, so a chain of odd length inverts.
 The lengths come from the scan check (``make eco1_checks``) on the netlist of
-layout run 59, which also shifted a pattern through every chain in the
-simulator and passed. The 7,520 ``core_clk`` flops are spread evenly, 940 on
-each chain.
+layout run 75, which also shifted a pattern through every chain in the
+simulator and passed. The 7,522 ``core_clk`` flops are spread evenly, with
+941 on chains 3 and 7 and 940 on the others.
 
 =====  ============  ======  ==============
 chain  domain        flops   polarity
@@ -659,11 +678,11 @@ chain  domain        flops   polarity
 0      ``core_clk``  940     not inverting
 1      ``core_clk``  940     not inverting
 2      ``core_clk``  940     not inverting
-3      ``core_clk``  940     not inverting
+3      ``core_clk``  941     inverting
 4      ``core_clk``  940     not inverting
 5      ``core_clk``  940     not inverting
 6      ``core_clk``  940     not inverting
-7      ``core_clk``  940     not inverting
+7      ``core_clk``  941     inverting
 8      ``dfe_clk``   451     inverting
 9      ``ring_clk``  287     inverting
 =====  ============  ======  ==============
@@ -690,34 +709,34 @@ VSS     (25, 40), (75, 40), (125, 40), (175, 40), (25, 90), (75, 90)
 
 The specification allows a static drop of 3% on each rail, and the plan
 keeps 2.5% of it for the block. Sign-off takes the block's power over the
-workload run's measurement window at the rated load, 70.6 mW at SS, and the
+workload run's measurement window at the rated load, 70.5 mW at SS, and the
 drop at that power. Fed from these bumps, the block drops the figures below
-at SS with a 0.63 V supply (whole sign-off run 38). Both are estimates,
-because the macros draw 52.1 mW of the 70.6 mW and their power comes from
+at SS with a 0.63 V supply (whole sign-off run 49). Both are estimates,
+because the macros draw 52.1 mW of the 70.5 mW and their power comes from
 typical views. Your grid up to the bump pads may take the rest of the 3%,
-which is 1.15% on VDD and 1.08% on VSS.
+which is 1.20% on VDD and 1.13% on VSS.
 
 ======  ==================  ============================================
 rail    static drop         worst node
 ======  ==================  ============================================
-VDD     1.85% (11.7 mV)     ``u_coef_1.u_macro`` at (109.690, 38.640)
-VSS     1.92% (12.1 mV)     ``u_coef_0.u_macro`` at (109.690, 20.304)
+VDD     1.80% (11.3 mV)     ``u_coef_1.u_macro`` at (109.690, 38.640)
+VSS     1.87% (11.8 mV)     ``u_coef_0.u_macro`` at (109.690, 20.304)
 ======  ==================  ============================================
 
 Clock trunk
 -----------
 
 ``core_clk`` drives a planned trunk from its clock mux to 25 regional clock
-gates and to the ungated taps. The trunk report of layout run 59
+gates and to the ungated taps. The trunk report of layout run 75
 (``build/eco1/pnr/trunk_report.rst``, written by ``make eco1_checks``)
 gives, at SS with the derates of the functional constraints:
 
 ====================================================  ====================  ============
-figure                                                layout run 59         limit
+figure                                                layout run 75         limit
 ====================================================  ====================  ============
-gate clock arrivals, late latest less early earliest  17.5 ps               25 ps
-gate clock arrivals, late only                        7.7 ps                none
-``core_clk`` flip-flops behind a clock gate           91.0% (6846 of 7520)  at least 90%
+gate clock arrivals, late latest less early earliest  18.5 ps               25 ps
+gate clock arrivals, late only                        8.3 ps                none
+``core_clk`` flip-flops behind a clock gate           91.0% (6846 of 7522)  at least 90%
 SRAM clock pins on an ungated leaf buffer             15 of 15              all
 ====================================================  ====================  ============
 
@@ -726,21 +745,21 @@ Each SRAM clock pin hangs on its own BUFx4f leaf buffer of an ungated tap:
 =================  ====  ============  ====================================
 macro              pin   clock         driver
 =================  ====  ============  ====================================
-``u_coef_0``       clk   ``core_clk``  ``clk_pad3132``
-``u_coef_1``       clk   ``core_clk``  ``clk_pad3122``
-``u_coef_2``       clk   ``core_clk``  ``clk_pad3112``
-``u_ibuf_a0``      wclk  ``dfe_clk``   ``clk_macro_u_ibuf_a0_u_macro_wclk2981``
-``u_ibuf_a0``      rclk  ``core_clk``  ``clk_pad3104``
-``u_ibuf_a1``      wclk  ``dfe_clk``   ``clk_macro_u_ibuf_a1_u_macro_wclk2980``
-``u_ibuf_a1``      rclk  ``core_clk``  ``clk_pad3096``
-``u_ibuf_b0``      wclk  ``dfe_clk``   ``clk_macro_u_ibuf_b0_u_macro_wclk2979``
-``u_ibuf_b0``      rclk  ``core_clk``  ``clk_pad3088``
-``u_ibuf_b1``      wclk  ``dfe_clk``   ``clk_macro_u_ibuf_b1_u_macro_wclk2978``
-``u_ibuf_b1``      rclk  ``core_clk``  ``clk_pad3080``
-``u_obuf_0``       wclk  ``core_clk``  ``clk_pad3140``
-``u_obuf_0``       rclk  ``dfe_clk``   ``clk_macro_u_obuf_0_u_macro_rclk2977``
-``u_obuf_1``       wclk  ``core_clk``  ``clk_pad3148``
-``u_obuf_1``       rclk  ``dfe_clk``   ``clk_macro_u_obuf_1_u_macro_rclk2976``
+``u_coef_0``       clk   ``core_clk``  ``clk_pad3334``
+``u_coef_1``       clk   ``core_clk``  ``clk_pad3326``
+``u_coef_2``       clk   ``core_clk``  ``clk_pad3318``
+``u_ibuf_a0``      wclk  ``dfe_clk``   ``clk_macro_u_ibuf_a0_u_macro_wclk3214``
+``u_ibuf_a0``      rclk  ``core_clk``  ``clk_pad3310``
+``u_ibuf_a1``      wclk  ``dfe_clk``   ``clk_macro_u_ibuf_a1_u_macro_wclk3213``
+``u_ibuf_a1``      rclk  ``core_clk``  ``clk_pad3302``
+``u_ibuf_b0``      wclk  ``dfe_clk``   ``clk_macro_u_ibuf_b0_u_macro_wclk3212``
+``u_ibuf_b0``      rclk  ``core_clk``  ``clk_pad3294``
+``u_ibuf_b1``      wclk  ``dfe_clk``   ``clk_macro_u_ibuf_b1_u_macro_wclk3211``
+``u_ibuf_b1``      rclk  ``core_clk``  ``clk_pad3286``
+``u_obuf_0``       wclk  ``core_clk``  ``clk_pad3342``
+``u_obuf_0``       rclk  ``dfe_clk``   ``clk_macro_u_obuf_0_u_macro_rclk3210``
+``u_obuf_1``       wclk  ``core_clk``  ``clk_pad3350``
+``u_obuf_1``       rclk  ``dfe_clk``   ``clk_macro_u_obuf_1_u_macro_rclk3209``
 =================  ====  ============  ====================================
 
 Gate enable registers
@@ -753,13 +772,13 @@ No exception of the constraints touches these paths, and the timer checks
 them with the setup and hold arcs of the ICG cell. Setup is timed at SS and
 hold at FF, on the final parasitics and with propagated clocks. The capture
 clock is the arrival at the gate's own clock pin, from the ``core_clk``
-port. The worst of the 25 enables in layout run 59, in ps:
+port. The worst of the 25 enables in layout run 75, in ps:
 
 =============  =================================  ====================================  ===========  =====  =============
 check          gate                               enable register                       inverter     slack  capture clock
 =============  =================================  ====================================  ===========  =====  =============
-setup at SS    ``u_fir.u_gate_state[10].u_icg``   ``u_scheduler.en_state[10]$_DFF_P_``  ``_46051_``  564.9  117.4 (early)
-hold at FF     ``u_summing.u_gate_acc[0].u_icg``  ``u_scheduler.en_acc[0]$_DFF_P_``     ``_46039_``  114.8  83.0 (late)
+setup at SS    ``u_fir.u_gate_state[7].u_icg``    ``u_scheduler.en_state[7]$_DFF_P_``   ``_46101_``  584.2  121.2 (early)
+hold at FF     ``u_fir.u_gate_fir.u_icg``         ``u_scheduler.en_fir$_DFF_P_``        ``_46093_``  116.5  87.0 (late)
 =============  =================================  ====================================  ===========  =====  =============
 
 The trunk report lists every gate with its enable register, inverter, slacks
@@ -775,8 +794,8 @@ from release 1.2's own synthesis on release 1.1's outline. To take the views
 from another routed database, give its folder, for example
 ``make views VIEWS_PNR=build/pnr`` for release 1.1 or
 ``VIEWS_PNR=/path/to/pnr`` for a finished run elsewhere, which make only
-reads. The views of layout run 59 were built from that run's final database,
-whose DEF is the one that whole sign-off run 38 read.
+reads. The views of layout run 75 were built from that run's final database,
+whose DEF is the one that whole sign-off run 49 read.
 
 =================================  ==================================================
 view                               content
@@ -801,8 +820,8 @@ view                               content
 =================================  ==================================================
 
 The parasitics come from OpenROAD's extractor with the platform's rules and
-cut resistances, which sign-off uses too. On layout run 59 the SPEF equals
-sign-off's (whole run 38) line for line, apart from the date in its header.
+cut resistances, which sign-off uses too. On layout run 75 the SPEF equals
+sign-off's (whole run 49) line for line, apart from the date in its header.
 
 Using the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -822,8 +841,8 @@ voltage and temperature are that corner's. The library is named
 - The functional model's setup arcs on ``core_rst_n``, ``dfe_rst_n``,
   ``ring_rst_n`` and ``scan_en`` state the path-delay budget with the clock's
   latency left out (see *Port timing*). The model writer had subtracted that
-  latency, which made those arcs 214 to 231 ps too loose at SS on layout
-  run 59, so the views write the measured budgets into them.
+  latency, which made those arcs 218 to 234 ps too loose at SS on layout
+  run 75, so the views write the measured budgets into them.
 - The shift model holds ``scan_mode`` and ``scan_en`` at 1. Its arcs relate
   to ``scan_clk`` only, and the functional clock pins carry none.
 - The models state the ports only. The clock-to-clock exceptions of the
@@ -838,25 +857,25 @@ every figure with the model's. The figures are the setup and hold of each
 input against each clock, the latest and earliest clock to output of each
 output at 4 fF, and the earliest and latest insertion of each clock. A
 figure more than 3 ps off, or a model arc that the block does not time,
-fails the views. The worst differences on layout run 59, model less block,
+fails the views. The worst differences on layout run 75, model less block,
 in ps:
 
 ==========  =======  =====  =====  ================  ================  =========  =========
 model       figures  setup  hold   clock to output,  clock to output,  insertion  insertion
                                    latest            earliest          latest     earliest
 ==========  =======  =====  =====  ================  ================  =========  =========
-func, SS    230      +0.00  +0.00  +0.62             -0.03             +0.00      -0.00
-func, TT    230      +0.00  +0.00  +0.72             -0.03             +0.00      +0.01
-func, FF    230      +0.01  +0.00  +0.55             -0.05             -0.01      -0.01
-shift, SS   226      -0.01  +0.00  +0.74             -0.05             +0.00      -0.00
-shift, TT   226      +0.01  +0.00  +0.40             -0.03             +0.01      -0.00
-shift, FF   226      +0.01  +0.00  +0.45             -0.06             -0.00      -0.00
+func, SS    230      -0.01  +0.00  +0.66             -0.03             +0.00      -0.01
+func, TT    230      +0.00  +0.00  +0.71             -0.03             -0.00      +0.01
+func, FF    230      +0.00  +0.00  +0.64             -0.05             +0.01      +0.01
+shift, SS   226      -0.01  +0.00  +0.78             -0.06             -0.00      +0.00
+shift, TT   226      +0.01  +0.00  +0.38             -0.04             -0.00      -0.01
+shift, FF   226      -0.01  +0.00  +0.53             -0.05             +0.00      -0.00
 ==========  =======  =====  =====  ================  ================  =========  =========
 
 The only differences above 0.1 ps are on the latest clock to output, where
-the model is up to 0.74 ps late (``scan_out[5]`` in shift mode at SS). The
-model's load index steps from the pin's own capacitance (0.045 fF on
-``scan_out[5]``) to 5.76 fF, and its interpolation to 4 fF reads slightly
+the model is up to 0.78 ps late (``scan_out[6]`` in shift mode at SS). The
+model's load index steps from the pin's own capacitance (0.038 fF on
+``scan_out[6]``) to 5.76 fF, and its interpolation to 4 fF reads slightly
 high. The tables of every figure are in
 ``build/views/ports/``.
 
@@ -872,6 +891,6 @@ that matches the DEF. ``make check_views_bad`` gives it an outline view whose
 notch starts at the halo's corner, and it must fail on the outline alone.
 ``make compare_ports_bad`` compares the functional SS model as written,
 before its budget arcs, with the block, and it must fail on the six
-path-delay arcs alone. On the views of layout run 59 the view check fails
+path-delay arcs alone. On the views of layout run 75 the view check fails
 on the notch corners alone, and the comparison on the six path-delay arcs
 alone (6 of 233 figures).
