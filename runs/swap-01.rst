@@ -124,6 +124,10 @@ it ``mutant_106`` and shows the RTL's assertion catching it, as it shows for
 1 and 96. Branch coverage fell from 99.0% to 98.8% (release 1.5: 98.9%) by
 the uncovered read of 0.
 
+``make lp1_power`` on runs 75 and 78 reads 70.57 and 55.75 mW at the rated
+load in the measurement window, +0.06% and +0.07% from sign-off's 70.53 and
+55.71 mW, and 63.29 and 41.77 mW at half load in its window.
+
 The hold comparison
 -------------------
 
