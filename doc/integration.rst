@@ -28,11 +28,12 @@ listed as pending, and every other check passed. Sign-off now takes power,
 and the static drop at that power, over the workload run's measurement
 window at the rated load (45,083.8 to 49,250.5 ns of the run).
 
-Every project check passed on release 1.1, and on release 1.2, the grade,
-the second slot and release 1.5 in layout runs 75 to 78. The flow now times
-its final hold ends in the open timer that sign-off uses, so the comparison
-of its hold figures with sign-off's passes on layout runs 75 to 78 with a
-difference of 0.00 ps. It used to fail on release 1.2, release 1.5 and the
+Every project check passed on release 1.2, the grade, the second slot and
+release 1.5 in layout runs 75 to 78, and on all five databases in the
+release run of this state (layout runs 79 to 83). The flow now times its
+final hold ends in the open timer that sign-off uses, so the comparison of
+its hold figures with sign-off's passes on every database with a difference
+of 0.00 ps. It used to fail on release 1.2, release 1.5 and the
 second slot because of the layout tool's timer. That timer loads the driver
 of each SRAM clock pin with 23.1 fF of effective capacitance where OpenSTA
 takes 25.2 fF, so its capture clock at the macros came about 0.85 ps early at

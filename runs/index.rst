@@ -79,7 +79,8 @@ of the runs that decided something are:
   stopped at the floorplan on the recorded starting utilization. Runs 75 to
   78 are release 1.2, the grade, the second slot and release 1.5 laid out
   from their mended netlists; ``runs/final_defs.sha256`` holds the hashes of
-  runs 58 and 75 to 78.
+  runs 58 and 75 to 78. Runs 79 to 83 are the release run of this state,
+  with the final DEFs of runs 58 and 75 to 78 by hash.
 
 .. _place-01.rst: place-01.rst
 .. _place-05.rst: place-05.rst
@@ -190,6 +191,11 @@ run    stage      core_clk  dfe_clk  ring_clk  hold FF   insertion   skew     ov
 76     grade gds  18.4      496.4    477.9     5.2       292.9       44.0     0           0      8,998
 77     slot2 gds  19.4      544.5    583.2     5.2       305.8       39.8     0           0      9,011
 78     lp1 gds    24.2      553.2    632.4     5.1       294.9       30.9     0           0      9,018
+79     gds        24.8      486.4    448.8     5.2       292.0       40.0     0           0      9,040
+80     gds        20.1      475.9    551.8     5.1       298.8       34.1     0           0      9,013
+81     grade gds  18.4      496.4    477.9     5.2       292.9       44.0     0           0      8,998
+82     slot2 gds  19.4      544.5    583.2     5.2       305.8       39.8     0           0      9,011
+83     lp1 gds    24.2      553.2    632.4     5.1       294.9       30.9     0           0      9,018
 =====  =========  ========  =======  ========  ========  ==========  =======  ==========  =====  ==========
 
 Up to run 16 the skew column is the flow's older figure, the spread of the
@@ -249,7 +255,9 @@ Whole sign-off runs
   SIGNOFF OPEN).
 - `swap-01.rst`_: the recorded runs of the swap index mend: 49
   (``imc_eco1``), 50 (``imc_1g1``) and 51 (``imc_slot2``), SIGNOFF PASS,
-  and 52 (``imc_lp1``), SIGNOFF OPEN with its power goal the one open item.
+  and 52 (``imc_lp1``), SIGNOFF OPEN with its power goal the one open item;
+  and the release run of this state (runs 53 to 56 SIGNOFF PASS with the
+  release bars, run 57 of ``imc_lp1`` SIGNOFF OPEN, every step passing).
 
 .. _signoff-02.rst: signoff-02.rst
 .. _signoff-03.rst: signoff-03.rst

@@ -197,3 +197,28 @@ hold, flow better than sign-off (ps)   0.00      0.00      0.00      0.00
 The views of the four configurations were rebuilt (``make views``,
 ``make g1_views``, ``make s2_views``, ``make lp1_views``); every model lies
 within 3 ps of its block and ``check_views`` passed.
+
+The release run
+---------------
+
+``make signoff THREADS=11 SIGNOFF_FLAGS=--release`` ran once from a clean
+checkout of commit 6ea41b1 beside the locked limits, with an empty
+``build/``. It rebuilt release 1.1 and the four mended configurations (layout
+runs 79 to 83), whose final DEFs equal those of runs 58 and 75 to 78 by hash
+(``check_final_defs``), and their views, and printed::
+
+    SIGNOFF PASS imc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS imc_eco1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS imc_1g1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS imc_slot2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN imc_lp1 (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Those are whole runs 53 to 57; ``imc_lp1`` runs without the release bars,
+with its power goal the one open item. Their figures equal the recorded ones
+(the ``record`` check passed), and every one of the 45 steps passed, the
+project's checks on all five databases with them; release 1.1's hold
+comparison read 0.00 ps at TT and FF in both modes. The run took 125.6
+minutes at eleven threads (the last one, 95.6 at twelve): 41 minutes for the
+five layouts, 7 to 9 minutes each with their hold-end sessions, 5 for the
+views, 61 for the five whole sign-off runs and 18 for the checks,
+benches and proofs.
